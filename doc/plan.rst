@@ -1,0 +1,150 @@
+Carrier-ID detector: specification
+==================================
+
+The detector watches up to eight TDMA return-link carriers of a satellite
+monitoring receiver. Every 512-sample burst that the channelizer delivers
+carries, under its QPSK host signal, a spread-spectrum carrier ID: a Gold
+code of 511 chips, one chip per sample, at a code phase that identifies the
+transmitting terminal. The detector demodulates the host, subtracts a
+rebuilt replica of it, correlates the residual against the code over 256 code
+phases, integrates the correlations coherently over a programmable number of
+bursts per carrier, and reports the strongest code phase when it stands out
+from the carrier's noise floor.
+
+The block is closed in IHP SG13G2 at 125 MHz at the slow corner
+(1.08 V, 125 C) with a 5% end-of-life derate on top of 5% OCV. Ports and
+registers are given in the interface page; this page describes how the block
+works. The demodulator has a page of its own.
+
+Levels and data flow
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``cid_top``
+     - one
+     - ingress, dispatcher, lane collector, derotator, accumulator, power,
+       noise and peaks, report queue, APB registers, four partial-sum SRAMs
+       and the report SRAM
+   * - slice
+     - ``cid_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - burst receive, demodulator, code generator, correlator lanes, pass
+       control, settings, two sample and two replica SRAMs
+
+A burst flows west to east: the ingress registers the sample bus, the
+dispatcher sends burst m to slice ``m mod 4``, the slice stores and
+demodulates it, waits for its start grant, and runs P passes over the
+residual. After each pass the collector drains the pass's lane sums, the
+derotator turns each by the conjugate of the burst's phase estimate, and the
+accumulator adds it into the carrier's partial sum for that code phase. The
+last burst of an integration (the dump) sends each total to the power unit,
+which finds the peak and the noise, and the report queue takes the result.
+
+The sizing parameter ``LANES`` (L) is set in ``rtl/cid_config.vh``. It is 32
+as planned; the accepted range is 8 to 40.
+
+Throughput
+----------
+
+A pass reads the stored burst once at one sample a cycle, so it takes 512
+cycles and covers L code phases. A burst needs ``P = ceil(256 / L)`` passes,
+4,096 cycles at L = 32. Four slices work side by side, so the block takes one
+burst every ``128 * P`` cycles, and the target allows 5% more:
+``134.4 * P`` cycles, 1,075 at L = 32. Each slice has about 200 cycles per
+burst for the grant, the bank swap and the first pass's window. For that,
+receive and demodulation of the next burst run in the other bank pair while
+the passes go on, and the lane sums drain during the next pass.
+
+The collector spends two cycles on each lane sum (read and write of the
+partial sum) and two on each header, so one pass of one slice takes
+``2L + 2`` cycles and four slices ``8L + 8`` of every 512, 264 at L = 32 and
+328 at L = 40. The slices never wait on the top.
+
+Code generator and lanes
+------------------------
+
+Each generator is a 9-bit Fibonacci LFSR. With state s, taps t and output
+bit ``s[0]``, one step is ``s = {^(s & t), s[8:1]}``. The chip after k steps
+from the seeds is ``c[k] = a[k] ^ b[k]``, with a and b the two outputs; chip
+value 0 stands for +1 and 1 for -1. The default taps 0x011 and 0x059 are
+primitive (period 511 from any nonzero seed).
+
+For sample n (0 to 511) of a burst, the residual is
+``r[n] = smp[n] - rep[n]``, 13 bits signed for I and for Q. The lane sum of
+code phase p is::
+
+    S[p] = sum over n = 0..511 of r[n] * (1 - 2 * c[n + p])
+
+which fits 22 bits. Pass q runs lanes ``l = 0 .. L-1`` at phase
+``q * L + l``; each cycle lane l takes chip ``c[n + q*L + l]`` from a window
+of L chips that shifts by one per sample. The window and generator state for
+pass q + 1 are captured during pass q (at sample L), so passes follow each
+other with no gap. Lane sums of a bad burst are zero.
+
+Top arithmetic
+--------------
+
+Derotation of a lane sum S by the burst's estimate (C, S') in Q1.11::
+
+    D_I = (S_I * C + S_Q * S') >>> 11
+    D_Q = (S_Q * C - S_I * S') >>> 11
+
+(arithmetic shifts). Partial sums are 32 bits for I and Q, wrap on overflow
+(which 256 bursts cannot reach), and are stored in ``psum(carrier / 2)`` at
+address ``{carrier[0], phase}``, I in bits 63:32. The first burst of an
+integration writes D; later bursts add D; the dump burst adds D, sends the
+total to the power unit and writes zero. At length 1 the burst is first and
+dump at once.
+
+Power is ``I^2 + Q^2``, unsigned 64 bits. Each slice has one peak and noise
+context, since a slice holds at most one burst in its passes: the context is
+cleared by the header of pass 0, updated by each sum of a dump burst, and
+committed after the last pass. Commits therefore come in dispatch order, and
+the carrier's floor is updated in that order. The floor, the test and the
+report are as in the interface page. The binary logarithm is the one of the
+reference paper on arithmetic for relative accuracy (section 2.2): the leading
+one's position is the characteristic value and the eight bits after it are
+the segment value.
+
+Integration bookkeeping is done at dispatch. Each carrier has a burst count;
+a burst is the first of its integration when the count is 0 and the dump when
+it equals the length minus 1. A restart (interface page) sets the count to 0
+and clears the floor's formed state.
+
+Clocks, resets and the settings crossing
+----------------------------------------
+
+``clk`` and ``pclk`` are unrelated. The APB registers are the one true copy of
+the settings. A setting that changes is marked for sending; a sender in the
+``pclk`` domain takes the marked settings one at a time, lowest address
+first, and carries each across with a four-phase request and acknowledge
+through two-flop synchronizers, the address and data held still while the
+request is up. After either reset ends, every setting is marked and, last, a
+replay marker, whose acknowledgment lets the ingress raise ``smp_ready``.
+``CODE_APPLY`` marks the applied code words and then an apply item. The core
+keeps the code words in a staging copy until the apply item arrives, then
+moves them to the applied set at a burst boundary, so no burst sees half a
+set. Reads of core-side registers use the same handshake in the other
+direction. The core's counters count in ``clk``; their values cross.
+
+Each level has its own reset synchronizers, so a slice may leave reset a
+cycle apart from the top. The dispatcher waits for every slice's
+``stat_busy`` to fall before its first grant.
+
+Test
+----
+
+Scan uses ``sg13g2_sdfrbp`` flops in four chains per slice and four at the
+top (chains 0 to 2 on ``clk``, chain 3 on ``pclk``; top ports ``scan_in``
+and ``scan_out`` bits 4 to 19 are the slices' chains, four each in slice
+order). In ``shift`` both clock ports carry the 25 MHz shift clock, and
+``test_mode`` holds every internal reset released. Clock gates are
+``sg13g2_slgcp_1`` behind the wrapper ``cid_clock_gate``, with ``scan_en``
+on the test enable.

@@ -1,0 +1,4 @@
+// sizing parameter, set after the first synthesis
+`ifndef CID_LANES
+`define CID_LANES 32
+`endif
