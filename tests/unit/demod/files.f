@@ -1,0 +1,5 @@
+rtl/cid_sincos.v
+rtl/cid_demod_filter.v
+rtl/cid_demod_remod.v
+rtl/cid_demod.v
+tests/unit/demod/cid_demod_tb.sv
