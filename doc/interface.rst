@@ -37,8 +37,8 @@ Clocks and resets
      - Scan shift enable, 0 in functional use
 
 Each reset must be held low for at least 8 cycles of ``clk`` and 4 cycles of
-``pclk`` (320 ns at the nominal clocks, 100 ns if both run at 25 MHz or
-faster). That covers the two-flop synchronizers in both domains, the four
+``pclk``, which is 100 ns at the nominal clocks and 320 ns with both at the
+25 MHz shift clock. That covers the two-flop synchronizers in both domains, the four
 phases of the configuration handshake and the three-cycle slice boundary.
 Either reset may be asserted alone, at any time, including in the middle of a
 burst or of a transfer between the clocks.
@@ -107,7 +107,9 @@ has been acknowledged. Otherwise it falls only between bursts: after a last
 flag, while the slice that gets the next burst has no free receive bank. The
 one exception is a first flag inside a burst (a cut burst, below). There the
 new first sample and up to two after it are held in the ingress, and
-``smp_ready`` falls until the next slice has a free bank.
+``smp_ready`` falls until the next slice has a free bank. The same holds for a
+burst that follows a short burst of fewer than four samples, since the
+dispatcher needs four cycles to turn from one slice to the next.
 
 Malformed bursts. A burst that ends with a last flag after other than 512
 samples, or that is cut by a new first flag, is marked bad. It keeps its place
@@ -218,8 +220,10 @@ which the replay then sends.
    * - 0x010
      - ``THRESHOLD``
      - RW
-     - 0x0C00
-     - [13:0] peak-to-floor threshold, 1/256 log2 units (0x0C00 is 12.0, about 36 dB)
+     - 0x0500
+     - [13:0] peak-to-floor threshold, 1/256 log2 units (0x0500 is 5.0, about
+       15 dB). Note that the noise is the mean power with the peak included,
+       so a steady floor puts the peak at most 8.0 above it
    * - 0x040 + 4w
      - ``SLICE_CFG[w]``
      - RW

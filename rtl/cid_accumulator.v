@@ -1,0 +1,158 @@
+// Accumulator: read-modify-write of the partial sums over a two-cycle slot.
+// Beats arrive on one parity, so the read of a beat (three cycles after it) and the
+// write of the one before (six cycles after that) never share a cycle of the single
+// SRAM port. The read data goes straight into flops at the pins and is only added in
+// the next cycle. A first burst adds to zero, a bad one adds zero, and a dump writes
+// zero back and passes its totals to the power unit.
+module cid_accumulator (
+    input  wire               clk,
+    input  wire               rst_n,
+
+    input  wire               beat_valid,
+    input  wire [7:0]         beat_phase,
+    input  wire [2:0]         beat_carrier,
+    input  wire               beat_first,
+    input  wire               beat_dump,
+    input  wire               beat_bad,
+    input  wire               beat_commit,
+    input  wire [1:0]         beat_slice,
+
+    input  wire               rotated_valid,
+    input  wire signed [23:0] rotated_i,
+    input  wire signed [23:0] rotated_q,
+
+    output reg  [3:0]         psum_enable,
+    output reg                psum_write,
+    output reg  [8:0]         psum_address,
+    output wire [63:0]        psum_write_data,
+    input  wire [255:0]       psum_read_data,
+
+    output wire               total_valid,
+    output reg  [31:0]        total_i,
+    output reg  [31:0]        total_q,
+    output wire [7:0]         total_phase,
+    output wire [1:0]         total_slice,
+    output wire               total_commit
+);
+
+    localparam STAGES = 6;
+
+    // beat attributes, one register per cycle
+    reg        stage_valid [1:STAGES];
+    reg  [7:0] stage_phase [1:STAGES];
+    reg  [2:0] stage_carrier [1:STAGES];
+    reg        stage_first [1:STAGES];
+    reg        stage_dump [1:STAGES];
+    reg        stage_bad [1:STAGES];
+    reg        stage_commit [1:STAGES];
+    reg  [1:0] stage_slice [1:STAGES];
+
+    integer k;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 1; k <= STAGES; k = k + 1) begin
+                stage_valid[k] <= 1'b0;
+                stage_phase[k] <= 8'd0;
+                stage_carrier[k] <= 3'd0;
+                stage_first[k] <= 1'b0;
+                stage_dump[k] <= 1'b0;
+                stage_bad[k] <= 1'b0;
+                stage_commit[k] <= 1'b0;
+                stage_slice[k] <= 2'd0;
+            end
+        end else begin
+            stage_valid[1] <= beat_valid;
+            stage_phase[1] <= beat_phase;
+            stage_carrier[1] <= beat_carrier;
+            stage_first[1] <= beat_first;
+            stage_dump[1] <= beat_dump;
+            stage_bad[1] <= beat_bad;
+            stage_commit[1] <= beat_commit;
+            stage_slice[1] <= beat_slice;
+            for (k = 2; k <= STAGES; k = k + 1) begin
+                stage_valid[k] <= stage_valid[k-1];
+                stage_phase[k] <= stage_phase[k-1];
+                stage_carrier[k] <= stage_carrier[k-1];
+                stage_first[k] <= stage_first[k-1];
+                stage_dump[k] <= stage_dump[k-1];
+                stage_bad[k] <= stage_bad[k-1];
+                stage_commit[k] <= stage_commit[k-1];
+                stage_slice[k] <= stage_slice[k-1];
+            end
+        end
+    end
+
+    // SRAM port: read in cycle 3, write in cycle 6
+    wire read_next = stage_valid[2] & ~stage_first[2];
+    wire write_next = stage_valid[5];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            psum_enable <= 4'd0;
+            psum_write <= 1'b0;
+            psum_address <= 9'd0;
+        end else begin
+            if (write_next) begin
+                psum_enable <= 4'd1 << stage_carrier[5][2:1];
+                psum_write <= 1'b1;
+                psum_address <= {stage_carrier[5][0], stage_phase[5]};
+            end else if (read_next) begin
+                psum_enable <= 4'd1 << stage_carrier[2][2:1];
+                psum_write <= 1'b0;
+                psum_address <= {stage_carrier[2][0], stage_phase[2]};
+            end else begin
+                psum_enable <= 4'd0;
+                psum_write <= 1'b0;
+            end
+        end
+    end
+
+    // read flops at the SRAM pins
+    reg  [255:0] read_flops;
+    reg  [3:0]   read_select;
+
+    always @(posedge clk) begin
+        read_flops <= psum_read_data;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select <= 4'd0;
+        end else begin
+            read_select <= (stage_valid[4] & ~stage_first[4]) ? (4'd1 << stage_carrier[4][2:1]) : 4'd0;
+        end
+    end
+
+    wire [63:0] previous = (read_flops[63:0] & {64{read_select[0]}}) |
+                           (read_flops[127:64] & {64{read_select[1]}}) |
+                           (read_flops[191:128] & {64{read_select[2]}}) |
+                           (read_flops[255:192] & {64{read_select[3]}});
+
+    // add
+    wire        keep = ~stage_bad[5];
+    wire [31:0] addend_i = {{8{rotated_i[23]}}, rotated_i} & {32{keep}};
+    wire [31:0] addend_q = {{8{rotated_q[23]}}, rotated_q} & {32{keep}};
+
+    always @(posedge clk) begin
+        if (stage_valid[5]) begin
+            total_i <= previous[63:32] + addend_i;
+            total_q <= previous[31:0] + addend_q;
+        end
+    end
+
+    assign psum_write_data = {total_i, total_q} & {64{~stage_dump[6]}};
+
+    assign total_valid = stage_valid[6] & stage_dump[6];
+    assign total_phase = stage_phase[6];
+    assign total_slice = stage_slice[6];
+    assign total_commit = stage_commit[6];
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(write_next && read_next));
+            assert (!(stage_valid[5] && !rotated_valid));
+        end
+    end
+
+endmodule

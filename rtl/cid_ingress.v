@@ -1,0 +1,145 @@
+// Sample bus edge registers and the three-entry skid buffer in front of the dispatcher.
+// smp_ready is a flop. Only the port's valid, first and last flags reach its input,
+// through two gates, because the bus leaves about 2.5 ns to the first flop. A first
+// flag that cannot be dispatched at once stalls the buffer, and ready falls until its
+// slice is free, letting through at most the beats already on their way.
+module cid_ingress (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        smp_valid,
+    output reg         smp_ready,
+    input  wire        smp_first,
+    input  wire        smp_last,
+    input  wire [2:0]  smp_tag,
+    input  wire [11:0] smp_i,
+    input  wire [11:0] smp_q,
+
+    input  wire        open,
+
+    output wire        head_valid,
+    output wire        head_first,
+    output wire        head_last,
+    output wire [2:0]  head_tag,
+    output wire [11:0] head_i,
+    output wire [11:0] head_q,
+    input  wire        head_pop
+);
+
+    localparam DEPTH = 3;
+    localparam WIDTH = 29;
+
+    // edge register
+    reg              edge_valid;
+    reg  [WIDTH-1:0] edge_beat;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_valid <= 1'b0;
+        end else begin
+            edge_valid <= smp_valid & smp_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (smp_valid & smp_ready) begin
+            edge_beat <= {smp_first, smp_last, smp_tag, smp_i, smp_q};
+        end
+    end
+
+    wire edge_first = edge_beat[28];
+    wire edge_last = edge_beat[27];
+
+    // burst state as seen at the port
+    // This is the only logic between the port and a flop. It lets ready fall right after
+    // the last beat of any length, and stay up through a gap just before it.
+    wire port_transfer = smp_valid & smp_ready;
+    reg  input_in_burst;
+    wire input_in_burst_next = port_transfer ? ((smp_first | input_in_burst) & ~smp_last) : input_in_burst;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_in_burst <= 1'b0;
+        end else begin
+            input_in_burst <= input_in_burst_next;
+        end
+    end
+
+    // skid buffer
+    reg  [WIDTH-1:0] entry [0:DEPTH-1];
+    reg  [1:0]       write_pointer;
+    reg  [1:0]       read_pointer;
+    reg  [1:0]       count;
+
+    wire push = edge_valid;
+    wire pop = head_pop & (count != 2'd0);
+    wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            count <= 2'd0;
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+            end
+            count <= count_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            entry[write_pointer] <= edge_beat;
+        end
+    end
+
+    wire [WIDTH-1:0] head = (read_pointer == 2'd0) ? entry[0] :
+                            (read_pointer == 2'd1) ? entry[1] : entry[2];
+
+    assign head_valid = count != 2'd0;
+    assign head_first = head[28];
+    assign head_last = head[27];
+    assign head_tag = head[26:24];
+    assign head_i = head[23:12];
+    assign head_q = head[11:0];
+
+    // first beats not yet taken by the dispatcher
+    reg  [1:0] queued_firsts;
+    wire       push_first = push & edge_first;
+    wire       pop_first = pop & head_first;
+    wire [1:0] queued_firsts_next = queued_firsts + {1'b0, push_first} - {1'b0, pop_first};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued_firsts <= 2'd0;
+        end else begin
+            queued_firsts <= queued_firsts_next;
+        end
+    end
+
+    // ready for the next cycle
+    // A beat may still arrive this cycle while ready is high, so it counts as stored.
+    // While a first beat waits for its slice, ready follows open.
+    wire [2:0] committed = {1'b0, count_next} + {2'b00, smp_ready};
+    wire room = committed <= 3'd2;
+    wire first_waiting = (queued_firsts_next != 2'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            smp_ready <= 1'b0;
+        end else begin
+            smp_ready <= room & ((input_in_burst_next & ~first_waiting) | open);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(push && count == DEPTH && !pop));
+        end
+    end
+
+endmodule

@@ -1,0 +1,212 @@
+// Power, peak and noise sum of each dump, with one context per slice.
+// One squarer serves I in the first cycle of the slot and Q in the second. It splits
+// the 32-bit operand into 10, 11 and 11 bits, forms the six chunk products in one
+// stage, pairs them in the next and adds the pairs in a third. The context of a slice
+// starts at phase 0 of its dump burst and is offered for commit after the last phase.
+module cid_power (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        total_valid,
+    input  wire [31:0] total_i,
+    input  wire [31:0] total_q,
+    input  wire [7:0]  total_phase,
+    input  wire [1:0]  total_slice,
+    input  wire        total_commit,
+
+    output reg         commit_valid,
+    output reg  [1:0]  commit_slice,
+    output wire [63:0] commit_peak,
+    output wire [7:0]  commit_phase,
+    output wire [63:0] commit_noise
+);
+
+    // operand of the squarer
+    reg         second_half;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_half <= 1'b0;
+        end else begin
+            second_half <= total_valid;
+        end
+    end
+
+    wire [31:0]        operand = second_half ? total_q : total_i;
+    wire signed [10:0] high = {operand[31], operand[31:22]};
+    wire signed [11:0] middle = {1'b0, operand[21:11]};
+    wire signed [11:0] low = {1'b0, operand[10:0]};
+
+    // chunk products
+    reg         product_valid;
+    reg         product_pair;
+    reg  [18:0] high_high;
+    reg  [21:0] middle_middle;
+    reg  [21:0] low_low;
+    reg  signed [21:0] high_middle;
+    reg  signed [21:0] high_low;
+    reg  [21:0] middle_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            product_pair <= 1'b0;
+        end else begin
+            product_valid <= total_valid | second_half;
+            product_pair <= second_half;
+        end
+    end
+
+    wire signed [21:0] high_square = high * high;
+    wire signed [23:0] middle_square = middle * middle;
+    wire signed [23:0] low_square = low * low;
+    wire signed [23:0] middle_low_product = middle * low;
+
+    always @(posedge clk) begin
+        high_high <= high_square[18:0];
+        middle_middle <= middle_square[21:0];
+        low_low <= low_square[21:0];
+        high_middle <= high * middle;
+        high_low <= high * low;
+        middle_low <= middle_low_product[21:0];
+    end
+
+    // pairs: bits from 0, from 22 and from 33
+    reg         pair_valid;
+    reg         pair_second;
+    reg  [34:0] low_pair;
+    reg  signed [23:0] middle_pair;
+    reg  signed [30:0] high_pair;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+            pair_second <= 1'b0;
+        end else begin
+            pair_valid <= product_valid;
+            pair_second <= product_pair;
+        end
+    end
+
+    always @(posedge clk) begin
+        low_pair <= {13'd0, low_low} + {middle_low, 12'd0};
+        middle_pair <= $signed({2'b00, middle_middle}) + $signed({high_low[21], high_low, 1'b0});
+        high_pair <= $signed({1'b0, high_high, 11'd0}) + $signed({{8{high_middle[21]}}, high_middle, 1'b0});
+    end
+
+    // squares
+    reg         square_valid;
+    reg  [63:0] square_i;
+    reg  [63:0] square_q;
+
+    wire [63:0] square = {29'd0, low_pair} +
+                         {{18{middle_pair[23]}}, middle_pair, 22'd0} +
+                         {high_pair, 33'd0};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_valid <= 1'b0;
+        end else begin
+            square_valid <= pair_valid & pair_second;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pair_valid & ~pair_second) begin
+            square_i <= square;
+        end
+        if (pair_valid & pair_second) begin
+            square_q <= square;
+        end
+    end
+
+    // attributes from the slot to the power register
+    reg  [7:0]  delay_phase [1:4];
+    reg  [1:0]  delay_slice [1:4];
+    reg         delay_commit [1:4];
+
+    integer k;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (k = 1; k <= 4; k = k + 1) begin
+                delay_phase[k] <= 8'd0;
+                delay_slice[k] <= 2'd0;
+                delay_commit[k] <= 1'b0;
+            end
+        end else begin
+            delay_phase[1] <= total_phase;
+            delay_slice[1] <= total_slice;
+            delay_commit[1] <= total_valid & total_commit;
+            for (k = 2; k <= 4; k = k + 1) begin
+                delay_phase[k] <= delay_phase[k-1];
+                delay_slice[k] <= delay_slice[k-1];
+                delay_commit[k] <= delay_commit[k-1];
+            end
+        end
+    end
+
+    // power
+    reg         power_valid;
+    reg  [63:0] power;
+    reg  [7:0]  power_phase;
+    reg  [1:0]  power_slice;
+    reg         power_commit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_valid <= 1'b0;
+            power_phase <= 8'd0;
+            power_slice <= 2'd0;
+            power_commit <= 1'b0;
+        end else begin
+            power_valid <= square_valid;
+            power_phase <= delay_phase[4];
+            power_slice <= delay_slice[4];
+            power_commit <= delay_commit[4];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (square_valid) begin
+            power <= square_i + square_q;
+        end
+    end
+
+    // peak and noise contexts
+    reg  [63:0] peak [0:3];
+    reg  [7:0]  peak_phase [0:3];
+    reg  [63:0] noise [0:3];
+
+    wire        opening = power_phase == 8'd0;
+    wire [63:0] context_peak = peak[power_slice];
+    wire        greater = power > context_peak;
+    wire [63:0] noise_term = {8'd0, power[63:8]};
+
+    always @(posedge clk) begin
+        if (power_valid) begin
+            if (opening | greater) begin
+                peak[power_slice] <= power;
+                peak_phase[power_slice] <= power_phase;
+            end
+            noise[power_slice] <= (opening ? 64'd0 : noise[power_slice]) + noise_term;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_valid <= 1'b0;
+            commit_slice <= 2'd0;
+        end else begin
+            commit_valid <= power_valid & power_commit;
+            if (power_valid & power_commit) begin
+                commit_slice <= power_slice;
+            end
+        end
+    end
+
+    assign commit_peak = peak[commit_slice];
+    assign commit_phase = peak_phase[commit_slice];
+    assign commit_noise = noise[commit_slice];
+
+endmodule
