@@ -47,8 +47,9 @@ accumulator adds it into the carrier's partial sum for that code phase. The
 last burst of an integration (the dump) sends each total to the power unit,
 which finds the peak and the noise, and the report queue takes the result.
 
-The sizing parameter ``LANES`` (L) is set in ``rtl/cid_config.vh``. It is 32
-as planned; the accepted range is 8 to 40.
+The sizing parameter ``LANES`` (L) is set in ``rtl/cid_config.vh``, within the
+accepted range of 8 to 40. It is 23, the value that brings the slice nearest
+its planned 27,000 cells (section Size), so a burst takes 12 passes.
 
 Throughput
 ----------
@@ -148,3 +149,58 @@ order). In ``shift`` both clock ports carry the 25 MHz shift clock, and
 ``test_mode`` holds every internal reset released. Clock gates are
 ``sg13g2_slgcp_1`` behind the wrapper ``cid_clock_gate``, with ``scan_en``
 on the test enable.
+
+Size
+----
+
+The first synthesis of ``cid_slice`` at L = 32 (slow corner, 8 ns, the grade's
+derates, registers kept as written) gave these counts. The lanes are the only
+unit that scales with L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - demodulator (of which matched filter 3,872, remodulator 4,741, table 629)
+     - 14,730
+     - 1,848
+   * - 32 lanes, with their clock gates (about 344 cells each)
+     - 10,999
+     - 2,816
+   * - residual registers, header and drain select
+     - 1,963
+     - 213
+   * - settings (shadow and bank-pair copies)
+     - 863
+     - 256
+   * - code generator
+     - 471
+     - 107
+   * - burst receive
+     - 317
+     - 102
+   * - pass control
+     - 161
+     - 44
+   * - slice level, reset synchronizer and SRAM wrappers
+     - 990
+     - --
+   * - slice
+     - 30,494
+     - 5,697
+
+The demodulator came out at the upper end of the architecture's estimate, as
+the design review's finding R8 expected. Everything but the lanes and the
+drain select is about 17,500 cells, and each lane with its share of the drain
+costs about 405, so L = 23 gives about 26,850 cells against 27,250 at L = 24.
+The throughput target is stated per pass, so it follows L: 12 passes and one
+burst every 1,613 cycles at most.
+
+The top's own units (slices as black boxes) came to 23,087 cells against the
+planned 22,000. Power, noise and peaks (9,176 against 6,000) hold four
+136-bit peak and noise contexts and a pipelined 32-bit squarer; collector and
+derotator (4,927 against 3,500) include 184 boundary registers on the four
+lane-sum buses, which the rule that every slice port is registered on both
+sides requires.
