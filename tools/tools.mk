@@ -52,9 +52,12 @@ EQUIV_WALL_SECONDS ?= 3600
 EQUIV_LEVELS = cid_slice cid_top
 EQUIV_CLOCKS_cid_slice = clk
 EQUIV_CLOCKS_cid_top = clk, pclk
-EQUIV_REFERENCE_FLAGS_cid_top = --blackbox cid_slice
-EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/synth/cid_slice.v
-EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/synth/cid_top.v
+# The last netlist of the flow has its scan chains stitched, so the scan outputs come off
+# the reference and off the netlist's copy, and scan_en is held at 0 in the job.
+EQUIV_REFERENCE_FLAGS_cid_slice = --remove-port scan_out
+EQUIV_REFERENCE_FLAGS_cid_top = --blackbox cid_slice --remove-port scan_out
+EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/place.v
+EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/place.v
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -69,7 +72,8 @@ $(BUILD)/%/equiv/in/ref.v: rtl/%.v $(wildcard rtl/*.v rtl/*.vh)
 define equiv_netlist
 $(BUILD)/$(1)/equiv/in/netlist.v: $$(EQUIV_NETLIST_$(1))
 	mkdir -p $$(@D)
-	cp $$< $$@
+	perl -0pe 's/(module\s+\w+\s*\([^;]*?)(,\s*scan_out\b|\bscan_out\s*,)/$$$$1/s; s/^(\s*)output\s+(\[\d+:0\]\s+)?scan_out;/$$$$1wire $$$$2scan_out;/m' $$< > $$@
+	grep -q 'wire .*scan_out;' $$@
 endef
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equiv_netlist,$(level))))
 
