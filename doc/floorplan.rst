@@ -1,0 +1,461 @@
+Floorplan
+=========
+
+The detector is laid out as four copies of one hardened slice, placed as two
+mirrored pairs above and below a horizontal spine that holds the top's own
+logic and SRAMs. A burst enters at the west end of the spine, the dispatcher
+sends it to a slice, and the lane sums come back to the centre of the spine,
+where all four slices have their pins. The report stream and APB leave
+through the 40 um channel between the two north slices. Everything below was
+derived from the data flow and from the first synthesis of the RTL, and is
+checked on every placement by ``flow/check_floorplan.tcl``.
+
+.. figure:: figures/cid_top_place.png
+   :width: 90%
+
+   The top after placement (``make place``), with the slices as abstracts,
+   from the trial placement below. The supply grid is left out of the
+   picture.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is sized from its placed standard-cell area at 62% utilization,
+counted as standard-cell area over the core area less the SRAMs. The figures
+come from run r01 (the trial placement in runs/), at 23 lanes. Placement
+grows the synthesized area by about 26% (scan flops, reset ties, repair
+buffers), a factor that we measured on a first placement at 32 lanes
+(516,640 to 655,169 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um2)
+     - Note
+   * - synthesized cells
+     - 448,101
+     - 26,989 cells, 4,858 of them registers
+   * - after the scan swap and placement repair
+     - 564,451
+     - scan flops, reset ties and repair buffers
+   * - core less SRAMs at 62%
+     - 910,400
+     -
+   * - four 512x32 SRAMs
+     - 318,880
+     - 416.64 x 191.34 um each
+   * - core
+     - 1,229,300
+     -
+
+A 1.6:1 die of 1419.36 x 887.04 um with a 4.8 um core margin gives
+1,230,974 um2 of core and 61.9% utilization. The width is a whole number of
+Metal2 tracks (0.48 um) and the height of Metal1 tracks (0.42 um), so the
+mirrored copies at the top still have their pins on the track grid. The slice
+is 1.26 mm2, a little above the architecture's 1.2 mm2 and below the 1.3 to
+1.4 mm2 that the design review expected at 32 lanes. The outline is fixed at RTL freeze, and until then it follows the
+synthesized area.
+
+Macros
+~~~~~~
+
+The four SRAMs form an unrotated 2 by 2 block in the north-west corner, away
+from the spine-facing (south) edge. Each bank pair (``smp_bank0`` with
+``rep_bank0``, and the same for bank 1) is read at one address during a pass,
+so a pair shares a column. The sample bank sits on top in R0 with its pins
+facing down, the replica bank below it in MX with its pins facing up, and the
+two read words meet in the 92 um gap between them. That gap holds the read
+flops, the bank multiplexers after them and the residual subtraction. The two
+columns are 40.32 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``smp_bank0/u_sram``
+     - R0
+     - 5.22, 687.96
+   * - ``smp_bank1/u_sram``
+     - R0
+     - 462.18, 687.96
+   * - ``rep_bank0/u_sram``
+     - MX
+     - 5.22, 404.46
+   * - ``rep_bank1/u_sram``
+     - MX
+     - 462.18, 404.46
+
+The floorplan script finds each SRAM by its master name and instance name, so
+nothing depends on the order of the netlist. Each SRAM has a placement
+keep-out of 2 um on its pin edge and 10 um on the other three, and the channel
+between the columns is blocked over both rows, because it carries only supply
+straps and through wires. The macro placer adds no halo of its own, since a
+40 um halo would have filled the read gap. The 40 um spacing between SRAMs is
+held by the check instead.
+
+The SRAM's clock to data is 7.2 ns of the 8 ns period at the slow corner with
+the end-of-life derate, so every flop that ``A_DOUT`` drives is put in a
+region 30 um deep along its SRAM's pin edge before global placement. The
+demodulator settles beneath the SRAM block along the south edge, and the lanes
+fill the east half up to the pins.
+
+Pins
+~~~~
+
+All 133 signal pins are on the south edge, starting 10 um from the south-east
+corner, which is the inner corner next to the die centre once the slice is
+placed. Pins come in pairs, one on Metal2 and one on Metal4 at the same x,
+with pairs 0.96 um apart, so the group is 64 um long. Going west from the
+corner the order is ``lsum_``, ``cfg_``, ``run_``, ``stat_``, ``bin_``, then
+clock, reset and scan. The supply pins are the TopMetal1 straps.
+
+Top
+---
+
+Die
+~~~
+
+The die follows from the slices and the spine. Across, it holds two slice
+widths and the channel between them. Up, it holds two slice heights, the spine
+and the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Reason
+   * - channel between the slices of a pair
+     - 39.84
+     - 83 tracks, at most 40 um
+   * - spine
+     - 513.24
+     - two 191.34 um SRAMs, a 92 um accumulator gap, about 20 um to each slice
+   * - north strip
+     - 39.90
+     - north ports run along it to the channel mouth
+   * - south margin
+     - 20.16
+     -
+   * - die height
+     - 2347.38
+     - 39.90 + 2 x 887.04 + 513.24 + 20.16
+   * - die width
+     - 3051.84
+     - 1.3 times the height
+   * - west and east margins
+     - 86.4 and 86.7
+     - what the 1.3:1 ratio leaves beside the slices
+
+The die is 7.16 mm2, against the architecture's estimate of 6.3 mm2. The ratio, not the logic, sets the side margins, and the
+spine height is set by the two stacked 512x64 SRAMs. A smaller die would need
+a lower spine, which those SRAMs do not allow.
+
+Slices and spine
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_slice0`` (north-west)
+     - R0
+     - 86.40, 1420.44
+   * - ``u_slice1`` (north-east)
+     - MY
+     - 1545.60, 1420.44
+   * - ``u_slice2`` (south-west)
+     - MX
+     - 86.40, 20.16
+   * - ``u_slice3`` (south-east)
+     - R180
+     - 1545.60, 20.16
+   * - ``psum0/u_sram``
+     - R0
+     - 421.86, 1209.60
+   * - ``psum1/u_sram``
+     - MX
+     - 421.86, 926.10
+   * - ``psum2/u_sram``
+     - R0
+     - 1846.02, 1209.60
+   * - ``psum3/u_sram``
+     - MX
+     - 1846.02, 926.10
+   * - ``rpt_queue/u_sram``
+     - MX
+     - 1318.02, 1103.76
+
+Each psum pair is stacked with the pin edges facing each other across the
+92 um gap that holds its accumulator. The centre block spans 320 um either
+side of the die centre, which keeps the psum SRAMs clear of the slices' pins
+at the inner corners. The report queue SRAM sits in the middle of the centre
+block with its pins facing north, toward the channel through which the
+reports leave. West of the psum pairs are the ingress and the dispatcher,
+and east of them is spare room. Standard cells are kept out of everything but
+the spine, with 5 um of keep-out along the slice edges. The same keep-outs as
+in the slice surround every SRAM, and the read flops of each SRAM are held at
+its pin edge in the same way.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - west
+     - ``clk``, ``rst_n``, ``smp_*``
+     - Metal3, 1.68 um apart, at the die's centre line
+   * - north
+     - ``rpt_*``, ``irq``, ``pclk``, ``presetn``, APB
+     - Metal2 and Metal4 pairs, one track (0.48 um) apart, over the channel mouth
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal3, 1.68 um apart, at the die's centre line
+
+The 125 north pins take 63 track positions, 30 um, so they all fit in the
+mouth of the channel and none has to run along the strip. The supply pins of
+the top are its TopMetal2 straps.
+
+Channel
+~~~~~~~
+
+Global routing cuts the capacity of Metal2 by 65%, of Metal3 by 50% and of
+Metal4 and Metal5 by 15%, which leaves room for pin access among the cells. At
+the top those cuts apply only over the spine (``flow/scripts/grt.tcl``). With
+them over the channel too, the channel has 29 Metal2 and 70 Metal4 tracks for
+its vertical wires, and the north ports need about 110 (some APB inputs,
+such as ``pprot``, drive nothing). The channel, the
+north strip and the margins hold no cells, so their tracks are left whole.
+
+.. list-table:: Global route of the placed top
+   :header-rows: 1
+
+   * - Run
+     - Capacity cuts
+     - Nets across the channel (Metal2, Metal4)
+     - Channel capacity (Metal2, Metal4)
+     - Over-capacity edges in the channel
+     - Over-capacity edges on the die
+   * - r00 (32 lanes)
+     - over the whole die
+     - 59, 61
+     - 29, 70
+     - 779 (6,082 tracks)
+     - 2,959 (14,059 tracks)
+   * - r00 (32 lanes)
+     - over the spine only
+     - 60, 60
+     - 83, 83
+     - 4 (4 tracks)
+     - 2,158 (7,972 tracks)
+   * - r01 (23 lanes)
+     - over the spine only
+     - 55, 65
+     - 83, 83
+     - 0
+     - 837 (1,571 tracks)
+
+The r00 routes were made on one placement. Of the edges that remained there,
+1,833 were horizontal ones in the accumulator gaps, at most 20 tracks over.
+The gap carries both SRAMs' 64-bit read and write words along its 784 um
+length, and timing-driven placement pulls the accumulator toward the centre
+block. In r01 the over-capacity edges fell to 837, all within the physical
+tracks (the router reports free tracks on every one of them). The detailed
+route will show whether the 92 um gap needs widening, which would raise the
+spine and the die with it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - Metal1
+     - rails on every row, 0.44 um
+     - rails on every row in the spine, 0.44 um
+   * - Metal5
+     - straps 2 um wide at a 20 um pitch across each SRAM
+     - the same across the psum and report SRAMs
+   * - TopMetal1
+     - straps 3.2 um wide at a 60 um pitch, the slice's supply pins
+     - straps 3.2 um at a 60 um pitch, cut around the slices
+   * - TopMetal2
+     -
+     - straps 4 um wide at a 60 um pitch over the whole die, the top's supply pins
+
+The rails join TopMetal1 through via stacks. An SRAM brings ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` up as vertical Metal4 bars, which the cell grid
+never reaches, so Metal5 straps cross them. At a 20 um pitch every bar is
+crossed at least twice, including the short ``VDD!`` bars (38.8 um) at the
+pin edge. The top's TopMetal2 straps cross the slices' TopMetal1 pins and
+join them through a macro grid that has only the connection between the two
+layers. ``check_power_grid`` finds every shape of ``VDD`` and ``VSS``
+connected at both levels.
+
+The 3% static drop is shared as 1.5% in the slice and 1.5% at the top. For the
+estimate below we assume 60 mW for a slice and 40 mW for the top's own logic
+at 1.2 V, which the power run of the sign-off will replace.
+
+.. list-table:: Estimated static drop
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+     - Share
+   * - slice Metal1 rail, 60 um between straps
+     - 0.04 mV
+     - 1.5% in the slice
+   * - slice via stack, Metal1 to TopMetal1
+     - 0.14 mV
+     - 1.5% in the slice
+   * - top TopMetal2 strap across the die, fed at both ends
+     - 8.3 mV (0.7%)
+     - 1.5% at the top
+
+For the via stack we take one cut a level, 8.4 Ohm from the kit's via
+values, carrying the current of 60 um of rail. For the strap, the die draws about 230 mA spread over 40 VDD straps, and one
+strap of 3180 um at 3.6 mOhm/um fed at both ends drops
+I R / 8 = 5.8 mA x 11.5 Ohm / 8. The slice's share is almost unused because
+its straps are fed along their whole length from above, so a wider strap
+pitch would serve the slice. It is kept at 60 um to match the top's straps.
+
+Scan
+----
+
+Every flop is replaced by ``sg13g2_sdfrbp`` right after the floorplan, before
+the grid (``scan_swap.tcl``). After a first global placement the chains are
+stitched by location (``scan_stitch.tcl``). The flops of each clock are put in
+a serpentine order over bands of ten rows and cut into that clock's chains.
+A synchronizer's first stage is always followed by its own second stage, so
+no chain ends on it and no first stage gets a second load. Placement repair
+builds the buffer tree of ``scan_en``, which the repair hook holds to eight
+loads a net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+   * - slice
+     - 0 to 3
+     - ``clk``
+     - 1,424, 1,424, 1,424, 1,425
+   * - top
+     - 0 to 2
+     - ``clk``
+     - 1,235, 1,235, 1,236
+   * - top
+     - 3
+     - ``pclk``
+     - 536
+
+Top chains 4 to 19 are the slices' own, wired through the slice ports. Each
+stitch writes ``scan_chains.txt`` beside the placed design, with one line a
+flop, for the scan shift simulation.
+
+Checks
+------
+
+``make layout_check`` runs ``flow/check_floorplan.tcl`` on each level's
+placed DEF and on the settings that the flow resolved. It fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - outline ratio
+     - 1.6:1 for the slice, 1.3:1 for the top, within 0.5%
+   * - slice utilization
+     - 62 +/- 2%, cells over the core less the macros
+   * - macro orientation
+     - SRAMs in R0 or MX, slices R0, MY, MX and R180 as above
+   * - pin edges
+     - bank pairs and psum pairs face each other, R0 above MX
+   * - SRAM spacing
+     - at least 40 um between SRAMs
+   * - slice channels
+     - at most 40 um
+   * - keep-outs
+     - no cell within 2 um of an SRAM's pin edge or 10 um of its other edges, no top cell outside the spine
+   * - pin sides and layers
+     - as in the pin tables, signals on Metal2 to Metal4, supply on TopMetal1 (slice) or TopMetal2 (top)
+   * - routing layers and settings
+     - signals within Metal1 to Metal5, tracks at 0.48 and 0.42 um, the capacity cuts above, fill without decap, clock tree clusters of at most 8, hold margin at least 0.1 ns
+   * - scan
+     - every register a scan flop, each chain traced from ``scan_in`` to ``scan_out`` through buffers and inverters, one clock a chain, no chain ending on a synchronizer's first stage, every scan flop on a chain, ``scan_en`` nets at most 8 loads
+
+The check was seen to fail in run r00 on the first placement of the slice, in a
+1440 x 900 um outline taken from the architecture's estimates, at 69.1%
+utilization. It also failed on a copy of a later placement with
+``smp_bank1`` turned to MX, where it reported the pair's pin edges and 27
+cells in the keep-out.
+
+Trial placement
+---------------
+
+These figures come from run r01 (``make place layout_check`` from a clean
+build folder, LANES = 23). Slack is at the slow corner with ideal clocks,
+placement parasitics and the grade's derates, so hold is not repaired yet.
+The top is timed with the slice's abstract views, written from the placed
+slice, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (synthesis)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+   * - slice
+     - 26,989
+     - 61.9%
+     - +0.371
+     - 0
+     - -0.462
+   * - top
+     - 23,605
+     - 35.9% of the core less macros (505,307 um2 of cells)
+     - +0.330
+     - 0
+     - -0.458
+
+At both levels the worst setup path runs from an SRAM's ``A_DOUT`` into its
+read flop, as the architecture expected. Global placement is timing-driven.
+In r00, without that, the derotator's multiplies at the top were spread over
+the spine and missed the period by 1.335 ns (TNS -9.2 ns), and the slice had
++0.172 ns. The early clock branch for the SRAMs will add about 0.5 ns there
+once the tree is built.
+
+Open items
+----------
+
+* The clock tree, routing, fill and the views from a routed slice are not run
+  yet. ``cts.tcl`` re-reads the constraints and repairs after the tree, but has
+  not been run, and the early clock branch for the SRAM clock pins is not
+  written.
+* No antenna diodes are placed at the slices' inputs at the top yet.
+* At the top, 100 crossings of TopMetal1 straps with Metal1 rails next to the
+  SRAMs get no via, and the rails beside the slices and the report SRAM have
+  no via over two strap pitches (two slices and the report SRAM). Those rails lie in the keep-outs and feed no
+  cell, but the grid check of the sign-off has not been run on them.
+* The static drop above is an estimate from assumed power, not an analysis.

@@ -1,0 +1,488 @@
+# Placed design and flow settings against the floorplan and scan targets
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# The flow's settings as it resolved them. Only the lines needed are read,
+# because some platform values are not quoted for Tcl.
+set settings [open $::env(VARS)]
+while {[gets $settings line] >= 0} {
+  if {[regexp {^set env\((MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FILL_CELLS|CTS_CLUSTER_SIZE|HOLD_SLACK_MARGIN|FASTROUTE_TCL)\) "(.*)"$} $line -> name value]} {
+    set ::env($name) $value
+  }
+}
+close $settings
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set design [$block getName]
+set failures 0
+
+proc verdict {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set dx [expr {max($bx1 - $ax2, $ax1 - $bx2, 0.0)}]
+  set dy [expr {max($by1 - $ay2, $ay1 - $by2, 0.0)}]
+  return [expr {max($dx, $dy)}]
+}
+
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_x1 die_y1 die_x2 die_y2
+set die_w [expr {$die_x2 - $die_x1}]
+set die_h [expr {$die_y2 - $die_y1}]
+lassign $core core_x1 core_y1 core_x2 core_y2
+set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+
+set srams {}
+set slices {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    lappend srams $inst
+  } elseif {[$master getName] eq "cid_slice"} {
+    lappend slices $inst
+  } elseif {![$master isBlock] && ![string match sg13g2_fill* [$master getName]]
+             && ![string match sg13g2_decap* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+
+# Outline
+if {$design eq "cid_slice"} {
+  set ratio_target 1.6
+} else {
+  set ratio_target 1.3
+}
+set ratio [expr {$die_w / $die_h}]
+verdict [expr {abs($ratio / $ratio_target - 1.0) <= 0.005}] \
+  "outline [format %.2f $die_w] x [format %.2f $die_h] um, ratio [format %.4f $ratio] against $ratio_target"
+
+# Utilization of the slice, standard cells over the core less the macros
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst [concat $srams $slices] {
+  set box [box_um [$inst getBBox]]
+  set macro_area [expr {$macro_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set utilization_text "utilization [format %.1f $utilization]% ([format %.0f $cell_area] um2 of cells,\
+ [format %.0f $core_area] um2 of core, [format %.0f $macro_area] um2 of macros)"
+if {$design eq "cid_slice"} {
+  verdict [expr {$utilization >= 60.0 && $utilization <= 64.0}] "$utilization_text, target 62 +/- 2"
+} else {
+  puts "INFO $utilization_text"
+}
+
+# Placement
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+verdict [expr {$unplaced == 0}] "$unplaced instances unplaced"
+
+# SRAMs unrotated, pin edges facing each other across a gap
+set sram_boxes {}
+foreach inst $srams {
+  set orient [$inst getOrient]
+  set box [box_um [$inst getBBox]]
+  lappend sram_boxes [list [$inst getName] $orient $box]
+  verdict [expr {$orient in {R0 MX}}] "[$inst getName] orientation $orient (R0 or MX)"
+  set inside [expr {[lindex $box 0] >= $core_x1 - 0.01 && [lindex $box 1] >= $core_y1 - 0.01
+                    && [lindex $box 2] <= $core_x2 + 0.01 && [lindex $box 3] <= $core_y2 + 0.01}]
+  verdict $inside "[$inst getName] inside the core"
+}
+foreach first $sram_boxes {
+  foreach second $sram_boxes {
+    lassign $first name_a orient_a box_a
+    lassign $second name_b orient_b box_b
+    if {[string compare $name_a $name_b] >= 0} {
+      continue
+    }
+    set distance [gap $box_a $box_b]
+    verdict [expr {$distance >= 40.0 - 0.01}] "$name_a to $name_b [format %.2f $distance] um apart (at least 40)"
+  }
+}
+
+proc facing_pair {upper lower} {
+  global sram_boxes
+  foreach entry $sram_boxes {
+    lassign $entry name orient box
+    if {[regexp "^${upper}\[./\]" $name]} {
+      set top [list $orient $box]
+    }
+    if {[regexp "^${lower}\[./\]" $name]} {
+      set bottom [list $orient $box]
+    }
+  }
+  lassign $top top_orient top_box
+  lassign $bottom bottom_orient bottom_box
+  set space [expr {[lindex $top_box 1] - [lindex $bottom_box 3]}]
+  set aligned [expr {abs([lindex $top_box 0] - [lindex $bottom_box 0]) < 0.01}]
+  verdict [expr {$top_orient eq "R0" && $bottom_orient eq "MX" && $aligned && $space >= 40.0}] \
+    "$upper ($top_orient) faces $lower ($bottom_orient) across [format %.2f $space] um"
+}
+
+# Keep-outs around every SRAM, 2 um on the pin edge and 10 um on the others
+set keepouts {}
+foreach entry $sram_boxes {
+  lassign $entry name orient box
+  lassign $box x1 y1 x2 y2
+  if {$orient eq "R0"} {
+    lappend keepouts [list $name [list [expr {$x1 - 10}] [expr {$y1 - 2}] [expr {$x2 + 10}] [expr {$y2 + 10}]]]
+  } else {
+    lappend keepouts [list $name [list [expr {$x1 - 10}] [expr {$y1 - 10}] [expr {$x2 + 10}] [expr {$y2 + 2}]]]
+  }
+}
+
+if {$design eq "cid_slice"} {
+  facing_pair smp_bank0 rep_bank0
+  facing_pair smp_bank1 rep_bank1
+  set block_x2 0.0
+  set block_y1 $die_h
+  foreach entry $sram_boxes {
+    set block_x2 [expr {max($block_x2, [lindex $entry 2 2])}]
+    set block_y1 [expr {min($block_y1, [lindex $entry 2 1])}]
+  }
+  verdict [expr {$block_x2 < $die_w / 2 + 200 && $block_y1 > $die_h / 3}] \
+    "SRAM block in the north-west corner, east edge at [format %.1f $block_x2] um, south edge at [format %.1f $block_y1] um"
+} else {
+  facing_pair psum0 psum1
+  facing_pair psum2 psum3
+
+  # Slices as two mirrored pairs around the spine
+  set expected {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
+  set slice_box [dict create]
+  foreach inst $slices {
+    dict set slice_box [$inst getName] [box_um [$inst getBBox]]
+    set want [dict get $expected [$inst getName]]
+    verdict [expr {[$inst getOrient] eq $want}] "[$inst getName] orientation [$inst getOrient] ($want)"
+  }
+  foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set channel [expr {[lindex [dict get $slice_box $east] 0] - [lindex [dict get $slice_box $west] 2]}]
+    verdict [expr {$channel > 0 && $channel <= 40.0}] "channel $west-$east [format %.2f $channel] um (at most 40)"
+  }
+  set north_y1 [lindex [dict get $slice_box u_slice0] 1]
+  set south_y2 [lindex [dict get $slice_box u_slice2] 3]
+  verdict [expr {[lindex [dict get $slice_box u_slice1] 1] == $north_y1 && $north_y1 > $die_h / 2
+                 && [lindex [dict get $slice_box u_slice0] 0] < $die_w / 2}] "u_slice0 and u_slice1 form the north pair"
+  set spine_area [expr {($core_x2 - $core_x1) * ($north_y1 - $south_y2)}]
+  set spine_macros 0.0
+  foreach entry $sram_boxes {
+    lassign [lindex $entry 2] x1 y1 x2 y2
+    set spine_macros [expr {$spine_macros + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  puts "INFO spine [format %.2f [expr {$north_y1 - $south_y2}]] um between the pairs,\
+ cells fill [format %.1f [expr {100.0 * $cell_area / ($spine_area - $spine_macros)}]]% of it less its SRAMs"
+
+  # Top cells only in the spine
+  set outside 0
+  foreach inst $cells {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    if {$y1 < $south_y2 - 0.01 || $y2 > $north_y1 + 0.01} {
+      incr outside
+    }
+  }
+  verdict [expr {$outside == 0}] "$outside top-level cells outside the spine"
+}
+
+set intruders 0
+foreach inst $cells {
+  set box [box_um [$inst getBBox]]
+  foreach entry $keepouts {
+    if {[overlap $box [lindex $entry 1]]} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "INFO [$inst getName] lies in the keep-out of [lindex $entry 0]"
+      }
+    }
+  }
+}
+verdict [expr {$intruders == 0}] "$intruders cells inside SRAM keep-outs"
+
+# Pin sides
+proc edge_of {bpin} {
+  global die_w die_h
+  lassign [box_um [lindex [$bpin getBoxes] 0]] x1 y1 x2 y2
+  if {$y2 >= $die_h - 0.01} {
+    return north
+  } elseif {$y1 <= 0.01} {
+    return south
+  } elseif {$x1 <= 0.01} {
+    return west
+  } elseif {$x2 >= $die_w - 0.01} {
+    return east
+  }
+  return inside
+}
+
+proc wanted_edge {name} {
+  global design
+  if {$design eq "cid_slice"} {
+    return south
+  }
+  foreach {pattern edge} {clk west rst_n west smp_* west rpt_* north irq north pclk north presetn north
+                          scan_* east test_mode east p* north} {
+    if {[string match $pattern $name]} {
+      return $edge
+    }
+  }
+  return unknown
+}
+
+set misplaced {}
+set supply_layers {}
+set corner_distance 0.0
+foreach bterm [$block getBTerms] {
+  set type [[$bterm getNet] getSigType]
+  foreach bpin [$bterm getBPins] {
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      if {[lsearch -exact $supply_layers $layer] < 0} {
+        lappend supply_layers $layer
+      }
+      continue
+    }
+    set edge [edge_of $bpin]
+    if {$edge ne [wanted_edge [$bterm getName]] || $layer ni {Metal2 Metal3 Metal4}} {
+      lappend misplaced "[$bterm getName] $edge $layer"
+    }
+    if {$design eq "cid_slice"} {
+      set x [um [[lindex [$bpin getBoxes] 0] xMin]]
+      set corner_distance [expr {max($corner_distance, $die_w - $x)}]
+    }
+  }
+}
+verdict [expr {[llength $misplaced] == 0}] "[llength $misplaced] signal pins off their edge or layer [lrange $misplaced 0 4]"
+if {$design eq "cid_slice"} {
+  verdict [expr {$corner_distance <= 300.0}] "slice pins within [format %.1f $corner_distance] um of the inner corner (at most 300)"
+  set supply_layer TopMetal1
+} else {
+  set supply_layer TopMetal2
+}
+verdict [expr {$supply_layers eq $supply_layer}] "supply pins on $supply_layers ($supply_layer)"
+
+# Routing layers and the flow's settings
+verdict [expr {$::env(MIN_ROUTING_LAYER) in {Metal1 Metal2} && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] \
+  "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (within Metal1 to Metal5)"
+set decaps [lsearch -all -inline $::env(FILL_CELLS) *decap*]
+verdict [expr {[llength $decaps] == 0}] "fill cells without decap ($::env(FILL_CELLS))"
+verdict [expr {$::env(CTS_CLUSTER_SIZE) <= 8}] "clock tree cluster size $::env(CTS_CLUSTER_SIZE) (at most 8)"
+verdict [expr {$::env(HOLD_SLACK_MARGIN) >= 0.1}] "hold slack margin $::env(HOLD_SLACK_MARGIN) (at least 0.1)"
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set pitches {}
+  foreach {origin count step} [$grid getGridPatternX 0] {}
+  lappend pitches [um [lindex [$grid getGridPatternX 0] 2]]
+  lappend pitches [um [lindex [$grid getGridPatternY 0] 2]]
+  verdict [expr {abs([lindex $pitches 0] - 0.48) < 0.001 && abs([lindex $pitches 1] - 0.42) < 0.001}] \
+    "$layer tracks at $pitches um (0.48 0.42)"
+}
+
+source $::env(FASTROUTE_TCL)
+foreach {layer wanted} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+  set adjustment [[$tech findLayer $layer] getLayerAdjustment]
+  verdict [expr {abs($adjustment - $wanted) < 0.001}] "$layer global-route adjustment $adjustment ($wanted)"
+}
+
+# Scan: every flop a scan flop, chains traced from scan_in to scan_out
+set plain {}
+set scan_flops [dict create]
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[string match sg13g2_sdfrbp* [$master getName]]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[$master isSequential] && ![string match *slgcp* [$master getName]]} {
+    lappend plain [$inst getName]
+  }
+}
+verdict [expr {[llength $plain] == 0}] "[llength $plain] registers without scan [lrange $plain 0 4]"
+
+# A cell with one signal input and one output (buffer, inverter, delay cell)
+# passes the chain on, which repair may put anywhere on it
+proc repeater_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
+    return "NULL"
+  }
+  set inputs 0
+  set output "NULL"
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [expr {$inputs == 1 ? $output : "NULL"}]
+}
+
+proc loads_through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [repeater_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+if {$design eq "cid_slice"} {
+  set chain_clocks {0 clk 1 clk 2 clk 3 clk}
+} else {
+  set chain_clocks {0 clk 1 clk 2 clk 3 pclk}
+}
+dict for {chain clock} $chain_clocks {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  set broken ""
+  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+    set next "NULL"
+    foreach load [loads_through_buffers $net] {
+      if {[string match *BTerm* $load]} {
+        if {[$load getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "SCD"} {
+        set inst [$load getInst]
+        if {$next ne "NULL"} {
+          set broken "fans out at [$inst getName]"
+        }
+        set next $inst
+      }
+    }
+    if {$ended || $next eq "NULL"} {
+      break
+    }
+    if {[dict get $scan_flops [$next getName]] != 0} {
+      set broken "loops at [$next getName]"
+      break
+    }
+    dict set scan_flops [$next getName] 1
+    set flop_clock [clock_port $next]
+    if {[lsearch -exact $clocks $flop_clock] < 0} {
+      lappend clocks $flop_clock
+    }
+    set last [$next getName]
+    set net [[$next findITerm Q] getNet]
+    incr length
+  }
+  verdict [expr {$ended && $broken eq "" && $length > 0}] "chain $chain: $length flops from scan_in to scan_out $broken"
+  verdict [expr {$clocks eq $clock}] "chain $chain clocked by $clocks ($clock)"
+  verdict [expr {![regexp {[./]stage1(\y|_reg)} $last]}] "chain $chain ends on $last, not a synchronizer's first stage"
+}
+set unchained 0
+dict for {name seen} $scan_flops {
+  if {!$seen} {
+    incr unchained
+  }
+}
+verdict [expr {$unchained == 0}] "$unchained scan flops on no chain"
+
+# Scan enable buffer tree
+set nets [list [[$block findBTerm scan_en] getNet]]
+set worst 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set output [repeater_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  set worst [expr {max($worst, $loads)}]
+}
+verdict [expr {$worst <= 8}] "scan_en tree, at most $worst loads on a net (8)"
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAILED: $failures"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

@@ -1,0 +1,48 @@
+# Flow results against signoff/pending: negative slack of a stage fails unless listed
+# Usage: tclsh flow/check_pending.tcl PENDING LEVEL:STAGE:REPORT ...
+
+lassign $argv pending_file
+set listed {}
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend listed [lindex [split $line] 0]
+  }
+  close $channel
+}
+
+set failures 0
+foreach item [lrange $argv 1 end] {
+  lassign [split $item :] level stage report
+  if {![file exists $report]} {
+    puts "FAIL $level $stage: no report $report"
+    incr failures
+    continue
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    puts "FAIL $level $stage: no setup slack in $report"
+    incr failures
+    continue
+  }
+  set key "flow_${stage}_slack_$level"
+  if {$slack < 0 && [lsearch -exact $listed $key] < 0} {
+    puts "FAIL $level $stage: setup slack $slack ns, and $key is not in $pending_file"
+    incr failures
+  } elseif {$slack < 0} {
+    puts "OPEN $level $stage: setup slack $slack ns, listed as $key"
+  } else {
+    puts "PASS $level $stage: setup slack $slack ns"
+  }
+}
+if {$failures > 0} {
+  puts "pending check: $failures failed"
+  exit 1
+}
+puts "pending check: passed"

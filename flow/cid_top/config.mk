@@ -1,0 +1,19 @@
+# Top level with the four slices as hardened blocks
+
+export DESIGN_NAME = cid_top
+export DESIGN_NICKNAME = cid_top
+export SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export BLOCK_LEFS = $(SLICE_VIEWS)/cid_slice.lef
+export BLOCK_SLOW_VIEWS = $(SLICE_VIEWS)/cid_slice_slow.lib
+export BLOCK_FAST_VIEWS = $(SLICE_VIEWS)/cid_slice_fast.lib
+
+include $(FLOW_ROOT)/common.mk
+
+# Die 1.3:1, from two slice widths and the channel across, two slice heights and the spine up
+export DIE_AREA = 0 0 3051.84 2347.38
+export CORE_AREA = 4.80 5.04 3047.04 2342.34
+export PLACE_DENSITY = 0.60
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl

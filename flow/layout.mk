@@ -1,0 +1,135 @@
+# Floorplan, placement and abstract views of the slice and the top
+# The tools' make include supplies FLOW_MAKE (the stock flow on the router) and ROUTER.
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_BUILD = $(abspath $(BUILD))
+
+LAYOUT_LEVELS = cid_slice cid_top
+LAYOUT_SCRIPTS = $(ROOT)/flow/scripts
+SLICE_VIEWS = $(BUILD)/cid_slice/views
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# Synthesis leaves each level's functional constraints beside its netlist
+SDC_cid_slice ?= $(BUILD)/cid_slice/synth/cid_slice.sdc
+SDC_cid_top ?= $(BUILD)/cid_top/synth/cid_top.sdc
+
+SLOW_LIBS_cid_slice = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS_cid_top = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                    $(SLICE_VIEWS)/cid_slice_slow.lib
+
+LEFS_cid_slice = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
+                 $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
+               $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+               $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+               $(SLICE_VIEWS)/cid_slice.lef
+
+# Stage inputs, hashed so that a stage reruns when their content changes
+FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
+                    tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
+FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
+                             $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
+FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
+                           $(ROOT)/flow/cid_top/config.mk $(FLOORPLAN_SCRIPTS) \
+                           $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/cid_slice_slow.lib \
+                           $(SLICE_VIEWS)/cid_slice_fast.lib
+
+.PHONY: layout floorplan place abstract layout_check FORCE
+layout: place layout_check $(BUILD)/cid_top/route_estimate.txt
+floorplan: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/floorplan.def)
+place: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/place.png)
+abstract: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib
+layout_check: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/floorplan_check.txt)
+
+# A stamp changes only when the hash of its inputs does
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level_rules
+$(1)_RESULTS = $(LAYOUT_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+$(1)_OBJECTS = $(LAYOUT_BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base
+$(1)_FLOW = $(FLOW_MAKE) --no-print-directory \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_ROOT=$(ROOT)/flow \
+    WORK_HOME=$(LAYOUT_BUILD)/$(1)/orfs SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+    SDC_FILE=$(abspath $(SDC_$(1))) CLOCKED_SDC=$(abspath $(SDC_$(1))) \
+    -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+$(1)_SAVE_DEF = ODB=$$@.odb DEF=$$@ $(ROUTER) $(LAYOUT_SCRIPTS)/save_def.tcl
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v FORCE
+	$$(call content_stamp,$$(FLOORPLAN_INPUTS_$(1)))
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.stamp FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/floorplan.stamp $$(PLACE_SCRIPTS))
+
+# Floorplan: outline, macros, pins, scan flops and the power grid
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
+	rm -rf $$($(1)_RESULTS) $$($(1)_OBJECTS) $(BUILD)/$(1)/orfs/logs $(BUILD)/$(1)/orfs/reports
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SDC_$(1)))" > $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) vars floorplan
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@.odb
+	$$($(1)_SAVE_DEF)
+
+# Placement: scan stitch, global placement, repair and detailed placement
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/floorplan.def
+	rm -f $$($(1)_RESULTS)/3_*
+	$$($(1)_FLOW) place
+	cp $$($(1)_RESULTS)/3_place.odb $$@.odb
+	cp $(LAYOUT_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	$$($(1)_SAVE_DEF)
+	ODB=$$@.odb LIBS="$(SLOW_LIBS_$(1))" SDC=$(SDC_$(1)) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/report_slack.tcl > $(BUILD)/$(1)/place_slack.txt
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def $(LAYOUT_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_$(1))" DEF=$$< PNG=$$@ \
+	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
+
+$(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/place.def $(ROOT)/flow/check_floorplan.tcl
+	LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)/place.def VARS=$$($(1)_OBJECTS)/vars.tcl \
+	  $(ROUTER) $(ROOT)/flow/check_floorplan.tcl > $$@.log 2>&1 \
+	  || { cat $$@.log; exit 1; }
+	mv $$@.log $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_rules,$(level))))
+
+$(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef
+
+# Slice views for the top, written from the placed slice until it routes. Each
+# corner has a session of its own, so that each view keeps its own delays.
+$(SLICE_VIEWS)/cid_slice.lef: $(BUILD)/cid_slice/place.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice)
+	mkdir -p $(@D)
+	CORNER=slow ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/slow.log 2>&1
+	CORNER=typ ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/typ.log 2>&1
+	CORNER=fast ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/fast.log 2>&1
+$(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib: $(SLICE_VIEWS)/cid_slice.lef
+
+# Global route of the placed top, for the channel between the north slices
+$(BUILD)/cid_top/route_estimate.txt: $(BUILD)/cid_top/place.def $(LAYOUT_SCRIPTS)/route_estimate.tcl \
+                                      $(LAYOUT_SCRIPTS)/fastroute.tcl $(LAYOUT_SCRIPTS)/grt.tcl
+	ODB=$(BUILD)/cid_top/place.def.odb OUT=$(BUILD)/cid_top/route_estimate \
+	  FASTROUTE_TCL=$(LAYOUT_SCRIPTS)/fastroute.tcl PRE_GLOBAL_ROUTE_TCL=$(LAYOUT_SCRIPTS)/grt.tcl \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/route_estimate.tcl \
+	  > $(BUILD)/cid_top/route_estimate.log 2>&1 || { tail -30 $(BUILD)/cid_top/route_estimate.log; exit 1; }
+	grep -A40 "GRT-9010\|channel" $(BUILD)/cid_top/route_estimate.log > $@
+
+# Netlist of each placed level, the last of the flow so far
+define placed_netlist
+$(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.def $(LAYOUT_SCRIPTS)/write_netlist.tcl
+	ODB=$(BUILD)/$(1)/place.def.odb OUT=$$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $$@.log 2>&1
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call placed_netlist,$(level))))

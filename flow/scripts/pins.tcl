@@ -1,0 +1,108 @@
+# Signal pins of both levels, placed by interface
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+# Hooks are sourced inside a procedure, so what the procedures share is global
+set ::die_w [expr {[$die dx] / double($dbu)}]
+set ::die_h [expr {[$die dy] / double($dbu)}]
+set track_x 0.48
+set track_y 0.42
+
+# Ports whose names match the patterns, bits in ascending order
+proc ports_of {args} {
+  set names {}
+  foreach pattern $args {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [[$bterm getNet] getSigType] ne "POWER"
+          && [[$bterm getNet] getSigType] ne "GROUND"} {
+        lappend group $name
+      }
+    }
+    foreach name [lsort -dictionary $group] {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+# One pin per slot along an edge. Slots alternate over the given layers, so
+# with two layers a pair of pins shares each slot.
+proc place_along {names layers slots edge} {
+  set count [llength $layers]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % $count}]]
+    set position [lindex $slots [expr {$index / $count}]]
+    if {$position eq ""} {
+      utl::error FLW 10 "no slot left for pin $name on the $edge edge"
+    }
+    if {$edge eq "north" || $edge eq "south"} {
+      set size {0.24 0.84}
+      set location [list $position [expr {$edge eq "north" ? $::die_h : 0.0}]]
+    } else {
+      set size {0.84 0.24}
+      set location [list [expr {$edge eq "east" ? $::die_w : 0.0}] $position]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+proc slots_from {start step count} {
+  set slots {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend slots [expr {$start + $k * $step}]
+  }
+  return $slots
+}
+
+if {$::env(DESIGN_NAME) eq "cid_slice"} {
+
+  # Spine-facing (south) edge, from the inner (east) corner westward. Lane
+  # sums and settings come first because the collector and the APB side sit
+  # nearest the corner at the top.
+  set names [ports_of lsum_* cfg_* run_* stat_* bin_* clk rst_n test_mode scan_en scan_in* scan_out*]
+  set corner_x [expr {floor(($::die_w - 10.0) / $track_x) * $track_x}]
+  set slots [slots_from $corner_x [expr {-2 * $track_x}] [llength $names]]
+  place_along $names {Metal2 Metal4} $slots south
+
+} elseif {$::env(DESIGN_NAME) eq "cid_top"} {
+
+  # West edge, inside the spine
+  set centre_y [expr {$::die_h / 2}]
+  set names [ports_of clk rst_n smp_*]
+  set pitch [expr {4 * $track_y}]
+  set start [expr {round(($centre_y - [llength $names] * $pitch / 2) / $track_y) * $track_y}]
+  place_along $names {Metal3} [slots_from $start $pitch [llength $names]] west
+
+  # North edge over the mouth of the channel between the north slices, one
+  # track apart on Metal2 and Metal4. Slots outside the mouth lie on the strip
+  # above the slices, nearest first.
+  set names [ports_of rpt_* irq pclk presetn p*]
+  set slot_count [expr {([llength $names] + 1) / 2}]
+  set mouth_centre [expr {round($::die_w / 2 / $track_x) * $track_x}]
+  set slots {}
+  for {set k 0} {$k < $slot_count} {incr k} {
+    set offset [expr {($k % 2 == 0 ? 1 : -1) * (($k + 1) / 2)}]
+    lappend slots [expr {$mouth_centre + $offset * $track_x}]
+  }
+  place_along $names {Metal2 Metal4} [lsort -real $slots] north
+
+  # Scan on the east edge, inside the spine
+  set names [ports_of scan_en test_mode scan_in* scan_out*]
+  set start [expr {round(($centre_y - [llength $names] * $pitch / 2) / $track_y) * $track_y}]
+  place_along $names {Metal3} [slots_from $start $pitch [llength $names]] east
+}
+
+# Fixed, so that the pin placer of the placement stage leaves them alone
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}

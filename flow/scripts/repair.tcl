@@ -1,0 +1,53 @@
+# Setup repair before the clock tree, and the scan enable tree
+
+# Scan enable tree from its port: the nets, and the largest number of loads on one
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set tree {}
+  set worst 0
+  set enables 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree $net
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCE"} {
+        incr enables
+      } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    set worst [expr {max($worst, $loads)}]
+  }
+  return [list $tree $worst $enables]
+}
+
+# scan_en is held at 0 in the functional constraints, so setup repair sees the
+# tree that repair_design built as idle and would take its buffers out.
+lassign [scan_enable_tree] tree worst enables
+foreach net $tree {
+  $net setDoNotTouch 1
+}
+
+repair_timing -setup -setup_margin 0.0 -skip_last_gasp
+
+foreach net $tree {
+  $net setDoNotTouch 0
+}
+
+lassign [scan_enable_tree] tree worst enables
+if {$worst > 8} {
+  utl::error FLW 50 "a net of the scan_en tree drives $worst pins"
+}
+utl::info FLW 51 "scan_en reaches $enables scan enables, at most $worst loads a net"

@@ -1,0 +1,14 @@
+# Placed slack at the slow corner
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

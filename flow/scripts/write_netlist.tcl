@@ -1,0 +1,3 @@
+# Netlist of a stage's database
+read_db $::env(ODB)
+write_verilog $::env(OUT)
