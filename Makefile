@@ -1,0 +1,47 @@
+# Carrier-ID detector: model checks, simulation, synthesis, layout and sign-off
+
+BUILD ?= build
+SIGNOFF ?= signoff
+LEVELS = cid_slice cid_top
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+include tests/tests.mk
+
+.PHONY: all test ci function early equiv-ci signoff pending-check
+
+all: place
+
+# the test command
+test: ci
+
+# Every landing: the checks that need only the sources, then the flow as far as it
+# goes at every level, the early sign-off on each placed layout, the floorplan and
+# scan targets, and equivalence of the last netlist.
+ci: model-check cases-check function place layout_check early equiv-ci pending-check
+	@echo "ci: all steps passed"
+
+function:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	        --out $(BUILD)/signoff/$$level.function -j $(THREADS) || exit 1; \
+	done
+
+early: place
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place.def \
+	        --out $(BUILD)/signoff/$$level.early -j $(THREADS) || exit 1; \
+	done
+
+equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
+
+# whole sign-off of every level, slice first
+signoff:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	done
+
+# negative slack that signoff/pending does not list fails
+pending-check: place
+	tclsh flow/check_pending.tcl signoff/pending $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt)

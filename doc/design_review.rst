@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second review of the plan
+added four cases. Each row below gives the failing case as found, its
+severity, what the design does about it, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument (see the verification page);
+model checks are the named checks of ``tests/check_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One carrier at integration length 1 has bursts in four slices, so its
+       dumps interleave and a per-carrier peak register merges two bursts
+     - serious
+     - One peak and noise context per slice, committed after the burst's last
+       pass; the floor is updated in dispatch order
+     - ``overlap`` (lengths 1, 2, 3, phases 10, 200, 70, 130); model check
+       R1 contexts
+   * - R2
+     - Dispatch to the lowest free slice pairs bursts in one slice and halves
+       throughput
+     - serious
+     - Burst m goes to slice m mod 4; ``smp_ready`` waits between bursts for
+       that slice's free bank
+     - ``workload`` (light, then saturated; ``burst_cycles`` against the goal)
+   * - R3
+     - At L = 40 the last pass carries phases 256 to 279, which alias onto
+       phases 0 to 23
+     - serious
+     - Lanes at phase 256 and above are invalid and never leave the slice
+     - ``phases`` (0, 4, 255) at the design's LANES and at LANES = 40; model
+       check R3 bound; slice unit bench at 40 and 8
+   * - R4
+     - The carrier loop locks at a multiple of 90 degrees that changes per
+       burst, so coherent sums cancel
+     - serious
+     - A 16-symbol unique word resolves the quadrant before the estimate is
+       sent
+     - ``phases`` (host phases 20, 110, 200, 290 at length 4); model check
+       R4 rise (4.03 against 4.0 +/- 0.2)
+   * - R5
+     - A malformed burst or ``rst_n`` mid-burst never raises its start
+       request and hangs the dispatch order
+     - serious
+     - A malformed burst keeps its place and runs with its lanes at zero;
+       after ``rst_n`` the ingress waits for a first flag
+     - ``malformed`` (300, 700, cut at 200, ``rst_n`` mid-burst, recovery)
+   * - R6
+     - Partial sums start from power-up contents, so the first window adds to
+       random words
+     - serious
+     - The first burst of an integration writes instead of adding; the floor
+       starts undefined and reports wait for it
+     - ``core_reset`` (mid-window reset); the four-state run (``make
+       xcheck``); the sign-off gate simulation from random starts (not run
+       yet)
+   * - R7
+     - Settings held twice: a core reset alone returns the slices to defaults
+       while readback shows the programmed values
+     - serious
+     - The APB registers are the one copy; every setting is replayed after
+       either reset and ``smp_ready`` waits for the replay
+     - ``core_reset``, ``apb_reset`` (boot while ``rst_n`` is held included)
+   * - R8
+     - The demodulator estimate of 11,000 cells is low, which moves LANES
+     - serious
+     - The demodulator was written first and counted; LANES follows the rule
+     - Run: first slice synthesis, 14,730-cell demodulator, LANES = 23
+       (plan, section Size)
+   * - R9
+     - The planned slice outline has no room at 62% utilization
+     - serious
+     - The slice is sized from its synthesized area, and the die from the
+       slices and the spine
+     - Run: floorplan check of the placed slice (floorplan page)
+   * - R10
+     - A settings change lands under a burst in flight and a code change of
+       several writes tears
+     - minor
+     - Settings latched per bank pair at the first beat; code through a
+       shadow and an apply write
+     - ``settings``
+   * - R11
+     - Capturing only the LFSR state costs a window refill per pass, 256
+       cycles a burst at L = 32
+     - minor
+     - The L-chip window for the next pass is captured during the current one
+     - ``workload`` (throughput); slice unit bench (passes 512 cycles apart)
+   * - R12
+     - An APB access in the two ``pclk`` cycles after ``presetn`` is lost or
+       hangs
+     - minor
+     - ``pready`` is low while the APB side's synchronized reset is asserted
+     - ``apb_reset`` (writes in the first and second cycle)
+   * - R13
+     - Counters fed through the handshake undercount drops
+     - minor
+     - Counters count in ``clk`` and their values cross
+     - ``queue_full``
+   * - R14
+     - Four 22x12 multipliers put the derotator over its share of the top
+     - minor
+     - Two multipliers shared over the two-cycle update slot
+     - Run: synthesized count of collector and derotator (plan, section Size)
+   * - R15
+     - The SRAM read path leaves about 0.3 ns, and a bank multiplexer before
+       the read flop takes it to zero
+     - minor
+     - Read flop first, multiplexers after it; SRAM clock pins on an early
+       branch of the tree
+     - Run: the placed slack names the SRAM read as the worst path at both
+       levels; the early branch and its lead are checked after the clock
+       tree, which has not been built yet
+   * - R16
+     - 125 north ports at the default spacing do not fit the 40 um channel
+     - minor
+     - Pins placed by script at one-track spacing in the channel mouth and
+       the strip above the north slices
+     - Run: global route of the placed top (floorplan page)
+   * - Second review 1
+     - A code, length or enable change in mid-integration mixes two codes in
+       one dump and tests it against a stale floor
+     - serious
+     - The change restarts the carrier's integration, discards its floor and
+       holds reports until it has formed again
+     - ``settings``, ``overlap``; model check review 1 restart
+   * - Second review 2
+     - A bad burst's zero lane sums form a zero floor, and the next noise-only
+       dump is reported
+     - serious
+     - A dump with a bad burst neither forms nor moves the floor
+     - ``malformed``; model check review 2 floor
+   * - Second review 3
+     - A first flag inside a burst when the next slice has no free bank loses
+       the valid burst
+     - serious
+     - The ingress holds the new first sample and up to two after it, and
+       ``smp_ready`` falls until the slice is free
+     - ``malformed``; model check review 3 cut
+   * - Second review 4
+     - The setup derate leaves out the early 5% at the slow corner, so an
+       input path with 20 ps of slack misses the grade by 40 ps
+     - serious
+     - The grade sets 0.95 early with 1.1025 late for setup at the slow
+       corner, and checks hold there too
+     - Constraints: the grade's derates as the sign-off command reads them
+       (``signoff run --early`` in CI)

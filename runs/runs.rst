@@ -1,0 +1,57 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+with the grade's derates; hold before the clock tree is with ideal clocks.
+Overflow is global-route capacity over the adjusted tracks at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, cells)
+   * - r00
+     - slice
+     - placement, 32 lanes
+     - +0.373
+     - 0
+     - -0.483
+     - --
+     - not routed
+     - 655,169
+   * - r00
+     - top
+     - global route, 32 lanes
+     - +0.331
+     - 0
+     - -0.483
+     - 2,158 edges
+     - not routed
+     - --
+   * - r01
+     - slice
+     - placement
+     - +0.371
+     - 0
+     - -0.462
+     - --
+     - not routed
+     - 564,451
+   * - r01
+     - top
+     - global route
+     - +0.330
+     - 0
+     - -0.458
+     - 837 edges, 1,571 tracks
+     - not routed
+     - 505,307
+
+Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``.

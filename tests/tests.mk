@@ -1,0 +1,54 @@
+# Model checks, generated cases and the project's own simulations
+
+PYTHON ?= python3
+PYTHONPATH := $(CURDIR)/model
+export PYTHONPATH
+
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3
+BENCH_DIR = $(BUILD)/bench
+
+.PHONY: model-check cases-check bench bench-lanes40 xcheck unit
+
+# model checks
+model-check:
+	$(PYTHON) tests/check_model.py
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	$(PYTHON) tests/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# testbench, every run
+$(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb: $(BENCH_RTL) $(BENCH_TB) rtl/cid_config.vh
+	mkdir -p $(@D)
+	$(VERILATE) --top-module cid_tb -Irtl $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE)) \
+	    $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) -Mdir $(@D) > $(@D)/build.log 2>&1
+
+LANES_BUILD = $(or $(LANES_OVERRIDE),design)
+
+bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
+	@failed=0; passed=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo "+test=$$run" | tr ',' ' '); \
+	    log=$(BENCH_DIR)/L$(LANES_BUILD)/$$(echo $$run | tr ',+=' '___').log; \
+	    $< $$args +period_ns=8 > $$log 2>&1; \
+	    if grep -qE '^BENCH PASS' $$log && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $$log; then \
+	        passed=$$((passed + 1)); echo "bench $$run: pass $$(grep FIGURE $$log | tr '\n' ' ')"; \
+	    else failed=$$((failed + 1)); echo "bench $$run: FAIL ($$log)"; fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The review's R3 run at the top of the lane range.
+bench-lanes40:
+	$(MAKE) bench LANES_OVERRIDE=40 BENCH_RUNS="phases workload"
+
+# four-state run: no control output unknown after reset
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	printf '%s\n' -Irtl $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BUILD)/xcheck/files.f
+	$(SIMULATE) -f $(BUILD)/xcheck/files.f --top cid_tb +test=overlap +period_ns=8 > $(BUILD)/xcheck/run.log 2>&1
+	grep -q '^BENCH PASS' $(BUILD)/xcheck/run.log
+	! grep -q '^BENCH FAIL' $(BUILD)/xcheck/run.log
+	@echo "xcheck: four-state run passed with no unknown control output after reset"
