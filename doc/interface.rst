@@ -216,7 +216,8 @@ which the replay then sends.
      - RO, core
      - --
      - [0] settings replayed and acknowledged, [1] report queue empty,
-       [2] report queue full, [11:4] reports queued
+       [2] report queue full, [11:4] reports queued (saturates at 255; a full
+       queue of 256 shows 255 with bit 2 set)
    * - 0x010
      - ``THRESHOLD``
      - RW
@@ -284,8 +285,8 @@ Where requests meet
 * ``CODE_APPLY`` and dispatch: a burst dispatched before the applied set has
   fully reached the core runs on the old set; every burst dispatched after it
   runs on the new one. A burst never sees half a set.
-* A change of a carrier's ``enable`` or length, or a ``CODE_APPLY``, restarts
-  integration: the carrier's next dispatched burst is the first of a new
+* A write of ``CARRIER[c]`` (even with the value it holds), or a
+  ``CODE_APPLY``, restarts integration: the carrier's next dispatched burst is the first of a new
   integration, its noise floor is discarded, and its reports wait until the
   floor has formed again. A code apply restarts every carrier. Bursts already
   dispatched finish under the old integration.
