@@ -126,7 +126,7 @@ module cid_demod_remod (
     end
 
     always @(posedge clk) begin
-        if (push) begin
+        if (rst_n && push) begin
             assert (sample + {9'd0, emit} == limit);
         end
     end

@@ -106,8 +106,10 @@ module cid_pass_control #(
             write_pair <= 1'b0;
             read_pair <= 1'b0;
         end else begin
-            assert (!burst_start || pair_state[write_pair] == FREE);
-            assert (!burst_done || pair_state[done_pair] == FILLING);
+            if (rst_n) begin
+                assert (!burst_start || pair_state[write_pair] == FREE);
+                assert (!burst_done || pair_state[done_pair] == FILLING);
+            end
             pair_state[0] <= next_state0;
             pair_state[1] <= next_state1;
             if (burst_start) begin

@@ -289,8 +289,10 @@ module cid_slice #(
             replica_write0 <= 1'b0;
             replica_write1 <= 1'b0;
         end else begin
-            assert (!(read_request0 && (sample_request0 || replica_request0)));
-            assert (!(read_request1 && (sample_request1 || replica_request1)));
+            if (reset_n) begin
+                assert (!(read_request0 && (sample_request0 || replica_request0)));
+                assert (!(read_request1 && (sample_request1 || replica_request1)));
+            end
             sample_enable0 <= sample_request0 || read_request0;
             sample_enable1 <= sample_request1 || read_request1;
             sample_write0 <= sample_request0;

@@ -8,6 +8,7 @@ BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3
 BENCH_DIR = $(BUILD)/bench
+LANES_BUILD = $(or $(LANES_OVERRIDE),design)
 
 .PHONY: model-check cases-check bench bench-lanes40 xcheck unit
 
@@ -25,8 +26,6 @@ $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb: $(BENCH_RTL) $(BENCH_TB) rtl/cid_config.vh
 	mkdir -p $(@D)
 	$(VERILATE) --top-module cid_tb -Irtl $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE)) \
 	    $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) -Mdir $(@D) > $(@D)/build.log 2>&1
-
-LANES_BUILD = $(or $(LANES_OVERRIDE),design)
 
 bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
 	@failed=0; passed=0; \
