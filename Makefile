@@ -24,7 +24,7 @@ ci: model-check cases-check function place layout_check early equiv-ci pending-c
 
 function:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,faults \
 	        --out $(BUILD)/signoff/$$level.function -j $(THREADS) || exit 1; \
 	done
 

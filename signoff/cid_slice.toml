@@ -66,3 +66,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# Planted faults in the slice, standing in for the mutant check (signoff/pending)
+[[fault]]
+patch = "tests/faults/invalid_lanes_leave.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_burst_good.patch"
+fails = "bench"

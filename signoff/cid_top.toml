@@ -35,3 +35,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
+
+# Planted faults. The mutant check cannot run on this design (signoff/pending), so these
+# stand in for it: each must make the testbench fail.
+[[fault]]
+patch = "tests/faults/floor_from_bad_dump.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/invalid_lanes_leave.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/no_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/derotate_by_cosine.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drops_not_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dispatch_skips_slice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/short_burst_good.patch"
+fails = "bench"
