@@ -48,11 +48,16 @@ the full RTL, the self-checking testbench with eleven runs, constraints by
 mode and level with the long-life grade, synthesis, scan and placement of both
 levels, and equivalence of the placed netlists.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
-the clock trees with the early SRAM branch, routing, GDS, views of the routed
-slice, the whole sign-off run, coverage and mutants (see `signoff/pending`),
-the flat timing, clock-slew and clock-trunk scripts, the scan shift
-simulation, and the IR-drop analysis.
+Open: the clock trees with the early SRAM branch, routing, GDS, views of the
+routed slice, the whole sign-off run, coverage, the flat timing, clock-slew
+and clock-trunk scripts, the scan shift simulation, and the IR-drop analysis.
+
+The sign-off command's mutant check cannot serve this design: its harness
+rewrites the RTL's variable-position field stores into part-selects that its
+simulator evaluates wrongly, so the bench fails on the harness's copy before
+any mutant is drawn. That item stands in `signoff/pending` as a tool fault at
+both levels, and eight planted faults (`tests/faults`, run by the command's
+`faults` check) stand in for it; each makes the bench fail.
 
 ## Building and testing
 
@@ -64,7 +69,7 @@ the stock flow (OpenROAD, KLayout, Verilator) and the sign-off command
     make test
 
 It runs the model checks, checks that the generated cases are current, runs
-`signoff run --only lock,design,bench,mutants` at both levels, synthesizes and
+`signoff run --only lock,design,bench,mutants,faults` at both levels, synthesizes and
 places both levels, holds them to the floorplan and scan targets, runs
 `signoff run --early` on each placed layout, proves the placed netlists equal
 to the RTL and checks placed slack against `signoff/pending`.
