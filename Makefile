@@ -19,12 +19,13 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist.
-ci: model-check cases-check function place layout_check early equiv-ci pending-check
-	@echo "ci: all steps passed"
+CI_STEPS = model-check cases-check function place layout_check early equiv-ci pending-check
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 function:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,faults \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults \
 	        --out $(BUILD)/signoff/$$level.function -j $(THREADS) || exit 1; \
 	done
 
