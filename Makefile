@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include tests/tests.mk
+include flow/checks.mk
 
 .PHONY: all test ci function early equiv-ci signoff pending-check
 
@@ -19,7 +20,7 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist.
-CI_STEPS = model-check cases-check function place layout_check early equiv-ci pending-check
+CI_STEPS = model-check cases-check function place layout_check early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -42,6 +43,7 @@ signoff:
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
+	$(MAKE) scan-sim clock-slew clock-trunks flat-timing
 
 # negative slack that signoff/pending does not list fails
 pending-check: place
