@@ -75,3 +75,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_burst_good.patch"
 fails = "bench"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "the core reset, asserted asynchronously and released through the slice's own synchronizer"

@@ -65,3 +65,54 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/short_burst_good.patch"
 fails = "bench"
+
+# Crossings between clk and pclk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.read_request", "u_core_regs.read_acknowledge", "u_settings_receiver.acknowledge", "u_settings_sender.replaying", "u_settings_sender.request"]
+reason = "four-phase requests and acknowledges of the settings crossing and of core-side reads, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_sender.data", "u_settings_sender.item"]
+reason = "settings item and data, held still while the request is up and taken by the core once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_index"]
+to = ["u_core_regs.read_data"]
+reason = "the register index of a core-side read, held still while the read request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.read_data"]
+to = ["u_apb_regs.read_value"]
+reason = "the value of a core-side read, held still until the synchronized acknowledge has been seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset, asserted asynchronously and released through the top's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+reason = "each slice releases the core reset through its own synchronizer behind this pin, which the slice's own run checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "the APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_regs.core_up"]
+reason = "the core's reset state, synchronized into pclk so that core-side reads in core reset end with an error"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "APB word addresses ignore the two low bits, and the protection type is ignored (interface page, section APB)"
