@@ -459,3 +459,204 @@ Open items
   no via over two strap pitches (two slices and the report SRAM). Those rails lie in the keep-outs and feed no
   cell, but the grid check of the sign-off has not been run on them.
 * The static drop above is an estimate from assumed power, not an analysis.
+
+Clock tree and routing
+----------------------
+
+Both levels go from placement to GDS in three make stages, ``cts``, ``route``
+and ``final``, each of which saves its database and a DEF in the level's
+build folder (``cts.def``, ``route.def`` and ``final/<level>.def`` with the
+GDS beside it). The slice goes first. Its routed database gives the views
+that the top is synthesized, placed and routed on, written in one session a
+corner, and its GDS is merged into the top's.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from buffers alone (``sg13g2_buf_2`` to ``sg13g2_buf_16``),
+with at most eight sinks a cluster because the kit's fanout limit of 8 holds
+on clock nets too. We let the tree builder space its own buffers. With a
+set distance of 100 um the slice's tree came out 21 levels and 2.5 ns deep,
+and without it 7 levels and 1.2 ns.
+
+The SRAM clock pins are taken off the clock net before the tree is built
+(``cts_prepare.tcl``) and get a branch of their own afterwards
+(``cts.tcl``). Each SRAM clock pin gets an ``sg13g2_buf_8`` just outside its
+pin-edge keep-out. That buffer is fed from one of the tree nets above the read
+flop nearest the pin, and we try each of them in turn and keep the one that
+brings the SRAM clock closest to 0.5 ns ahead of the mean of its read flops.
+Only buffers are used, so every tap has the clock's own polarity. The lead
+also widens the hold margin into the SRAM inputs.
+
+Every clock net that drives only tree buffers is a trunk. The trunks get the
+grade's ``CID_CLOCK_TRUNK`` rule and are routed on Metal4 and Metal5 (the
+clock layer range of global route), while nets at registers, clock gates and
+macros keep the default rule and any layer.
+
+At the top the tree balances the slices' clock pins against the top's own
+registers by the insertion delay in the slice views (0.62 to 1.19 ns at the
+slow corner). That makes the ``clk`` registers arrive at about 2.1 ns,
+against 1.3 ns for the ``pclk`` tree. In ``shift`` the tester drives both
+clocks in phase and the paths between them are timed, so ``cts.tcl`` adds
+buffers after the ``pclk`` root until its registers' mean arrival reaches that
+of ``clk``. Before that change the ``shift`` hold between the two settings
+sides missed by 0.58 ns.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+After the tree ``cts.tcl`` sets ``::clock_tree_built``, reads the level's
+functional SDC again (``CLOCKED_SDC``), so that the port budgets count from
+the built tree, and repairs setup and then hold at the slow and fast corners
+with a hold margin of 0.1 ns. Before the repair it also does the following:
+
+* Every input that does not drive exactly one buffer gets one next to its pin
+  (``scan_en`` and ``test_mode`` are under case analysis, which the flow's
+  port buffering skips).
+* The nets of the ``scan_en`` tree are held during setup repair, as in
+  placement, because the repair sees the tree as idle.
+
+After hold repair, any SRAM data, address or control pin with less than
+0.2 ns of hold slack gets an ``sg13g2_dlygate4sd1_1`` at the pin. The sign-off
+timing read hold into those pins about 0.1 ns lower than the flow at the fast
+corner, down to -0.003 ns in the slice, while these paths have several ns of
+setup to spare.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Global route uses the capacity cuts described above (over the spine only at
+the top). Signals route on Metal2 to Metal5. At the top, ``route_prepare.tcl``
+puts an ``sg13g2_antennanp`` beside each slice input and beside each gate that
+a slice output drives before global routing (544 diodes). This is needed
+because the slice abstract has no antenna values. After global route,
+``route_repair.tcl`` repairs slew and load once more, with a 40% margin and
+with the case analysis on ``scan_en`` and ``test_mode`` lifted. With those
+pins held at 0 the timer gives their trees no transition, and sign-off then
+found 1.16 ns on a slice net of that tree. The margin is wide because a top
+net of the tree read 0.56 ns on its global route and 0.85 ns at sign-off. Antennas are repaired after global and detailed route.
+The rows are filled with fill cells only, without decap cells.
+
+The final stage writes the DEF and the GDS merged with the kit's cells and
+the SRAMs (and, at the top, the slice), and ``clock.txt`` with the SRAM clock
+figures below. ``make route`` and ``make final`` run the whole chain from an
+empty build folder.
+
+Results
+~~~~~~~
+
+These figures come from one build from an empty folder (``make final place
+layout_check``, 2.5 minutes at 8 threads). The SRAM clock figures are at the
+slow corner with propagated clocks and extracted wires, from
+``final/clock.txt`` of each level.
+
+.. list-table:: SRAM clock lead
+   :header-rows: 1
+
+   * - SRAM
+     - SRAM clock (ns)
+     - Read flops, mean (ns)
+     - Lead (ns)
+     - Read slack (ns)
+   * - ``rep_bank0/u_sram``
+     - 0.761
+     - 1.317
+     - 0.557
+     - 0.683
+   * - ``rep_bank1/u_sram``
+     - 0.754
+     - 1.305
+     - 0.551
+     - 0.722
+   * - ``smp_bank0/u_sram``
+     - 0.760
+     - 1.339
+     - 0.579
+     - 0.846
+   * - ``smp_bank1/u_sram``
+     - 0.752
+     - 1.327
+     - 0.575
+     - 0.846
+   * - ``psum0/u_sram``
+     - 1.858
+     - 2.369
+     - 0.511
+     - 0.709
+   * - ``psum1/u_sram``
+     - 1.857
+     - 2.377
+     - 0.520
+     - 0.740
+   * - ``psum2/u_sram``
+     - 1.762
+     - 2.296
+     - 0.534
+     - 0.764
+   * - ``psum3/u_sram``
+     - 1.761
+     - 2.292
+     - 0.531
+     - 0.552
+   * - ``rpt_queue/u_sram``
+     - 1.863
+     - 2.276
+     - 0.414
+     - 1.874
+
+The table below gives the sign-off command's ``slack``, ``electrical``,
+``clocks``, ``placement``, ``macros``, ``grid``, ``routing`` and ``antenna``
+checks on the final DEF of each level. All eight pass at both levels. The
+top is timed on the slice's views, so its figures are estimates.
+
+.. list-table:: Sign-off checks of the routed levels
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - setup WNS, ``func`` slow / typical / fast (ns)
+     - +0.685 / +2.327 / +2.728
+     - +0.571 / +1.524 / +1.885
+   * - hold WNS, ``func`` slow / typical / fast (ns)
+     - +0.268 / +0.174 / +0.076
+     - +0.270 / +0.189 / +0.103
+   * - setup WNS, ``shift`` slow / typical / fast (ns)
+     - +3.331 / +3.619 / +3.759
+     - +5.550 / +6.578 / +7.094
+   * - hold WNS, ``shift`` slow / typical / fast (ns)
+     - +0.196 / +0.142 / +0.071
+     - +0.094 / +0.104 / +0.043
+   * - TNS, every mode and corner (ns)
+     - 0
+     - 0
+   * - clock latency, slow (ns)
+     - 1.204
+     - 2.148
+   * - clock slew at the clock pins, typical (ps)
+     - 96
+     - 113
+   * - router DRC markers
+     - 0
+     - 0
+   * - antenna violations
+     - 0
+     - 0
+   * - placed cells
+     - 31,010
+     - 30,363
+
+The slice routes in seconds. At the top, global route still ends with
+overflow in the accumulator gaps and at the corners of the psum SRAMs (the
+fullest gcells a third over capacity, on 0.8% of the die), and the
+detailed route needs about ten passes there before it closes with no
+violation. The result varies from build to build, since each new slice view
+gives a new synthesis of the top. In one earlier build the detours in the gap
+ran a 470 um net to about 2.8 mm and broke the slew limit on 49 pins, and hold
+repair after global route put 1 ns of delay cells on ``smp_valid`` (the
+ingress registers are clocked 0.25 ns before the mean arrival that the port
+budget counts from), which then missed setup by 0.235 ns. A wider
+accumulator gap, or fewer wires through it, would remove that risk.
+
+The decks (DRC and LVS), the IR drop, the power, and the top's ``levels``
+check were not run on these layouts.

@@ -14,7 +14,7 @@ export FAST_LIB_FILES = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MASTERS),$(SRAM_ROOT)/lib/$(m)_fast_1p32V_m55C.lib) \
                         $(BLOCK_FAST_VIEWS)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_ROOT)/lef/$(m).lef) $(BLOCK_LEFS)
-export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_ROOT)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_ROOT)/gds/$(m).gds) $(BLOCK_GDS)
 
 # Floorplan
 # Macros are placed by script with at least 40 um between them. The cell
@@ -38,15 +38,22 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export GPL_TIMING_DRIVEN = 1
 
 # Clock tree
+# The kit's fanout limit of 8 binds clock nets too. Buffers alone keep every
+# tap of the tree on the clock's own polarity, which the SRAM branch needs.
+# The tree builder spaces its buffers itself, and a set distance of 100 um
+# made the slice's tree 21 levels and 2.5 ns deep, against 7 and 1.2 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,4 +1,4 @@
-# Floorplan, placement and abstract views of the slice and the top
+# Floorplan, placement, clock tree, routing, finishing and abstract views of the slice and the top
 # The tools' make include supplies FLOW_MAKE (the stock flow on the router) and ROUTER.
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -34,6 +34,8 @@ LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_st
 FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
                     tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
+CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl) $(ROOT)/constraints/grade.tcl
+ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl grt.tcl fastroute.tcl)
 FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
                              $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
 FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
@@ -41,10 +43,13 @@ FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
                            $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/cid_slice_slow.lib \
                            $(SLICE_VIEWS)/cid_slice_fast.lib
 
-.PHONY: layout floorplan place abstract layout_check FORCE
+.PHONY: layout floorplan place cts route final abstract layout_check FORCE
 layout: place layout_check $(BUILD)/cid_top/route_estimate.txt
 floorplan: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/floorplan.def)
 place: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/place.png)
+cts: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/cts.def)
+route: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/route.def)
+final: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/final/$(level).def $(BUILD)/$(level)/final/$(level).png)
 abstract: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib
 layout_check: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/floorplan_check.txt)
 
@@ -71,6 +76,12 @@ $(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth/$(1).v FORCE
 $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.stamp FORCE
 	$$(call content_stamp,$(BUILD)/$(1)/floorplan.stamp $$(PLACE_SCRIPTS))
 
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.stamp FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/place.stamp $$(CTS_SCRIPTS))
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.stamp FORCE
+	$$(call content_stamp,$(BUILD)/$(1)/cts.stamp $$(ROUTE_SCRIPTS))
+
 # Floorplan: outline, macros, pins, scan flops and the power grid
 $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 	rm -rf $$($(1)_RESULTS) $$($(1)_OBJECTS) $(BUILD)/$(1)/orfs/logs $(BUILD)/$(1)/orfs/reports
@@ -95,6 +106,38 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def $(LAYOUT_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_$(1))" DEF=$$< PNG=$$@ \
 	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
 
+# Clock tree: SRAM branch, trunk rule, repair at both corners
+$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/cts.stamp $(BUILD)/$(1)/place.def
+	rm -f $$($(1)_RESULTS)/4_* $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-cts
+	cp $$($(1)_RESULTS)/4_cts.odb $$@.odb
+	$$($(1)_SAVE_DEF)
+	ODB=$$@.odb LIBS="$(SLOW_LIBS_$(1))" SDC=$(SDC_$(1)) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/report_clock.tcl > $(BUILD)/$(1)/cts_clock.txt 2>&1
+
+# Routing: global route with antenna repair, detailed route, fill cells
+$(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.def
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-route
+	cp $$($(1)_RESULTS)/5_route.odb $$@.odb
+	$$($(1)_SAVE_DEF)
+
+# Finishing: final database and DEF, and the GDS merged with the kit's cells and the macros
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/route.def
+	rm -f $$($(1)_RESULTS)/6_*
+	$$($(1)_FLOW) do-finish do-gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.odb $$(@D)/$(1).odb
+	cp $$($(1)_RESULTS)/6_final.gds $$(@D)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.def $$@
+	ODB=$$(@D)/$(1).odb LIBS="$(SLOW_LIBS_$(1))" SDC=$(SDC_$(1)) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/report_clock.tcl > $$(@D)/clock.txt 2>&1
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def
+
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def $(LAYOUT_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_$(1))" DEF=$$< PNG=$$@ \
+	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
+
 $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/place.def $(ROOT)/flow/check_floorplan.tcl
 	LEFS="$(LEFS_$(1))" DEF=$(BUILD)/$(1)/place.def VARS=$$($(1)_OBJECTS)/vars.tcl \
 	  $(ROUTER) $(ROOT)/flow/check_floorplan.tcl > $$@.log 2>&1 \
@@ -105,17 +148,21 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_rules,$(level))))
 
 $(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef
 
-# Slice views for the top, written from the placed slice until it routes. Each
-# corner has a session of its own, so that each view keeps its own delays.
-$(SLICE_VIEWS)/cid_slice.lef: $(BUILD)/cid_slice/place.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice)
+# Slice views for the top, written from the routed slice, with its GDS for the
+# top's merge. Each corner has a session of its own, so that each view keeps
+# its own delays.
+SLICE_FINAL = $(BUILD)/cid_slice/final
+$(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice)
 	mkdir -p $(@D)
-	CORNER=slow ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	CORNER=slow ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/slow.log 2>&1
-	CORNER=typ ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	CORNER=typ ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/typ.log 2>&1
-	CORNER=fast ODB=$(BUILD)/cid_slice/place.def.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
+	CORNER=fast ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/fast.log 2>&1
-$(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib: $(SLICE_VIEWS)/cid_slice.lef
+	cp $(SLICE_FINAL)/cid_slice.gds $(@D)/cid_slice.gds
+$(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
+$(SLICE_VIEWS)/cid_slice.gds: $(SLICE_VIEWS)/cid_slice.lef
 
 # Global route of the placed top, for the channel between the north slices
 $(BUILD)/cid_top/route_estimate.txt: $(BUILD)/cid_top/place.def $(LAYOUT_SCRIPTS)/route_estimate.tcl \

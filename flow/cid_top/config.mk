@@ -7,6 +7,7 @@ export SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm
 export BLOCK_LEFS = $(SLICE_VIEWS)/cid_slice.lef
 export BLOCK_SLOW_VIEWS = $(SLICE_VIEWS)/cid_slice_slow.lib
 export BLOCK_FAST_VIEWS = $(SLICE_VIEWS)/cid_slice_fast.lib
+export BLOCK_GDS = $(SLICE_VIEWS)/cid_slice.gds
 
 include $(FLOW_ROOT)/common.mk
 
@@ -14,6 +15,3 @@ include $(FLOW_ROOT)/common.mk
 export DIE_AREA = 0 0 3051.84 2347.38
 export CORE_AREA = 4.80 5.04 3047.04 2342.34
 export PLACE_DENSITY = 0.60
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt.tcl

@@ -1,5 +1,9 @@
-# After the clock tree: port budgets against the built tree, then repair
+# After the clock tree: SRAM clock branch, trunk rule, port budgets, repair
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port budgets against the built tree
 # The constraints count port budgets from the tree's mean arrival once it is
 # built, so they are read again here. The flow has dropped SDC_FILE by now.
 set ::clock_tree_built 1
@@ -7,7 +11,342 @@ read_sdc $::env(CLOCKED_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc clock_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
+proc is_repeater {inst} {
+  set cell [lindex [get_lib_cells -quiet [[$inst getMaster] getName]] 0]
+  return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Tree nets above a clock pin, nearest first, as pairs of net and driving pin.
+# The walk stops at a clock gate, since the SRAMs run on the free clock.
+proc clock_ancestors {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    lappend chain [list $net $driver]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc read_flops {sram} {
+  set flops {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+        lappend flops [$load getInst]
+      }
+    }
+  }
+  return $flops
+}
+
+# Clocks in phase
+# In scan shift the tester drives clk and pclk from one source, in phase, and
+# paths between them are timed. The top's clk tree waits for the slices'
+# insertion delay, so the pclk tree would launch about 0.8 ns early and break
+# hold into the clk side. Buffers after the root of each earlier tree bring its
+# registers' mean arrival up to that of the latest clock, or one buffer past it.
+proc mean_register_arrival {clock_name} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $clock_pin]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] $clock_name] < 0} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+if {[llength [all_clocks]] > 1} {
+  set latest 0.0
+  foreach clock [all_clocks] {
+    set arrival([get_name $clock]) [mean_register_arrival [get_name $clock]]
+    set latest [expr {max($latest, $arrival([get_name $clock]))}]
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port_net [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]
+    set root "NULL"
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set root [$iterm getInst]
+      }
+    }
+    set delays 0
+    while {$root ne "NULL" && $arrival($name) < $latest && $delays < 20} {
+      lassign [$root getLocation] x y
+      set root [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 \
+        -net [get_full_name [sta::db_to_sta_net [[output_of $root] getNet]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${name}_delay -net_name ${name}_delay]]]
+      incr delays
+      estimate_parasitics -placement
+      set arrival($name) [mean_register_arrival $name]
+    }
+    utl::info FLW 67 "$name: $delays root buffers added, registers at [format %.3f $arrival($name)] ns on average, latest clock [format %.3f $latest] ns"
+  }
+}
+
+# Early SRAM clock branch
+# Each SRAM clock pin gets a buffer of its own next to the pin, fed from the
+# tree net above its read flops that brings the pin nearest to 0.5 ns ahead
+# of them. Taps are tried from the read flops' leaf upward.
+set sram_lead 0.5
+set sram_buffer sg13g2_buf_8
+if {![info exists ::sram_clock_nets]} {
+  set ::sram_clock_nets [dict create]
+}
+dict for {name net_name} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm A_CLK]
+  set flops [read_flops $sram]
+  if {[llength $flops] == 0} {
+    utl::error FLW 61 "$name has no read flops to time its clock branch against"
+  }
+
+  # Read flop nearest the clock pin, whose branch gives the taps
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest [lindex $flops 0]
+  set best_distance inf
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $flop
+    }
+  }
+  set taps [clock_ancestors [$nearest findITerm CLK]]
+  if {[llength $taps] == 0} {
+    utl::error FLW 62 "no clock buffer above the read flops of $name"
+  }
+
+  # Buffer just outside the pin-edge keep-out
+  set offset [expr {round(6.0 * $dbu)}]
+  if {[$sram getOrient] eq "R0"} {
+    set buffer_y [expr {[[$sram getBBox] yMin] - $offset}]
+  } else {
+    set buffer_y [expr {[[$sram getBBox] yMax] + $offset}]
+  }
+  $pin connect [lindex [lindex $taps 0] 0]
+  set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins [list [sta::db_to_sta_pin $pin]] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+    -buffer_name sram_clock_[string map {. _ / _} $name] -net_name sram_clock_[string map {. _ / _} $name]]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set buffer_input [$buffer_inst findITerm A]
+
+  set best_error inf
+  set best_tap ""
+  foreach tap $taps {
+    $buffer_input connect [lindex $tap 0]
+    estimate_parasitics -placement
+    set total 0.0
+    foreach flop $flops {
+      set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}]
+    }
+    set lead [expr {$total / [llength $flops] - [clock_arrival $pin]}]
+    set error [expr {abs($lead - $sram_lead)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_tap $tap
+      set best_lead $lead
+    }
+  }
+  $buffer_input connect [lindex $best_tap 0]
+  utl::info FLW 63 "$name clock from [[lindex $best_tap 0] getName], [format %.3f $best_lead] ns ahead of [llength $flops] read flops"
+}
+estimate_parasitics -placement
+
+# Clock trunks
+# Nets of the tree that drive only tree buffers get the grade's trunk rule and
+# Metal4 and Metal5 (global route reads the clock layers). Nets at registers,
+# clock gates and macros keep the default rule.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+        set output [output_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+set trunk_rule [create_clock_trunk_rule]
+set trunks 0
+set leaves 0
+foreach net [clock_tree_nets] {
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+      set trunk 0
+    }
+  }
+  if {$trunk} {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr trunks
+  } else {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
+}
+utl::info FLW 64 "$trunks clock trunk nets on $trunk_rule, $leaves leaf nets on the default rule"
+
+# Input port buffers
+# The flow's port buffering skips inputs under case analysis (scan_en and
+# test_mode), so each input that does not drive exactly one buffer gets one
+# next to its pin.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [sta::db_to_sta_net $net]] \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+    -buffer_name port_buffer_$name -net_name port_$name]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+utl::info FLW 65 "$port_buffers input ports given a buffer"
+
+# scan_en is held at 0 in the functional constraints, so setup repair sees its
+# buffer tree as idle and would take buffers out of it.
+set scan_enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend scan_enable_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater $inst]} {
+      set output [output_of $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+foreach net $scan_enable_nets {
+  $net setDoNotTouch 1
+}
+
+# Repair at both corners
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+foreach net $scan_enable_nets {
+  $net setDoNotTouch 0
+}
+
+# SRAM input hold
+# Sign-off read hold into the SRAM data and address pins about 0.1 ns below
+# the flow's figure at the fast corner, so any SRAM input under 0.2 ns gets a
+# delay cell at the pin. These paths have several ns of setup to spare.
+set sram_delays 0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack > 0.2} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set name [string map {. _ / _ [ _ ] _} [$sram getName]_[[$iterm getMTerm] getName]]
+    set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+      -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+      -buffer_name hold_$name -net_name hold_$name]
+    incr sram_delays
+  }
+}
+utl::info FLW 68 "$sram_delays SRAM inputs given a delay cell for hold"
+
 detailed_placement
 check_placement
