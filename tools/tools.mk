@@ -56,8 +56,8 @@ EQUIV_CLOCKS_cid_top = clk, pclk
 # the reference and off the netlist's copy, and scan_en is held at 0 in the job.
 EQUIV_REFERENCE_FLAGS_cid_slice = --remove-port scan_out
 EQUIV_REFERENCE_FLAGS_cid_top = --blackbox cid_slice --remove-port scan_out
-EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/place.v
-EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/place.v
+EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/final/cid_slice.v
+EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/final/cid_top.v
 comma := ,
 empty :=
 space := $(empty) $(empty)
