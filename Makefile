@@ -20,7 +20,7 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist.
-CI_STEPS = model-check cases-check function place layout_check early equiv-ci scan-sim pending-check
+CI_STEPS = model-check cases-check function place layout_check final early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -46,5 +46,8 @@ signoff:
 	$(MAKE) scan-sim clock-slew clock-trunks flat-timing
 
 # negative slack that signoff/pending does not list fails
-pending-check: place
-	tclsh flow/check_pending.tcl signoff/pending $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt)
+pending-check: place final
+	tclsh flow/check_pending.tcl signoff/pending \
+	    $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt \
+	    $(level):final:$(BUILD)/$(level)/final/clock.txt \
+	    $(level):drc:$(BUILD)/$(level)/orfs/logs/ihp-sg13g2/$(level)/base/5_2_route.log)

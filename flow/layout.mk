@@ -180,3 +180,10 @@ $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.def $(LAYOUT_SCRIPTS)/write_netlist.t
 	ODB=$(BUILD)/$(1)/place.def.odb OUT=$$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $$@.log 2>&1
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call placed_netlist,$(level))))
+
+# Netlist of each finished level, the last of the flow
+define final_netlist
+$(BUILD)/$(1)/final/$(1).v: $(BUILD)/$(1)/final/$(1).def $(LAYOUT_SCRIPTS)/write_netlist.tcl
+	ODB=$(BUILD)/$(1)/final/$(1).odb OUT=$$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $$@.log 2>&1
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_netlist,$(level))))
