@@ -1,7 +1,5 @@
 // asynchronous assert, synchronous release
-// The port's reset also gates the output, so that the reset reaches every flop in the
-// same instant as it is asserted, whatever state the synchronizer powers up in. In
-// test mode the reset is held released so that scan shifts every flop.
+// In test mode the reset is held released so that scan shifts every flop.
 module cid_reset_sync (
     input  wire clk,
     input  wire rst_n,
@@ -22,6 +20,6 @@ module cid_reset_sync (
         end
     end
 
-    assign rst_n_sync = (stage2 & rst_n) | test_mode;
+    assign rst_n_sync = stage2 | test_mode;
 
 endmodule
