@@ -61,8 +61,8 @@ model checks are the named checks of ``tests/check_model.py``.
      - The first burst of an integration writes instead of adding; the floor
        starts undefined and reports wait for it
      - ``core_reset`` (mid-window reset); the four-state run (``make
-       xcheck``); the sign-off gate simulation from random starts (not run
-       yet)
+       xcheck``); the sign-off gate simulation from three random starts and
+       all ones, on the synthesized and final netlists (run r02)
    * - R7
      - Settings held twice: a core reset alone returns the slices to defaults
        while readback shows the programmed values
@@ -117,9 +117,10 @@ model checks are the named checks of ``tests/check_model.py``.
      - minor
      - Read flop first, multiplexers after it; SRAM clock pins on an early
        branch of the tree
-     - Run: the placed slack names the SRAM read as the worst path at both
-       levels; the early branch and its lead are checked after the clock
-       tree, which has not been built yet
+     - Run r02: after the tree, at slow with extracted wires, each SRAM
+       clock leads its read flops by 0.41 to 0.58 ns and the SRAM reads keep
+       +0.55 to +1.87 ns of slack (floorplan page, section Clock tree and
+       routing)
    * - R16
      - 125 north ports at the default spacing do not fit the 40 um channel
      - minor

@@ -150,6 +150,18 @@ order). In ``shift`` both clock ports carry the 25 MHz shift clock, and
 ``sg13g2_slgcp_1`` behind the wrapper ``cid_clock_gate``, with ``scan_en``
 on the test enable.
 
+RTL freeze
+----------
+
+The RTL is frozen from run r02, the first full pass of both levels to GDS and
+sign-off. At freeze the slice holds 26,985 synthesized cells and 578,946 um2
+of placed standard cells, which at 62% utilization (standard-cell area over
+the core less the four SRAMs) gives the 1419.36 x 887.04 um outline (1.6:1).
+The top is 3051.84 x 2347.38 um (1.3:1), set by the slices, the 40 um
+channels and the spine that holds the stacked partial-sum SRAMs. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+reviewed as the plan was.
+
 Size
 ----
 
