@@ -545,8 +545,8 @@ empty build folder.
 Results
 ~~~~~~~
 
-These figures come from one build from an empty folder (``make final place
-layout_check``, 2.5 minutes at 8 threads). The SRAM clock figures are at the
+These figures come from run r02, a build from an empty folder (``make final
+place layout_check``, under 3 minutes at 8 threads). The SRAM clock figures are at the
 slow corner with propagated clocks and extracted wires, from
 ``final/clock.txt`` of each level.
 
@@ -604,9 +604,8 @@ slow corner with propagated clocks and extracted wires, from
      - 0.414
      - 1.874
 
-The table below gives the sign-off command's ``slack``, ``electrical``,
-``clocks``, ``placement``, ``macros``, ``grid``, ``routing`` and ``antenna``
-checks on the final DEF of each level. All eight pass at both levels. The
+The table below gives figures of the sign-off command's whole run on the final
+layout of each level in r02, where every check but the mutant check passes. The
 top is timed on the slice's views, so its figures are estimates.
 
 .. list-table:: Sign-off checks of the routed levels
@@ -616,13 +615,13 @@ top is timed on the slice's views, so its figures are estimates.
      - Slice
      - Top
    * - setup WNS, ``func`` slow / typical / fast (ns)
-     - +0.685 / +2.327 / +2.728
+     - +0.685 / +2.709 / +2.949
      - +0.571 / +1.524 / +1.885
    * - hold WNS, ``func`` slow / typical / fast (ns)
      - +0.268 / +0.174 / +0.076
      - +0.270 / +0.189 / +0.103
    * - setup WNS, ``shift`` slow / typical / fast (ns)
-     - +3.331 / +3.619 / +3.759
+     - +16.622 / +18.868 / +19.216
      - +5.550 / +6.578 / +7.094
    * - hold WNS, ``shift`` slow / typical / fast (ns)
      - +0.196 / +0.142 / +0.071
@@ -658,5 +657,5 @@ ingress registers are clocked 0.25 ns before the mean arrival that the port
 budget counts from), which then missed setup by 0.235 ns. A wider
 accumulator gap, or fewer wires through it, would remove that risk.
 
-The decks (DRC and LVS), the IR drop, the power, and the top's ``levels``
-check were not run on these layouts.
+The whole sign-off of both levels on these layouts, decks, power and IR drop
+included, is recorded in run r02.

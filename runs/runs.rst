@@ -54,4 +54,28 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - not routed
      - 505,307
 
-Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``.
+   * - r02
+     - slice
+     - GDS, sign-off OPEN (mutants, tool)
+     - +0.685
+     - 0
+     - +0.071
+     - --
+     - 0
+     - 578,946
+   * - r02
+     - top
+     - GDS, sign-off OPEN (mutants, tool; levels)
+     - +0.571
+     - 0
+     - +0.043
+     - in the accumulator gaps at global route
+     - 0
+     - 528,310
+
+From r02 on, slack and hold are the sign-off command's, worst over modes and
+corners, with extracted parasitics.
+
+Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
+``r02_first_full_pass.rst``. ``signoff.csv`` holds the figures that the
+sign-off command recorded in r02.

@@ -10,32 +10,36 @@ phase. The block is implemented hierarchically (four hardened `cid_slice`
 partitions and the top `cid_top`, 21 SRAMs in all) in IHP SG13G2 at 125 MHz
 at the slow corner with a 5% end-of-life derate on top of 5% OCV.
 
-![Placed top level, run r01](doc/figures/cid_top_place.png)
+![Routed top level, run r02](doc/figures/cid_top_final.png)
 
-The design is **not signed off**. Both levels are synthesized at full size
-and placed on their designed floorplans with positive slack at the slow
-corner; clock trees, routing, GDS and the whole sign-off run are the next
-work (see Status).
+The design is **not signed off**. Both levels reach GDS from one clean build,
+and the sign-off command ends SIGNOFF OPEN at each: every check passes but
+the mutant check, which the command's own harness cannot run on this RTL
+(listed as a tool fault in `signoff/pending`), and at the top the `levels`
+check, which follows the slice's OPEN.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | placed WNS +0.371 ns (slice), +0.330 ns (top), TNS 0 | r01 |
+| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.685 ns (slice), +0.571 ns (top), TNS 0 | r02 sign-off |
+| Hold, every mode and corner | 0 or more | +0.071 ns (slice), +0.043 ns (top) | r02 sign-off |
+| Flat timing across the levels | no negative slack | setup +0.571 ns, hold +0.076 ns | r02, `make flat-timing` |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 | bench `workload`, LANES 23 |
-| Slice size | about 27,000 cells, 4 SRAMs | 26,989 cells at LANES = 23 | r01 synthesis |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,605 cells | r01 synthesis |
-| Slice utilization | 62% | 61.9% | r01 |
-| Slice outline | 1.6:1 | 1419.36 x 887.04 um (1.600), 1.26 mm2 | r01 |
-| Top outline | 1.3:1 | 3051.84 x 2347.38 um (1.300), 7.16 mm2 | r01 |
-| Channels between slices | at most 40 um | 39.84 um | r01 |
-| North channel routing | no overflow | 55 and 65 nets on 83 Metal2 and Metal4 tracks, none over | r01 global route |
-| Scan | 4 chains a slice, 4 at the top | 4 x 1,214 to 1,215 a slice; 3 x 1,232 on `clk`, 536 on `pclk` | r01 |
-| Equivalence | placed netlist equal to the RTL | proved at both levels | r01 |
-| Hold (fast, unaged) | 0 or more | not measured yet (no clock tree) | |
-| Transition | 0.8 ns data, 0.4 ns clock | not measured yet | |
-| Static IR drop | 1.5% a level | not measured yet | |
-| Sign-off | SIGNOFF PASS at every level | function and early checks only, see Status | |
+| Slice size | about 27,000 cells, 4 SRAMs | 26,985 cells at LANES = 23 | r02 |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,630 cells | r02 |
+| Slice utilization | 62% | 61.9% at placement | r01 |
+| Slice outline | 1.6:1 | 1419.36 x 887.04 um (1.600), 1.26 mm2 | r02 |
+| Top outline | 1.3:1 | 3051.84 x 2347.38 um (1.300), 7.16 mm2 | r02 |
+| Channels between slices | at most 40 um | 39.84 um | r02 |
+| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.328 ns (slow) | r02 sign-off, `make clock-slew` |
+| Clock trunks | Metal4 and Metal5, double width and spacing | 68 of 1,944 (slice) and 129 of 1,693 (top) wires off the rule | r02, `make clock-trunks` (open) |
+| Static IR drop | 1.5% a level | 0.039% (slice), 0.066% (top), each fed over all its top straps | r02 sign-off |
+| Power | -- | 37.2 mW a slice, 175.8 mW in all, workload at typical | r02 sign-off |
+| Scan | 4 chains a slice, 4 at the top | 4 x 1,214 to 1,215 a slice; 3 x 1,232 on `clk`, 536 on `pclk`; all 24 shift | r02, `make scan-sim` |
+| Coverage | 90% of lines and branches | 99.3% and 98.5% (top), 98.7% and 98.3% (slice) | r02 sign-off |
+| DRC, LVS, antennas | clean | clean at both levels | r02 sign-off |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN at both (mutants: tool fault) | r02 |
 
 The planned 130,000 cells came out at about 131,600 (four slices of 26,989
 and the top's 23,605). The die is larger than the 6.3 mm2 estimate because
@@ -44,13 +48,15 @@ the spine must hold two stacked 512x64 SRAMs (doc/floorplan.rst).
 ## Status
 
 Closed: the specification and review table, the bit-exact reference model,
-the full RTL, the self-checking testbench with eleven runs, constraints by
-mode and level with the long-life grade, synthesis, scan and placement of both
-levels, and equivalence of the placed netlists.
+the RTL (frozen at r02), the self-checking testbench with eleven runs,
+constraints by mode and level with the long-life grade, and both levels
+through synthesis, scan, placement, clock tree, routing and GDS, with the
+whole sign-off run at each level and the project's own checks (scan shift,
+clock-pin slew, flat timing).
 
-Open: the clock trees with the early SRAM branch, routing, GDS, views of the
-routed slice, the whole sign-off run, coverage, the flat timing, clock-slew
-and clock-trunk scripts, the scan shift simulation, and the IR-drop analysis.
+Open: the clock-trunk rule misses on a few wires at each level
+(`signoff/pending`), the IR drop from the chip's real feed points, and the
+release run.
 
 The sign-off command's mutant check cannot serve this design: its harness
 rewrites the RTL's variable-position field stores into part-selects that its
@@ -69,15 +75,19 @@ the stock flow (OpenROAD, KLayout, Verilator) and the sign-off command
     make test
 
 It runs the model checks, checks that the generated cases are current, runs
-`signoff run --only lock,design,bench,mutants,faults` at both levels, synthesizes and
-places both levels, holds them to the floorplan and scan targets, runs
-`signoff run --early` on each placed layout, proves the placed netlists equal
-to the RTL and checks placed slack against `signoff/pending`.
+`signoff run --only lock,design,bench,coverage,mutants,faults` at both
+levels, builds both levels to their finished layouts, holds the placed
+layouts to the floorplan and scan targets, runs `signoff run --early` on each
+placed layout, proves the finished netlists equal to the RTL, simulates a
+scan shift through every chain, and checks placed and finished slack and the
+router's violations against `signoff/pending`. It ends with a line of passed
+and failed steps.
 
 Other targets: `make bench` (every testbench run in the simulator),
-`make xcheck` (the four-state run), `make synth`, `make place`, `make abstract`
-(the slice's views for the top), `make signoff` (the whole sign-off of each
-level). Results go to `build/`.
+`make xcheck` (the four-state run), `make synth`, `make place`, `make final`
+(both levels to GDS), `make abstract` (the slice's views for the top),
+`make signoff` (the whole sign-off of each level, then the scan shift,
+clock-pin slew, clock-trunk and flat-timing checks). Results go to `build/`.
 
 ## Contents
 
