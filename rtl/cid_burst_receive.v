@@ -162,15 +162,24 @@ module cid_burst_receive (
             pair_sin <= 24'd0;
         end else begin
             if (accept_first) begin
-                pair_tag[3 * write_pair +: 3] <= beat_tag;
                 pair_dump[write_pair] <= beat_dump;
+            end
+            if (accept_first && !write_pair) begin
+                pair_tag[2:0] <= beat_tag;
+            end
+            if (accept_first && write_pair) begin
+                pair_tag[5:3] <= beat_tag;
             end
             if (complete) begin
                 pair_bad[current_pair] <= malformed_now || unlocked_now;
             end
-            if (settled) begin
-                pair_cos[12 * current_pair +: 12] <= demod_cos;
-                pair_sin[12 * current_pair +: 12] <= demod_sin;
+            if (settled && !current_pair) begin
+                pair_cos[11:0] <= demod_cos;
+                pair_sin[11:0] <= demod_sin;
+            end
+            if (settled && current_pair) begin
+                pair_cos[23:12] <= demod_cos;
+                pair_sin[23:12] <= demod_sin;
             end
         end
     end

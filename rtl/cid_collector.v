@@ -256,7 +256,12 @@ module cid_collector (
                             context_first[slice] <= record_first;
                             context_bad[slice] <= opening_bad;
                             context_fresh[slice] <= record_fresh;
-                            context_carrier[3 * slice +: 3] <= header_carrier;
+                            case (slice)
+                                2'd0: context_carrier[2:0] <= header_carrier;
+                                2'd1: context_carrier[5:3] <= header_carrier;
+                                2'd2: context_carrier[8:6] <= header_carrier;
+                                default: context_carrier[11:9] <= header_carrier;
+                            endcase
                             carrier_bad[header_carrier] <= record_first ? opening_bad : (carrier_bad_so_far | opening_bad);
                             context_dump_bad[slice] <= record_first ? opening_bad : (carrier_bad_so_far | opening_bad);
                         end else begin

@@ -111,7 +111,16 @@ module cid_settings_receiver (
                 end
                 if (is_carrier) begin
                     carrier_enable[carrier] <= data[0];
-                    carrier_length[8 * carrier +: 8] <= data[15:8];
+                    case (carrier)
+                        3'd0: carrier_length[7:0] <= data[15:8];
+                        3'd1: carrier_length[15:8] <= data[15:8];
+                        3'd2: carrier_length[23:16] <= data[15:8];
+                        3'd3: carrier_length[31:24] <= data[15:8];
+                        3'd4: carrier_length[39:32] <= data[15:8];
+                        3'd5: carrier_length[47:40] <= data[15:8];
+                        3'd6: carrier_length[55:48] <= data[15:8];
+                        default: carrier_length[63:56] <= data[15:8];
+                    endcase
                     carrier_restart[carrier] <= 1'b1;
                 end
                 if (item == ITEM_MARKER) begin
