@@ -54,6 +54,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_widen.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

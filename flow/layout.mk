@@ -35,7 +35,8 @@ FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
                     tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
 CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl) $(ROOT)/constraints/grade.tcl
-ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl grt.tcl fastroute.tcl)
+ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl grt.tcl fastroute.tcl \
+                trunk_layers.tcl trunk_widen.tcl)
 FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
                              $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
 FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
