@@ -50,4 +50,4 @@ pending-check: place final
 	tclsh flow/check_pending.tcl signoff/pending \
 	    $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt \
 	    $(level):final:$(BUILD)/$(level)/final/clock.txt \
-	    $(level):drc:$(BUILD)/$(level)/orfs/logs/ihp-sg13g2/$(level)/base/5_2_route.log)
+	    $(level):drc:$(BUILD)/$(level)/eco.log)

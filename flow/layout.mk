@@ -23,6 +23,12 @@ SLOW_LIBS_cid_top = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
                     $(SLICE_VIEWS)/cid_slice_slow.lib
 
+FAST_LIBS_cid_slice = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+FAST_LIBS_cid_top = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                    $(SLICE_VIEWS)/cid_slice_fast.lib
 LEFS_cid_slice = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
                  $(SRAM_LEF_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
@@ -123,9 +129,18 @@ $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.def
 	cp $$($(1)_RESULTS)/5_route.odb $$@.odb
 	$$($(1)_SAVE_DEF)
 
+# ECO: repair on the routed database and extracted wires, a copy when all is met
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl
+	ODB_IN=$(BUILD)/$(1)/route.def.odb ODB_OUT=$$@ SDC=$(SDC_$(1)) \
+	  SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	grep FLW-010 $(BUILD)/$(1)/eco.log
+
 # Finishing: final database and DEF, and the GDS merged with the kit's cells and the macros
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/route.def
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/eco.odb
 	rm -f $$($(1)_RESULTS)/6_*
+	cp $(BUILD)/$(1)/eco.odb $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_FLOW) do-finish do-gds
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.odb $$(@D)/$(1).odb

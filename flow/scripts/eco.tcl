@@ -1,0 +1,58 @@
+# ECO on the routed database: setup, hold and limits on extracted wires
+
+# Both corners of the flow, as in repair: setup binds at the slow corner and
+# hold at the fast one. The stage rewrites nothing when timing and limits are
+# met, so that it stays in the flow for later changes at no cost.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+
+proc misses {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc report_misses {when figures} {
+  lassign $figures setup hold slew load fanout
+  utl::info FLW 100 [format "%s: setup %.3f ns, hold %.3f ns, %d slew, %d load and %d fanout violations" \
+    $when $setup $hold $slew $load $fanout]
+}
+
+set before [misses]
+report_misses "routed" $before
+lassign $before setup hold slew load fanout
+if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0} {
+  # the filler masters that the route stage laid
+  set fill_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fill_masters [[$inst getMaster] getName]
+    }
+  }
+  remove_fillers
+  repair_routed_timing -extract_args $extract_args -hold_margin 0.0 -setup_margin 0.0 -all_gains -more_rounds
+  filler_placement [lsort -unique $fill_masters]
+  global_connect
+  check_placement
+  extract_parasitics -for_timing {*}$extract_args
+  report_misses "after the ECO" [misses]
+} else {
+  utl::info FLW 101 "timing and limits met, nothing changed"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# The router's own count, which the flow's pending check reads
+detailed_route -check_only
+write_db $::env(ODB_OUT)
