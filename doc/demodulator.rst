@@ -66,6 +66,8 @@ s[0] = 8 + the initial timing phase, and s[k+1] = s[k] + 4 + a timing step
 #. Phase detector. ``e = dI zQ - dQ zI``.
 #. Loop filter. ``f = f + ((e << 8) >>> Ki)`` (only from symbol 16 on), and
    ``step[k] = f + ((e << 8) >>> Kp)``, both wrapped to 20 bits signed.
+   Before symbol 16 only even symbols compute a step, and ``step[k] = 0``
+   for odd k.
 #. Amplitude. ``m = |zI| + |zQ|``. For k < 3, ``A = m``. After that,
    ``A = A + ((m - A) >>> Ka)``.
 #. Timing. The Mueller-Muller error is
@@ -88,12 +90,22 @@ We use decisions for both loops. With sample-select timing the strobe is
 always one of the filter outputs, so timing recovery costs no multiplier, and
 the Mueller-Muller detector works on the derotated strobes at one sample per
 symbol. Its pull-in covers an initial timing phase that is up to about one
-sample off. A timing phase that is two or more samples off can settle one
-symbol away, which moves the unique word, so the initial timing phase setting
-must be within one sample of the channel's timing. The carrier loop gets a
-head start of 16 symbols as a first-order loop before its integrator and the
-timing loop start. Without that, the phase transient at the start of a burst
-upset the timing detector and wound up the integrator.
+sample off. From one to two samples off, the strobe can settle one symbol
+away, which moves the unique word by one symbol, and the word search below
+still finds it. The carrier loop gets a head start of 16 symbols as a
+first-order loop before its integrator and the timing loop start. Without
+that, the phase transient at the start of a burst upset the timing detector
+and wound up the integrator.
+
+The head start updates the NCO on even symbols only. A step reaches the
+rotator two symbols after its own symbol, through two registers used in turn,
+so a full-rate loop that starts about 45 degrees from the carrier can lock
+into a period-two oscillation across the slicer boundary. For example, a
+host at 45 degrees left theta alternating between +5 and -5 degrees for the
+whole burst. The even and odd steps each pushed their own symbols away from
+the boundary and cancelled each other, and the unique word was lost. With
+one update every two symbols, each step is computed at the phase that the
+step before it left, so the loop simply moves off the boundary.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -140,17 +152,23 @@ Unique word and estimate
 ------------------------
 
 A decision-directed QPSK loop settles at the carrier phase plus a multiple of
-90 degrees. The decisions of symbols P to P+15 (P is the unique word position)
-are compared with the pattern rotated by 0, 90, 180 and 270 degrees (symbol
-(i, q) rotated by 90 degrees is (-q, i)). The rotation r with the most
-matches wins, the lowest one on a tie. The burst is unlocked when that count
+90 degrees, and the strobe may settle one symbol away from the word's own
+position. The decisions are therefore compared with the pattern at three
+alignments, with the word starting at symbol P (the unique word position),
+P-1 or P+1, and at four rotations of 0, 90, 180 and 270 degrees (symbol
+(i, q) rotated by 90 degrees is (-q, i)). At alignment P+a, decision k is
+compared with pattern symbol k - P - a when that lies in 0 to 15. Of the 12
+counts, taken in the order P, P-1, P+1 and within each alignment by rising
+rotation, the first maximum wins, so a later count must be strictly greater
+to replace it. Its rotation is r, and the burst is unlocked when its count
 is below the minimum.
 
 The estimate is the cosine and sine of ``theta[P+8]``, the middle of the
-unique word, rotated by r times 90 degrees:
-``(c, s) -> (-s, c)`` for each quarter turn. With the default position 56 this
-is the middle of the burst, which is the best single point when there is a
-frequency offset. Note that P must not exceed 112.
+unique word at its expected position whichever alignment wins, rotated by r
+times 90 degrees: ``(c, s) -> (-s, c)`` for each quarter turn. With the
+default position 56 this is the middle of the burst, which is the best single
+point when there is a frequency offset. Note that P must not exceed 112. The
+late alignment then ends by symbol 128, which every burst reaches.
 
 Settings
 --------
@@ -232,6 +250,72 @@ cannot finish within 100 cycles, because its 512 - L missing addresses still
 take one write each. It is marked bad by the slice, and its time to ``done``
 counts against that burst alone (245 cycles for L = 300).
 
+Acquisition
+-----------
+
+``tests/acquisition.py`` measures how often the model locks, over bursts
+drawn uniformly over the ranges below (4,000 bursts from seed 1 unless told
+otherwise). It fails when a burst within 1 sample of the initial timing phase
+does not lock, or when fewer than 99% lock from 1 to 2 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+   * - carrier phase
+     - 0 to 360 degrees
+   * - symbol timing, from the initial timing phase
+     - -2 to +2 samples
+   * - host amplitude
+     - 300 to 1,000
+   * - Es/N0
+     - 25 to 42 dB
+
+Es/N0 is the host's symbol energy over twice the noise variance of a rail,
+and a host of amplitude A has a symbol energy of 3.09 A^2 (the squared pulse
+summed at 4 samples a symbol). The cases' host of 600 with noise of 6 a rail
+is at 42 dB. A burst is sure to lock only within 1 sample of the initial
+timing phase, so the channelizer and that setting together must place the
+bursts there, or the loss rate from 1 to 2 samples applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bursts
+     - Drawn
+     - Locked before
+     - Locked after
+   * - all
+     - 4,000
+     - 3,613 (90.3%)
+     - 3,994 (99.85%)
+   * - timing within 1 sample
+     - 1,948
+     - 1,940 (99.6%)
+     - 1,948 (100%)
+   * - timing 1 to 2 samples
+     - 2,052
+     - 1,673 (81.5%)
+     - 2,046 (99.7%)
+   * - carrier phase within 5 degrees of 45, modulo 90
+     - 482
+     - 425 (88.2%)
+     - 482 (100%)
+
+"Before" is the model of commit c7d2aa8, with the head start at full rate and
+the word sought at P alone. "After" is the model of the commit that adds this
+table. Both were run with the script's defaults. A further
+run of 10,000 bursts from seed 20001 locked all 5,017 bursts within 1 sample
+and 4,968 of 4,983 (99.7%) from 1 to 2 samples.
+
+Every burst still lost in these runs lies more than 1.3 samples off. With the strobe near the
+middle between two symbols, the decisions are poor for both loops at once,
+so the carrier can slip while the word passes, or the timing phase runs two
+symbols away. Below the range the timing loop wanders on noise. From 14 to
+20 dB (``--es-n0 14 20``), 1,923 of 1,948 bursts within 1 sample locked,
+against 1,901 before the change.
+
 Implementation
 --------------
 
@@ -245,26 +329,34 @@ The RTL is split into four modules.
      - Cells
    * - ``cid_demod``
      - input and flush, strobe selection, carrier, timing and amplitude
-       loops, unique word, two shared 12 by 12 multipliers
-     - 5,600
+       loops, unique word at three alignments, two shared 12 by 12
+       multipliers
+     - 5,912
    * - ``cid_demod_filter``
      - 17-tap matched filter, symmetric pairs, three pipeline stages
-     - 3,830
+     - 3,889
    * - ``cid_demod_remod``
      - five decision slots, tap sums and three multipliers for the complex
        gain (c(a + b), a(s - c), b(c + s))
-     - 4,560
+     - 4,817
    * - ``cid_sincos``
      - quarter-wave table of 129 entries
-     - 460
+     - 636
 
-The cell counts are estimates from a quick synthesis at the slow corner
-(1.08 V, 125 C) with an 8 ns clock and 0.24 ns uncertainty, before scan
-insertion and without the end-of-life derate. The whole demodulator came to
-14,437 cells, 1,815 of them registers. Synthesis met the clock with about
-0.1 ns to spare after trading slack for area, and it estimated about 2.6 ns of
-slack for a build for speed. The latest path runs from ``z_q`` through the
-amplitude update.
+The cell counts are estimates from a synthesis of ``cid_demod`` alone at the
+slow corner (1.08 V, 125 C) with an 8 ns clock, 0.24 ns uncertainty and the
+grade's derates, before scan insertion. The whole demodulator came to 15,254
+cells, 1,924 of them registers, against 14,691 and 1,848 for the same
+synthesis of the RTL before the word search and the head-start rule. Synthesis met the clock with
+about 0.3 ns to spare by its layout estimate. The latest path runs from
+``z_i`` through the amplitude update.
+
+The word search adds eight 5-bit counters, a registered offset of the symbol
+from P, and two registered steps that reduce the 12 counts to the winner (the
+best rotation of each alignment, then the alignment). The counts stop
+changing after symbol P+16, long before ``done``, so the two steps add no
+cycle to the outputs. The head-start rule is a write enable on the loop filter
+registers and leaves the loop's 7 registers as they are.
 
 From a sample at the input to its filter output takes 5 cycles, the carrier
 loop takes 7 cycles from the NCO register back to itself, and a replica word
@@ -301,5 +393,13 @@ estimate, ``unlock``, the number of ``done`` pulses and the time to ``done``.
      - no host, which must give ``unlock``
    * - frequency and terminal
      - carrier offset of 2e-4 cycles a sample with a carrier ID under it
+   * - timing limit late and early
+     - timing 2 samples late and 2 samples early at carrier phase 10, where
+       the word is found at P+1 and at P-1
+   * - phase 44, 45, 46
+     - carrier phases next to the slicer boundary, the last one with gaps
+   * - noise tie
+     - no host, with the best count (6) reached at all three alignments, so
+       the order of the word search decides the estimate
 
-All 15 cases pass bit for bit in the four-state simulator and in Verilator.
+All 21 cases pass bit for bit in the four-state simulator and in Verilator.

@@ -244,12 +244,14 @@ module cid_demod (
     reg  [7:0]         symbol_5;
     reg  [9:0]         strobe_5;
     reg  [9:0]         limit_5;
+    reg  [7:0]         word_offset;
 
     always @(posedge clk) begin
         if (valid_4) begin
             symbol_5 <= symbol_2;
             strobe_5 <= strobe_2;
             limit_5 <= limit_2;
+            word_offset <= symbol_2 - {1'b0, position};
         end
     end
 
@@ -292,30 +294,40 @@ module cid_demod (
         end
     end
 
-    // unique word counts for rotations of 0, 90, 180 and 270 degrees
-    reg  [4:0] match_count [0:3];
-    wire [7:0] word_offset = symbol_5 - {1'b0, position};
-    wire       in_word = word_offset < 8'd16;
-    wire       want_i = pattern[{word_offset[3:0], 1'b0}];
-    wire       want_q = pattern[{word_offset[3:0], 1'b1}];
-    wire [3:0] hit;
+    // unique word counts at P, P-1 and P+1 (counters 0-3, 4-7, 8-11), rotations of 0 to 270 degrees
+    function [3:0] rotation_hits;
+        input [31:0] word;
+        input [7:0]  offset;
+        input        decided_i;
+        input        decided_q;
+        reg          want_i;
+        reg          want_q;
+        begin
+            want_i = word[{offset[3:0], 1'b0}];
+            want_q = word[{offset[3:0], 1'b1}];
+            rotation_hits[0] = offset < 8'd16 && decided_i == want_i && decided_q == want_q;
+            rotation_hits[1] = offset < 8'd16 && decided_i == !want_q && decided_q == want_i;
+            rotation_hits[2] = offset < 8'd16 && decided_i == !want_i && decided_q == !want_q;
+            rotation_hits[3] = offset < 8'd16 && decided_i == want_q && decided_q == !want_i;
+        end
+    endfunction
 
-    assign hit[0] = negative_i == want_i && negative_q == want_q;
-    assign hit[1] = negative_i == !want_q && negative_q == want_i;
-    assign hit[2] = negative_i == !want_i && negative_q == !want_q;
-    assign hit[3] = negative_i == want_q && negative_q == !want_i;
+    reg  [4:0]  match_count [0:11];
+    wire [11:0] hit = {rotation_hits(pattern, word_offset - 8'd1, negative_i, negative_q),
+                       rotation_hits(pattern, word_offset + 8'd1, negative_i, negative_q),
+                       rotation_hits(pattern, word_offset, negative_i, negative_q)};
 
     integer r;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude <= 14'd0;
-            for (r = 0; r < 4; r = r + 1) begin
+            for (r = 0; r < 12; r = r + 1) begin
                 match_count[r] <= 5'd0;
             end
         end else if (start) begin
             amplitude <= 14'd0;
-            for (r = 0; r < 4; r = r + 1) begin
+            for (r = 0; r < 12; r = r + 1) begin
                 match_count[r] <= 5'd0;
             end
         end else if (valid_5) begin
@@ -324,11 +336,9 @@ module cid_demod (
             end else if (inside_5) begin
                 amplitude <= amplitude + amplitude_step[13:0];
             end
-            if (in_word) begin
-                for (r = 0; r < 4; r = r + 1) begin
-                    if (hit[r]) begin
-                        match_count[r] <= match_count[r] + 5'd1;
-                    end
+            for (r = 0; r < 12; r = r + 1) begin
+                if (hit[r]) begin
+                    match_count[r] <= match_count[r] + 5'd1;
                 end
             end
         end
@@ -343,7 +353,8 @@ module cid_demod (
     wire signed [22:0] integral_term = error_scaled >>> integral_shift;
     wire signed [22:0] proportional_term = error_scaled >>> proportional_shift;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [19:0]        frequency_next = symbol_6 >= 8'd16 ? frequency + integral_term[19:0] : frequency;
+    wire               head_start = symbol_6 < 8'd16;
+    wire [19:0]        frequency_next = head_start ? frequency : frequency + integral_term[19:0];
 
     always @(posedge clk) begin
         if (valid_5) begin
@@ -369,6 +380,11 @@ module cid_demod (
             end
             if (valid_6) begin
                 frequency <= frequency_next;
+            end
+
+            // The head start writes the even slot only. With the step two symbols late, a loop
+            // started near 45 degrees can otherwise hold an oscillation across the slicer boundary.
+            if (valid_6 && !(head_start && symbol_6[0])) begin
                 step_slot[symbol_6[0]] <= frequency_next + proportional_term[19:0];
             end
         end
@@ -474,16 +490,44 @@ module cid_demod (
         .finished        (finished)
     );
 
-    // quadrant and outputs
-    wire       better_1 = match_count[1] > match_count[0];
-    wire [4:0] best_01 = better_1 ? match_count[1] : match_count[0];
-    wire [1:0] rotation_01 = better_1 ? 2'd1 : 2'd0;
-    wire       better_3 = match_count[3] > match_count[2];
-    wire [4:0] best_23 = better_3 ? match_count[3] : match_count[2];
-    wire [1:0] rotation_23 = better_3 ? 2'd3 : 2'd2;
-    wire       upper = best_23 > best_01;
-    wire [4:0] best = upper ? best_23 : best_01;
-    wire [1:0] rotation = upper ? rotation_23 : rotation_01;
+    // quadrant, first maximum at P, then P-1, then P+1, lowest rotation first
+    function [6:0] strongest;
+        input [4:0] count_0;
+        input [4:0] count_1;
+        input [4:0] count_2;
+        input [4:0] count_3;
+        reg   [6:0] low;
+        reg   [6:0] high;
+        begin
+            low = count_1 > count_0 ? {2'd1, count_1} : {2'd0, count_0};
+            high = count_3 > count_2 ? {2'd3, count_3} : {2'd2, count_2};
+            strongest = high[4:0] > low[4:0] ? high : low;
+        end
+    endfunction
+
+    reg  [6:0] word_expected;
+    reg  [6:0] word_early;
+    reg  [6:0] word_late;
+    reg  [6:0] word_choice;
+    wire [6:0] word_near = word_early[4:0] > word_expected[4:0] ? word_early : word_expected;
+
+    // The counts settle many cycles before done, so the choice takes two registered steps.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_expected <= 7'd0;
+            word_early <= 7'd0;
+            word_late <= 7'd0;
+            word_choice <= 7'd0;
+        end else begin
+            word_expected <= strongest(match_count[0], match_count[1], match_count[2], match_count[3]);
+            word_early <= strongest(match_count[4], match_count[5], match_count[6], match_count[7]);
+            word_late <= strongest(match_count[8], match_count[9], match_count[10], match_count[11]);
+            word_choice <= word_late[4:0] > word_near[4:0] ? word_late : word_near;
+        end
+    end
+
+    wire [4:0] best = word_choice[4:0];
+    wire [1:0] rotation = word_choice[6:5];
     reg [11:0] rotated_cos;
     reg [11:0] rotated_sin;
 

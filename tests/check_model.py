@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Model-level checks of the design-review findings that need no RTL."""
 
+import math
 import os
 import re
 import sys
@@ -10,6 +11,7 @@ sys.path.insert(0, HERE)
 
 import gen_cases as cases  # noqa: E402
 from cid import block  # noqa: E402
+from cid import demod  # noqa: E402
 from cid import slice as cid_slice  # noqa: E402
 from cid import stimulus  # noqa: E402
 
@@ -203,6 +205,31 @@ def check_cut(wrong):
         [report["carrier"] for report in reports], counters["COUNT_BAD"], counters["COUNT_BURSTS"])
 
 
+def check_acquisition(wrong):
+    """Carrier phases next to the slicer boundary, with the unique word one symbol early, on time and late."""
+    words = block.default_slice_words()
+    position = words[3] & 0x7F
+    shifts = (-1, 0, 2) if wrong else (-1, 0, 1)
+    notes = []
+    ok = True
+    for shift in shifts:
+        for phase in (44.0, 45.0, 46.0, 135.0, 224.0, 316.0):
+            # the burst carries its word at P + shift, the demodulator looks for it at P
+            sent = list(words)
+            sent[3] = (sent[3] & ~0x7F) | (position + shift)
+            waveform = stimulus.burst(800 + int(phase), sent, host_amplitude=cases.HOST, host_phase=phase,
+                                      noise=cases.NOISE)
+            result = demod.demodulate(waveform[0], waveform[1], words[2:8])
+            estimate = math.degrees(math.atan2(result["sin"], result["cos"])) % 360.0
+            error = (estimate - phase + 180.0) % 360.0 - 180.0
+            good = not result["unlock"] and result["word_shift"] == shift and abs(error) <= 3.0
+            ok = ok and good
+            if not good or phase == 45.0:
+                notes.append("word at P%+d, %g degrees: %s at P%+d, estimate %.1f" % (
+                    shift, phase, "unlock" if result["unlock"] else "lock", result["word_shift"], estimate))
+    return ok, "; ".join(notes)
+
+
 CHECKS = [
     ("R4 rise", check_rise),
     ("R3 bound", check_phase_bound),
@@ -210,6 +237,7 @@ CHECKS = [
     ("review 1 restart", check_restart),
     ("review 2 floor", check_bad_floor),
     ("review 3 cut", check_cut),
+    ("acquisition", check_acquisition),
 ]
 
 
@@ -224,6 +252,9 @@ def main():
         failed += int(not good)
         print("%-17s %s  %s" % (name, "pass" if ok else "FAIL", note))
         print("%-17s %s  %s" % ("", "caught" if not caught else "MISSED", "wrong input: " + wrong_note))
+    for miss in cases.MISSES:
+        print("%-17s MISS  %s" % ("signals", miss))
+    failed += int(len(cases.MISSES) > 0)
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

@@ -334,6 +334,9 @@ def prefix_reports(case):
     return counts
 
 
+# host bursts meant to lock on which the model finds no unique word
+MISSES = []
+
 # host magnitude, carrier ID and noise per rail
 HOST = 600.0
 TERMINAL = 64.0
@@ -362,28 +365,24 @@ class Signals:
 
     def host(self, terminals=(), phase=None, timing=None, length=stimulus.BURST_LENGTH, words=None,
              amplitude=TERMINAL):
-        """A host burst that the model's demodulator locks on, skipping seeds that do not lock.
+        """A host burst from the next seed, at a random carrier phase over the whole circle unless one is given.
 
-        A short burst is taken as drawn, since it is bad whether or not it locks.
-
-        Random host phases stay within 25 degrees of a quadrant, because the loop starts at 0 and can
-        settle on either side of 45 degrees.
+        A burst of 512 samples or more is meant to lock, and one on which the model's demodulator finds no
+        unique word is kept and listed in MISSES, which fails the generator. A short burst is bad whether or
+        not it locks.
         """
         words = words or self.words
-        for _ in range(50):
-            seed = self.next_seed()
-            rng = np.random.default_rng(seed)
-            host_phase = 90.0 * int(rng.integers(0, 4)) + float(rng.uniform(-25.0, 25.0)) if phase is None else phase
-            offset = self.TIMINGS[int(rng.integers(0, len(self.TIMINGS)))] if timing is None else timing
-            waveform = stimulus.burst(seed, words, host_amplitude=HOST, host_phase=host_phase,
-                                      timing_offset=offset,
-                                      terminals=[(code_phase, amplitude) for code_phase in terminals],
-                                      noise=NOISE, length=length)
-            if length < stimulus.BURST_LENGTH:
-                return waveform
-            if not demod.demodulate(waveform[0], waveform[1], words[2:8])["unlock"]:
-                return waveform
-        raise RuntimeError("no seed from %d locks" % self.seed)
+        seed = self.next_seed()
+        rng = np.random.default_rng(seed)
+        host_phase = float(rng.uniform(0.0, 360.0)) if phase is None else phase
+        offset = self.TIMINGS[int(rng.integers(0, len(self.TIMINGS)))] if timing is None else timing
+        waveform = stimulus.burst(seed, words, host_amplitude=HOST, host_phase=host_phase,
+                                  timing_offset=offset,
+                                  terminals=[(code_phase, amplitude) for code_phase in terminals],
+                                  noise=NOISE, length=length)
+        if length >= stimulus.BURST_LENGTH and demod.demodulate(waveform[0], waveform[1], words[2:8])["unlock"]:
+            MISSES.append("seed %d: host phase %.2f, timing %+.2f, %d samples" % (seed, host_phase, offset, length))
+        return waveform
 
     def empty(self):
         return stimulus.noise_burst(self.next_seed(), noise=NOISE)
@@ -863,7 +862,13 @@ def main():
         print("%-11s %5d words %6d samples %4d reports  %s" % (
             case.name, len(case.words), len(case.samples), len(result["reports"]),
             " ".join("%s=%d" % (key[6:].lower(), value) for key, value in result["counters"].items())))
+    for miss in MISSES:
+        print("MISS %s" % miss)
+    if MISSES:
+        print("%d host bursts do not lock" % len(MISSES))
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -23,6 +23,7 @@ TIMING_MAX = 7
 TIMING_HOLD = 3
 SLOTS = 5
 LOOP_START = 16                       # symbols before the integrator and the timing loop start
+WORD_SHIFTS = (0, -1, 1)              # unique word searched at P, P-1 and P+1, in order of preference
 AMPLITUDE_START = 3                   # symbols 0 to 2 have part of their window before the burst
 
 DEFAULT_WORDS = [
@@ -155,7 +156,7 @@ def demodulate(samples_i, samples_q, words):
     pending = None
     strobe = cfg["timing_phase"] + HALF_SPAN
     previous = None
-    matches = [0, 0, 0, 0]
+    matches = {shift: [0, 0, 0, 0] for shift in WORD_SHIFTS}
     estimate_symbol = cfg["position"] + UNIQUE_WORD_LENGTH // 2
     estimate = (ESTIMATE_ONE, 0)
 
@@ -210,7 +211,10 @@ def demodulate(samples_i, samples_q, words):
         # carrier loop filter
         if k >= LOOP_START:
             frequency = wrap(frequency + ((phase_error << 8) >> cfg["integral_shift"]), PHASE_BITS)
-        steps[k & 1] = wrap(frequency + ((phase_error << 8) >> cfg["proportional_shift"]), PHASE_BITS)
+        # The head start updates on even symbols only, because with the step two symbols late a loop
+        # that starts near 45 degrees can settle into an oscillation across the decision boundary.
+        if k >= LOOP_START or k % 2 == 0:
+            steps[k & 1] = wrap(frequency + ((phase_error << 8) >> cfg["proportional_shift"]), PHASE_BITS)
 
         # timing loop
         step_taken = 0
@@ -231,14 +235,15 @@ def demodulate(samples_i, samples_q, words):
                 step_taken = direction
 
         # unique word
-        position = k - cfg["position"]
-        if 0 <= position < UNIQUE_WORD_LENGTH:
-            want_i, want_q = pattern_symbol(cfg["pattern"], position)
-            rotated_i, rotated_q = want_i, want_q
-            for rotation in range(4):
-                if (sign_i, sign_q) == (rotated_i, rotated_q):
-                    matches[rotation] += 1
-                rotated_i, rotated_q = -rotated_q, rotated_i
+        for shift in WORD_SHIFTS:
+            position = k - cfg["position"] - shift
+            if 0 <= position < UNIQUE_WORD_LENGTH:
+                want_i, want_q = pattern_symbol(cfg["pattern"], position)
+                rotated_i, rotated_q = want_i, want_q
+                for rotation in range(4):
+                    if (sign_i, sign_q) == (rotated_i, rotated_q):
+                        matches[shift][rotation] += 1
+                    rotated_i, rotated_q = -rotated_q, rotated_i
         if k == estimate_symbol:
             estimate = (cos_value, sin_value)
 
@@ -265,19 +270,24 @@ def demodulate(samples_i, samples_q, words):
         strobe = next_strobe
         k += 1
 
+    # first maximum in the order of WORD_SHIFTS, then of rotation
+    best_shift = WORD_SHIFTS[0]
     best = 0
-    for rotation in range(1, 4):
-        if matches[rotation] > matches[best]:
-            best = rotation
+    for shift in WORD_SHIFTS:
+        for rotation in range(4):
+            if matches[shift][rotation] > matches[best_shift][best]:
+                best_shift = shift
+                best = rotation
     cos_out, sin_out = rotate_quadrant(estimate[0], estimate[1], best)
     return {
         "replica_i": replica_i,
         "replica_q": replica_q,
         "cos": cos_out,
         "sin": sin_out,
-        "unlock": matches[best] < cfg["minimum"],
+        "unlock": matches[best_shift][best] < cfg["minimum"],
         "matches": matches,
         "rotation": best,
+        "word_shift": best_shift,
         "symbols": len(decided),
         "trace": trace,
     }

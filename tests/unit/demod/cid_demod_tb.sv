@@ -54,7 +54,7 @@ module cid_demod_tb;
 
     always #(period_ns / 2.0) clk = ~clk;
 
-    reg [31:0] vectors [0:BLOCK*16-1];
+    reg [31:0] vectors [0:BLOCK*22-1];
 
     initial begin
         $readmemh("tests/cases/unit_demod/vectors.hex", vectors);

@@ -50,6 +50,12 @@ CASES = [
     ("long_600", {"host_phase": 290}, 0, 600, 0, 0),
     ("noise_only", None, 0, 512, 0, 0),
     ("frequency_terminal", {"frequency": 2e-4, "host_phase": 110, "terminals": [(40, 30)]}, 0, 512, 1, 0),
+    ("timing_limit_late", {"timing_offset": 2, "host_phase": 10}, 0, 512, 0, 0),
+    ("timing_limit_early", {"timing_offset": -2, "host_phase": 10}, 0, 512, 0, 0),
+    ("phase_44", {"host_phase": 44}, 0, 512, 0, 0),
+    ("phase_45", {"host_phase": 45}, 0, 512, 0, 0),
+    ("phase_46", {"host_phase": 46}, 0, 512, 2, 0),
+    ("noise_tie", {"host": False, "noise": 200.0, "seed": 138}, 0, 512, 0, 0),
 ]
 
 
@@ -65,6 +71,8 @@ def main():
         if arguments is None:
             samples_i, samples_q = stimulus.noise_burst(seed, noise=200.0, length=count)
         else:
+            arguments = dict(arguments)
+            seed = arguments.pop("seed", seed)
             samples_i, samples_q = stimulus.burst(seed, words, length=count, **arguments)
         result = demod.demodulate(samples_i, samples_q, words[2:8])
         block = [0] * BLOCK
@@ -82,8 +90,9 @@ def main():
         for n in range(512):
             block[REPLICA_BASE + n] = (to12(result["replica_i"][n]) << 12) | to12(result["replica_q"][n])
         blocks.append(block)
-        print("%-20s cos %5d sin %5d unlock %d matches %s symbols %d"
-              % (name, result["cos"], result["sin"], result["unlock"], result["matches"], result["symbols"]))
+        print("%-20s cos %5d sin %5d unlock %d word at P%+d matches %s symbols %d"
+              % (name, result["cos"], result["sin"], result["unlock"], result["word_shift"],
+                 result["matches"][result["word_shift"]], result["symbols"]))
 
     header = [0] * BLOCK
     header[0] = len(blocks)
