@@ -20,7 +20,7 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist.
-CI_STEPS = model-check cases-check function place layout_check final early equiv-ci scan-sim pending-check
+CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

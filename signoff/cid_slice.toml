@@ -1,4 +1,4 @@
-include = "signoff/cid_slice.limits.toml"
+include = ["signoff/cid_slice.limits.toml", "signoff/cid_slice.feed.toml"]
 design = "designs/cid_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/cid_top.limits.toml"
+include = ["signoff/cid_top.limits.toml", "signoff/cid_top.feed.toml"]
 design = "design.json"
 
 [files]
