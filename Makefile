@@ -7,10 +7,11 @@ LEVELS = cid_slice cid_top
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/views.mk
 include tests/tests.mk
 include flow/checks.mk
 
-.PHONY: all test ci function early equiv-ci signoff pending-check
+.PHONY: all test ci function early equiv-ci signoff pending-check acquisition
 
 all: place
 

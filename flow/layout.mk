@@ -168,7 +168,8 @@ $(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef
 # top's merge. Each corner has a session of its own, so that each view keeps
 # its own delays.
 SLICE_FINAL = $(BUILD)/cid_slice/final
-$(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice)
+$(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice) \
+                              $(addprefix $(LAYOUT_SCRIPTS)/,view_timing.tcl view_constraints.tcl view_antenna.tcl)
 	mkdir -p $(@D)
 	CORNER=slow ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/slow.log 2>&1
@@ -176,6 +177,8 @@ $(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abs
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/typ.log 2>&1
 	CORNER=fast ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/fast.log 2>&1
+	ODB=$(SLICE_FINAL)/cid_slice.odb LEF=$(@D)/cid_slice_abstract.lef LEFS="$(LEFS_cid_slice)" OUT=$@ \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/view_antenna.tcl > $(@D)/antenna.log 2>&1
 	cp $(SLICE_FINAL)/cid_slice.gds $(@D)/cid_slice.gds
 $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
 $(SLICE_VIEWS)/cid_slice.gds: $(SLICE_VIEWS)/cid_slice.lef

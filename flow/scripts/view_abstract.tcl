@@ -1,0 +1,4 @@
+# Abstract of a finished level, before the antenna step
+
+read_db $::env(ODB)
+write_abstract_lef -bloat_occupied_layers $::env(OUT)
