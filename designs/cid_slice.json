@@ -75,7 +75,8 @@
       "+test=apb_reset",
       "+test=sweep",
       "+test=sweep +seed=7",
-      "+test=gaps +seed=3"
+      "+test=gaps +seed=3",
+      "+test=loops"
     ]
   },
   "spec": "doc/slice.rst",

@@ -348,6 +348,14 @@ EARLY_THRESHOLD = 0x0480
 
 CODE_B = (0x0033_0021, 0x013C_00A5)
 
+# stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
+# (Ki 9, Kp 6) and symbol clock offset
+FALLING = (-1e-4, -3e-4)
+STRONG = 1700.0
+STRONG_TERMINAL = 256.0
+SLOW_LOOP = 0x0906
+SLOW_SYMBOLS = 0.01
+
 
 class Signals:
     """Burst waveforms for one case, each from its own seed."""
@@ -364,7 +372,7 @@ class Signals:
         return self.seed
 
     def host(self, terminals=(), phase=None, timing=None, length=stimulus.BURST_LENGTH, words=None,
-             amplitude=TERMINAL):
+             amplitude=TERMINAL, level=HOST, frequency=0.0, drift=0.0):
         """A host burst from the next seed, at a random carrier phase over the whole circle unless one is given.
 
         A burst of 512 samples or more is meant to lock, and one on which the model's demodulator finds no
@@ -376,8 +384,8 @@ class Signals:
         rng = np.random.default_rng(seed)
         host_phase = float(rng.uniform(0.0, 360.0)) if phase is None else phase
         offset = self.TIMINGS[int(rng.integers(0, len(self.TIMINGS)))] if timing is None else timing
-        waveform = stimulus.burst(seed, words, host_amplitude=HOST, host_phase=host_phase,
-                                  timing_offset=offset,
+        waveform = stimulus.burst(seed, words, host_amplitude=level, host_phase=host_phase,
+                                  frequency=frequency, timing_offset=offset, drift=drift,
                                   terminals=[(code_phase, amplitude) for code_phase in terminals],
                                   noise=NOISE, length=length)
         if length >= stimulus.BURST_LENGTH and demod.demodulate(waveform[0], waveform[1], words[2:8])["unlock"]:
@@ -839,7 +847,75 @@ def gaps():
     return case, "all eight carriers at lengths 1 to 8, gaps in every burst, rpt_ready random"
 
 
-BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps]
+def loops():
+    """Demodulator settings written at run time, and hosts that take the loops to the edges of their range."""
+    case = Case("loops")
+    words = block.default_slice_words()
+    signals = Signals(11000, words)
+    boot(case, {0: 2, 1: 1, 2: 1, 3: 1, 4: 1})
+
+    # Unique word at symbol 40, so the estimate is taken at symbol 48. The two bursts of each
+    # dump fall at different rates, so a wrong estimate symbol turns them apart.
+    moved = list(words)
+    moved[3] = (moved[3] & ~0x7F) | 40
+    case.write(SLICE_CFG + 12, moved[3])
+    case.settle()
+    signals.words = moved
+    for frequency in FALLING:
+        case.burst(0, signals.host(frequency=frequency))
+    for phase in (30, 31, 32):
+        for frequency in FALLING:
+            case.burst(0, signals.host((phase,), frequency=frequency))
+
+    # a strong host, which drives the replica gain into its limit
+    case.drain()
+    case.write(SLICE_CFG + 12, words[3])
+    case.settle()
+    signals.words = words
+    case.burst(1, signals.host(phase=5.0, timing=0.0, level=STRONG))
+    for phase, offset in ((140, 95.0), (141, 275.0), (142, 185.0)):
+        case.burst(1, signals.host((phase,), phase=offset, timing=0.0, level=STRONG, amplitude=STRONG_TERMINAL))
+
+    # Unique word sent one symbol early and late in each quadrant, so that each of the eight
+    # other counts of the word search wins once.
+    case.drain()
+    for shift in (-1, 1):
+        sent = list(words)
+        sent[3] = (sent[3] & ~0x7F) | ((words[3] & 0x7F) + shift)
+        for quadrant in range(4):
+            case.burst(4, signals.host((60 + quadrant,), phase=10.0 + 90.0 * quadrant, timing=0.0, words=sent))
+
+    # slower carrier loop gains
+    case.drain()
+    slow = list(words)
+    slow[4] = SLOW_LOOP
+    case.write(SLICE_CFG + 16, slow[4])
+    case.settle()
+    signals.words = slow
+    case.burst(2, signals.host(phase=20.0))
+    for phase in (200, 201, 202):
+        case.burst(2, signals.host((phase,), phase=20.0))
+
+    # a slow symbol clock from timing phase 3, which runs the timing phase into +7
+    case.drain()
+    late = list(words)
+    late[3] = (late[3] & ~0x300) | (3 << 8)
+    case.write(SLICE_CFG + 16, words[4])
+    case.write(SLICE_CFG + 12, late[3])
+    case.settle()
+    signals.words = late
+    case.burst(3, signals.host(timing=3.0, drift=SLOW_SYMBOLS))
+    for phase in (90, 91, 92):
+        case.burst(3, signals.host((phase,), timing=3.0, drift=SLOW_SYMBOLS))
+
+    # every settings word read back
+    for index in range(8):
+        case.read(SLICE_CFG + 4 * index)
+    case.end()
+    return case, "loops: word at 40 under falling carriers, a strong host, word one symbol off, slower gains, timing phase at +7"
+
+
+BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops]
 
 
 def build(name=None, lanes=32):

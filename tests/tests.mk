@@ -6,7 +6,7 @@ export PYTHONPATH
 
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3
+BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops
 BENCH_DIR = $(BUILD)/bench
 LANES_BUILD = $(or $(LANES_OVERRIDE),design)
 
@@ -20,6 +20,8 @@ model-check:
 cases-check:
 	$(PYTHON) tests/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git ls-files --others --exclude-standard -- tests/cases)" \
+	    || { git ls-files --others --exclude-standard -- tests/cases; echo "cases-check: case files not in git"; exit 1; }
 
 # testbench, every run
 $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb: $(BENCH_RTL) $(BENCH_TB) rtl/cid_config.vh
@@ -42,6 +44,35 @@ bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
 # The review's R3 run at the top of the lane range.
 bench-lanes40:
 	$(MAKE) bench LANES_OVERRIDE=40 BENCH_RUNS="phases workload"
+
+# unit benches of the demodulator, the slice at every lane count, and the top's own units
+UNIT_DIR = $(BUILD)/unit
+UNIT_SLICE_LANES = 32 40 8
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@export PDK_ROOT=$(PDK_ROOT); failed=0; \
+	if $(VERILATE) --assert --top-module cid_demod_tb -f tests/unit/demod/files.f \
+	        -Mdir $(UNIT_DIR)/demod > $(UNIT_DIR)/demod.build.log 2>&1 \
+	    && $(UNIT_DIR)/demod/Vcid_demod_tb +period_ns=8 > $(UNIT_DIR)/demod.log 2>&1 \
+	    && tail -n 5 $(UNIT_DIR)/demod.log | grep -q '^BENCH PASS' \
+	    && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $(UNIT_DIR)/demod.log; then \
+	    echo "unit demod: pass"; \
+	else failed=$$((failed + 1)); echo "unit demod: FAIL ($(UNIT_DIR)/demod*.log)"; fi; \
+	for lanes in $(UNIT_SLICE_LANES); do \
+	    if $(VERILATE) --assert -DTB_LANES=$$lanes --top-module tb_cid_slice -f tests/unit/slice/slice.f \
+	            -Mdir $(UNIT_DIR)/slice$$lanes > $(UNIT_DIR)/slice$$lanes.build.log 2>&1 \
+	        && $(UNIT_DIR)/slice$$lanes/Vtb_cid_slice +cases=tests/cases/unit_slice/lanes$$lanes \
+	            > $(UNIT_DIR)/slice$$lanes.log 2>&1 \
+	        && tail -n 5 $(UNIT_DIR)/slice$$lanes.log | grep -q '^BENCH PASS' \
+	        && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $(UNIT_DIR)/slice$$lanes.log; then \
+	        echo "unit slice L=$$lanes: pass"; \
+	    else failed=$$((failed + 1)); echo "unit slice L=$$lanes: FAIL ($(UNIT_DIR)/slice$$lanes*.log)"; fi; \
+	done; \
+	if BUILD=$(abspath $(UNIT_DIR))/top sh tests/unit/top/run.sh > $(UNIT_DIR)/top.log 2>&1; then \
+	    echo "unit top: pass"; \
+	else failed=$$((failed + 1)); echo "unit top: FAIL ($(UNIT_DIR)/top*.log)"; fi; \
+	echo "unit: $$failed failed"; test $$failed -eq 0
 
 # four-state run: no control output unknown after reset
 xcheck:

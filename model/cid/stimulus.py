@@ -32,13 +32,18 @@ def host_symbols(rng, count, pattern, position):
     return np.array(symbols, dtype=complex)
 
 
-def shaped(symbols, length, timing_offset):
-    """Pulse-shaped host at 4 samples a symbol, delayed by timing_offset samples."""
+def shaped(symbols, length, timing_offset, drift=0.0):
+    """Pulse-shaped host at 4 samples a symbol, delayed by timing_offset samples.
+
+    drift stretches the symbol period by that fraction, so that symbol k is centred on
+    sample 4k(1 + drift) + timing_offset.
+    """
     times = np.arange(length, dtype=float) - timing_offset
     signal = np.zeros(length, dtype=complex)
     span = waveform.SPAN_SYMBOLS * SAMPLES_PER_SYMBOL / 2
+    period = SAMPLES_PER_SYMBOL * (1.0 + drift)
     for k, symbol in enumerate(symbols):
-        offsets = times - k * SAMPLES_PER_SYMBOL
+        offsets = times - k * period
         near = np.abs(offsets) <= span
         if np.any(near):
             signal[near] += symbol * waveform.pulse(offsets[near] / SAMPLES_PER_SYMBOL)
@@ -56,13 +61,14 @@ def quantize(values):
 
 
 def burst(seed, words, host_amplitude=600.0, host_phase=0.0, frequency=0.0, timing_offset=0.0,
-          terminals=(), noise=6.0, length=BURST_LENGTH, host=True):
+          terminals=(), noise=6.0, length=BURST_LENGTH, host=True, drift=0.0):
     """One burst as (i, q) lists of 12-bit integers.
 
     words are the slice settings words 0 to 3 that the burst is sent for
     (code set, unique word and its position). host_phase is the carrier phase
     in degrees, frequency a carrier offset in cycles a sample, timing_offset
-    the symbol timing in samples. terminals lists (code phase, amplitude)
+    the symbol timing in samples and drift the symbol clock's offset as a fraction
+    of its period. terminals lists (code phase, amplitude)
     pairs of carrier IDs under the host, each on the host's carrier.
     """
     rng = np.random.default_rng(seed)
@@ -71,7 +77,7 @@ def burst(seed, words, host_amplitude=600.0, host_phase=0.0, frequency=0.0, timi
     signal = np.zeros(length, dtype=complex)
     if host:
         symbols = host_symbols(rng, symbol_count, words[2], position)
-        signal += host_amplitude / math.sqrt(2.0) * shaped(symbols, length, timing_offset)
+        signal += host_amplitude / math.sqrt(2.0) * shaped(symbols, length, timing_offset, drift)
     for code_phase, amplitude in terminals:
         signal += amplitude * carrier_id(words[0], words[1], code_phase, length)
     rotation = np.exp(1j * (math.radians(host_phase) + 2.0 * math.pi * frequency * np.arange(length)))

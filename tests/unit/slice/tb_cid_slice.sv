@@ -87,6 +87,10 @@ module tb_cid_slice;
         $readmemh({cases, "/stimulus.hex"}, stimulus);
         $readmemh({cases, "/expected.hex"}, expected);
         $readmemh({cases, "/counts.hex"}, counts);
+        if ($isunknown(stimulus[0]) || stimulus[0][63:60] == 4'd0) begin
+            $display("BENCH FAIL: no stimulus in %s", cases);
+            $finish;
+        end
     end
 
     integer cycle = 0;
