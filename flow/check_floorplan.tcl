@@ -101,8 +101,21 @@ foreach inst [concat $srams $slices] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 set utilization_text "utilization [format %.1f $utilization]% ([format %.0f $cell_area] um2 of cells,\
  [format %.0f $core_area] um2 of core, [format %.0f $macro_area] um2 of macros)"
-if {$design eq "cid_slice"} {
+# The target holds on the finished layout. A placed slice has no clock tree
+# and no hold cells yet, which added 1.5 points of utilization in one build,
+# so before the tree it may lie up to 2 points lower.
+set finished 0
+foreach inst $cells {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set finished 1
+    break
+  }
+}
+if {$design eq "cid_slice" && $finished} {
   verdict [expr {$utilization >= 60.0 && $utilization <= 64.0}] "$utilization_text, target 62 +/- 2"
+} elseif {$design eq "cid_slice"} {
+  verdict [expr {$utilization >= 58.0 && $utilization <= 64.0}] \
+    "$utilization_text before the clock tree, 58 to 64 for a target of 62 +/- 2 when finished"
 } else {
   puts "INFO $utilization_text"
 }

@@ -2,11 +2,14 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+# A flop with Q alone takes the scan twin with Q alone, 63.5 um2 against
+# 68.9 for the one with QN, which took the slice to 64.5% utilization after
+# the tree and hold repair.
 set scan_masters {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
