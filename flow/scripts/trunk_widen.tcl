@@ -107,10 +107,10 @@ proc narrow_pieces {trunk_nets} {
   return $pieces
 }
 
-# Shapes within the rule's spacing of each wide box: another net's, a pin or
-# an obstruction, or one of the same net that comes that close without
-# touching (a notch). A supply wire switches nothing onto the trunk, so it
-# needs only the layer's own spacing. Returns for each piece the blocking signal nets,
+# Shapes within the rule's spacing of each wide box: another net's, a pin,
+# or one of the same net that comes that close without touching (a notch).
+# Supply wires and the SRAMs' own metal need only the layer's spacing, as the
+# router holds the trunk rule's wires to them. Returns for each piece the blocking signal nets,
 # or "fixed" where a shape that cannot move blocks it.
 proc blockers {pieces trunk_nets} {
   set block [ord::get_db_block]
@@ -147,7 +147,7 @@ proc blockers {pieces trunk_nets} {
           lappend seen $index
           lassign [lindex $pieces $index] net layer x y box own
           lassign $box cx1 cy1 cx2 cy2
-          set spacing [expr {$owner eq "supply" ? $::widen_min_spacing($layer_name) : $::widen_spacing($layer_name)}]
+          set spacing [expr {$owner in {supply macro} ? $::widen_min_spacing($layer_name) : $::widen_spacing($layer_name)}]
           set near [expr {$x1 < $cx2 + $spacing && $x2 > $cx1 - $spacing && $y1 < $cy2 + $spacing && $y2 > $cy1 - $spacing}]
           set touching [expr {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1}]
           if {!$near || ($owner eq $net && $touching)} {
