@@ -39,12 +39,27 @@ early: place
 
 equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 
-# whole sign-off of every level, slice first
-signoff:
+# Whole sign-off: every level built to GDS with its ECO stage, the command at
+# each level (the slice first, since the top's levels check reads its verdict),
+# then the project's own checks. Each part runs even when one before it fails.
+# SIGNOFF_FLAGS takes --record, or --release --record for a release.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
+    views-check views-check-damaged acquisition
+signoff: final
+	@failed=0; \
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || exit 1; \
-	done
-	$(MAKE) scan-sim clock-slew clock-trunks flat-timing
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/$$level.signoff.log; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/$$level.signoff.log || failed=1; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; \
+	else echo "signoff: FAILED, see above"; fi; \
+	test $$failed -eq 0
+
+# Lock rate of the model's demodulator over the stated acquisition ranges
+acquisition:
+	$(PYTHON) tests/acquisition.py --jobs $(THREADS)
 
 # negative slack that signoff/pending does not list fails
 pending-check: place final

@@ -1,4 +1,4 @@
-# The project's own checks: scan shift, clock-pin slew, clock trunks, flat timing
+# The project's own checks: scan shift, clock-pin slew, clock trunks, flat timing, final floorplan
 # The tools' make include supplies ROUTER and SIMULATE, the layout's include LEFS_<level>.
 
 CHECK_LEVELS = cid_slice cid_top
@@ -137,3 +137,16 @@ flat-timing: $(FLAT_INPUTS)
 	@failed=0; \
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	test $$failed -eq 0
+
+# Floorplan and scan targets on the final layouts, as CI judges the placed ones
+.PHONY: final-layout-check
+final-layout-check: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final/floorplan_check.txt)
+
+define final_layout_check
+$(BUILD)/$(1)/final/floorplan_check.txt: $(BUILD)/$(1)/final/$(1).def flow/check_floorplan.tcl
+	LEFS="$(LEFS_$(1))" DEF=$$< VARS=$$($(1)_OBJECTS)/vars.tcl \
+	  $(ROUTER) flow/check_floorplan.tcl > $$@.log 2>&1 || { grep '^FAIL\|CHECK' $$@.log; exit 1; }
+	mv $$@.log $$@
+	grep 'utilization\|CHECK' $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call final_layout_check,$(level))))
