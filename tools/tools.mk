@@ -30,6 +30,8 @@ ROUTER = laypnr -no_init -no_splash -threads $(THREADS) -exit
 ROUTER_EXE = /usr/local/bin/laypnr
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 TIMER = $(ROUTER)
+# The router's own commands that the layout's scripts reach through procedures
+export ROUTER_HOOKS = $(abspath tools/router_hooks.tcl)
 
 # Simulation
 SEED ?= 1

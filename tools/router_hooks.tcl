@@ -1,0 +1,23 @@
+# Router commands beyond OpenROAD's, behind the procedures that the layout's scripts call
+
+# Nets held to a range of routing layers by both routers; the way into a pin may leave it
+proc hold_net_layers {layers net_names} {
+  set_net_routing -layers $layers $net_names
+}
+
+# Extraction that the timer reads at once, without a SPEF round trip
+proc extract_for_timing {args} {
+  extract_parasitics -for_timing {*}$args
+}
+
+# Setup, hold, slew and load repair on a routed database: it extracts, repairs,
+# routes the changes, and takes back a round that gains too little
+proc repair_routed {extract_args} {
+  repair_routed_timing -extract_args $extract_args -hold_margin 0.0 -setup_margin 0.0 \
+    -all_gains -more_rounds
+}
+
+# The detailed router's own count of violations, printed as DRT-0199, with nothing routed
+proc report_route_violations {} {
+  detailed_route -check_only
+}
