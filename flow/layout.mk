@@ -42,7 +42,7 @@ FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
 CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl) $(ROOT)/constraints/grade.tcl
 ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl grt.tcl fastroute.tcl \
-                trunk_layers.tcl trunk_widen.tcl)
+                trunk_layers.tcl trunk_widen.tcl) $(ROUTER_HOOKS)
 FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
                              $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
 FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
@@ -130,7 +130,7 @@ $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.def
 	$$($(1)_SAVE_DEF)
 
 # ECO: repair on the routed database and extracted wires, a copy when all is met
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl $(ROUTER_HOOKS)
 	ODB_IN=$(BUILD)/$(1)/route.def.odb ODB_OUT=$$@ SDC=$(SDC_$(1)) \
 	  SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \

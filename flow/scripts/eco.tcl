@@ -3,6 +3,8 @@
 # Both corners of the flow, as in repair: setup binds at the slow corner and
 # hold at the fast one. The stage rewrites nothing when timing and limits are
 # met, so that it stays in the flow for later changes at no cost.
+source $::env(ROUTER_HOOKS)
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -16,7 +18,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 
 proc misses {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
@@ -41,11 +43,11 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0} {
     }
   }
   remove_fillers
-  repair_routed_timing -extract_args $extract_args -hold_margin 0.0 -setup_margin 0.0 -all_gains -more_rounds
+  repair_routed $extract_args
   filler_placement [lsort -unique $fill_masters]
   global_connect
   check_placement
-  extract_parasitics -for_timing {*}$extract_args
+  extract_for_timing {*}$extract_args
   report_misses "after the ECO" [misses]
 } else {
   utl::info FLW 101 "timing and limits met, nothing changed"
@@ -54,5 +56,5 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # The router's own count, which the flow's pending check reads
-detailed_route -check_only
+report_route_violations
 write_db $::env(ODB_OUT)
