@@ -14,7 +14,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# Timing views are written without the clock ports' driver, as at the slice
+if {![info exists ::cid_timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk pclk}]
+}
 set_load 0.020 [all_outputs]
 
 # Grade
