@@ -334,10 +334,10 @@ the SDC again before timing repair. Each port gets one input or output delay
 per clock and edge, since OpenSTA can't replace a delay that has a reference
 pin.
 
-When the slice's timing views are written, the clock port's driving cell must
-be left out, or the view counts it into every arc. The slice SDC files leave
-it out when the variable ``cid_timing_view`` exists, so the view step sets
-that variable before sourcing them.
+When a level's timing views are written, the clock ports' driving cell must
+be left out, or the view counts it into every arc. The SDC files of both
+levels leave it out when the variable ``cid_timing_view`` exists, so the view
+step sets that variable before sourcing them.
 
 Synthesis reads the ``func`` file of its level. It copies both mode files
 and the grade script into its output folder, so the copies can be sourced
