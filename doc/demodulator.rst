@@ -82,9 +82,12 @@ Once a strobe lies past the burst (s[k] of 512 or more), its filter window
 holds zero samples, so the phase error and the timing error are taken as 0 and
 A is held. The decisions still feed the replica.
 
-Symbol k is the last one when ``s[k+1] - 16`` is 512 or more. A burst has
-130 or 131 symbols, because the pulses of the symbols after the 128th still
-reach the last samples.
+Symbol k is the last one when ``s[k+1] - 16`` is 512 or more. The pulses of
+the symbols after the 128th still reach the last samples, so a burst has 129
+to 132 symbols, set by the timing phase at its end: 130 symbols at 0 to 3,
+131 at -4 to -1, 132 at -8 to -5 and 129 at 4 to 7. For example, a host 3.67
+samples late with the initial timing phase at 2 ends at phase 4 and has 129
+symbols.
 
 We use decisions for both loops. With sample-select timing the strobe is
 always one of the filter outputs, so timing recovery costs no multiplier, and
@@ -221,7 +224,8 @@ The reset words are 0x1ACFFC1D, 0x000E0038, 0x00000603, 0x00000258,
 0x00000003 and 0x00000000. Other bits are ignored. The loop gains scale with
 the signal level because the detectors are not normalized. The defaults are
 set for a host of about 600 (amplitude of the complex symbol at the pulse
-peak), and they work from about 300 to 1000.
+peak). The host levels, word positions and loop gains over which the
+acquisition rates hold are given under Acquisition.
 
 Stream and timing of the outputs
 --------------------------------
@@ -253,10 +257,16 @@ counts against that burst alone (245 cycles for L = 300).
 Acquisition
 -----------
 
-``tests/acquisition.py`` measures how often the model locks, over bursts
-drawn uniformly over the ranges below (4,000 bursts from seed 1 unless told
-otherwise). It fails when a burst within 1 sample of the initial timing phase
-does not lock, or when fewer than 99% lock from 1 to 2 samples.
+A burst locks when the unique word is found. We measure how often that
+happens with ``tests/acquisition.py``, which draws bursts uniformly over the
+ranges below and runs them through the model. The settings are the defaults
+unless ``--position``, ``--kp`` or ``--ki`` give P, Kp or Ki, and
+``--frequency F`` draws the carrier offset from -F to +F. The script fails
+when fewer than 99.8% of the bursts within 1 sample of the initial timing
+phase lock, or when fewer than 99% of those from 1 to 2 samples lock. Its
+default of 20,000 bursts from seed 1 takes about a minute with ``--jobs 4``.
+Each rate is printed with its one-sided 95% lower bound (Clopper-Pearson), so
+a run shows how much its own size proves.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +275,8 @@ does not lock, or when fewer than 99% lock from 1 to 2 samples.
      - Range
    * - carrier phase
      - 0 to 360 degrees
+   * - carrier frequency offset
+     - -2e-3 to +2e-3 cycles a sample
    * - symbol timing, from the initial timing phase
      - -2 to +2 samples
    * - host amplitude
@@ -275,46 +287,184 @@ does not lock, or when fewer than 99% lock from 1 to 2 samples.
 Es/N0 is the host's symbol energy over twice the noise variance of a rail,
 and a host of amplitude A has a symbol energy of 3.09 A^2 (the squared pulse
 summed at 4 samples a symbol). The cases' host of 600 with noise of 6 a rail
-is at 42 dB. A burst is sure to lock only within 1 sample of the initial
+is at 42 dB. The rate of 99.8% holds only within 1 sample of the initial
 timing phase, so the channelizer and that setting together must place the
-bursts there, or the loss rate from 1 to 2 samples applies.
+bursts there. The interface specification, section Sample bus, gives these
+conditions as the burst content that the channelizer must deliver.
+
+The table is one run of 100,000 bursts (``--bursts 100000``, seed 1, default
+settings, 257 s with ``--jobs 4``). The rate from 1 to 2 samples is an
+average over a uniform draw of the timing. It falls toward 2 samples, so the
+table gives it by band as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Bursts
      - Drawn
-     - Locked before
-     - Locked after
+     - Locked
+     - Rate
+     - 95% lower bound
    * - all
-     - 4,000
-     - 3,613 (90.3%)
-     - 3,994 (99.85%)
+     - 100,000
+     - 99,634
+     - 99.63%
+     - 99.60%
    * - timing within 1 sample
-     - 1,948
-     - 1,940 (99.6%)
-     - 1,948 (100%)
-   * - timing 1 to 2 samples
-     - 2,052
-     - 1,673 (81.5%)
-     - 2,046 (99.7%)
+     - 49,919
+     - 49,882
+     - 99.93%
+     - 99.90%
+   * - timing 1 to 2 samples off (average)
+     - 50,081
+     - 49,752
+     - 99.34%
+     - 99.28%
+   * - timing 0 to 0.5 samples off
+     - 24,981
+     - 24,971
+     - 99.96%
+     - 99.93%
+   * - timing 0.5 to 1 sample off
+     - 24,938
+     - 24,911
+     - 99.89%
+     - 99.85%
+   * - timing 1 to 1.25 samples off
+     - 12,465
+     - 12,427
+     - 99.70%
+     - 99.60%
+   * - timing 1.25 to 1.5 samples off
+     - 12,596
+     - 12,535
+     - 99.52%
+     - 99.40%
+   * - timing 1.5 to 1.75 samples off
+     - 12,546
+     - 12,442
+     - 99.17%
+     - 99.03%
+   * - timing 1.75 to 2 samples off
+     - 12,474
+     - 12,348
+     - 98.99%
+     - 98.83%
    * - carrier phase within 5 degrees of 45, modulo 90
-     - 482
-     - 425 (88.2%)
-     - 482 (100%)
+     - 11,141
+     - 11,108
+     - 99.70%
+     - 99.60%
 
-"Before" is the model of commit c7d2aa8, with the head start at full rate and
-the word sought at P alone. "After" is the model of the commit that adds this
-table. Both were run with the script's defaults. A further
-run of 10,000 bursts from seed 20001 locked all 5,017 bursts within 1 sample
-and 4,968 of 4,983 (99.7%) from 1 to 2 samples.
+Within 1 sample we state at least 99.8%. The run of 100,000 bursts puts the
+rate at 99.93% with a bound of 99.90%, so a test at 99.9% would fail on some
+seeds. The default run gave 99.94% within 1 sample and 99.25% from 1 to 2
+samples, and runs of 20,000 bursts from seeds 20001, 40001, 60001 and 80001
+gave 99.85%, 99.93%, 99.96% and 99.88% within 1 sample and 99.32%, 99.35%,
+99.25% and 99.37% from 1 to 2 samples. From 1.75 to 2 samples off these five
+runs locked 98.70% to 99.43%.
 
-Every burst still lost in these runs lies more than 1.3 samples off. With the strobe near the
-middle between two symbols, the decisions are poor for both loops at once,
-so the carrier can slip while the word passes, or the timing phase runs two
-symbols away. Below the range the timing loop wanders on noise. From 14 to
-20 dB (``--es-n0 14 20``), 1,923 of 1,948 bursts within 1 sample locked,
-against 1,901 before the change.
+A burst within 1 sample is lost when the timing loop dithers by a sample and
+walks 1 to 2 samples off while the word passes. With the strobe near the
+middle between two symbols the decisions are poor for both loops at once, so
+the carrier slips a quadrant inside the word, or it does not settle at all.
+For example, seed 2367 of the default run (carrier phase 346.88 degrees,
+-4.92e-4 cycles a sample, timing -0.71 samples, host 990, 36.8 dB) matched 12
+symbols at one rotation and 4 at the next. Lost bursts are spread over host
+level and Es/N0. Below the range the timing loop wanders on noise, and from
+14 to 20 dB (``--es-n0 14 20``) 98.69% of the bursts within 1 sample locked.
+
+The rates need settings near the defaults. The unique word must come late
+enough for both loops to have settled, because the integrator and the timing
+loop start only at symbol 16. The loop gains scale with the host level, and
+over hosts from 300 to 1,000 with the frequency offsets above only Kp 3
+keeps the rates. The table gives runs of 20,000 bursts from seed 1 at the
+ends of the stated ranges and just outside them. Its first row is the
+default run (P 56, Kp 3, Ki 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Stated range
+     - Run
+     - Within 1 sample
+     - 1 to 2 samples
+   * - P
+     - 56 to 112
+     - ``--position 56`` (default)
+     - 99.94%
+     - 99.25%
+   * -
+     -
+     - ``--position 112``
+     - 99.94%
+     - 99.65%
+   * -
+     -
+     - ``--position 48``
+     - 99.91%
+     - 99.01%
+   * -
+     -
+     - ``--position 40``
+     - 99.80%
+     - 98.45%
+   * -
+     -
+     - ``--position 0``
+     - 97.40%
+     - 49.81%
+   * - Kp at Ki 6
+     - 3
+     - ``--kp 2``
+     - 97.91%
+     - 96.92%
+   * -
+     -
+     - ``--kp 4``
+     - 99.64%
+     - 98.05%
+   * -
+     -
+     - ``--kp 5``
+     - 96.31%
+     - 93.05%
+   * - Ki at Kp 3
+     - 6 to 8
+     - ``--ki 5``
+     - 99.25%
+     - 96.03%
+   * -
+     -
+     - ``--ki 8``
+     - 99.92%
+     - 99.75%
+   * -
+     -
+     - ``--ki 10``
+     - 99.82%
+     - 99.58%
+   * -
+     -
+     - ``--ki 15``
+     - 99.46%
+     - 99.14%
+
+P 48 passes, but only just, and P 112 and Ki 8 pass from seed 20001 as well
+(99.95% and 99.58% at P 112, 99.93% and 99.75% at Ki 8). Ki 10 is at the
+limit within 1 sample. Without a frequency offset (``--frequency 0``) the
+default settings lock 99.96% within 1 sample and 99.66% from 1 to 2 samples,
+and Ki 15 keeps the rates (99.99% and 99.87%) because the integrator has no
+offset to learn. Kp 4 and 5 miss them there too (98.57% and 94.83% from 1 to
+2 samples).
+
+The head start at half rate and the word search at P-1 and P+1 came from
+these measurements. With the script as it stood at commit ab2e755 (4,000
+bursts from seed 1, no frequency offset), the model before them (commit
+c7d2aa8) locked 1,940 of 1,948 bursts within 1 sample and 1,673 of 2,052
+(81.5%) from 1 to 2 samples. The model with them locked all 1,948 and 2,046
+(99.7%).
 
 Implementation
 --------------
@@ -401,5 +551,12 @@ estimate, ``unlock``, the number of ``done`` pulses and the time to ``done``.
    * - noise tie
      - no host, with the best count (6) reached at all three alignments, so
        the order of the word search decides the estimate
+   * - symbols 129
+     - host 3.67 samples late with the initial timing phase at 2 (seed 4244,
+       carrier phase 195.68, host 611, 37.9 dB), which ends at phase 4 with
+       129 symbols
+   * - timing walk late and early
+     - no host and a timing threshold of 1, so the timing phase walks on
+       noise to +7 (129 symbols) and to -8 (132 symbols, with gaps)
 
-All 21 cases pass bit for bit in the four-state simulator and in Verilator.
+All 24 cases pass bit for bit in the four-state simulator and in Verilator.

@@ -102,6 +102,28 @@ are both high. The channelizer may leave gaps (``smp_valid`` low) inside a
 burst. A well-formed burst is 512 samples, ``smp_first`` on the first and
 ``smp_last`` on the last.
 
+Every slice demodulates the QPSK host of a burst before it correlates the
+residual, and one set of slice settings serves all eight carriers. The
+channelizer must therefore deliver the bursts of every carrier with:
+
+* symbol 0 of the host centred within 1 sample of sample t of the burst,
+  where t is the initial timing phase of settings word 3 (0 to 3), so the
+  carriers share one timing phase;
+* a host amplitude of 300 to 1,000 (the complex symbol at the pulse peak, in
+  sample units);
+* an Es/N0 of 25 to 42 dB;
+* a carrier frequency offset within +/-2e-3 cycles a sample;
+* the unique word of settings word 2 at symbol P of settings word 3, with P
+  from 56 to 112.
+
+Within these ranges, and with the loop gains of settings word 4 in their
+stated range, at least 99.8% of bursts lock. Bursts 1 to 2 samples off the
+common phase lock less often, about 99% near 2 samples. A burst that does not
+lock is marked bad, counts in ``COUNT_BAD`` and ``COUNT_UNLOCK``, and adds
+nothing to its carrier's sums. The rates, the range of the loop gains and the
+runs that measure them are in the demodulator specification, section
+Acquisition.
+
 ``smp_ready`` is low while the core is in reset and until the settings replay
 has been acknowledged. Otherwise it falls only between bursts: after a last
 flag, while the slice that gets the next burst has no free receive bank. The

@@ -7,6 +7,7 @@ module cid_demod_tb;
     localparam SAMPLE_BASE = 16;
     localparam REPLICA_BASE = 1024;
     localparam FULL_LATENCY = 60;
+    localparam CAPACITY = 32;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -54,7 +55,7 @@ module cid_demod_tb;
 
     always #(period_ns / 2.0) clk = ~clk;
 
-    reg [31:0] vectors [0:BLOCK*22-1];
+    reg [31:0] vectors [0:BLOCK*CAPACITY-1];
 
     initial begin
         $readmemh("tests/cases/unit_demod/vectors.hex", vectors);
@@ -229,6 +230,15 @@ module cid_demod_tb;
             errors = errors + 1;
         end
         cases = vectors[0];
+        if ($isunknown(vectors[0]) || cases < 1) begin
+            $display("BENCH FAIL no cases in the vectors");
+            errors = errors + 1;
+        end
+        if (cases > CAPACITY - 1) begin
+            $display("BENCH FAIL %0d cases, room for %0d", cases, CAPACITY - 1);
+            errors = errors + 1;
+            cases = CAPACITY - 1;
+        end
         for (c = 0; c < cases; c = c + 1) begin
             run_case(c);
         end

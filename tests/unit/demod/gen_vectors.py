@@ -56,7 +56,14 @@ CASES = [
     ("phase_45", {"host_phase": 45}, 0, 512, 0, 0),
     ("phase_46", {"host_phase": 46}, 0, 512, 2, 0),
     ("noise_tie", {"host": False, "noise": 200.0, "seed": 138}, 0, 512, 0, 0),
+    ("symbols_129", {"seed": 4244, "host_phase": 195.68, "timing_offset": 3.67, "host_amplitude": 611,
+                     "noise": 9.68}, 2, 512, 0, 0),
+    ("timing_walk_late", {"host": False, "noise": 200.0, "seed": 122, "threshold": 1}, 0, 512, 0, 0),
+    ("timing_walk_early", {"host": False, "noise": 200.0, "seed": 103, "threshold": 1}, 0, 512, 1, 0),
 ]
+
+# fewest and most symbols a burst can have, both reached by the cases
+SYMBOL_RANGE = (129, 132)
 
 
 def to12(value):
@@ -65,6 +72,7 @@ def to12(value):
 
 def main():
     blocks = []
+    symbols = set()
     for index, (name, arguments, timing_phase, count, gaps, end_delay) in enumerate(CASES):
         words = words_for(timing_phase)
         seed = 100 + index
@@ -73,6 +81,8 @@ def main():
         else:
             arguments = dict(arguments)
             seed = arguments.pop("seed", seed)
+            if "threshold" in arguments:
+                words[5] = arguments.pop("threshold")
             samples_i, samples_q = stimulus.burst(seed, words, length=count, **arguments)
         result = demod.demodulate(samples_i, samples_q, words[2:8])
         block = [0] * BLOCK
@@ -90,9 +100,13 @@ def main():
         for n in range(512):
             block[REPLICA_BASE + n] = (to12(result["replica_i"][n]) << 12) | to12(result["replica_q"][n])
         blocks.append(block)
+        symbols.add(result["symbols"])
         print("%-20s cos %5d sin %5d unlock %d word at P%+d matches %s symbols %d"
               % (name, result["cos"], result["sin"], result["unlock"], result["word_shift"],
                  result["matches"][result["word_shift"]], result["symbols"]))
+
+    if min(symbols) != SYMBOL_RANGE[0] or max(symbols) != SYMBOL_RANGE[1]:
+        sys.exit("cases give %d to %d symbols, not %d to %d" % (min(symbols), max(symbols), *SYMBOL_RANGE))
 
     header = [0] * BLOCK
     header[0] = len(blocks)
