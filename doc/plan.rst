@@ -162,6 +162,19 @@ channels and the spine that holds the stacked partial-sum SRAMs. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 reviewed as the plan was.
 
+Two changes came after freeze. The demodulator lost about 4% of good bursts
+near 45 degrees of carrier phase, and a burst 1.5 to 2 samples off could slip
+its unique word. Its head start now runs at half rate, and the word is sought
+one symbol early and late as well (demodulator specification, section
+Acquisition). That added 563 cells and 76 registers to the demodulator in a
+synthesis of the unit alone, and it was reviewed (design review, section
+Demodulator change). The other change writes four variable-position field
+stores (burst receive, collector, settings receiver) as one decoded write per
+field, which changes no function, so that the sign-off's mutant check can read
+them; the finished netlists are proved equal to the RTL. The flow also now
+gives Q-only flops the Q-only scan twin, which took the finished slice from
+64.5% to 61.4% utilization in a trial build.
+
 Size
 ----
 
