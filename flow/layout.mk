@@ -4,6 +4,9 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 LAYOUT_BUILD = $(abspath $(BUILD))
 
 LAYOUT_LEVELS = cid_slice cid_top
