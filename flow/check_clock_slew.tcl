@@ -24,6 +24,7 @@ if {[llength [all_clocks]] == 0} {
 # Without a SPEF the wires are estimated from placement, also on a routed
 # layout, and the output says so.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] scripts via_resistance.tcl]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"

@@ -133,7 +133,7 @@ $(BUILD)/$(1)/route.def: $(BUILD)/$(1)/route.stamp $(BUILD)/$(1)/cts.def
 	$$($(1)_SAVE_DEF)
 
 # ECO: repair on the routed database and extracted wires, a copy when all is met
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl $(ROUTER_HOOKS)
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl $(LAYOUT_SCRIPTS)/via_resistance.tcl $(ROUTER_HOOKS)
 	ODB_IN=$(BUILD)/$(1)/route.def.odb ODB_OUT=$$@ SDC=$(SDC_$(1)) \
 	  SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
@@ -172,7 +172,7 @@ $(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef
 # its own delays.
 SLICE_FINAL = $(BUILD)/cid_slice/final
 $(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice) \
-                              $(addprefix $(LAYOUT_SCRIPTS)/,view_timing.tcl view_constraints.tcl view_antenna.tcl)
+                              $(addprefix $(LAYOUT_SCRIPTS)/,view_timing.tcl view_constraints.tcl view_antenna.tcl via_resistance.tcl)
 	mkdir -p $(@D)
 	CORNER=slow ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/abstract.tcl > $(@D)/slow.log 2>&1

@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCKED_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] via_resistance.tcl]
 estimate_parasitics -placement
 
 proc clock_arrival {iterm} {

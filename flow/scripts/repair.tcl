@@ -33,6 +33,12 @@ proc scan_enable_tree {} {
   return [list $tree $worst $enables]
 }
 
+# Long wires get repeaters whatever their estimated slew. A top output that
+# ran 950 um up the channel between the north slices hopped between Metal4
+# and Metal5 134 times, and with 20 ohm a via its slew read 1.38 ns at sign-off
+# against 0.4 ns in the flow's extraction.
+repair_design -max_wire_length 400
+
 # scan_en is held at 0 in the functional constraints, so setup repair sees the
 # tree that repair_design built as idle and would take its buffers out.
 lassign [scan_enable_tree] tree worst enables

@@ -5,6 +5,7 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 3

@@ -7,16 +7,8 @@ foreach library $::env(LIBS) {
 }
 read_db $::env(ODB)
 
-# Via resistance from the technology LEF
-# The flow's set_layer_rc leaves a tenth of the LEF's 20 ohm on Via1 to Via4 in the database.
-set channel [open $::env(TECH_LEF)]
-set tech [read $channel]
-close $channel
-foreach {match layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1} $tech] {
-  if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)} $body -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
+# Via resistance of the technology LEF, as the sign-off extracts
+source [file join [file dirname [info script]] via_resistance.tcl]
 
 # Parasitics
 # The kit's calibrated rules are nominal only. The slow corner takes their capacitance 12%
