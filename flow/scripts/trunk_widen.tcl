@@ -199,7 +199,7 @@ proc blockers {pieces trunk_nets} {
 
   set shape [odb::dbShape]
   foreach net [$block getNets] {
-    set movable [expr {[$net getSigType] eq "SIGNAL" && $net ni $trunk_nets}]
+    set movable [expr {[$net getSigType] in {SIGNAL CLOCK} && $net ni $trunk_nets}]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       set shapes [odb::dbWireShapeItr]
@@ -289,27 +289,33 @@ set blocked [blockers $pieces $trunk_nets]
 set laid [lay_patches $pieces $blocked]
 utl::info FLW 81 "[llength $trunk_nets] trunk nets, [llength $pieces] narrow pieces: $laid patched at once"
 
-# Second pass: signal wires beside the rest are routed again around the patches
-set moved {}
-foreach nets $blocked {
-  if {[llength $nets] > 0 && [lsearch -glob $nets "fixed *"] < 0} {
-    lappend moved {*}$nets
+# Further passes: signal and leaf clock wires beside the rest are routed again
+# around the patches, until no piece is left that they alone block
+for {set round 1} {$round <= 3} {incr round} {
+  set moved {}
+  foreach nets $blocked {
+    if {[llength $nets] > 0 && [lsearch -glob $nets "fixed *"] < 0} {
+      lappend moved {*}$nets
+    }
   }
-}
-set moved [lsort -unique $moved]
-if {[llength $moved] > 0} {
+  set moved [lsort -unique $moved]
+  if {[llength $moved] == 0} {
+    break
+  }
   foreach net $moved {
     odb::dbWire_destroy [$net getWire]
   }
   set pieces [narrow_pieces $trunk_nets]
   set blocked [blockers $pieces $trunk_nets]
   set laid [lay_patches $pieces $blocked]
-  utl::info FLW 82 "[llength $moved] signal nets taken up, $laid more pieces patched"
+  utl::info FLW 82 "round $round: [llength $moved] nets taken up, $laid more pieces patched"
   if {[info exists ::all_args]} {
     detailed_route {*}$::all_args
   } else {
     detailed_route
   }
+  set pieces [narrow_pieces $trunk_nets]
+  set blocked [blockers $pieces $trunk_nets]
 }
 
 set pieces [narrow_pieces $trunk_nets]
@@ -317,6 +323,6 @@ foreach piece $pieces nets [blockers $pieces $trunk_nets] {
   lassign $piece net layer_name x y box own
   utl::info FLW 86 [format "narrow piece of %s on %s at (%.2f, %.2f) beside %s" [$net getName] $layer_name \
     [expr {$x / double($::widen_dbu)}] [expr {$y / double($::widen_dbu)}] [lsort -unique [lmap item $nets {
-      expr {[string match "fixed *" $item] ? [lindex $item 1] : [$item getName]}}]]]
+      if {[string match "fixed *" $item]} {lindex $item 1} else {$item getName}}]]]
 }
 utl::info FLW 83 "[llength $pieces] narrow trunk pieces left"
