@@ -124,9 +124,10 @@ model checks are the named checks of ``tests/check_model.py``.
    * - R16
      - 125 north ports at the default spacing do not fit the 40 um channel
      - minor
-     - Pins placed by script at one-track spacing in the channel mouth and
-       the strip above the north slices
-     - Run: global route of the placed top (floorplan page)
+     - Pins placed by script at one-track spacing: the report stream and
+       ``irq`` in the channel mouth, and since r03 the APB over the west
+       margin, above its registers
+     - Runs r02 and r03: global route of the placed top (floorplan page)
    * - Second review 1
      - A code, length or enable change in mid-integration mixes two codes in
        one dump and tests it against a stale floor

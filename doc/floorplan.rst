@@ -5,10 +5,11 @@ The detector is laid out as four copies of one hardened slice, placed as two
 mirrored pairs above and below a horizontal spine that holds the top's own
 logic and SRAMs. A burst enters at the west end of the spine, the dispatcher
 sends it to a slice, and the lane sums come back to the centre of the spine,
-where all four slices have their pins. The report stream and APB leave
-through the 40 um channel between the two north slices. Everything below was
-derived from the data flow and from the first synthesis of the RTL, and is
-checked on every placement by ``flow/check_floorplan.tcl``.
+where all four slices have their pins. The report stream leaves through the
+40 um channel between the two north slices, and the APB comes in over the
+west margin. Everything below was derived from the data flow and from the
+first synthesis of the RTL, and is checked on every placement by
+``flow/check_floorplan.tcl``.
 
 .. figure:: figures/cid_top_place.png
    :width: 90%
@@ -136,10 +137,10 @@ and the margins.
      - 83 tracks, at most 40 um
    * - spine
      - 513.24
-     - two 191.34 um SRAMs, a 92 um accumulator gap, about 20 um to each slice
+     - two 191.34 um SRAMs, a 115 um accumulator gap, 6 to 9 um to each slice
    * - north strip
      - 39.90
-     - north ports run along it to the channel mouth
+     - room for north ports along the slices, which the pins no longer need
    * - south margin
      - 20.16
      -
@@ -180,30 +181,48 @@ Slices and spine
      - 1545.60, 20.16
    * - ``psum0/u_sram``
      - R0
-     - 421.86, 1209.60
+     - 391.62, 1220.94
    * - ``psum1/u_sram``
      - MX
-     - 421.86, 926.10
+     - 391.62, 914.76
    * - ``psum2/u_sram``
      - R0
-     - 1846.02, 1209.60
+     - 1876.26, 1220.94
    * - ``psum3/u_sram``
      - MX
-     - 1846.02, 926.10
+     - 1876.26, 914.76
    * - ``rpt_queue/u_sram``
      - MX
      - 1318.02, 1103.76
 
 Each psum pair is stacked with the pin edges facing each other across the
-92 um gap that holds its accumulator. The centre block spans 320 um either
-side of the die centre, which keeps the psum SRAMs clear of the slices' pins
-at the inner corners. The report queue SRAM sits in the middle of the centre
-block with its pins facing north, toward the channel through which the
-reports leave. West of the psum pairs are the ingress and the dispatcher,
-and east of them is spare room. Standard cells are kept out of everything but
-the spine, with 5 um of keep-out along the slice edges. The same keep-outs as
-in the slice surround every SRAM, and the read flops of each SRAM are held at
-its pin edge in the same way.
+115 um gap that holds its accumulator. A pair takes the spine's height but
+for 6 to 9 um at the slice edges, where only wires pass, because every read
+and write bit of the pair runs along the gap (one adder serves all four SRAMs).
+The centre block spans 350 um either side of the die centre, which keeps the
+psum SRAMs clear of the slices' pins at the inner corners. The report queue
+SRAM sits in the middle of the centre block at the level of the gaps, with its
+pins facing north, toward the channel through which the reports leave.
+Everything that passes between the upper and lower halves of the centre block
+goes round it, through the 140 um left between it and each pair. West of the
+psum pairs are the ingress, the dispatcher, the settings path and the APB
+registers, and east of them the power unit. Standard cells are kept out of
+everything but the spine, with 5 um of keep-out along the slice edges. The
+same keep-outs as in the slice surround every SRAM, and the read flops of each
+SRAM are held at its pin edge in the same way.
+
+The gaps hold only what the pair needs (``place.tcl``). Besides the read flops,
+each read region takes the gates that merge the two read bits of a pair
+(``a22oi``, one for each bit) and the tie cells of its SRAM and flops, so that
+one wire a bit leaves the gap. A soft blockage covers the middle of each gap
+between the two read regions: global placement keeps other logic out, while
+repair and legalization can still put tie cells and delay cells next to the
+SRAM pins. Over an SRAM the supply bars take 714 um of its 784 um width on
+Metal4, so a wire that crosses a pair on Metal5 can change layer only at the
+pair's ends.
+Another soft blockage, 60 um wide beside the inner end of each pair and
+reaching 40 um past the gap into each SRAM's height, keeps the centre block's
+cells away from where those wires come down.
 
 Pins
 ~~~~
@@ -218,26 +237,34 @@ Pins
      - ``clk``, ``rst_n``, ``smp_*``
      - Metal3, 1.68 um apart, at the die's centre line
    * - north
-     - ``rpt_*``, ``irq``, ``pclk``, ``presetn``, APB
+     - ``rpt_*``, ``irq``
      - Metal2 and Metal4 pairs, one track (0.48 um) apart, over the channel mouth
+   * - north
+     - ``pclk``, ``presetn``, APB
+     - Metal2 and Metal4 pairs, one track apart, over the west margin
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - Metal3, 1.68 um apart, at the die's centre line
 
-The 125 north pins take 63 track positions, 30 um, so they all fit in the
-mouth of the channel and none has to run along the strip. The supply pins of
-the top are its TopMetal2 straps.
+The 35 pins of the report stream and ``irq`` take 18 track positions in the
+mouth of the channel. The 90 APB pins take 45 positions, 22 um, at the middle
+of the west margin, above the APB registers and the settings sender in the
+west of the spine. At the channel mouth their wires ran along the accumulator
+gap to those registers. The supply pins of the top are its TopMetal2 straps.
 
 Channel
 ~~~~~~~
 
 Global routing cuts the capacity of Metal2 by 65%, of Metal3 by 50% and of
-Metal4 and Metal5 by 15%, which leaves room for pin access among the cells. At
-the top those cuts apply only over the spine (``flow/scripts/grt.tcl``). With
-them over the channel too, the channel has 29 Metal2 and 70 Metal4 tracks for
-its vertical wires, and the north ports need about 110 (some APB inputs,
-such as ``pprot``, drive nothing). The channel, the
-north strip and the margins hold no cells, so their tracks are left whole.
+Metal4 and Metal5 by 15%, which leaves room for pin access among the cells.
+With these cuts the channel has 29 Metal2 and 70 Metal4 tracks for its
+vertical wires. Up to run r02 all 125 north ports came down the channel and
+needed about 110 of them, so the cuts covered only the spine, as a region.
+The router, however, leaves only 2 to 6 tracks on the gcell
+edges along the border of such a region (a region with no cut at all showed
+the same), and in r02 that border lay across the channel mouth, where 25
+wires met 2 tracks. Since r03 the channel carries only the report stream and
+``irq``, and the top keeps the cuts over the whole die, as the slice does.
 
 .. list-table:: Global route of the placed top
    :header-rows: 1
@@ -266,15 +293,21 @@ north strip and the margins hold no cells, so their tracks are left whole.
      - 83, 83
      - 0
      - 837 (1,571 tracks)
+   * - r03, APB over the west margin
+     - over the whole die
+     - 13, 22
+     - 29, 70
+     - 0
+     - 17 (20 tracks)
 
 The r00 routes were made on one placement. Of the edges that remained there,
 1,833 were horizontal ones in the accumulator gaps, at most 20 tracks over.
 The gap carries both SRAMs' 64-bit read and write words along its 784 um
 length, and timing-driven placement pulls the accumulator toward the centre
 block. In r01 the over-capacity edges fell to 837, all within the physical
-tracks (the router reports free tracks on every one of them). The detailed
-route will show whether the 92 um gap needs widening, which would raise the
-spine and the die with it.
+tracks (the router reports free tracks on every one of them). Run r03 widened
+the gap to 115 um within the spine and cleared it of the other units' wires
+(section Clock tree and routing).
 
 Power grid
 ----------
@@ -339,8 +372,11 @@ Scan
 
 Every flop is replaced by ``sg13g2_sdfrbp`` right after the floorplan, before
 the grid (``scan_swap.tcl``). After a first global placement the chains are
-stitched by location (``scan_stitch.tcl``). The flops of each clock are put in
-a serpentine order over bands of ten rows and cut into that clock's chains.
+stitched by location (``scan_stitch.tcl``). At the top the regions and
+blockages of ``place.tcl`` are set up before that placement, so the chain
+order follows the arrangement of the final one. The flops of each clock are
+put in a serpentine order over bands of ten rows and cut into that clock's
+chains.
 A synchronizer's first stage is always followed by its own second stage, so
 no chain ends on it and no first stage gets a second load. Placement repair
 builds the buffer tree of ``scan_en``, which the repair hook holds to eight
@@ -645,17 +681,27 @@ top is timed on the slice's views, so its figures are estimates.
      - 31,010
      - 30,363
 
-The slice routes in seconds. At the top, global route still ends with
+The slice routes in seconds. At the top, r02's global route ended with
 overflow in the accumulator gaps and at the corners of the psum SRAMs (the
-fullest gcells a third over capacity, on 0.8% of the die), and the
-detailed route needs about ten passes there before it closes with no
-violation. The result varies from build to build, since each new slice view
-gives a new synthesis of the top. In one earlier build the detours in the gap
-ran a 470 um net to about 2.8 mm and broke the slew limit on 49 pins, and hold
-repair after global route put 1 ns of delay cells on ``smp_valid`` (the
-ingress registers are clocked 0.25 ns before the mean arrival that the port
-budget counts from), which then missed setup by 0.235 ns. A wider
-accumulator gap, or fewer wires through it, would remove that risk.
+fullest gcells a third over capacity, on 0.8% of the die). In one earlier
+build the detours in the gap ran a 470 um net to about 2.8 mm and broke the
+slew limit on 49 pins, and hold repair after global route put 1 ns of delay
+cells on ``smp_valid`` (the ingress registers are clocked 0.25 ns before the
+mean arrival that the port budget counts from), which then missed setup by
+0.235 ns.
+
+Run r03 found that each gap carried, besides its pair's read and write words,
+about 100 nets between the west units and the centre block, whose cells and
+repair buffers global placement had put into the gap. The gaps are now
+115 um, cleared of other logic, and the APB pins sit over the west margin
+(sections Slices and spine, Pins and Channel). On a build from empty folders
+the global route before the detailed route is left with 67 gcell edges, nearly
+all one track over, against 3,212 edges and 7,013 tracks with the old
+arrangement on the same netlist. No square of the die is over 100% any more
+(the fullest reaches 94%), and the detailed route starts with 337 violations
+instead of 2,176 and still closes with none. The remaining edges lie at the
+mouth of the west gap and between the west pair and the report queue, where
+every wire between the halves of the centre block passes.
 
 The whole sign-off of both levels on these layouts, decks, power and IR drop
 included, is recorded in run r02.

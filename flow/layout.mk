@@ -43,8 +43,8 @@ LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_st
 FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
                     tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
-CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl) $(ROOT)/constraints/grade.tcl
-ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl grt.tcl fastroute.tcl \
+CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl via_resistance.tcl) $(ROOT)/constraints/grade.tcl
+ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl fastroute.tcl \
                 trunk_layers.tcl trunk_widen.tcl) $(ROUTER_HOOKS)
 FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
                              $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
@@ -188,9 +188,9 @@ $(SLICE_VIEWS)/cid_slice.gds: $(SLICE_VIEWS)/cid_slice.lef
 
 # Global route of the placed top, for the channel between the north slices
 $(BUILD)/cid_top/route_estimate.txt: $(BUILD)/cid_top/place.def $(LAYOUT_SCRIPTS)/route_estimate.tcl \
-                                      $(LAYOUT_SCRIPTS)/fastroute.tcl $(LAYOUT_SCRIPTS)/grt.tcl
+                                      $(LAYOUT_SCRIPTS)/fastroute.tcl
 	ODB=$(BUILD)/cid_top/place.def.odb OUT=$(BUILD)/cid_top/route_estimate \
-	  FASTROUTE_TCL=$(LAYOUT_SCRIPTS)/fastroute.tcl PRE_GLOBAL_ROUTE_TCL=$(LAYOUT_SCRIPTS)/grt.tcl \
+	  FASTROUTE_TCL=$(LAYOUT_SCRIPTS)/fastroute.tcl \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/route_estimate.tcl \
 	  > $(BUILD)/cid_top/route_estimate.log 2>&1 || { tail -30 $(BUILD)/cid_top/route_estimate.log; exit 1; }

@@ -15,3 +15,8 @@ include $(FLOW_ROOT)/common.mk
 export DIE_AREA = 0 0 3051.84 2347.38
 export CORE_AREA = 4.80 5.04 3047.04 2342.34
 export PLACE_DENSITY = 0.60
+
+# Placement
+# The gap regions and blockages of place.tcl are set up before the scan
+# chains are ordered, so that the order follows the placement that keeps them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place.tcl

@@ -135,16 +135,22 @@ if {$::env(DESIGN_NAME) eq "cid_slice"} {
   set psum_w [expr {[[$psum0 getMaster] getWidth] / double($dbu)}]
   set psum_h [expr {[[$psum0 getMaster] getHeight] / double($dbu)}]
 
-  # The centre block spans 320 um either side of the die centre, which keeps
-  # the SRAMs clear of the slices' pins at the inner corners.
+  # The centre block spans 350 um either side of the die centre. That keeps
+  # the SRAMs clear of the slices' pins at the inner corners, and leaves 140 um
+  # between each pair and the report queue for the wires that pass between the
+  # halves of the centre block or come down off the pairs.
   set centre_x [expr {$die_w / 2}]
   set centre_y [expr {($spine_ly + $spine_uy) / 2}]
-  set centre_half_width 320.0
-  set accumulator_gap 90.0
+  set centre_half_width 350.0
   set psum_west_x [snap [expr {$centre_x - $centre_half_width - $psum_w}] $site_width]
   set psum_east_x [snap [expr {$centre_x + $centre_half_width}] $site_width]
-  set psum_upper_y [snap [expr {$centre_y + $accumulator_gap / 2 + $row_height}] $row_height $::core_ly]
-  set psum_lower_y [snap [expr {$centre_y - $accumulator_gap / 2 - $psum_h}] $row_height $::core_ly]
+
+  # A pair takes the spine's height but for 6 to 9 um at each slice edge, where
+  # only wires pass. The accumulator gap gets the rest, because every read and
+  # write bit of the pair runs along it.
+  set slice_clearance 6.0
+  set psum_upper_y [snap [expr {$spine_uy - $slice_clearance - $psum_h}] $row_height $::core_ly]
+  set psum_lower_y [snap [expr {$spine_ly + $slice_clearance + $row_height}] $row_height $::core_ly]
 
   place_sram $psum0 $psum_west_x $psum_upper_y R0
   place_sram $psum1 $psum_west_x $psum_lower_y MX

@@ -2,11 +2,20 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The top runs this first before its scan chains are ordered, and the regions
+# and blockages are then already in the database at global placement
+if {[llength [$block getRegions]] > 0} {
+  return
+}
+
 set depth [expr {round(30.0 * $dbu)}]
 set keepout [expr {round(2.0 * $dbu)}]
 
 # The SRAM's clock to data takes most of the cycle, so each A_DOUT flop goes
 # into a region that spans the pin edge and runs 30 um into the gap.
+set read_flops [dict create]
+set read_bands [dict create]
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -40,6 +49,131 @@ foreach inst [$block getInsts] {
   $region setRegionType INCLUSIVE
   foreach flop $flops {
     $region addInst $flop
+    dict set read_flops [$flop getName] $inst
   }
+  dict set read_bands [$inst getName] [list $region $y1 $y2]
   utl::info FLW 40 "[llength $flops] read flops of [$inst getName] held at its pin edge"
+}
+
+if {$::env(DESIGN_NAME) eq "cid_top"} {
+
+  # Pair multiplexer beside the read flops
+  # Each psum pair shares a column, so bit i of both SRAMs leaves at the same
+  # x. A gate fed only by read flops of one pair joins the first flop's region,
+  # and one wire a bit leaves the gap instead of two.
+  set joined 0
+  foreach {flop_name sram} $read_flops {
+    if {![string match RM_IHPSG13_1P_512x64* [[$sram getMaster] getName]]} {
+      continue
+    }
+    set region [lindex [dict get $read_bands [$sram getName]] 0]
+    set q [[$block findInst $flop_name] findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$q getNet] getITerms] {
+      set gate [$load getInst]
+      if {![$load isInputSignal] || [[$gate getMaster] isSequential] || [$gate getRegion] ne "NULL"} {
+        continue
+      }
+      set column [[$sram getBBox] xMin]
+      set same_pair 1
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set driver_name [[$driver getInst] getName]
+          if {[dict exists $read_flops $driver_name]} {
+            set driver_sram [dict get $read_flops $driver_name]
+            if {[[$driver_sram getBBox] xMin] != $column} {
+              set same_pair 0
+            }
+          }
+        }
+      }
+      if {$same_pair} {
+        $region addInst $gate
+        incr joined
+      }
+    }
+  }
+  utl::info FLW 41 "$joined pair multiplexer gates held beside their read flops"
+
+  # Tie cells of the read flops and of the SRAMs
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set regions {}
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[dict exists $read_bands [$load_inst getName]]} {
+          lappend regions [lindex [dict get $read_bands [$load_inst getName]] 0]
+        } elseif {[dict exists $read_flops [$load_inst getName]]} {
+          lappend regions [$load_inst getRegion]
+        } else {
+          lappend regions NULL
+        }
+      }
+    }
+    set regions [lsort -unique $regions]
+    if {[llength $regions] == 1 && $regions ne "NULL"} {
+      $regions addInst $inst
+      incr joined
+    }
+  }
+  utl::info FLW 43 "$joined tie cells held beside their read flops and SRAMs"
+
+  # Soft blockage between the read regions of a pair
+  # Global placement otherwise fills the middle of the gap with logic and
+  # buffers of nets that only pass along it. Repair and legalization may still
+  # use it, so tie and delay cells at the SRAM pins stay next to them.
+  foreach upper [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_512x64* [[$upper getMaster] getName]] || [$upper getOrient] ne "R0"} {
+      continue
+    }
+    foreach lower [$block getInsts] {
+      if {[$lower getMaster] ne [$upper getMaster] || [$lower getOrient] ne "MX"
+          || [[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
+        continue
+      }
+      set y1 [lindex [dict get $read_bands [$lower getName]] 2]
+      set y2 [lindex [dict get $read_bands [$upper getName]] 1]
+      set box [$upper getBBox]
+      create_blockage -soft -region [list [expr {[$box xMin] / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+      utl::info FLW 42 "middle of the gap between [$upper getName] and [$lower getName] kept for repair only"
+
+      # Corner of the pair toward the centre block
+      # Wires that cross a pair on Metal5 can change layer only at its ends,
+      # because the SRAMs' supply bars take most of Metal4 over them. At the
+      # inner end they come down beside the gap's own wires, so the cells of
+      # the centre block are kept 60 um beyond the side keep-out there.
+      set side_keepout [expr {round(10.0 * $dbu)}]
+      set corner_width [expr {round(60.0 * $dbu)}]
+      set corner_height [expr {round(40.0 * $dbu)}]
+      if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+        set x1 [expr {[$box xMax] + $side_keepout}]
+        set x2 [expr {$x1 + $corner_width}]
+      } else {
+        set x2 [expr {[$box xMin] - $side_keepout}]
+        set x1 [expr {$x2 - $corner_width}]
+      }
+      create_blockage -soft -region [list [expr {$x1 / double($dbu)}] \
+        [expr {([[$lower getBBox] yMax] - $corner_height) / double($dbu)}] [expr {$x2 / double($dbu)}] \
+        [expr {([$box yMin] + $corner_height) / double($dbu)}]]
+    }
+  }
 }

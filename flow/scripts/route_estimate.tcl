@@ -2,9 +2,6 @@
 
 read_db $::env(ODB)
 source $::env(FASTROUTE_TCL)
-if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
 
 set out $::env(OUT)
 global_route -congestion_iterations 50 -congestion_report_file $out.congestion.rpt -allow_congestion

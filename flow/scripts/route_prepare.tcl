@@ -1,4 +1,4 @@
-# Before global route: clock layers, and at the top the capacity cuts
+# Before global route: clock layers
 
 # Trunks (clock nets that reach no register or macro clock pin) on Metal4 and Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
@@ -8,12 +8,3 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # rule is held to Metal4 and Metal5, so that only the via stack over a pin
 # lies below them.
 source $::env(FLOW_SCRIPTS)/trunk_layers.tcl
-
-# The slice's abstract and the SRAMs' LEFs carry their pins' antenna areas,
-# so the router's antenna repair sees every net across a macro edge and puts
-# a diode only where one is needed.
-if {$::env(DESIGN_NAME) eq "cid_top"} {
-
-  # Capacity cuts over the spine only
-  source $::env(FLOW_SCRIPTS)/grt.tcl
-}
