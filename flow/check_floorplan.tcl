@@ -292,7 +292,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     set edge [edge_of $bpin]
-    if {$edge ne [wanted_edge [$bterm getName]] || $layer ni {Metal2 Metal3 Metal4}} {
+    if {$edge ne [wanted_edge [$bterm getName]] || $layer ni {Metal2 Metal3 Metal4 Metal5}} {
       lappend misplaced "[$bterm getName] $edge $layer"
     }
     if {$design eq "cid_slice"} {
