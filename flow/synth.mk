@@ -7,9 +7,10 @@ GRADE = constraints/grade.tcl
 SLICE_SYNTH = $(BUILD)/cid_slice/synth
 TOP_SYNTH = $(BUILD)/cid_top/synth
 
-# The top takes the slice as a black box, with the slice's timing view once the layout has
-# written it, and with ports only before that.
-SLICE_VIEW = $(wildcard $(BUILD)/cid_slice/views/cid_slice_slow.lib)
+# The top takes the slice as a black box with the slice's slow timing view, which the slice's
+# layout writes. Taken only where it happened to exist already, it made the top's netlist
+# depend on the order in which make reached the two levels.
+SLICE_VIEW = $(BUILD)/cid_slice/views/cid_slice_slow.lib
 
 .PHONY: synth synth-slice synth-top
 synth: synth-slice synth-top
