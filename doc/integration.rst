@@ -3,7 +3,169 @@ Integration notes
 
 The detector is delivered as one hardened block, ``cid_top``, with its four
 ``cid_slice`` partitions inside. This page is for the chip integrator: what
-the block needs from the chip, what it gives, and what is not ready yet.
+the block needs from the chip, what it gives, and what is not covered.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+   * - ``cid_top``
+     - 3051.84 x 2347.38 um (1.3:1)
+     - 7.164 mm2
+   * - ``cid_slice``, four inside the top
+     - 1419.36 x 887.04 um (1.6:1)
+     - 1.259 mm2
+
+.. list-table:: Pins of ``cid_top``
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west, at mid-height
+     - ``rst_n`` and the sample bus ``smp_*``, four tracks apart
+     - Metal3
+   * - west, just below them
+     - ``clk``, at twice the layer's width and four slots clear
+     - Metal5
+   * - north, over the channel between the north slices
+     - the report stream ``rpt_*`` and ``irq``, one track apart
+     - Metal2 and Metal4
+   * - north, over the west margin
+     - ``presetn`` and the APB ``p*``, one track apart, and ``pclk`` at twice
+       the layer's width beside them
+     - Metal2 and Metal4
+   * - east, at mid-height
+     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - Metal3
+
+The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``, 4 um
+wide at a 60 um pitch, running east to west over the whole die. The block
+uses no layer above Metal5 for signals.
+
+Clocks and resets
+-----------------
+
+``clk`` (125 MHz) and ``pclk`` (40 MHz) are unrelated, and every path between
+them goes through the block's own request and acknowledge synchronizers.
+Both resets are asserted asynchronously and released through the block's
+synchronizers, so the chip need not align them with a clock. Each must stay
+low for at least 8 ``clk`` and 4 ``pclk`` cycles (100 ns at the nominal
+clocks). Either can be given alone. ``rst_n`` alone clears the core and keeps
+the APB registers, which are then sent to the core again before
+``smp_ready`` rises; ``presetn`` alone returns the APB registers to their
+reset values, sends those to the core and restarts every carrier's
+integration, while bursts and reports in flight go on (interface page,
+section Clocks and resets).
+
+The chip's clock tree must allow for the block's own insertion delay, which
+the top's timing views give as clock-tree paths (tables over the transition
+at the port). In the release build ``clk`` reaches the top's and the slices'
+registers 1.29 to 1.55 ns (earliest) and 2.18 to 2.59 ns (latest) after the
+port at the slow corner, 0.80 to 1.61 ns at the typical and 0.54 to 1.04 ns
+at the fast corner; ``pclk`` 1.66 to 2.02 ns at the slow, 1.05 to 1.32 ns at
+the typical and 0.72 to 0.88 ns at the fast corner. The port budgets count
+from the mean arrival at the port registers, so the chip need not balance its
+tree to the block's ports beyond that.
+
+In scan shift both clock ports carry the tester's 25 MHz clock in phase, and
+``test_mode`` must be 1, which holds every internal reset released.
+
+Port timing
+-----------
+
+The port budgets are the specification's, counted from the mean clock
+arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside budget
+   * - sample bus and ``smp_ready``
+     - west
+     - 5.2 ns of 8 ns
+   * - report stream
+     - north
+     - 3.6 ns
+   * - ``irq``
+     - north
+     - 3.2 ns
+   * - APB
+     - north
+     - 10 ns of 25 ns
+   * - scan, in ``shift``
+     - east
+     - 16 ns of 40 ns
+
+Every input is timed as driven by ``sg13g2_buf_4`` and every output into
+20 fF. The sample bus has only about 2.5 ns inside the block, so the
+channelizer's registers should sit near the west edge. ``smp_ready`` takes
+the port's valid, first and last flags into its flop through two gates.
+
+Burst content
+-------------
+
+Every slice demodulates the QPSK host of a burst before it correlates the
+residual, and one set of slice settings serves all eight carriers. The
+channelizer must therefore deliver the bursts of every carrier with:
+
+* symbol 0 of the host centred within 1 sample of sample t of the burst,
+  where t is the initial timing phase of settings word 3 (0 to 3), so the
+  carriers share one timing phase;
+* a host amplitude of 300 to 1,000 (the complex symbol at the pulse peak, in
+  sample units);
+* an Es/N0 of 25 to 42 dB;
+* a carrier frequency offset within +/-2e-3 cycles a sample;
+* the unique word of settings word 2 at symbol P of settings word 3, with P
+  from 56 to 112.
+
+Within these ranges, and with the loop gains of settings word 4 in their
+stated range, at least 99.8% of bursts lock. Bursts 1 to 2 samples off the
+common phase lock less often, about 99% near 2 samples. A burst that does not
+lock is marked bad, counts in ``COUNT_BAD`` and ``COUNT_UNLOCK``, and adds
+nothing to its carrier's sums. The rates, the range of the loop gains and the
+runs that measure them are in the demodulator specification, section
+Acquisition.
+
+Power
+-----
+
+The specification's 3% static drop is shared as 1.5% inside the slices and
+1.5% at the top. The top assumes that the chip's supply reaches it at both
+ends of every TopMetal2 strap, on the die's west and east edges (78 feed
+points a rail), and the slices are fed where the top's TopMetal2 straps cross
+their TopMetal1 pins. The sign-off computes each level's drop from exactly
+those points (``signoff/cid_top.feed.toml`` and ``signoff/cid_slice.feed.toml``,
+which ``make feed-points`` writes from the routed top and ``make feed-check``
+holds to it). In the release run the drop was IRTOP at the top and IRSLICE in
+a slice, at POWERTOP in all on the workload at the typical corner. A chip grid
+that feeds the straps only at one edge, or from above at fewer points, must
+keep its own share within what is left of the 3%. Current density in the grid
+is not judged.
+
+Scan
+----
+
+``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains: 0 to 2 on ``clk``
+and 3 on ``pclk`` at the top, and 4 to 19 in the slices (four each, slice 0
+first). No chain mixes the two clocks, so the tester may shift each clock's
+chains with that clock alone. ``scan_en`` drives every scan flop's enable and
+the test enable of every clock gate through its own buffer tree.
+
+Memories
+--------
+
+All 21 SRAMs are the kit's single-port macros with their BIST ports tied off
+and ``A_DLY`` tied to 1. The block contains no memory BIST, so memory test
+relies on the chip's own scheme reaching the macros through functional
+access, or on a later revision that brings the BIST ports out.
 
 Hand-off views
 --------------
@@ -107,8 +269,9 @@ in the file is scaled, couplings included. Resistance stays nominal, although
 the same sets also spread it by about 9%.
 
 Vias get the technology LEF's resistance (20 ohm on ``Via1`` to ``Via4``,
-4 ohm on ``TopVia1`` and 2.2 ohm on ``TopVia2``), because the flow's
-``set_layer_rc`` leaves a tenth of that in the database.
+4 ohm on ``TopVia1`` and 2.2 ohm on ``TopVia2``), as in the sign-off's
+extraction and in every timing step of the flow, because the platform's
+``set_layer_rc`` gives a tenth of that.
 
 Antenna areas
 ~~~~~~~~~~~~~
@@ -159,76 +322,66 @@ checked, two to four hold arcs of these pins at each corner came out 5 to
 of them passed. The chip should keep at least 15 ps of hold margin on these
 pins.
 
-Clocks and resets
------------------
+Constraints and grade
+---------------------
 
-``clk`` (125 MHz) and ``pclk`` (40 MHz) are unrelated, and every path between
-them goes through the block's own request and acknowledge synchronizers.
-Both resets are asserted asynchronously and released through the block's
-synchronizers, so the chip need not align them with a clock. Each must stay
-low for at least 8 ``clk`` and 4 ``pclk`` cycles (100 ns at the nominal
-clocks). Either can be given alone; the block then brings itself back on the
-settings that its APB registers hold (interface page, section Clocks and
-resets).
+``constraints/`` holds the SDC of each level and mode (``func``, ``shift``) and
+``grade.tcl``, which every SDC sources after its clocks, drivers and loads.
+The grade sets the long-life derates (0.95 early, 1.05 late, and 1.1025 late
+at the slow corner for the end-of-life slowdown), the 0.8 ns data and 0.4 ns
+clock transition limits, the kit's fanout limit, and the clock-trunk rule that
+the layout gives the tree. It reads the corner of the session from
+``SIGNOFF_ROLE`` and ``SIGNOFF_CORNER`` and takes the slow corner's derates
+when they are not set. At the chip, the block's SDC files state the
+environment that the block was closed against: the port budgets of the table
+above, counted from the mean clock arrival at the port registers, a
+``sg13g2_buf_4`` on every input and 20 fF on every output. The chip's own
+constraints must give the block at least that. The Liberty views carry the
+derates of the corners table, so a chip that reads them derates no check arc.
 
-In scan shift both clock ports carry the tester's 25 MHz clock in phase, and
-``test_mode`` must be 1, which holds every internal reset released.
+Clock trunks
+------------
 
-Port timing
+The specification asks for clock trunks above the leaf buffers on Metal4 and
+Metal5 at twice the width and spacing. The layout gives every trunk net the
+rule ``CID_CLOCK_TRUNK`` after the clock tree, holds those nets to Metal4 and
+Metal5 in both routers, and after detailed routing lays a patch of the rule's
+width over each narrow piece where the rule's spacing to other nets holds.
+``make clock-trunks`` runs ``flow/report_clock_trunks.tcl`` on each finished
+layout. A trunk is a clock net whose every load is a clock buffer or inverter,
+and the report lists every segment of every trunk with its net, layer, width,
+length and place. Each trunk wire must lie on Metal4 or Metal5 at twice the
+layer's width (0.4 um). A wire of at most 2 um that ends within 2 um of a pin
+of its net is a stub down to that pin, a wire inside a wider one of its net on
+the same layer is a patch, and both are listed with vias and not judged. In
+the release build TRUNKSLICE and TRUNKTOP, and no exception.
+
+ECO stage
+---------
+
+Between routing and finishing, make runs ``flow/scripts/eco.tcl`` on each
+routed database. It times the layout on extracted wires at the slow and fast
+corners and, where setup, hold, slew, load or fanout fails, repairs on the
+routed database: it sizes cells and adds buffers, routes only the nets that
+changed and lays the fillers again. It changes no logic function, and the
+equivalence check proves the finished netlists against the RTL. Where all is
+met it copies the database unchanged, as in the release build. A later change
+to the frozen design goes through the same stage: its RTL or test change is a
+patch in ``eco/`` that make applies to a copy, its edits are a script on the
+routed database, and it gets a sign-off configuration of its own with the
+same limits and a ``[frozen]`` table.
+
+Not covered
 -----------
 
-The port budgets are the specification's, counted from the mean clock
-arrival at the block's port registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Outside budget
-   * - sample bus and ``smp_ready``
-     - west
-     - 5.2 ns of 8 ns
-   * - report stream
-     - north
-     - 3.6 ns
-   * - ``irq``
-     - north
-     - 3.2 ns
-   * - APB
-     - north
-     - 10 ns of 25 ns
-   * - scan, in ``shift``
-     - east
-     - 16 ns of 40 ns
-
-Every input is timed as driven by ``sg13g2_buf_4`` and every output into
-20 fF. The sample bus has only about 2.5 ns inside the block, so the
-channelizer's registers should sit near the west edge. ``smp_ready`` takes
-the port's valid, first and last flags into its flop through two gates.
-
-Scan
-----
-
-``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains: 0 to 2 on ``clk``
-and 3 on ``pclk`` at the top, and 4 to 19 in the slices (four each, slice 0
-first). No chain mixes the two clocks, so the tester may shift each clock's
-chains with that clock alone. ``scan_en`` drives every scan flop's enable and
-the test enable of every clock gate through its own buffer tree.
-
-Power
------
-
-The top's supply pins are its TopMetal2 straps (``VDD`` and ``VSS``, 4 um
-wide at a 60 um pitch). The chip grid connects to them from above. The
-specification's 3% static drop is shared as 1.5% inside the slices and 1.5%
-at the top, so the chip must deliver the supply at the TopMetal2 straps
-within its own budget. The drop has not been analysed yet (floorplan page).
-
-Memories
---------
-
-All 21 SRAMs are the kit's single-port macros with their BIST ports tied off
-and ``A_DLY`` tied to 1. The block contains no memory BIST, so memory test
-relies on the chip's own scheme reaching the macros through functional
-access, or on a later revision that brings the BIST ports out.
+* Memory test: the SRAMs' BIST ports are tied off (section Memories).
+* Current density in the supply grid and in signal wires is not judged.
+* The kit's stricter antenna deck was not run; the sign-off's antenna check
+  and the router's own, with a 15% margin, are clean.
+* The physical netlist was not run through LVS at chip level, and the views
+  have no ``shift`` mode (section Hand-off views).
+* The top's global route ends 72 gcell edges over its adjusted capacity, all
+  within the physical tracks, and the detailed route closes them
+  (``signoff/pending``).
+* The demodulator's phase estimate under a carrier offset is not measured,
+  only its lock rate (demodulator specification, section Acquisition).

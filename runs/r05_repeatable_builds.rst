@@ -42,7 +42,16 @@ views in between). Both builds took about ten minutes.
      - ``63fefaf40e2f``
      - the same
 
-Every file matched, so the flow repeats exactly at a fixed thread count and
-nothing needed removing. The thread count is part of the result: ``THREADS``
-defaults to 4 in the tools' make include, and CI and ``make signoff`` use that
-default. Builds at other thread counts were not compared.
+Every file matched, so the flow repeats exactly at a fixed thread count. The
+thread count is part of the result: ``THREADS`` defaults to 4 in the tools'
+make include, and CI and ``make signoff`` use that default. Builds at other
+thread counts were not compared.
+
+A later pair did differ. A clean ``make final place layout_check ...`` and a
+clean ``make signoff`` of the same design files gave the same slice views but
+different top netlists (237,656 differing lines), and with them different top
+layouts. The top's synthesis took the slice's timing view only if the file
+already existed when make read the Makefile, and whether it did depended on
+the goals given: one build synthesized the top against the view, the other
+against the slice's ports alone. The top's netlist now depends on the view
+(commit ``e2b32e9``), so every build synthesizes the top against it.
