@@ -485,16 +485,9 @@ once the tree is built.
 Open items
 ----------
 
-* The clock tree, routing, fill and the views from a routed slice are not run
-  yet. ``cts.tcl`` re-reads the constraints and repairs after the tree, but has
-  not been run, and the early clock branch for the SRAM clock pins is not
-  written.
-* No antenna diodes are placed at the slices' inputs at the top yet.
-* At the top, 100 crossings of TopMetal1 straps with Metal1 rails next to the
-  SRAMs get no via, and the rails beside the slices and the report SRAM have
-  no via over two strap pitches (two slices and the report SRAM). Those rails lie in the keep-outs and feed no
-  cell, but the grid check of the sign-off has not been run on them.
-* The static drop above is an estimate from assumed power, not an analysis.
+* The top's last global route before detailed routing ends 72 gcell edges
+  (100 tracks) over the adjusted capacity, all within the physical tracks,
+  and the detailed route closes them (run r03, ``signoff/pending``).
 
 Clock tree and routing
 ----------------------
@@ -561,22 +554,35 @@ setup to spare.
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
 
-Global route uses the capacity cuts described above (over the spine only at
-the top). Signals route on Metal2 to Metal5. At the top, ``route_prepare.tcl``
-puts an ``sg13g2_antennanp`` beside each slice input and beside each gate that
-a slice output drives before global routing (544 diodes). This is needed
-because the slice abstract has no antenna values. After global route,
-``route_repair.tcl`` repairs slew and load once more, with a 40% margin and
-with the case analysis on ``scan_en`` and ``test_mode`` lifted. With those
-pins held at 0 the timer gives their trees no transition, and sign-off then
-found 1.16 ns on a slice net of that tree. The margin is wide because a top
-net of the tree read 0.56 ns on its global route and 0.85 ns at sign-off. Antennas are repaired after global and detailed route.
-The rows are filled with fill cells only, without decap cells.
+Global route uses the capacity cuts described above, over the whole die at
+both levels. Signals route on Metal2 to Metal5. Every net on the clock-trunk
+rule is held to Metal4 and Metal5 by both routers, so that only the via stack
+over a pin lies below them, and after detailed routing ``trunk_widen.tcl``
+lays a patch of the rule's width over each narrow piece of a trunk on Metal4
+or Metal5 where the rule's spacing to other nets holds. Signal and leaf clock
+wires that alone stand in the way are taken up and routed again around the
+patches, in up to three rounds. The slice's abstract and the SRAMs' LEFs carry
+their pins' antenna areas, so the router's antenna repair sees every net
+across a macro edge and puts a diode only where one is needed; after global
+route it repairs to 15% under the limits, because the sign-off once read a top
+net into a slice input at 214 against 200 where the router read under 200.
+After global route, ``route_repair.tcl`` also repairs slew and load once more,
+with a 40% margin and with the case analysis on ``scan_en`` and ``test_mode``
+lifted. With those pins held at 0 the timer gives their trees no transition,
+and sign-off then found 1.16 ns on a slice net of that tree. The margin is
+wide because a top net of the tree read 0.56 ns on its global route and
+0.85 ns at sign-off. Every wire over 400 um gets a repeater at placement,
+since the sign-off extracts vias at the technology LEF's 20 ohm and a top
+output that hopped 134 times between Metal4 and Metal5 read 1.38 ns of slew
+there. The rows are filled with fill cells only, without decap cells.
 
-The final stage writes the DEF and the GDS merged with the kit's cells and
-the SRAMs (and, at the top, the slice), and ``clock.txt`` with the SRAM clock
-figures below. ``make route`` and ``make final`` run the whole chain from an
-empty build folder.
+Between routing and finishing, the ECO stage (``eco.tcl``) times the routed
+database on extracted wires at the slow and fast corners, repairs where
+anything fails and routes the changes, and otherwise passes the database on
+unchanged. The final stage writes the DEF and the GDS merged with the kit's
+cells and the SRAMs (and, at the top, the slice), and ``clock.txt`` with the
+SRAM clock figures below. ``make route`` and ``make final`` run the whole
+chain from an empty build folder.
 
 Results
 ~~~~~~~
