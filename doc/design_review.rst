@@ -46,7 +46,7 @@ model checks are the named checks of ``tests/check_model.py``.
      - A 16-symbol unique word resolves the quadrant before the estimate is
        sent
      - ``phases`` (host phases 20, 110, 200, 290 at length 4); model check
-       R4 rise (4.03 against 4.0 +/- 0.2)
+       R4 rise (verification page, section Model checks)
    * - R5
      - A malformed burst or ``rst_n`` mid-burst never raises its start
        request and hangs the dispatch order
@@ -164,7 +164,9 @@ The change to the demodulator after RTL freeze (head start at half rate,
 unique word sought at P, P-1 and P+1) got the same review. Rates are those
 of ``tests/acquisition.py`` as the demodulator specification, section
 Acquisition, gives them, and bench cases are those of the demodulator's unit
-testbench.
+testbench. This review graded D1 high, D2 to D5 medium and D6 and D7 low.
+The table below puts high as serious and the other two grades as minor, the
+scale of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,7 @@ testbench.
        lock, but 20,000 bursts from seed 50001 lost 6 of 10,053 there, and
        two lost bursts lay 1.18 and 1.24 samples off against the stated
        1.3
-     - high
+     - serious
      - The rate is stated as measured: at least 99.8% within 1 sample
        (99.93% over 100,000 bursts, bound 99.90%). The script tests that
        rate instead of every burst, and the 1.3-sample claim is gone
@@ -190,7 +192,7 @@ testbench.
      - P is accepted from 0 to 112, but an early word loses bursts: at P 0
        only 97.8% lock within 1 sample, and at P 16 83.6% from 1 to 2
        samples
-     - medium
+     - minor
      - The rates are stated for P from 56 to 112. An earlier word is still
        accepted and loses more
      - ``--position 56`` and ``--position 112``; 48, 40 and 0 below the range
@@ -198,7 +200,7 @@ testbench.
      - The timing that the channelizer must meet was stated only for the
        demodulator, while settings word 3 serves all eight carriers, so every
        carrier must arrive within 1 sample of one common phase
-     - medium
+     - minor
      - The interface specification gives the burst content at the sample
        bus: one timing phase within 1 sample, host 300 to 1,000, Es/N0 25 to
        42 dB, offset within +/-2e-3 cycles a sample, word at P from 56 to
@@ -207,7 +209,7 @@ testbench.
    * - D4
      - No carrier frequency range was stated, and the rates were measured at
        zero offset only. At 3e-3 cycles a sample 297 of 300 bursts lock
-     - medium
+     - minor
      - The offset range is +/-2e-3 cycles a sample, drawn uniformly in every
        acquisition run
      - ``tests/acquisition.py`` (offset drawn by default), and
@@ -215,7 +217,7 @@ testbench.
    * - D5
      - Kp and Ki accept 0 to 15 with no usable range. At host 1,000, Kp 1
        locks 4 of 150 bursts and Ki 3 locks 1
-     - medium
+     - minor
      - The rates are stated for Kp 3 at Ki 6 and Ki 6 to 8 at Kp 3. With the
        offsets drawn, Kp 2, 4 and 5 and Ki 5 and 15 miss them
      - ``--kp 2``, ``--kp 4``, ``--kp 5``, ``--ki 5``, ``--ki 8`` (seeds 1
@@ -224,7 +226,7 @@ testbench.
      - A burst was said to have 130 or 131 symbols, but the timing phase
        range gives 129 to 132 (seed 4244, phase 195.68 degrees, timing
        3.67, host 611, 37.9 dB, initial phase 2 gives 129)
-     - low
+     - minor
      - Corrected, with the count from the final timing phase. The symbol
        counter and the bound on the time to ``done`` already allow for it
      - Unit bench cases symbols 129 and timing walk late and early (129 and
@@ -232,6 +234,6 @@ testbench.
    * - D7
      - The 99% from 1 to 2 samples is an average over a uniform draw, and
        falls to 98.95% from 1.9 to 2 samples
-     - low
+     - minor
      - Stated as an average, with the rate by quarter-sample band
      - ``tests/acquisition.py`` prints every band

@@ -8,15 +8,15 @@ sends it to a slice, and the lane sums come back to the centre of the spine,
 where all four slices have their pins. The report stream leaves through the
 40 um channel between the two north slices, and the APB comes in over the
 west margin. Everything below was derived from the data flow and from the
-first synthesis of the RTL, and is checked on every placement by
-``flow/check_floorplan.tcl``.
+first synthesis of the RTL, and is checked on every placement and on the
+finished layouts by ``flow/check_floorplan.tcl``.
 
-.. figure:: figures/cid_top_place.png
+.. figure:: ../runs/figures/r01_cid_top_place.png
    :width: 90%
 
-   The top after placement (``make place``), with the slices as abstracts,
-   from the trial placement below. The supply grid is left out of the
-   picture.
+   The top after placement in run r01, with the slices as abstracts. The APB
+   pins and the accumulator gaps are as they were before run r03. The supply
+   grid is left out of the picture.
 
 Slice
 -----
@@ -28,8 +28,8 @@ The slice is sized from its placed standard-cell area at 62% utilization,
 counted as standard-cell area over the core area less the SRAMs. The figures
 come from run r01 (the trial placement in runs/), at 23 lanes. Placement
 grows the synthesized area by about 26% (scan flops, reset ties, repair
-buffers), a factor that we measured on a first placement at 32 lanes
-(516,640 to 655,169 um2).
+buffers), a factor that we measured on the first placement at 32 lanes in
+run r00 (516,640 to 655,169 um2).
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +58,9 @@ A 1.6:1 die of 1419.36 x 887.04 um with a 4.8 um core margin gives
 Metal2 tracks (0.48 um) and the height of Metal1 tracks (0.42 um), so the
 mirrored copies at the top still have their pins on the track grid. The slice
 is 1.26 mm2, a little above the architecture's 1.2 mm2 and below the 1.3 to
-1.4 mm2 that the design review expected at 32 lanes. The outline is fixed at RTL freeze, and until then it follows the
-synthesized area.
+1.4 mm2 that the design review expected at 32 lanes. The outline followed
+the synthesized area until RTL freeze at run r02, and it has been locked
+since.
 
 Macros
 ~~~~~~
@@ -112,9 +113,12 @@ Pins
 All 133 signal pins are on the south edge, starting 10 um from the south-east
 corner, which is the inner corner next to the die centre once the slice is
 placed. Pins come in pairs, one on Metal2 and one on Metal4 at the same x,
-with pairs 0.96 um apart, so the group is 64 um long. Going west from the
-corner the order is ``lsum_``, ``cfg_``, ``run_``, ``stat_``, ``bin_``, then
-clock, reset and scan. The supply pins are the TopMetal1 straps.
+with pairs 0.96 um apart. Going west from the corner the order is ``lsum_``,
+``cfg_``, ``run_``, ``stat_``, ``bin_``, then ``clk``, then reset and scan.
+``clk`` is a single Metal4 pin at twice the layer's width with four free
+slots on either side, because between close pins the router had left the
+trunk narrow along the edge. The group is about 73 um long. The supply pins
+are the TopMetal1 straps.
 
 Top
 ---
@@ -234,20 +238,26 @@ Pins
      - Ports
      - Placement
    * - west
-     - ``clk``, ``rst_n``, ``smp_*``
+     - ``rst_n``, ``smp_*``
      - Metal3, 1.68 um apart, at the die's centre line
+   * - west
+     - ``clk``
+     - Metal5 at twice the layer's width, five pitches (8.4 um) below that group
    * - north
      - ``rpt_*``, ``irq``
      - Metal2 and Metal4 pairs, one track (0.48 um) apart, over the channel mouth
    * - north
-     - ``pclk``, ``presetn``, APB
+     - ``presetn``, APB
      - Metal2 and Metal4 pairs, one track apart, over the west margin
+   * - north
+     - ``pclk``
+     - Metal4 at twice the layer's width, ten tracks (4.8 um) west of the APB group
    * - east
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - Metal3, 1.68 um apart, at the die's centre line
 
 The 35 pins of the report stream and ``irq`` take 18 track positions in the
-mouth of the channel. The 90 APB pins take 45 positions, 22 um, at the middle
+mouth of the channel. The 89 APB pins take 45 positions, 22 um, at the middle
 of the west margin, above the APB registers and the settings sender in the
 west of the spine. At the channel mouth their wires ran along the accumulator
 gap to those registers. The supply pins of the top are its TopMetal2 straps.
@@ -340,9 +350,11 @@ join them through a macro grid that has only the connection between the two
 layers. ``check_power_grid`` finds every shape of ``VDD`` and ``VSS``
 connected at both levels.
 
-The 3% static drop is shared as 1.5% in the slice and 1.5% at the top. For the
-estimate below we assume 60 mW for a slice and 40 mW for the top's own logic
-at 1.2 V, which the power run of the sign-off will replace.
+The 3% static drop is shared as 1.5% in the slice and 1.5% at the top. The
+estimate below was made before layout, with 60 mW for a slice and 40 mW for
+the top's own logic at 1.2 V. The sign-off's power run in r02 found 37.2 mW
+for a slice and 175.8 mW for the whole block on the workload at the typical
+corner, so the estimate errs on the safe side.
 
 .. list-table:: Estimated static drop
    :header-rows: 1
@@ -357,21 +369,24 @@ at 1.2 V, which the power run of the sign-off will replace.
      - 0.14 mV
      - 1.5% in the slice
    * - top TopMetal2 strap across the die, fed at both ends
-     - 8.3 mV (0.7%)
+     - 8.1 mV (0.7%)
      - 1.5% at the top
 
 For the via stack we take one cut a level, 8.4 Ohm from the kit's via
-values, carrying the current of 60 um of rail. For the strap, the die draws about 230 mA spread over 40 VDD straps, and one
-strap of 3180 um at 3.6 mOhm/um fed at both ends drops
-I R / 8 = 5.8 mA x 11.5 Ohm / 8. The slice's share is almost unused because
+values, carrying the current of 60 um of rail. For the strap, the die draws
+about 230 mA spread over 39 VDD straps, and one strap of 3052 um at
+3.6 mOhm/um fed at both ends drops I R / 8 = 5.9 mA x 11.0 Ohm / 8. The
+slice's share is almost unused because
 its straps are fed along their whole length from above, so a wider strap
 pitch would serve the slice. It is kept at 60 um to match the top's straps.
 
 Scan
 ----
 
-Every flop is replaced by ``sg13g2_sdfrbp`` right after the floorplan, before
-the grid (``scan_swap.tcl``). After a first global placement the chains are
+Every flop is replaced by its scan twin right after the floorplan, before
+the grid (``scan_swap.tcl``). Flops with Q and QN get ``sg13g2_sdfrbp``, and
+flops with Q alone get ``sg13g2_sdfrbpq``, which is 5.4 um2 smaller. After a
+first global placement the chains are
 stitched by location (``scan_stitch.tcl``). At the top the regions and
 blockages of ``place.tcl`` are set up before that placement, so the chain
 order follows the arrangement of the final one. The flops of each clock are
@@ -392,17 +407,20 @@ loads a net.
    * - slice
      - 0 to 3
      - ``clk``
-     - 1,424, 1,424, 1,424, 1,425
+     - 1,214, 1,215, 1,214, 1,215
    * - top
      - 0 to 2
      - ``clk``
-     - 1,235, 1,235, 1,236
+     - 1,232, 1,232, 1,232
    * - top
      - 3
      - ``pclk``
      - 536
 
-Top chains 4 to 19 are the slices' own, wired through the slice ports. Each
+These are the chains of the RTL at freeze (runs r01 and r02). The
+demodulator change of run r07 added 76 registers to the slice, which its four
+chains share. Top chains 4 to 19 are the slices' own, wired through the slice
+ports. Each
 stitch writes ``scan_chains.txt`` beside the placed design, with one line a
 flop, for the scan shift simulation.
 
@@ -410,7 +428,9 @@ Checks
 ------
 
 ``make layout_check`` runs ``flow/check_floorplan.tcl`` on each level's
-placed DEF and on the settings that the flow resolved. It fails on any miss.
+placed DEF and on the settings that the flow resolved, and
+``make final-layout-check`` runs it on the finished layouts. It fails on any
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +440,9 @@ placed DEF and on the settings that the flow resolved. It fails on any miss.
    * - outline ratio
      - 1.6:1 for the slice, 1.3:1 for the top, within 0.5%
    * - slice utilization
-     - 62 +/- 2%, cells over the core less the macros
+     - 62 +/- 2% finished, cells over the core less the macros. A placed
+       slice may lie at 58 to 64%, since the clock tree and hold cells add
+       about 1.5 points
    * - macro orientation
      - SRAMs in R0 or MX, slices R0, MY, MX and R180 as above
    * - pin edges
@@ -432,7 +454,7 @@ placed DEF and on the settings that the flow resolved. It fails on any miss.
    * - keep-outs
      - no cell within 2 um of an SRAM's pin edge or 10 um of its other edges, no top cell outside the spine
    * - pin sides and layers
-     - as in the pin tables, signals on Metal2 to Metal4, supply on TopMetal1 (slice) or TopMetal2 (top)
+     - as in the pin tables, signals on Metal2 to Metal5, supply on TopMetal1 (slice) or TopMetal2 (top)
    * - routing layers and settings
      - signals within Metal1 to Metal5, tracks at 0.48 and 0.42 um, the capacity cuts above, fill without decap, clock tree clusters of at most 8, hold margin at least 0.1 ns
    * - scan
@@ -479,15 +501,8 @@ At both levels the worst setup path runs from an SRAM's ``A_DOUT`` into its
 read flop, as the architecture expected. Global placement is timing-driven.
 In r00, without that, the derotator's multiplies at the top were spread over
 the spine and missed the period by 1.335 ns (TNS -9.2 ns), and the slice had
-+0.172 ns. The early clock branch for the SRAMs will add about 0.5 ns there
-once the tree is built.
-
-Open items
-----------
-
-* The top's last global route before detailed routing ends 72 gcell edges
-  (100 tracks) over the adjusted capacity, all within the physical tracks,
-  and the detailed route closes them (run r03, ``signoff/pending``).
++0.172 ns. After the tree, the early clock branch brings each SRAM's clock
+0.41 to 0.58 ns ahead of its read flops (run r02, section Results below).
 
 Clock tree and routing
 ----------------------
@@ -647,8 +662,11 @@ slow corner with propagated clocks and extracted wires, from
      - 1.874
 
 The table below gives figures of the sign-off command's whole run on the final
-layout of each level in r02, where every check but the mutant check passes. The
-top is timed on the slice's views, so its figures are estimates.
+layout of each level in r02. Every check passed there but two. The mutant
+check stopped on a fault of the command's harness at both levels, and the
+top's check of its levels followed the slice's open verdict. The mutant check
+has run at both levels since run r06. The top is timed on the slice's views,
+so its figures are estimates.
 
 .. list-table:: Sign-off checks of the routed levels
    :header-rows: 1
@@ -689,10 +707,11 @@ top is timed on the slice's views, so its figures are estimates.
 
 The slice routes in seconds. At the top, r02's global route ended with
 overflow in the accumulator gaps and at the corners of the psum SRAMs (the
-fullest gcells a third over capacity, on 0.8% of the die). In one earlier
-build the detours in the gap ran a 470 um net to about 2.8 mm and broke the
-slew limit on 49 pins, and hold repair after global route put 1 ns of delay
-cells on ``smp_valid`` (the ingress registers are clocked 0.25 ns before the
+fullest gcells a third over capacity, on 0.8% of the die). In a trial build
+made before the routing flow was committed (commit ``2a9dbea``), the detours
+in the gap ran a 470 um net to about 2.8 mm and broke the slew limit on 49
+pins, and hold repair after global route put 1 ns of delay cells on
+``smp_valid`` (the ingress registers are clocked 0.25 ns before the
 mean arrival that the port budget counts from), which then missed setup by
 0.235 ns.
 
@@ -707,7 +726,15 @@ arrangement on the same netlist. No square of the die is over 100% any more
 (the fullest reaches 94%), and the detailed route starts with 337 violations
 instead of 2,176 and still closes with none. The remaining edges lie at the
 mouth of the west gap and between the west pair and the report queue, where
-every wire between the halves of the centre block passes.
+every wire between the halves of the centre block passes. Sign-off was not
+run on the layouts of r03. The whole sign-off recorded in run r02, decks,
+power and IR drop included, was run on r02's layouts.
 
-The whole sign-off of both levels on these layouts, decks, power and IR drop
-included, is recorded in run r02.
+Open items
+----------
+
+* The top's last global route before detailed routing ends 72 gcell edges
+  (100 tracks) over the adjusted capacity, all within the physical tracks,
+  and the detailed route closes them. These figures come from a clean build
+  of commit ``ef7b902`` and are listed in ``signoff/pending``. In r03 the
+  same route ended 67 edges (70 tracks) over.

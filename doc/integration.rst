@@ -2,8 +2,7 @@ Integration notes
 =================
 
 The detector is delivered as one hardened block, ``cid_top``, with its four
-``cid_slice`` partitions inside. This page is for the chip integrator: what
-the block needs from the chip, what it gives, and what is not covered.
+``cid_slice`` partitions inside.
 
 Outline and pins
 ----------------
@@ -80,69 +79,35 @@ Port timing
 -----------
 
 The port budgets are the specification's, counted from the mean clock
-arrival at the block's port registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Outside budget
-   * - sample bus and ``smp_ready``
-     - west
-     - 5.2 ns of 8 ns
-   * - report stream
-     - north
-     - 3.6 ns
-   * - ``irq``
-     - north
-     - 3.2 ns
-   * - APB
-     - north
-     - 10 ns of 25 ns
-   * - scan, in ``shift``
-     - east
-     - 16 ns of 40 ns
-
-Every input is timed as driven by ``sg13g2_buf_4`` and every output into
-20 fF. The sample bus has only about 2.5 ns inside the block, so the
-channelizer's registers should sit near the west edge. ``smp_ready`` takes
-the port's valid, first and last flags into its flop through two gates.
+arrival at the block's port registers. The timing constraints page, section
+Top port budgets, lists them by interface and mode, with the driver and the
+load that every port is timed with. The sample bus has only about 2.5 ns
+inside the block, so the channelizer's registers should sit near the west
+edge. ``smp_ready`` takes the port's valid, first and last flags into its
+flop through two gates.
 
 Burst content
 -------------
 
 Every slice demodulates the QPSK host of a burst before it correlates the
 residual, and one set of slice settings serves all eight carriers. The
-channelizer must therefore deliver the bursts of every carrier with:
-
-* symbol 0 of the host centred within 1 sample of sample t of the burst,
-  where t is the initial timing phase of settings word 3 (0 to 3), so the
-  carriers share one timing phase;
-* a host amplitude of 300 to 1,000 (the complex symbol at the pulse peak, in
-  sample units);
-* an Es/N0 of 25 to 42 dB;
-* a carrier frequency offset within +/-2e-3 cycles a sample;
-* the unique word of settings word 2 at symbol P of settings word 3, with P
-  from 56 to 112.
-
-Within these ranges, and with the loop gains of settings word 4 in their
-stated range, at least 99.8% of bursts lock. Bursts 1 to 2 samples off the
-common phase lock less often, about 99% near 2 samples. A burst that does not
-lock is marked bad, counts in ``COUNT_BAD`` and ``COUNT_UNLOCK``, and adds
-nothing to its carrier's sums. The rates, the range of the loop gains and the
-runs that measure them are in the demodulator specification, section
-Acquisition.
+channelizer must therefore deliver the bursts of every carrier within one
+set of ranges: a common timing phase, host amplitude, Es/N0, carrier
+frequency offset and position of the unique word. The interface
+specification, section Sample bus, gives these ranges and the share of
+bursts that lock within them. A burst that does not lock is marked bad and
+adds nothing to its carrier's sums.
 
 Power
 -----
 
-The specification's 3% static drop is shared as 1.5% inside the slices and
-1.5% at the top. The top assumes that the chip's supply reaches it at both
-ends of every TopMetal2 strap, on the die's west and east edges (78 feed
-points a rail), and the slices are fed where the top's TopMetal2 straps cross
-their TopMetal1 pins. The sign-off computes each level's drop from exactly
-those points (``signoff/cid_top.feed.toml`` and ``signoff/cid_slice.feed.toml``,
+The specification's 3% static drop is shared between the slices and the top
+(floorplan page, section Power grid). The top assumes that the chip's supply
+reaches it at both ends of every TopMetal2 strap, on the die's west and east
+edges (78 feed points a rail), and the slices are fed where the top's
+TopMetal2 straps cross their TopMetal1 pins. The sign-off computes each
+level's drop from exactly those points (``signoff/cid_top.feed.toml`` and
+``signoff/cid_slice.feed.toml``,
 which ``make feed-points`` writes from the routed top and ``make feed-check``
 holds to it). In the release run the drop was IRTOP at the top and IRSLICE in
 a slice, at POWERTOP in all on the workload at the typical corner. A chip grid
@@ -316,28 +281,27 @@ An input pin with a long net behind it is the weak spot of a view. The view
 knows only the transition at the pin, while the delay through such a net also
 depends on the driver, and the transition falls between widely spaced table
 points. The top's APB inputs carry 0.2 to 0.3 pF each, with transitions
-around 0.45 ns from the ``sg13g2_buf_4`` of the SDC. In one of the builds
-checked, two to four hold arcs of these pins at each corner came out 5 to
-14 ps from the routed timing and failed the check, and in the next build all
-of them passed. The chip should keep at least 15 ps of hold margin on these
-pins.
+around 0.45 ns from the ``sg13g2_buf_4`` of the SDC. In one of the trial
+builds made while the check was written (commit ``0f9958f``), two to four
+hold arcs of these pins at each corner came out 5 to 14 ps from the routed
+timing and failed the check, and in the next build all of them passed. The
+chip should keep at least 15 ps of hold margin on these pins.
 
 Constraints and grade
 ---------------------
 
 ``constraints/`` holds the SDC of each level and mode (``func``, ``shift``) and
 ``grade.tcl``, which every SDC sources after its clocks, drivers and loads.
-The grade sets the long-life derates (0.95 early, 1.05 late, and 1.1025 late
-at the slow corner for the end-of-life slowdown), the 0.8 ns data and 0.4 ns
-clock transition limits, the kit's fanout limit, and the clock-trunk rule that
-the layout gives the tree. It reads the corner of the session from
-``SIGNOFF_ROLE`` and ``SIGNOFF_CORNER`` and takes the slow corner's derates
-when they are not set. At the chip, the block's SDC files state the
-environment that the block was closed against: the port budgets of the table
-above, counted from the mean clock arrival at the port registers, a
-``sg13g2_buf_4`` on every input and 20 fF on every output. The chip's own
+The grade sets the long-life derates, the data and clock transition limits,
+the kit's fanout limit, and the clock-trunk rule that the layout gives the
+tree (timing constraints page, section Grade). It reads the corner of the
+session from ``SIGNOFF_ROLE`` and ``SIGNOFF_CORNER`` and takes the slow
+corner's derates when they are not set. At the chip, the block's SDC files
+state the environment that the block was closed against, which is the port
+budgets with their driver and load (section Port timing). The chip's own
 constraints must give the block at least that. The Liberty views carry the
-derates of the corners table, so a chip that reads them derates no check arc.
+derates of the corners table, so a chip that reads them derates no check
+arc.
 
 Clock trunks
 ------------
@@ -348,12 +312,9 @@ rule ``CID_CLOCK_TRUNK`` after the clock tree, holds those nets to Metal4 and
 Metal5 in both routers, and after detailed routing lays a patch of the rule's
 width over each narrow piece where the rule's spacing to other nets holds.
 ``make clock-trunks`` runs ``flow/report_clock_trunks.tcl`` on each finished
-layout. A trunk is a clock net whose every load is a clock buffer or inverter,
-and the report lists every segment of every trunk with its net, layer, width,
-length and place. Each trunk wire must lie on Metal4 or Metal5 at twice the
-layer's width (0.4 um). A wire of at most 2 um that ends within 2 um of a pin
-of its net is a stub down to that pin, a wire inside a wider one of its net on
-the same layer is a patch, and both are listed with vias and not judged. In
+layout. The report lists every segment of every trunk with its net, layer,
+width, length and place, and judges each trunk wire by the rule that the
+verification page gives (section Own checks, Clock trunks). In
 the release build TRUNKSLICE and TRUNKTOP, and no exception.
 
 ECO stage

@@ -109,10 +109,11 @@ context, since a slice holds at most one burst in its passes: the context is
 cleared by the header of pass 0, updated by each sum of a dump burst, and
 committed after the last pass. Commits therefore come in dispatch order, and
 the carrier's floor is updated in that order. The floor, the test and the
-report are as in the interface page. The binary logarithm is the one of the
-reference paper on arithmetic for relative accuracy (section 2.2): the leading
-one's position is the characteristic value and the eight bits after it are
-the segment value.
+report are as in the interface page. The binary logarithm is the one of
+*Arithmetic for Relative Accuracy* (van Drunen, Spaanenburg, Lucassen,
+Nijhuis and Udding), section 2.2, Binary logarithmic. The leading one's
+position is the characteristic value, and the eight bits after it are the
+segment value.
 
 Integration bookkeeping is done at dispatch. Each carrier has a burst count;
 a burst is the first of its integration when the count is 0 and the dump when
@@ -142,8 +143,9 @@ cycle apart from the top. The dispatcher waits for every slice's
 Test
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in four chains per slice and four at the
-top (chains 0 to 2 on ``clk``, chain 3 on ``pclk``; top ports ``scan_in``
+Scan uses the kit's scan flops (``sg13g2_sdfrbp``, and ``sg13g2_sdfrbpq``
+where a flop has Q alone) in four chains per slice and four at the top
+(chains 0 to 2 on ``clk``, chain 3 on ``pclk``; top ports ``scan_in``
 and ``scan_out`` bits 4 to 19 are the slices' chains, four each in slice
 order). In ``shift`` both clock ports carry the 25 MHz shift clock, and
 ``test_mode`` holds every internal reset released. Clock gates are
@@ -154,11 +156,13 @@ RTL freeze
 ----------
 
 The RTL is frozen from run r02, the first full pass of both levels to GDS and
-sign-off. At freeze the slice holds 26,985 synthesized cells and 578,946 um2
-of placed standard cells, which at 62% utilization (standard-cell area over
-the core less the four SRAMs) gives the 1419.36 x 887.04 um outline (1.6:1).
-The top is 3051.84 x 2347.38 um (1.3:1), set by the slices, the 40 um
-channels and the spine that holds the stacked partial-sum SRAMs. A later RTL
+sign-off. The slice's 1419.36 x 887.04 um outline (1.6:1) was derived from
+the placed area of run r01 at 62% utilization (floorplan page, section
+Outline). At freeze the slice holds 26,985 synthesized cells, and in r02 the
+finished slice, with its clock tree and hold cells, held 578,946 um2 of
+standard cells, 63.5% of the core less the four SRAMs. The top is
+3051.84 x 2347.38 um (1.3:1), set by the slices, the 40 um channels and the
+spine that holds the stacked partial-sum SRAMs. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 reviewed as the plan was.
 
@@ -168,12 +172,14 @@ its unique word. Its head start now runs at half rate, and the word is sought
 one symbol early and late as well (demodulator specification, section
 Acquisition). That added 563 cells and 76 registers to the demodulator in a
 synthesis of the unit alone, and it was reviewed (design review, section
-Demodulator change). The other change writes four variable-position field
-stores (burst receive, collector, settings receiver) as one decoded write per
-field, which changes no function, so that the sign-off's mutant check can read
-them; the finished netlists are proved equal to the RTL. The flow also now
-gives Q-only flops the Q-only scan twin, which took the finished slice from
-64.5% to 61.4% utilization in a trial build.
+Demodulator change). The other change writes five variable-position field
+stores (``pair_tag``, ``pair_cos`` and ``pair_sin`` in the burst receive,
+``context_carrier`` in the collector and ``carrier_length`` in the settings
+receiver) as one decoded write per field, so that the sign-off's mutant check
+can read them. It changes no function, and the finished netlists are proved
+equal to the RTL (run r06). The flow also now gives Q-only flops the Q-only
+scan twin, which took the finished slice from 64.5% to 61.4% utilization in a
+trial build of that change (commit ``3f4f407``).
 
 Size
 ----

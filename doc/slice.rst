@@ -226,45 +226,20 @@ top's.
 Size
 ----
 
-Trial synthesis of ``cid_slice`` at L = 32, at the slow corner and 8 ns with
-the 1.1025 derate, with every unit kept as a module, gave these cell counts.
-They are estimates before layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-   * - lanes, 32 x ``cid_lane``
-     - 10,935 (338 to 346 each)
-   * - lanes, residual copies, header and drain select
-     - 2,012
-   * - code generator
-     - 474
-   * - pass control
-     - 162
-   * - burst receive
-     - 312
-   * - settings
-     - 863
-   * - slice level (boundary, bank port and read flops, bank select)
-     - 902
-   * - demodulator
-     - 14,705
-   * - slice
-     - 30,365 (5,577 registers)
-
-The lanes come to about 405 cells each with their share of the drain select,
-against the 370 of the architecture, and the slice is about 3,400 cells over
-the planned 27,000, mostly in the demodulator.
+The first synthesis of the slice, at L = 32 with its counts by unit, is
+given in the plan, section Size. With their share of the drain select the
+lanes came out above the architecture's 370 cells each, and the demodulator
+at the upper end of its estimate, so LANES was set to 23. That brings the
+slice close to the planned 27,000 cells (plan, section RTL freeze).
 
 In the lanes the longest register path is the accumulator: the restart flag,
-fanned out to 352 loads, then a 22-bit add. Synthesis met 8 ns on it by its
-own layout estimate, while its timing report gave -0.56 ns, because the add
-was built as a ripple chain. Synthesized against 6 ns the same path came to
-about 5.2 ns, so it closes once synthesis works to a tighter target than the
-period. The duplicated residual registers and the hold registers' clock gates
-must be kept by synthesis.
+fanned out to 352 loads at L = 32, then a 22-bit add. In a trial synthesis at
+that size, synthesis met 8 ns on it by its own layout estimate, while its
+timing report gave -0.56 ns, because the add was built as a ripple chain.
+Synthesized against 6 ns the same path came to about 5.2 ns. The routed slice
+of run r02 met the period with +0.685 ns of setup slack at the slow corner,
+this path included. The duplicated residual registers and the hold
+registers' clock gates must be kept by synthesis.
 
 Verification
 ------------

@@ -386,11 +386,13 @@ they show only that the top does not hold the slices back. Against the goal of
 same bench also passed in the four-state simulator at L = 32 in every test,
 and ``basic`` passed from three random start states there. The bench checks that
 no control output is unknown after reset and that ``smp_ready`` never falls
-inside a burst except after a first flag or after beat 511. In two of the three random-start
-runs an RTL assertion fired at the first clock edge, before the resets had
-acted, so the simulator ended with an error although the bench passed.
-The unit bench does not contain the real slice. The whole block is covered
-by the top-level testbench.
+inside a burst except after a first flag or after beat 511. In two of the
+three random-start runs an RTL assertion fired at the first clock edge,
+before the resets had acted, so the simulator ended with an error although
+the bench passed. The assertions have waited for the synchronized reset since
+commit ``153b466``, and no random-start run of this bench is recorded after
+that. The unit bench does not contain the real slice. The whole block is
+covered by the top-level testbench.
 
 Size and timing
 ---------------

@@ -177,5 +177,6 @@ Misses and what was not checked
   grid and static drop) was not run on these layouts. The SRAMs now stand 6
   to 9 um from the slices, which the power-grid check has not seen.
 * The APB pins moved to the west margin. The interface specification names
-  only the edge, which is unchanged, but the design review's entry on the
-  north ports (R16) still describes all of them at the channel mouth.
+  only the edge, which is unchanged. The design review's entry on the north
+  ports (R16) described all of them at the channel mouth and was brought up
+  to date afterwards.

@@ -67,7 +67,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
 
-# Planted faults in the slice, standing in for the mutant check (signoff/pending)
+# Planted faults in the slice, beside the mutant check
 [[fault]]
 patch = "tests/faults/invalid_lanes_leave.patch"
 fails = "bench"

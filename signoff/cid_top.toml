@@ -36,8 +36,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
 
-# Planted faults. The mutant check cannot run on this design (signoff/pending), so these
-# stand in for it: each must make the testbench fail.
+# Planted faults beside the mutant check, each of which must make the testbench fail
 [[fault]]
 patch = "tests/faults/floor_from_bad_dump.patch"
 fails = "bench"
