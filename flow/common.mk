@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/trunk_widen.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

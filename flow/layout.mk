@@ -45,7 +45,7 @@ FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
 CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl via_resistance.tcl) $(ROOT)/constraints/grade.tcl
 ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl fastroute.tcl \
-                trunk_layers.tcl trunk_widen.tcl) $(ROUTER_HOOKS)
+                trunk_layers.tcl trunk_widen.tcl route_finish.tcl) $(ROUTER_HOOKS)
 FLOORPLAN_INPUTS_cid_slice = $(BUILD)/cid_slice/synth/cid_slice.v $(SDC_cid_slice) \
                              $(ROOT)/flow/cid_slice/config.mk $(FLOORPLAN_SCRIPTS)
 FLOORPLAN_INPUTS_cid_top = $(BUILD)/cid_top/synth/cid_top.v $(SDC_cid_top) \
