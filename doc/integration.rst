@@ -64,11 +64,11 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In the release build ``clk`` reaches the top's and the slices'
-registers 1.29 to 1.55 ns (earliest) and 2.18 to 2.59 ns (latest) after the
-port at the slow corner, 0.80 to 1.61 ns at the typical and 0.54 to 1.04 ns
+at the port). In the release build (run r09) ``clk`` reaches the top's and the slices'
+registers 1.29 to 1.55 ns (earliest) and 2.17 to 2.59 ns (latest) after the
+port at the slow corner, 0.81 to 1.61 ns at the typical and 0.54 to 1.04 ns
 at the fast corner; ``pclk`` 1.66 to 2.02 ns at the slow, 1.05 to 1.32 ns at
-the typical and 0.72 to 0.88 ns at the fast corner. The port budgets count
+the typical and 0.73 to 0.89 ns at the fast corner. The port budgets count
 from the mean arrival at the port registers, so the chip need not balance its
 tree to the block's ports beyond that.
 
@@ -109,8 +109,8 @@ TopMetal2 straps cross their TopMetal1 pins. The sign-off computes each
 level's drop from exactly those points (``signoff/cid_top.feed.toml`` and
 ``signoff/cid_slice.feed.toml``,
 which ``make feed-points`` writes from the routed top and ``make feed-check``
-holds to it). In the release run the drop was IRTOP at the top and IRSLICE in
-a slice, at POWERTOP in all on the workload at the typical corner. A chip grid
+holds to it). In the release run the drop was 0.255% at the top and 0.044% in
+a slice, at 176.3 mW in all on the workload at the typical corner. A chip grid
 that feeds the straps only at one edge, or from above at fewer points, must
 keep its own share within what is left of the 3%. Current density in the grid
 is not judged.
@@ -315,7 +315,7 @@ width over each narrow piece where the rule's spacing to other nets holds.
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-the release build TRUNKSLICE and TRUNKTOP, and no exception.
+the release build the slice had 2,613 trunk wires and the top 2,166, and no exception.
 
 ECO stage
 ---------

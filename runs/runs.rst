@@ -72,10 +72,69 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - in the accumulator gaps at global route
      - 0
      - 528,310
+   * - r03
+     - top
+     - detailed route, congestion trials
+     - +0.623 (flow)
+     - 0
+     - +0.317 (flow)
+     - 67 edges, 70 tracks
+     - 0
+     - --
+   * - r05
+     - both
+     - GDS, two clean builds compared
+     - --
+     - --
+     - --
+     - --
+     - --
+     - identical
+   * - r06
+     - both
+     - mutant check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r07
+     - demodulator model
+     - lock rate over the stated ranges
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r09
+     - slice
+     - GDS, SIGNOFF PASS
+     - +0.746
+     - 0
+     - +0.076
+     - --
+     - 0
+     - 561,221
+   * - r09
+     - top
+     - GDS, SIGNOFF PASS
+     - +0.293
+     - 0
+     - +0.042
+     - 21 edges, 22 tracks
+     - 0
+     - 496,532
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
-corners, with extracted parasitics.
+corners, with extracted parasitics, unless marked as the flow's. Area is the
+standard-cell area of the finished level.
 
 Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
-``r02_first_full_pass.rst``. ``signoff.csv`` holds the figures that the
-sign-off command recorded in r02.
+``r02_first_full_pass.rst``, ``r03_top_congestion.rst``,
+``r04_clock_trunks.rst``, ``r05_repeatable_builds.rst``, ``r06_mutants.rst``,
+``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst`` and
+``r09_release.rst``. ``signoff.csv`` holds the figures that the sign-off
+command recorded, last in r09. Run r04 and r08 settled their classes on the
+layouts of r09 and have no rows of their own.

@@ -2,103 +2,116 @@
 
 The carrier-ID detector identifies the terminal behind each TDMA return-link
 burst of a satellite monitoring receiver. Bursts of 512 samples arrive from
-the channelizer; four identical slices demodulate the QPSK host, subtract a
-rebuilt replica of it and correlate the residual against a programmable Gold
-code over 256 code phases; the top integrates the correlations coherently per
-carrier, tracks each carrier's noise floor and reports the strongest code
-phase. The block is implemented hierarchically (four hardened `cid_slice`
-partitions and the top `cid_top`, 21 SRAMs in all) in IHP SG13G2 at 125 MHz
-at the slow corner with a 5% end-of-life derate on top of 5% OCV.
+the channelizer, and one of four identical slices demodulates the QPSK host
+of each, subtracts a rebuilt replica of it and correlates the residual against
+a programmable Gold code over 256 code phases. The top integrates the
+correlations coherently per carrier, tracks each carrier's noise floor and
+reports the strongest code phase. The block is built hierarchically, with four
+hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
+in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
+top of 5% OCV.
 
-![Routed top level, run r02](doc/figures/cid_top_final.png)
+![Routed top level, run r09](doc/figures/cid_top_final.png)
 
-The design is **not signed off**. Both levels reach GDS from one clean build,
-and the sign-off command ends SIGNOFF OPEN at each: every check passes but
-the mutant check, which the command's own harness cannot run on this RTL
-(listed as a tool fault in `signoff/pending`), and at the top the `levels`
-check, which follows the slice's OPEN.
+Release 1.0 is commit `85c639c`, built from a clean checkout in run r09. The
+sign-off command ends **SIGNOFF PASS** at both levels, in the recorded run and
+in the release run (`--release`) alike. The design is nonetheless **not signed
+off**: of the project's own checks, which `make signoff` runs after the
+command, nine pass and the check of the hand-off views fails on one arc of the
+top's slow timing view (`pwdata[4]` setup, 5.5 ps off the routed timing
+against a tolerance of 5.48 ps). That miss and the top's remaining
+global-route overflow stand in `signoff/pending` with their figures and
+causes.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.685 ns (slice), +0.571 ns (top), TNS 0 | r02 sign-off |
-| Hold, every mode and corner | 0 or more | +0.071 ns (slice), +0.043 ns (top) | r02 sign-off |
-| Flat timing across the levels | no negative slack | setup +0.571 ns, hold +0.076 ns | r02, `make flat-timing` |
-| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 | bench `workload`, LANES 23 |
-| Slice size | about 27,000 cells, 4 SRAMs | 26,985 cells at LANES = 23 | r02 |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,630 cells | r02 |
-| Slice utilization | 62% | 61.9% at placement | r01 |
-| Slice outline | 1.6:1 | 1419.36 x 887.04 um (1.600), 1.26 mm2 | r02 |
-| Top outline | 1.3:1 | 3051.84 x 2347.38 um (1.300), 7.16 mm2 | r02 |
-| Channels between slices | at most 40 um | 39.84 um | r02 |
-| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.328 ns (slow) | r02 sign-off, `make clock-slew` |
-| Clock trunks | Metal4 and Metal5, double width and spacing | 68 of 1,944 (slice) and 129 of 1,693 (top) wires off the rule | r02, `make clock-trunks` (open) |
-| Static IR drop | 1.5% a level | 0.039% (slice), 0.066% (top), each fed over all its top straps | r02 sign-off |
-| Power | -- | 37.2 mW a slice, 175.8 mW in all, workload at typical | r02 sign-off |
-| Scan | 4 chains a slice, 4 at the top | 4 x 1,214 to 1,215 a slice; 3 x 1,232 on `clk`, 536 on `pclk`; all 24 shift | r02, `make scan-sim` |
-| Coverage | 90% of lines and branches | 99.3% and 98.5% (top), 98.7% and 98.3% (slice) | r02 sign-off |
-| DRC, LVS, antennas | clean | clean at both levels | r02 sign-off |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF OPEN at both (mutants: tool fault) | r02 |
+Figures are from run r09, the release run of commit `85c639c`, unless a row
+names another run.
 
-The planned 130,000 cells came out at about 131,600 (four slices of 26,989
-and the top's 23,605). The die is larger than the 6.3 mm2 estimate because
-the spine must hold two stacked 512x64 SRAMs (doc/floorplan.rst).
+| Target | Specification | Measured |
+|---|---|---|
+| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.746 ns (slice), +0.293 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.076 ns (slice), +0.042 ns (top) |
+| Flat timing across the levels | no negative slack | setup +0.291 ns, hold +0.033 ns (`make flat-timing`) |
+| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) |
+| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% of 9,984 bursts within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
+| Slice size | about 27,000 cells, 4 SRAMs | 27,501 cells synthesized |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,613 cells synthesized |
+| Slice utilization | 62% | 61.5% of the finished slice |
+| Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
+| Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
+| Channels between slices | at most 40 um | 39.84 um |
+| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.384 ns (slow, `make clock-slew`) |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,613 trunk wires (slice), 2,166 (top) (`make clock-trunks`) |
+| Static IR drop, from the feed points | 1.5% a level | 0.044% (slice), 0.255% (top) |
+| Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical |
+| Scan | 4 chains a slice, 4 at the top | 4 chains a slice and 4 at the top; all 20 shift (`make scan-sim`) |
+| Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
+| DRC, LVS, antennas | clean | clean at both levels |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; one own check open (views) |
 
 ## Status
 
-Closed: the specification and review table, the bit-exact reference model,
-the RTL (frozen at r02), the self-checking testbench with eleven runs,
-constraints by mode and level with the long-life grade, and both levels
-through synthesis, scan, placement, clock tree, routing and GDS, with the
-whole sign-off run at each level and the project's own checks (scan shift,
-clock-pin slew, flat timing).
+Closed: the specification and its design review, the bit-exact model,
+the RTL (frozen at r02, with two changes after freeze, each with its reason
+in the plan), the self-checking testbench with twelve runs, constraints by
+mode and level with the long-life grade, and both levels through synthesis,
+scan, placement, clock tree, routing, the ECO stage and GDS from one clean
+build. The clock trunks keep to the rule at both levels (r04), the builds
+repeat exactly (r05), the mutant check passes at both levels (r06), the
+demodulator locks over the whole carrier-phase circle (r07), the static drop
+is taken from the real feed points and the antennas across the macro edges
+are clean (r08), and the hand-off views build from the Makefile (r09).
 
-Open: the clock-trunk rule misses on a few wires at each level
-(`signoff/pending`), the IR drop from the chip's real feed points, and the
-release run.
-
-The sign-off command's mutant check cannot serve this design: its harness
-rewrites the RTL's variable-position field stores into part-selects that its
-simulator evaluates wrongly, so the bench fails on the harness's copy before
-any mutant is drawn. That item stands in `signoff/pending` as a tool fault at
-both levels, and eight planted faults (`tests/faults`, run by the command's
-`faults` check) stand in for it; each makes the bench fail.
+Open: one arc of the top's slow timing view misses the views check by
+0.02 ps, and the top's last global route before detailed routing ends 21
+gcell edges over its adjusted capacity, all within the physical tracks and
+closed by the detailed route (`signoff/pending`). Not checked: the kit's
+stricter antenna deck, current density in the supply grid, and the physical
+netlist at chip level (integration notes, section Not covered).
 
 ## Building and testing
 
-The project needs the machine's installed tools: the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/README.rst`, the open tools of
-the stock flow (OpenROAD, KLayout, Verilator) and the sign-off command
-`signoff`. The test command, which CI runs, is:
+The project needs the machine's installed tools: the synthesis,
+place-and-route, simulation and equivalence tools named in `tools/README.rst`,
+the open tools of the stock flow (OpenROAD, KLayout, Verilator) and the
+sign-off command `signoff`. The test command, which CI runs, is:
 
     make test
 
 It runs the model checks, checks that the generated cases are current, runs
 `signoff run --only lock,design,bench,coverage,mutants,faults` at both
 levels, builds both levels to their finished layouts, holds the placed
-layouts to the floorplan and scan targets, runs `signoff run --early` on each
-placed layout, proves the finished netlists equal to the RTL, simulates a
-scan shift through every chain, and checks placed and finished slack and the
-router's violations against `signoff/pending`. It ends with a line of passed
-and failed steps.
+layouts to the floorplan and scan targets and the committed feed points to
+the routed top, runs `signoff run --early` on each placed layout, proves the
+finished netlists equal to the RTL, simulates a scan shift through every
+chain, and checks placed and finished slack and the router's violations
+against `signoff/pending`. It ends with a line of passed and failed steps.
 
-Other targets: `make bench` (every testbench run in the simulator),
-`make xcheck` (the four-state run), `make synth`, `make place`, `make final`
-(both levels to GDS), `make abstract` (the slice's views for the top),
-`make signoff` (the whole sign-off of each level, then the scan shift,
-clock-pin slew, clock-trunk and flat-timing checks). Results go to `build/`.
+`make signoff` builds both levels to GDS with the ECO stage, runs the sign-off
+command at the slice and then at the top, and then every check of the
+project's own: scan shift, clock-pin slew, clock trunks, flat timing, the
+four-state reset run, the floorplan and scan check on the finished layouts,
+the feed points, the hand-off views against their layouts and on a damaged
+view, and the demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or
+`--release` to the command (not both in one run). Other targets: `make bench`
+(every testbench run), `make unit` (the unit benches), `make xcheck` (the
+four-state run), `make acquisition` (the lock rate), `make synth`,
+`make place`, `make final` (both levels to GDS), `make views` (the hand-off
+views and their manifest), `make feed-points` and `make clock-trunks`.
+Results go to `build/`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL, one module per file; `cid_config.vh` sets LANES |
-| `tb/`, `tests/` | testbench, generated cases and their generator, unit benches, model checks |
+| `tb/`, `tests/` | testbench, generated cases and their generator, unit benches, model checks, the lock-rate script, planted faults |
 | `model/cid/` | bit-exact reference model of the whole block and the stimulus generator |
 | `constraints/` | SDC by level and mode, and the grade script |
-| `flow/` | layout settings and hooks of both levels, floorplan and pending checks |
-| `tools/` | everything that names the four tools, with their versions |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `flow/` | layout settings and hooks of both levels, the hand-off views, and the project's own checks |
+| `tools/` | everything that names the four tools, with their versions and the router hooks |
+| `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table, constraints, floorplan, verification |
 | `runs/` | table of runs and a record of each run that decided something |
