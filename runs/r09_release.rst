@@ -128,7 +128,16 @@ beside the top's recorded run and the top's after it. The slice ended::
 
     SIGNOFF PASS cid_slice: 31 passed; not applicable: frozen, rebuilt, levels
 
-TOPRELEASE
+and the top, whose ``record`` check held its figures to those just
+recorded::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cid_top: 32 passed; not applicable: frozen, rebuilt
+
+CI (``.ci/run``, empty environment) passed on a clean clone of the commit
+that carries this record, in 17 minutes: ``ci: 11 passed, 0 failed``.
 
 Not checked: the kit's stricter antenna deck, current density in the grid,
 and the physical netlist at chip level.
