@@ -223,15 +223,38 @@ if {$design eq "cid_slice"} {
   puts "INFO spine [format %.2f [expr {$north_y1 - $south_y2}]] um between the pairs,\
  cells fill [format %.1f [expr {100.0 * $cell_area / ($spine_area - $spine_macros)}]]% of it less its SRAMs"
 
-  # Top cells only in the spine
+  # Top cells only in the spine, or in the two pockets of the strip above the
+  # north slices that hold the input pins' buffers: the west margin's end and
+  # the channel's mouth, from 5 um above the slices to the die's edge
+  lassign [dict get $slice_box u_slice0] west_x1 - west_x2 west_y2
+  lassign [dict get $slice_box u_slice1] east_x1
+  set pocket_y1 [expr {$west_y2 + 5.0}]
+  set pockets [list [list 0.0 $pocket_y1 $west_x1 $die_h] [list $west_x2 $pocket_y1 $east_x1 $die_h]]
   set outside 0
+  set in_pockets 0
   foreach inst $cells {
-    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    if {$y1 < $south_y2 - 0.01 || $y2 > $north_y1 + 0.01} {
+    set box [box_um [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    if {$y1 >= $south_y2 - 0.01 && $y2 <= $north_y1 + 0.01} {
+      continue
+    }
+    set pocket 0
+    foreach entry $pockets {
+      lassign $entry px1 py1 px2 py2
+      if {$x1 >= $px1 - 0.01 && $y1 >= $py1 - 0.01 && $x2 <= $px2 + 0.01 && $y2 <= $py2 + 0.01} {
+        set pocket 1
+      }
+    }
+    if {$pocket} {
+      incr in_pockets
+    } else {
       incr outside
+      if {$outside <= 5} {
+        puts "INFO [$inst getName] lies outside the spine at [format {%.1f %.1f} $x1 $y1]"
+      }
     }
   }
-  verdict [expr {$outside == 0}] "$outside top-level cells outside the spine"
+  verdict [expr {$outside == 0}] "$outside top-level cells outside the spine and the pin pockets ($in_pockets in the pockets)"
 }
 
 set intruders 0
@@ -302,6 +325,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {[llength $misplaced] == 0}] "[llength $misplaced] signal pins off their edge or layer [lrange $misplaced 0 4]"
+
+# Once the tree is built, each input pin but a clock's drives one buffer of
+# its own within 25 um, fixed in place, so that the timing views see one gate
+# behind each input
+if {$finished} {
+  set clock_pins {clk pclk}
+  set loose {}
+  set inputs 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_pins} {
+      continue
+    }
+    incr inputs
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set ok 0
+    if {[llength $loads] == 1} {
+      set buffer [[lindex $loads 0] getInst]
+      lassign [box_um [$buffer getBBox]] x1 y1 x2 y2
+      lassign [box_um [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]] px1 py1
+      set distance [expr {abs(($x1 + $x2) / 2 - $px1) + abs(($y1 + $y2) / 2 - $py1)}]
+      set ok [expr {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && $distance <= 25.0
+                    && [$buffer getPlacementStatus] in {FIRM FIXED LOCKED}}]
+    }
+    if {!$ok} {
+      lappend loose [$bterm getName]
+    }
+  }
+  verdict [expr {[llength $loose] == 0}] \
+    "[llength $loose] of $inputs input pins without their own fixed buffer within 25 um [lrange $loose 0 4]"
+}
 if {$design eq "cid_slice"} {
   verdict [expr {$corner_distance <= 300.0}] "slice pins within [format %.1f $corner_distance] um of the inner corner (at most 300)"
   set supply_layer TopMetal1

@@ -35,15 +35,18 @@ proc find_macro {master_pattern name_pattern} {
   return [lindex $found 0]
 }
 
-proc keepout {x1 y1 x2 y2} {
+proc keepout {x1 y1 x2 y2 {kind hard}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x1 [expr {max($x1, $::core_lx)}]
   set y1 [expr {max($y1, $::core_ly)}]
   set x2 [expr {min($x2, $::core_ux)}]
   set y2 [expr {min($y2, $::core_uy)}]
-  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  }
 }
 
 # An SRAM has all its signal pins on its bottom edge, so R0 faces them down
@@ -120,11 +123,22 @@ if {$::env(DESIGN_NAME) eq "cid_slice"} {
   place_macro -macro_name u_slice2 -location [list $x_west $y_south] -orientation MX
   place_macro -macro_name u_slice3 -location [list $x_east $y_south] -orientation R180
 
-  # Standard cells only in the spine
+  # Standard cells only in the spine, but for two pockets in the strip above
+  # the north slices: the west margin's end under the APB pins and the channel's
+  # mouth under the report pins. They hold the buffers that the clock tree
+  # step fixes next to those input pins, so that a pin sees one gate and not
+  # the 950 um of wire down to the spine. A soft blockage keeps the global
+  # placer out of them; the legalizer places into them.
   set spine_ly [expr {$y_south + $slice_h}]
   set spine_uy $y_north
   keepout $::core_lx $::core_ly $::core_ux [expr {$spine_ly + $slice_keepout}]
-  keepout $::core_lx [expr {$spine_uy - $slice_keepout}] $::core_ux $::core_uy
+  set pocket_ly [expr {$y_north + $slice_h + $slice_keepout}]
+  set mouth_lx [expr {$x_west + $slice_w}]
+  keepout $::core_lx [expr {$spine_uy - $slice_keepout}] $::core_ux $pocket_ly
+  keepout $x_west $pocket_ly $mouth_lx $::core_uy
+  keepout $x_east $pocket_ly $::core_ux $::core_uy
+  keepout $::core_lx $pocket_ly $x_west $::core_uy soft
+  keepout $mouth_lx $pocket_ly $x_east $::core_uy soft
 
   # Partial-sum SRAMs stacked in pairs, pin edges facing across the accumulator
   set psum_master RM_IHPSG13_1P_512x64_c2_bm_bist
