@@ -92,11 +92,13 @@ $(VIEWS)/$(1)/grade.tcl: $(ROOT)/constraints/grade.tcl
 endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_views,$(level))))
 
-# Manifest, with the commit of the tree that the views were built from
+# Manifest, with the commit of the tree that the views were built from. The
+# sign-off record (runs/signoff.csv), which a recording run rewrites, is no
+# input of the views and leaves the tree clean.
 $(VIEWS)/manifest.txt: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level))) \
                        $(LAYOUT_SCRIPTS)/view_manifest.tcl
 	commit=$$(git -C $(ROOT) rev-parse HEAD) && \
-	  if [ -n "$$(git -C $(ROOT) status --porcelain)" ]; then commit=$$commit-dirty; fi && \
+	  if [ -n "$$(git -C $(ROOT) status --porcelain -- . ':!runs/signoff.csv')" ]; then commit=$$commit-dirty; fi && \
 	  tclsh $(LAYOUT_SCRIPTS)/view_manifest.tcl write $(VIEWS) $$commit
 
 # Checks: the manifest, and each level's timing view against its routed timing
