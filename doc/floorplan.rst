@@ -211,7 +211,13 @@ Everything that passes between the upper and lower halves of the centre block
 goes round it, through the 140 um left between it and each pair. West of the
 psum pairs are the ingress, the dispatcher, the settings path and the APB
 registers, and east of them the power unit. Standard cells are kept out of
-everything but the spine, with 5 um of keep-out along the slice edges. The
+everything but the spine, with 5 um of keep-out along the slice edges, and
+but two pockets in the strip above the north slices, from 5 um above them to
+the core's edge: the west margin's end (80 um wide) under the APB pins and
+the channel's mouth (40 um wide) under the report pins. A soft blockage keeps
+global placement out of the pockets; they hold the input pins' own buffers
+(section Input pin buffers). The rows and Metal1 rails run there as
+everywhere outside the macros. The
 same keep-outs as in the slice surround every SRAM, and the read flops of each
 SRAM are held at its pin edge in the same way.
 
@@ -319,6 +325,24 @@ tracks (the router reports free tracks on every one of them). Run r03 widened
 the gap to 115 um within the spine and cleared it of the other units' wires
 (section Clock tree and routing).
 
+Input pin buffers
+-----------------
+
+Before global placement, ``port_buffers.tcl`` (from ``place.tcl``) gives
+every input pin but a clock's an ``sg13g2_buf_2`` of its own. It sets each on
+the free site nearest to its pin, the middle of each edge's group of pins
+first, and fixes it there; the buffer and the net from the pin are
+untouchable by repair, and the flow's own port buffering and buffer removal
+pass them by. A timing view then sees one gate behind each input pin. In run
+r09 the buffers that the flow's port buffering and repair had left stood up to
+1,000 um from their pins: the top's APB inputs ran 950 um from the north edge
+down to the spine, and one arc of the top's slow view missed its routed
+timing by 5.5 ps. A first attempt in run r10 inserted the buffers after the
+clock tree and let the legalizer place them; in the slice, where 77 inputs
+share about 40 um of edge, 60 of them then lay more than 25 um from their
+pins. Placed before the cells, the farthest stands 22.6 um from its pin in
+the slice and 24.4 um at the top (trial on that run's placed databases).
+
 Power grid
 ----------
 
@@ -330,7 +354,7 @@ Power grid
      - Top
    * - Metal1
      - rails on every row, 0.44 um
-     - rails on every row in the spine, 0.44 um
+     - rails on every row outside the slices, 0.44 um
    * - Metal5
      - straps 2 um wide at a 20 um pitch across each SRAM
      - the same across the psum and report SRAMs
@@ -452,7 +476,9 @@ miss.
    * - slice channels
      - at most 40 um
    * - keep-outs
-     - no cell within 2 um of an SRAM's pin edge or 10 um of its other edges, no top cell outside the spine
+     - no cell within 2 um of an SRAM's pin edge or 10 um of its other edges, no top cell outside the spine and the two pin pockets
+   * - input buffers
+     - on a finished layout, each input pin but a clock's drives one buffer alone (antenna diodes aside), within 25 um of the pin and fixed
    * - pin sides and layers
      - as in the pin tables, signals on Metal2 to Metal5, supply on TopMetal1 (slice) or TopMetal2 (top)
    * - routing layers and settings
@@ -464,7 +490,9 @@ The check was seen to fail in run r00 on the first placement of the slice, in a
 1440 x 900 um outline taken from the architecture's estimates, at 69.1%
 utilization. It also failed on a copy of a later placement with
 ``smp_bank1`` turned to MX, where it reported the pair's pin edges and 27
-cells in the keep-out.
+cells in the keep-out. The input-buffer check failed on the finished layouts
+of commit ``ec4c57d``, built before the buffers were fixed at the pins: 77 of
+77 slice inputs and 109 of 109 top inputs.
 
 Trial placement
 ---------------
@@ -554,9 +582,6 @@ functional SDC again (``CLOCKED_SDC``), so that the port budgets count from
 the built tree, and repairs setup and then hold at the slow and fast corners
 with a hold margin of 0.1 ns. Before the repair it also does the following:
 
-* Every input that does not drive exactly one buffer gets one next to its pin
-  (``scan_en`` and ``test_mode`` are under case analysis, which the flow's
-  port buffering skips).
 * The nets of the ``scan_en`` tree are held during setup repair, as in
   placement, because the repair sees the tree as idle.
 

@@ -260,43 +260,6 @@ foreach net [clock_tree_nets] {
 }
 utl::info FLW 64 "$trunks clock trunk nets on $trunk_rule, $leaves leaf nets on the default rule"
 
-# Input port buffers
-# Each input's pin drives one buffer of its own next to it, held there and
-# untouched to the end, so that a timing view sees one gate behind each input
-# pin. With a long wire behind the pin, the view's tables render the delay
-# over the input transition only between widely spaced points (the top's APB
-# inputs ran 950 um down to the spine). The flow's own port buffers may move
-# or go in repair, and it skips inputs under case analysis (scan_en and
-# test_mode). Clock ports keep their tree.
-set port_buffer_reach 25.0
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers {}
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
-      || [$bterm getName] in $clock_ports} {
-    continue
-  }
-  set pin_box [$bterm getBBox]
-  set pin_x [expr {[$pin_box xMin] / double($dbu)}]
-  set pin_y [expr {[$pin_box yMin] / double($dbu)}]
-  set name [string map {[ _ ] _} [$bterm getName]]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [sta::db_to_sta_net $net]] \
-    -location [list $pin_x $pin_y] -buffer_name port_buffer_$name -net_name port_$name]
-  set_dont_touch $buffer
-  lappend port_buffers [$block findInst [get_full_name $buffer]]
-  lappend port_nets [[$block findBTerm [$bterm getName]] getNet]
-}
-foreach net $port_nets {
-  $net setDoNotTouch 1
-}
-utl::info FLW 65 "[llength $port_buffers] input ports with a buffer at the pin"
 
 # scan_en is held at 0 in the functional constraints, so setup repair sees its
 # buffer tree as idle and would take buffers out of it.
@@ -324,8 +287,9 @@ foreach net $scan_enable_nets {
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# The net from the scan_en pin to its own buffer stays held (port_buffers.tcl)
 foreach net $scan_enable_nets {
-  if {$net ni $port_nets} {
+  if {[llength [$net getBTerms]] == 0} {
     $net setDoNotTouch 0
   }
 }
@@ -360,23 +324,4 @@ utl::info FLW 68 "$sram_delays SRAM inputs given a delay cell for hold"
 
 detailed_placement
 
-# The port buffers stay where the legalizer put them, next to their pins
-set far_port_buffers 0
-foreach buffer $port_buffers {
-  $buffer setPlacementStatus FIRM
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach bterm [[$iterm getNet] getBTerms] {
-        set pin_box [$bterm getBBox]
-        set box [$buffer getBBox]
-        set distance [expr {(abs([$box xCenter] - [$pin_box xMin]) + abs([$box yCenter] - [$pin_box yMin])) / double($dbu)}]
-        if {$distance > 2 * $port_buffer_reach} {
-          utl::warn FLW 69 "[$buffer getName] lies [format %.1f $distance] um from [$bterm getName]"
-          incr far_port_buffers
-        }
-      }
-    }
-  }
-}
-utl::info FLW 70 "[llength $port_buffers] port buffers fixed, $far_port_buffers of them over [expr {2 * $port_buffer_reach}] um from the pin"
 check_placement

@@ -125,10 +125,10 @@ if {$::env(DESIGN_NAME) eq "cid_slice"} {
 
   # Standard cells only in the spine, but for two pockets in the strip above
   # the north slices: the west margin's end under the APB pins and the channel's
-  # mouth under the report pins. They hold the buffers that the clock tree
-  # step fixes next to those input pins, so that a pin sees one gate and not
-  # the 950 um of wire down to the spine. A soft blockage keeps the global
-  # placer out of them; the legalizer places into them.
+  # mouth under the report pins. They hold the buffers that placement fixes
+  # next to those input pins (port_buffers.tcl), so that a pin sees one gate
+  # and not the 950 um of wire down to the spine. A soft blockage keeps the
+  # global placer out of them; the legalizer places into them.
   set spine_ly [expr {$y_south + $slice_h}]
   set spine_uy $y_north
   keepout $::core_lx $::core_ly $::core_ux [expr {$spine_ly + $slice_keepout}]

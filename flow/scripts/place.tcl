@@ -1,7 +1,9 @@
-# Read flops held at the pin edge of their SRAM
+# Input port buffers, and read flops held at the pin edge of their SRAM
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # The top runs this first before its scan chains are ordered, and the regions
 # and blockages are then already in the database at global placement

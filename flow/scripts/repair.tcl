@@ -48,8 +48,11 @@ foreach net $tree {
 
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 
+# The net from the scan_en pin to its own buffer stays held (port_buffers.tcl)
 foreach net $tree {
-  $net setDoNotTouch 0
+  if {[llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 0
+  }
 }
 
 lassign [scan_enable_tree] tree worst enables
