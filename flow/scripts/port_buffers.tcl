@@ -9,8 +9,8 @@
 # cells, the buffers find room next to the pins; legalized after the clock
 # tree (run r10, first attempt), 60 of the slice's 77 lay over 25 um away.
 # The flow's own port buffering and buffer removal leave these nets alone.
-# Sourced from place.tcl, and a second time at the top, where it finds its
-# buffers in place.
+# Sourced from place.tcl, at the top a second time after the scan chains are
+# stitched, where it finds the other buffers in place.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -70,6 +70,11 @@ foreach bterm [$block getBTerms] {
   }
   if {[$net isDoNotTouch]} {
     incr kept
+    continue
+  }
+  # The top's scan inputs reach their chains only once the chains are
+  # stitched, after the first run
+  if {[llength [$net getITerms]] == 0} {
     continue
   }
   lappend inputs $bterm
