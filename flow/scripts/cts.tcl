@@ -132,9 +132,12 @@ if {[llength [all_clocks]] > 1} {
 # Early SRAM clock branch
 # Each SRAM clock pin gets a buffer of its own next to the pin, fed from the
 # tree net above its read flops that brings the pin nearest to 0.5 ns ahead
-# of them. Taps are tried from the read flops' leaf upward.
+# of them. Taps are tried from the read flops' leaf upward, each only while
+# its net stays within the kit's fanout limit of 8 (in an attempt of run r10
+# two SRAM buffers took one net of the slice's tree to 9).
 set sram_lead 0.5
 set sram_buffer sg13g2_buf_8
+set sram_tap_fanout 8
 if {![info exists ::sram_clock_nets]} {
   set ::sram_clock_nets [dict create]
 }
@@ -182,6 +185,16 @@ dict for {name net_name} $::sram_clock_nets {
   set best_error inf
   set best_tap ""
   foreach tap $taps {
+    # A tap net keeps within the fanout limit of 8 with the new buffer on it
+    set sinks 0
+    foreach iterm [[lindex $tap 0] getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $buffer_input} {
+        incr sinks
+      }
+    }
+    if {$sinks + 1 > $sram_tap_fanout} {
+      continue
+    }
     $buffer_input connect [lindex $tap 0]
     estimate_parasitics -placement
     set total 0.0
@@ -195,6 +208,9 @@ dict for {name net_name} $::sram_clock_nets {
       set best_tap $tap
       set best_lead $lead
     }
+  }
+  if {$best_tap eq ""} {
+    utl::error FLW 66 "every clock net above the read flops of $name already drives $sram_tap_fanout pins"
   }
   $buffer_input connect [lindex $best_tap 0]
   utl::info FLW 63 "$name clock from [[lindex $best_tap 0] getName], [format %.3f $best_lead] ns ahead of [llength $flops] read flops"

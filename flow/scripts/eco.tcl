@@ -32,10 +32,29 @@ proc report_misses {when figures} {
     $when $setup $hold $slew $load $fanout]
 }
 
+# The functional constraints hold scan_en and test_mode at 0, and the timer
+# then gives their trees no transition at all, while the sign-off judges
+# their slews. In an attempt of run r10 a slice net of the scan_en tree,
+# detoured by the detailed router, read 1.23 ns at sign-off. Limits are
+# therefore also counted, and repaired, with that case analysis lifted.
+set test_ports [get_ports {scan_en test_mode}]
+proc test_tree_misses {} {
+  unset_case_analysis $::test_ports
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 $::test_ports
+  return $counts
+}
+
 set before [misses]
 report_misses "routed" $before
 lassign $before setup hold slew load fanout
-if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0} {
+lassign [test_tree_misses] test_slew test_load
+utl::info FLW 102 "routed, with scan_en and test_mode free: $test_slew slew and $test_load load violations"
+if {$test_slew > 0 || $test_load > 0} {
+  unset_case_analysis $test_ports
+  set slew $test_slew
+}
+if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0 || $test_load > 0} {
   # the filler masters that the route stage laid
   set fill_masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -49,7 +68,10 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0} {
   global_connect
   check_placement
   extract_for_timing {*}$extract_args
+  set_case_analysis 0 $test_ports
   report_misses "after the ECO" [misses]
+  lassign [test_tree_misses] test_slew test_load
+  utl::info FLW 103 "after the ECO, with scan_en and test_mode free: $test_slew slew and $test_load load violations"
 } else {
   utl::info FLW 101 "timing and limits met, nothing changed"
 }
