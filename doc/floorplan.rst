@@ -556,7 +556,9 @@ The SRAM clock pins are taken off the clock net before the tree is built
 (``cts.tcl``). Each SRAM clock pin gets an ``sg13g2_buf_8`` just outside its
 pin-edge keep-out. That buffer is fed from one of the tree nets above the read
 flop nearest the pin, and we try each of them in turn and keep the one that
-brings the SRAM clock closest to 0.5 ns ahead of the mean of its read flops.
+brings the SRAM clock closest to 0.5 ns ahead of the mean of its read flops,
+among the nets that the new buffer leaves within the kit's fanout limit of 8
+(in an attempt of run r10 two SRAM buffers took one tree net to 9).
 Only buffers are used, so every tap has the clock's own polarity. The lead
 also widens the hold margin into the SRAM inputs.
 
@@ -619,7 +621,12 @@ there. The rows are filled with fill cells only, without decap cells.
 Between routing and finishing, the ECO stage (``eco.tcl``) times the routed
 database on extracted wires at the slow and fast corners, repairs where
 anything fails and routes the changes, and otherwise passes the database on
-unchanged. The final stage writes the DEF and the GDS merged with the kit's
+unchanged. It counts slew and load violations once more with the case
+analysis on ``scan_en`` and ``test_mode`` lifted, and repairs with it lifted
+where that count is not zero: in an attempt of run r10 a slice net of the
+``scan_en`` tree, detoured by the detailed router to 1,229 um, read 1.23 ns
+of slew at sign-off, and on that database the stage counts 3 such violations
+and 0 after its repair. The final stage writes the DEF and the GDS merged with the kit's
 cells and the SRAMs (and, at the top, the slice), and ``clock.txt`` with the
 SRAM clock figures below. ``make route`` and ``make final`` run the whole
 chain from an empty build folder.

@@ -43,6 +43,13 @@ Outline and pins
      - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - Metal3
 
+Each input pin but ``clk`` and ``pclk`` drives one ``sg13g2_buf_2`` of the
+block's own, fixed within 25 um of the pin, so the chip's driver sees that
+buffer's input and a short wire (floorplan page, section Input pin buffers).
+The north pins' buffers stand in two small pockets of rows above the north
+slices. Outputs are driven from inside the block, some over long wires: the
+report and APB outputs run about 950 um from the spine to the north edge.
+
 The supply pins are the top's TopMetal2 straps, ``VDD`` and ``VSS``, 4 um
 wide at a 60 um pitch, running east to west over the whole die. The block
 uses no layer above Metal5 for signals.
@@ -280,12 +287,11 @@ and the top's LEF and GDS are not checked here.
 An input pin with a long net behind it is the weak spot of a view. The view
 knows only the transition at the pin, while the delay through such a net also
 depends on the driver, and the transition falls between widely spaced table
-points. The top's APB inputs carry 0.2 to 0.3 pF each, with transitions
-around 0.45 ns from the ``sg13g2_buf_4`` of the SDC. In one of the trial
-builds made while the check was written (commit ``0f9958f``), two to four
-hold arcs of these pins at each corner came out 5 to 14 ps from the routed
-timing and failed the check, and in the next build all of them passed. The
-chip should keep at least 15 ps of hold margin on these pins.
+points. In run r09 the top's APB inputs carried 0.2 to 0.3 pF each, down
+950 um of wire from the north edge, and one slow setup arc (``pwdata[4]``)
+came out 5.5 ps from the routed timing against 5.48 ps allowed. Since run r10
+every input pin drives a buffer of its own within 25 um (section Outline and
+pins).
 
 Constraints and grade
 ---------------------
@@ -324,13 +330,19 @@ Between routing and finishing, make runs ``flow/scripts/eco.tcl`` on each
 routed database. It times the layout on extracted wires at the slow and fast
 corners and, where setup, hold, slew, load or fanout fails, repairs on the
 routed database: it sizes cells and adds buffers, routes only the nets that
-changed and lays the fillers again. It changes no logic function, and the
+changed and lays the fillers again. Slew and load are counted, and repaired,
+a second time with ``scan_en`` and ``test_mode`` free, since the functional
+constraints hold them at 0 and leave their trees without transitions. It
+changes no logic function, and the
 equivalence check proves the finished netlists against the RTL. Where all is
-met it copies the database unchanged, as in the release build. A later change
-to the frozen design goes through the same stage: its RTL or test change is a
-patch in ``eco/`` that make applies to a copy, its edits are a script on the
-routed database, and it gets a sign-off configuration of its own with the
-same limits and a ``[frozen]`` table.
+met it copies the database unchanged, as in the release build.
+
+No change has been made to the design after release. A later change to the
+frozen design would go through the same stage: its edits written as a script
+on the routed database, run by the stage, with a sign-off configuration of
+its own that names the released database as the start of a ``[frozen]``
+table, so that the sign-off shows that nothing else moved. The repository
+has no such script or configuration yet.
 
 Not covered
 -----------

@@ -333,6 +333,7 @@ if {$finished} {
   set clock_pins {clk pclk}
   set loose {}
   set inputs 0
+  set unread 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_pins} {
@@ -344,6 +345,12 @@ if {$finished} {
       if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         lappend loads $iterm
       }
+    }
+    # An input that the design never reads (paddr[1:0], pprot) reaches no
+    # cell and needs no buffer
+    if {[llength $loads] == 0} {
+      incr unread
+      continue
     }
     set ok 0
     if {[llength $loads] == 1} {
@@ -359,7 +366,8 @@ if {$finished} {
     }
   }
   verdict [expr {[llength $loose] == 0}] \
-    "[llength $loose] of $inputs input pins without their own fixed buffer within 25 um [lrange $loose 0 4]"
+    "[llength $loose] of [expr {$inputs - $unread}] read input pins without their own fixed buffer within 25 um\
+ ($unread unread) [lrange $loose 0 4]"
 }
 if {$design eq "cid_slice"} {
   verdict [expr {$corner_distance <= 300.0}] "slice pins within [format %.1f $corner_distance] um of the inner corner (at most 300)"
