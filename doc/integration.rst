@@ -71,11 +71,11 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In the release build (run r09) ``clk`` reaches the top's and the slices'
-registers 1.29 to 1.55 ns (earliest) and 2.17 to 2.59 ns (latest) after the
-port at the slow corner, 0.81 to 1.61 ns at the typical and 0.54 to 1.04 ns
-at the fast corner; ``pclk`` 1.66 to 2.02 ns at the slow, 1.05 to 1.32 ns at
-the typical and 0.73 to 0.89 ns at the fast corner. The port budgets count
+at the port). In run r10 the sign-off gives the mean clock arrival at the
+registers, from the port: ``clk`` 1.970 ns at the slow corner, 1.232 ns at the
+typical and 0.841 ns at the fast corner (1.243, 0.779 and 0.531 ns inside a
+slice, from its own port), and ``pclk`` 1.849, 1.147 and 0.794 ns. The
+spread around those means is in the timing views' clock-tree paths. The port budgets count
 from the mean arrival at the port registers, so the chip need not balance its
 tree to the block's ports beyond that.
 
@@ -116,7 +116,7 @@ TopMetal2 straps cross their TopMetal1 pins. The sign-off computes each
 level's drop from exactly those points (``signoff/cid_top.feed.toml`` and
 ``signoff/cid_slice.feed.toml``,
 which ``make feed-points`` writes from the routed top and ``make feed-check``
-holds to it). In the release run the drop was 0.255% at the top and 0.044% in
+holds to it). In run r10 the drop was 0.247% at the top and 0.045% in
 a slice, at 176.3 mW in all on the workload at the typical corner. A chip grid
 that feeds the straps only at one edge, or from above at fewer points, must
 keep its own share within what is left of the 3%. Current density in the grid
@@ -174,7 +174,8 @@ rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
 
 ``build/views/manifest.txt`` has one line for each file: its path, level,
 view, corner or mode, SHA-256 and the commit that it was built from
-(``git rev-parse HEAD``, with ``-dirty`` when ``git status`` shows changes).
+(``git rev-parse HEAD``, with ``-dirty`` when ``git status`` shows changes
+other than the sign-off record ``runs/signoff.csv``).
 
 The port budgets in the SDC files use ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which the chip's timing set-up must source as well.
@@ -321,7 +322,7 @@ width over each narrow piece where the rule's spacing to other nets holds.
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-the release build the slice had 2,613 trunk wires and the top 2,166, and no exception.
+run r10 the slice had 2,725 trunk wires and the top 2,085, and no exception.
 
 ECO stage
 ---------
@@ -335,7 +336,7 @@ a second time with ``scan_en`` and ``test_mode`` free, since the functional
 constraints hold them at 0 and leave their trees without transitions. It
 changes no logic function, and the
 equivalence check proves the finished netlists against the RTL. Where all is
-met it copies the database unchanged, as in the release build.
+met it copies the database unchanged, as in run r10.
 
 No change has been made to the design after release. A later change to the
 frozen design would go through the same stage: its edits written as a script
@@ -353,8 +354,8 @@ Not covered
   and the router's own, with a 15% margin, are clean.
 * The physical netlist was not run through LVS at chip level, and the views
   have no ``shift`` mode (section Hand-off views).
-* The top's global route ends 72 gcell edges over its adjusted capacity, all
-  within the physical tracks, and the detailed route closes them
+* The top's global route ends 18 gcell edges over its adjusted capacity (run
+  r10), all within the physical tracks, and the detailed route closes them
   (``signoff/pending``).
 * The demodulator's phase estimate under a carrier offset is not measured,
   only its lock rate (demodulator specification, section Acquisition).

@@ -126,6 +126,24 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 21 edges, 22 tracks
      - 0
      - 496,532
+   * - r10
+     - slice
+     - GDS, SIGNOFF PASS
+     - +0.559
+     - 0
+     - +0.051
+     - --
+     - 0
+     - 561,595
+   * - r10
+     - top
+     - GDS, SIGNOFF PASS
+     - +0.507
+     - 0
+     - +0.085
+     - 18 edges, 19 tracks
+     - 0
+     - 493,553
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -134,7 +152,7 @@ standard-cell area of the finished level.
 Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r02_first_full_pass.rst``, ``r03_top_congestion.rst``,
 ``r04_clock_trunks.rst``, ``r05_repeatable_builds.rst``, ``r06_mutants.rst``,
-``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst`` and
-``r09_release.rst``. ``signoff.csv`` holds the figures that the sign-off
-command recorded, last in r09. Run r04 and r08 settled their classes on the
+``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
+``r09_release.rst`` and ``r10_release.rst``. ``signoff.csv`` holds the
+figures that the sign-off command recorded, last in r10 (commit ``a0c5d8f``). Run r04 and r08 settled their classes on the
 layouts of r09 and have no rows of their own.

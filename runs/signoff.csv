@@ -1,32 +1,32 @@
 name,figure,value
 cid_slice,bench_burst_cycles,1578.1
 cid_slice,bench_burst_passes,12
-cid_slice,cell_area_um2,561221
+cid_slice,cell_area_um2,561595
 cid_slice,core_area_um2,1.23097e+06
 cid_slice,die_area_um2,1.25903e+06
 cid_slice,excepted_endpoints,8
 cid_slice,exceptions,7
-cid_slice,hold_slack_ns,0.076406
+cid_slice,hold_slack_ns,0.050644
 cid_slice,max_delays_ns,4
 cid_slice,period_ns,8
-cid_slice,power_mw,37.1743
-cid_slice,setup_slack_ns,0.746263
+cid_slice,power_mw,37.1654
+cid_slice,setup_slack_ns,0.559465
 cid_slice,synth_cells,27501
 cid_slice,timed_endpoints,25808
-cid_slice,wire_length_um,1.30383e+06
+cid_slice,wire_length_um,1.30343e+06
 cid_top,bench_burst_cycles,1578.1
 cid_top,bench_burst_passes,12
 cid_top,burst_interval_ratio,0.978485
-cid_top,cell_area_um2,496532
+cid_top,cell_area_um2,493553
 cid_top,core_area_um2,7.09529e+06
 cid_top,die_area_um2,7.16383e+06
 cid_top,excepted_endpoints,584
 cid_top,exceptions,15
-cid_top,hold_slack_ns,0.041513
+cid_top,hold_slack_ns,0.085313
 cid_top,max_delays_ns,33
 cid_top,period_ns,8
-cid_top,power_mw,176.318
-cid_top,setup_slack_ns,0.292861
-cid_top,synth_cells,23613
+cid_top,power_mw,176.314
+cid_top,setup_slack_ns,0.507168
+cid_top,synth_cells,23593
 cid_top,timed_endpoints,24296
-cid_top,wire_length_um,1.89079e+06
+cid_top,wire_length_um,1.84767e+06

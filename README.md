@@ -11,45 +11,48 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
 top of 5% OCV.
 
-![Routed top level, run r09](doc/figures/cid_top_final.png)
+![Routed top level, run r10](doc/figures/cid_top_final.png)
 
-Release 1.0 is commit `85c639c`, built from a clean checkout in run r09. The
-sign-off command ends **SIGNOFF PASS** at both levels, in the recorded run and
-in the release run (`--release`) alike. The design is nonetheless **not signed
-off**: of the project's own checks, which `make signoff` runs after the
-command, nine pass and the check of the hand-off views fails on one arc of the
-top's slow timing view (`pwdata[4]` setup, 5.5 ps off the routed timing
-against a tolerance of 5.48 ps). That miss and the top's remaining
-global-route overflow stand in `signoff/pending` with their figures and
-causes.
+Release 1.0 candidate: commit `a0c5d8f`, built from a clean checkout in run
+r10. The sign-off command ends **SIGNOFF PASS** at both levels in the recorded
+run; the release runs (`--release`) are in the run record. The hand-off views
+now pass their check at every level and corner. Of the project's own checks,
+which `make signoff` runs after the command, all passed but the floorplan
+check at the top, which failed on five inputs that the design never reads
+(`paddr[1:0]`, `pprot`): a fault of the check, corrected in commit `3481783`
+and passed on the same layout when run by hand. A clean `make signoff` of the
+corrected commit had not ended when this was written, so release 1.0 is not
+yet on record from one clean run, and the design is **not signed off** until
+it is. The top's remaining global-route overflow stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
-Figures are from run r09, the release run of commit `85c639c`, unless a row
+Figures are from run r10, the record run of commit `a0c5d8f`, unless a row
 names another run.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.746 ns (slice), +0.293 ns (top), TNS 0 |
-| Hold, every mode and corner | 0 or more | +0.076 ns (slice), +0.042 ns (top) |
-| Flat timing across the levels | no negative slack | setup +0.291 ns, hold +0.033 ns (`make flat-timing`) |
+| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.559 ns (slice), +0.507 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.051 ns (slice), +0.085 ns (top) |
+| Flat timing across the levels | no negative slack | setup +0.506 ns, hold +0.051 ns (`make flat-timing`) |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% of 9,984 bursts within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
 | Slice size | about 27,000 cells, 4 SRAMs | 27,501 cells synthesized |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,613 cells synthesized |
-| Slice utilization | 62% | 61.5% of the finished slice |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,593 cells synthesized |
+| Slice utilization | 62% | 61.6% of the finished slice |
 | Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
 | Channels between slices | at most 40 um | 39.84 um |
-| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.384 ns (slow, `make clock-slew`) |
-| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,613 trunk wires (slice), 2,166 (top) (`make clock-trunks`) |
-| Static IR drop, from the feed points | 1.5% a level | 0.044% (slice), 0.255% (top) |
+| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.284 ns (slow, `make clock-slew`) |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,725 trunk wires (slice), 2,085 (top) (`make clock-trunks`) |
+| Static IR drop, from the feed points | 1.5% a level | 0.045% (slice), 0.247% (top) |
 | Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical |
 | Scan | 4 chains a slice, 4 at the top | 4 chains a slice and 4 at the top; all 20 shift (`make scan-sim`) |
 | Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
 | DRC, LVS, antennas | clean | clean at both levels |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; one own check open (views) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (record run); own checks pass on the layout, the floorplan check only after its correction (`3481783`) |
 
 ## Status
 
@@ -62,14 +65,17 @@ build. The clock trunks keep to the rule at both levels (r04), the builds
 repeat exactly (r05), the mutant check passes at both levels (r06), the
 demodulator locks over the whole carrier-phase circle (r07), the static drop
 is taken from the real feed points and the antennas across the macro edges
-are clean (r08), and the hand-off views build from the Makefile (r09).
+are clean (r08), the hand-off views build from the Makefile (r09), and every
+input pin drives a buffer of its own, so that the views pass their check at
+every level and corner (r10).
 
-Open: one arc of the top's slow timing view misses the views check by
-0.02 ps, and the top's last global route before detailed routing ends 21
-gcell edges over its adjusted capacity, all within the physical tracks and
-closed by the detailed route (`signoff/pending`). Not checked: the kit's
-stricter antenna deck, current density in the supply grid, and the physical
-netlist at chip level (integration notes, section Not covered).
+Open: a clean `make signoff` of commit `3481783`, whose only change to the
+release candidate is the floorplan check's correction; and the top's last
+global route before detailed routing, which ends 18 gcell edges over its
+adjusted capacity, all within the physical tracks and closed by the detailed
+route (`signoff/pending`). Not checked: the kit's stricter antenna deck,
+current density in the supply grid, and the physical netlist at chip level
+(integration notes, section Not covered).
 
 ## Building and testing
 
