@@ -121,12 +121,26 @@ the rule pass over inputs that reach no cell. Run by hand on this run's
 finished top it reads ``PASS 0 of 104 read input pins without their own fixed
 buffer within 25 um (5 unread)`` and ``FLOORPLAN CHECK PASSED``; on the
 layouts of ``ec4c57d`` it still fails on all 109. Because of that failure
-``make signoff`` of ``a0c5d8f`` ended failed. A clean ``make signoff`` of
-``3481783`` was started and had not ended when this record was written.
+``make signoff`` of ``a0c5d8f`` ended failed.
 
 Release
 -------
 
 ``signoff run signoff/NAME.toml --release`` ran at both levels in the same
 clone on the same layouts, each into a folder of its own, side by side after
-the record run (results below).
+the record run. The slice ended::
+
+    SIGNOFF PASS cid_slice: 31 passed; not applicable: frozen, rebuilt, levels
+
+and the top, whose ``record`` check held its figures to those just recorded::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cid_top: 32 passed; not applicable: frozen, rebuilt
+
+Both release runs took about 30 minutes. The clean ``make signoff`` of
+``3481783`` was stopped unfinished before the hand-off, to leave the cores to
+CI. CI (``.ci/run``, empty environment) passed on a clean clone of the commit
+that carries this record: ``ci: 11 passed, 0 failed``.
+
+Not checked: the kit's stricter antenna deck, current density in the grid,
+and the physical netlist at chip level.

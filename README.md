@@ -14,16 +14,15 @@ top of 5% OCV.
 ![Routed top level, run r10](doc/figures/cid_top_final.png)
 
 Release 1.0 candidate: commit `a0c5d8f`, built from a clean checkout in run
-r10. The sign-off command ends **SIGNOFF PASS** at both levels in the recorded
-run; the release runs (`--release`) are in the run record. The hand-off views
+r10. The sign-off command ends **SIGNOFF PASS** at both levels, in the recorded
+run and in the release run (`--release`) alike. The hand-off views
 now pass their check at every level and corner. Of the project's own checks,
 which `make signoff` runs after the command, all passed but the floorplan
 check at the top, which failed on five inputs that the design never reads
 (`paddr[1:0]`, `pprot`): a fault of the check, corrected in commit `3481783`
 and passed on the same layout when run by hand. A clean `make signoff` of the
-corrected commit had not ended when this was written, so release 1.0 is not
-yet on record from one clean run, and the design is **not signed off** until
-it is. The top's remaining global-route overflow stands in `signoff/pending`
+corrected commit has not been run to its end, so release 1.0 is not yet on
+record from one clean run, and the design is **not signed off** until it is. The top's remaining global-route overflow stands in `signoff/pending`
 with its figure and cause.
 
 ## Targets and results
@@ -52,7 +51,7 @@ names another run.
 | Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
 | DRC, LVS, antennas | clean | clean at both levels |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels (record run); own checks pass on the layout, the floorplan check only after its correction (`3481783`) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; own checks pass on the layout, the floorplan check only after its correction (`3481783`) |
 
 ## Status
 
