@@ -139,8 +139,9 @@ and the top, whose ``record`` check held its figures to those just recorded::
 
 Both release runs took about 30 minutes. The clean ``make signoff`` of
 ``3481783`` was stopped unfinished before the hand-off, to leave the cores to
-CI. CI (``.ci/run``, empty environment) passed on a clean clone of the commit
-that carries this record: ``ci: 11 passed, 0 failed``.
+CI. CI (``.ci/run``, empty environment) passed on a clean clone of commit
+``873ee88``, which carries this record but for its release section:
+``ci: 11 passed, 0 failed``.
 
 Not checked: the kit's stricter antenna deck, current density in the grid,
 and the physical netlist at chip level.
