@@ -45,7 +45,7 @@ equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 # SIGNOFF_FLAGS takes --record, or --release --record for a release.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
-    views-check views-check-damaged acquisition
+    views-check views-check-damaged current-density current-density-damaged acquisition
 signoff: final
 	@failed=0; \
 	for level in $(LEVELS); do \
