@@ -765,8 +765,12 @@ power and IR drop included, was run on r02's layouts.
 Open items
 ----------
 
-* The top's last global route before detailed routing ends 72 gcell edges
-  (100 tracks) over the adjusted capacity, all within the physical tracks,
-  and the detailed route closes them. These figures come from a clean build
-  of commit ``ef7b902`` and are listed in ``signoff/pending``. In r03 the
-  same route ended 67 edges (70 tracks) over.
+* The top's global route ends 18 gcell edges (19 tracks) over the adjusted
+  capacity, and 20 edges (25 tracks) after the repairs' incremental
+  re-routes, all within the physical tracks; the detailed route starts from
+  260 violations and ends with none (release run r12, ``signoff/pending``).
+  Eleven of the 18 edges lie at the west edge of the report-queue SRAM,
+  which the west pair's words cross on Metal5 on their way to the one adder
+  east of it. Run r11 tried three more changes at global route (record
+  ``r11_top_overflow.rst``), none of them better. In r03 the same route
+  ended 67 edges (70 tracks) over.
