@@ -71,7 +71,7 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In run r10 the sign-off gives the mean clock arrival at the
+at the port). In run r12 the sign-off gives the mean clock arrival at the
 registers, from the port: ``clk`` 1.970 ns at the slow corner, 1.232 ns at the
 typical and 0.841 ns at the fast corner (1.243, 0.779 and 0.531 ns inside a
 slice, from its own port), and ``pclk`` 1.849, 1.147 and 0.794 ns. The
@@ -116,11 +116,20 @@ TopMetal2 straps cross their TopMetal1 pins. The sign-off computes each
 level's drop from exactly those points (``signoff/cid_top.feed.toml`` and
 ``signoff/cid_slice.feed.toml``,
 which ``make feed-points`` writes from the routed top and ``make feed-check``
-holds to it). In run r10 the drop was 0.247% at the top and 0.045% in
+holds to it). In run r12 the drop was 0.247% at the top and 0.045% in
 a slice, at 176.3 mW in all on the workload at the typical corner. A chip grid
 that feeds the straps only at one edge, or from above at fewer points, must
-keep its own share within what is left of the 3%. Current density in the grid
-is not judged.
+keep its own share within what is left of the 3%.
+
+``make current-density`` holds every piece of both grids to the technology
+LEF's average current density limit, at the currents of that drop analysis:
+a wire by the narrowest supply wire that the level draws on its layer, a via
+by the smallest via array on its pair of layers, so that each piece is judged
+at its worst. In run r12 the worst pieces are the via stacks from the Metal1
+rails, at 62.7% of the limit at the top (0.0543 mA, at the east edge) and
+35.7% in a slice; the TopMetal1 and TopMetal2 straps reach at most 5% of theirs. The
+figures rest on the workload's power at the typical corner; a chip that runs
+the block harder, or judges current at a hotter corner, should scale them.
 
 Scan
 ----
@@ -322,7 +331,7 @@ width over each narrow piece where the rule's spacing to other nets holds.
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-run r10 the slice had 2,725 trunk wires and the top 2,085, and no exception.
+run r12 the slice had 2,725 trunk wires and the top 2,085, and no exception.
 
 ECO stage
 ---------
@@ -336,7 +345,7 @@ a second time with ``scan_en`` and ``test_mode`` free, since the functional
 constraints hold them at 0 and leave their trees without transitions. It
 changes no logic function, and the
 equivalence check proves the finished netlists against the RTL. Where all is
-met it copies the database unchanged, as in run r10.
+met it copies the database unchanged, as in runs r10 and r12.
 
 No change has been made to the design after release. A later change to the
 frozen design would go through the same stage: its edits written as a script
@@ -349,13 +358,17 @@ Not covered
 -----------
 
 * Memory test: the SRAMs' BIST ports are tied off (section Memories).
-* Current density in the supply grid and in signal wires is not judged.
-* The kit's stricter antenna deck was not run; the sign-off's antenna check
-  and the router's own, with a 15% margin, are clean.
+* Current density in signal wires is not judged (in the supply grids it is,
+  section Power).
+* The kit's stricter antenna deck, which counts no diode that only a higher
+  metal joins, ran once by hand on the merged top GDS of run r12 and found
+  nothing; it is not part of ``make signoff`` and has not been seen to fail.
+  The sign-off's antenna check and the router's own, with a 15% margin, are
+  clean.
 * The physical netlist was not run through LVS at chip level, and the views
   have no ``shift`` mode (section Hand-off views).
 * The top's global route ends 18 gcell edges over its adjusted capacity (run
-  r10), all within the physical tracks, and the detailed route closes them
+  r12), all within the physical tracks, and the detailed route closes them
   (``signoff/pending``).
 * The demodulator's phase estimate under a carrier offset is not measured,
   only its lock rate (demodulator specification, section Acquisition).

@@ -144,6 +144,33 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 18 edges, 19 tracks
      - 0
      - 493,553
+   * - r11
+     - top
+     - detailed route, three trial changes of the flow
+     - --
+     - --
+     - --
+     - 21 to 250 edges (best 21, 23 tracks)
+     - 0 on the two queue tries; not read on the placement try
+     - --
+   * - r12
+     - slice
+     - GDS, SIGNOFF PASS, release
+     - +0.559
+     - 0
+     - +0.051
+     - --
+     - 0
+     - 561,595
+   * - r12
+     - top
+     - GDS, SIGNOFF PASS, release
+     - +0.507
+     - 0
+     - +0.085
+     - 18 edges, 19 tracks
+     - 0
+     - 493,553
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -153,6 +180,8 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r02_first_full_pass.rst``, ``r03_top_congestion.rst``,
 ``r04_clock_trunks.rst``, ``r05_repeatable_builds.rst``, ``r06_mutants.rst``,
 ``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
-``r09_release.rst`` and ``r10_release.rst``. ``signoff.csv`` holds the
-figures that the sign-off command recorded, last in r10 (commit ``a0c5d8f``). Run r04 and r08 settled their classes on the
-layouts of r09 and have no rows of their own.
+``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst`` and
+``r12_release.rst``. ``signoff.csv`` holds the figures that the sign-off
+command recorded, last in r12 (commit ``d022c50``), the same as in r10. Run
+r04 and r08 settled their classes on the layouts of r09 and have no rows of
+their own.

@@ -11,23 +11,23 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
 top of 5% OCV.
 
-![Routed top level, run r10](doc/figures/cid_top_final.png)
+![Routed top level, run r12](doc/figures/cid_top_final.png)
 
-Release 1.0 candidate: commit `a0c5d8f`, built from a clean checkout in run
-r10. The sign-off command ends **SIGNOFF PASS** at both levels, in the recorded
-run and in the release run (`--release`) alike. The hand-off views
-now pass their check at every level and corner. Of the project's own checks,
-which `make signoff` runs after the command, all passed but the floorplan
-check at the top, which failed on five inputs that the design never reads
-(`paddr[1:0]`, `pprot`): a fault of the check, corrected in commit `3481783`
-and passed on the same layout when run by hand. A clean `make signoff` of the
-corrected commit has not been run to its end, so release 1.0 is not yet on
-record from one clean run, and the design is **not signed off** until it is. The top's remaining global-route overflow stands in `signoff/pending`
-with its figure and cause.
+Release 1.0: commit `d022c50`, built from a clean checkout in run r12. The
+sign-off command ends **SIGNOFF PASS** at both levels, in the recorded run
+and in the release run (`--release`) alike, and `make signoff` ends with every
+level and every one of the project's own checks passed; the hand-off views
+are built from the same layouts and pass their check at every level and
+corner. The design is nevertheless **not signed off**, because one target of
+the closure is still missed after the tries of runs r03 and r11: the top's
+global route ends 18 gcell edges over its adjusted capacity, all within the
+physical tracks and closed by the detailed route. It stands in
+`signoff/pending` with its figure and cause (one adder for all four psum
+SRAMs; zero needs an RTL change).
 
 ## Targets and results
 
-Figures are from run r10, the record run of commit `a0c5d8f`, unless a row
+Figures are from run r12, the release run of commit `d022c50`, unless a row
 names another run.
 
 | Target | Specification | Measured |
@@ -46,12 +46,14 @@ names another run.
 | Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.284 ns (slow, `make clock-slew`) |
 | Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,725 trunk wires (slice), 2,085 (top) (`make clock-trunks`) |
 | Static IR drop, from the feed points | 1.5% a level | 0.045% (slice), 0.247% (top) |
+| Current density in the supply grid | technology LEF's average limits | worst 35.7% (slice) and 62.7% (top) of the limit, at via stacks (`make current-density`) |
 | Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical |
 | Scan | 4 chains a slice, 4 at the top | 4 chains a slice and 4 at the top; all 20 shift (`make scan-sim`) |
 | Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
 | DRC, LVS, antennas | clean | clean at both levels |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; own checks pass on the layout, the floorplan check only after its correction (`3481783`) |
+| Top global route | no overflow (closure target) | 18 gcell edges, 19 tracks over the adjusted capacity; 0 violations after detailed routing (open, `signoff/pending`) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; all twelve own checks pass |
 
 ## Status
 
@@ -64,17 +66,17 @@ build. The clock trunks keep to the rule at both levels (r04), the builds
 repeat exactly (r05), the mutant check passes at both levels (r06), the
 demodulator locks over the whole carrier-phase circle (r07), the static drop
 is taken from the real feed points and the antennas across the macro edges
-are clean (r08), the hand-off views build from the Makefile (r09), and every
+are clean (r08), the hand-off views build from the Makefile (r09), every
 input pin drives a buffer of its own, so that the views pass their check at
-every level and corner (r10).
+every level and corner (r10), and release 1.0 is on record from one clean
+run (r12).
 
-Open: a clean `make signoff` of commit `3481783`, whose only change to the
-release candidate is the floorplan check's correction; and the top's last
-global route before detailed routing, which ends 18 gcell edges over its
-adjusted capacity, all within the physical tracks and closed by the detailed
-route (`signoff/pending`). Not checked: the kit's stricter antenna deck,
-current density in the supply grid, and the physical netlist at chip level
-(integration notes, section Not covered).
+Open: the top's global-route overflow above (`signoff/pending`; the tries of
+r03 and r11 are in their records). Not checked: the physical netlist at chip
+level, memory test through the SRAMs' BIST ports, and current density in
+signal wires (integration notes, section Not covered). The kit's stricter
+antenna deck ran once by hand on the release's top GDS and found nothing; it
+is not part of `make signoff`.
 
 ## Building and testing
 
@@ -99,7 +101,8 @@ command at the slice and then at the top, and then every check of the
 project's own: scan shift, clock-pin slew, clock trunks, flat timing, the
 four-state reset run, the floorplan and scan check on the finished layouts,
 the feed points, the hand-off views against their layouts and on a damaged
-view, and the demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or
+view, the current density in the supply grids (and the same check on
+doubled currents, which must fail), and the demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or
 `--release` to the command (not both in one run). Other targets: `make bench`
 (every testbench run), `make unit` (the unit benches), `make xcheck` (the
 four-state run), `make acquisition` (the lock rate), `make synth`,
