@@ -126,32 +126,26 @@ def main():
                 continue
             milliamps = amps * 1e3
             if layer0 == layer1:
-                info = layers.get(layer0)
-                if info is None or info["limit"] is None:
-                    failures.append(f"{path}:{number}: no current limit for {layer0}")
-                    continue
-                width = widths.get(layer0, info["width"])
-                if width is None:
-                    failures.append(f"{path}:{number}: no width for {layer0}")
-                    continue
                 key = layer0
-                density = milliamps / width
-                ratio = density / info["limit"]
-                where = f"{milliamps:.4f} mA in {width:g} um = {density:.4f} mA/um, limit {info['limit']:g}"
+                size = widths.get(key, (layers.get(key) or {}).get("width"))
+                where = "{0:.4f} mA in {1:g} um = {2:.4f} mA/um, limit {3:g}"
             else:
                 entry = pair_area.get(frozenset((layer0, layer1)))
                 if entry is None:
                     failures.append(f"{path}:{number}: no via between {layer0} and {layer1} in the DEF")
                     continue
-                cut_layer, area = entry
-                info = layers.get(cut_layer)
-                if info is None or info["limit"] is None:
-                    failures.append(f"{path}:{number}: no current limit for {cut_layer}")
-                    continue
-                key = cut_layer
-                density = milliamps / area
-                ratio = density / info["limit"]
-                where = f"{milliamps:.4f} mA through {area:.4f} um2 of cut = {density:.3f} mA/um2, limit {info['limit']:g}"
+                key, size = entry
+                where = "{0:.4f} mA through {1:.4f} um2 of cut = {2:.3f} mA/um2, limit {3:g}"
+            info = layers.get(key)
+            if info is None or info["limit"] is None:
+                failures.append(f"{path}:{number}: no current limit for {key}")
+                continue
+            if size is None:
+                failures.append(f"{path}:{number}: no width for {key}")
+                continue
+            density = milliamps / size
+            ratio = density / info["limit"]
+            where = where.format(milliamps, size, density, info["limit"])
             pieces += 1
             if key not in worst or ratio > worst[key][0]:
                 worst[key] = (ratio, f"{row[0]} ({row[1]}, {row[2]}) to {row[3]} ({row[4]}, {row[5]}): {where}")
