@@ -772,5 +772,6 @@ Open items
   Eleven of the 18 edges lie at the west edge of the report-queue SRAM,
   which the west pair's words cross on Metal5 on their way to the one adder
   east of it. Run r11 tried three more changes at global route (record
-  ``r11_top_overflow.rst``), none of them better. In r03 the same route
-  ended 67 edges (70 tracks) over.
+  ``r11_top_overflow.rst``), and run r13 one accumulator a psum pair as an
+  RTL trial (``r13_two_accumulators.rst``); none was better. In r03 the same
+  route ended 67 edges (70 tracks) over.

@@ -171,6 +171,15 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 18 edges, 19 tracks
      - 0
      - 493,553
+   * - r13
+     - top
+     - global route, RTL trial with one accumulator a psum pair
+     - --
+     - --
+     - --
+     - 339 edges (free), 2,750 (held in the gaps)
+     - not judged
+     - --
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -180,8 +189,9 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r02_first_full_pass.rst``, ``r03_top_congestion.rst``,
 ``r04_clock_trunks.rst``, ``r05_repeatable_builds.rst``, ``r06_mutants.rst``,
 ``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
-``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst`` and
-``r12_release.rst``. ``signoff.csv`` holds the figures that the sign-off
+``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst``,
+``r12_release.rst`` and ``r13_two_accumulators.rst`` (with its patch in
+``patches/``). ``signoff.csv`` holds the figures that the sign-off
 command recorded, last in r12 (commit ``d022c50``), the same as in r10. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -19,11 +19,12 @@ and in the release run (`--release`) alike, and `make signoff` ends with every
 level and every one of the project's own checks passed; the hand-off views
 are built from the same layouts and pass their check at every level and
 corner. The design is nevertheless **not signed off**, because one target of
-the closure is still missed after the tries of runs r03 and r11: the top's
+the closure is still missed after the tries of runs r03, r11 and r13: the top's
 global route ends 18 gcell edges over its adjusted capacity, all within the
 physical tracks and closed by the detailed route. It stands in
-`signoff/pending` with its figure and cause (one adder for all four psum
-SRAMs; zero needs an RTL change).
+`signoff/pending` with its figure and cause (a crowded spine at the height
+of the report-queue SRAM, in a die at its area goal); one accumulator a psum
+pair, tried as an RTL trial in r13, made it worse.
 
 ## Targets and results
 
@@ -72,7 +73,7 @@ every level and corner (r10), and release 1.0 is on record from one clean
 run (r12).
 
 Open: the top's global-route overflow above (`signoff/pending`; the tries of
-r03 and r11 are in their records). Not checked: the physical netlist at chip
+r03, r11 and r13 are in their records). Not checked: the physical netlist at chip
 level, memory test through the SRAMs' BIST ports, and current density in
 signal wires (integration notes, section Not covered). The kit's stricter
 antenna deck ran once by hand on the release's top GDS and found nothing; it
