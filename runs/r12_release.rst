@@ -151,7 +151,7 @@ CI (``.ci/run``, with only ``PATH`` and ``PDK_ROOT`` in the environment)
 passed on a clean clone of ``d022c50`` in 20 minutes:
 ``ci: 11 passed, 0 failed``. Later commits change documents and run
 records, and give the current-density script one path for wires and vias in
-place of two copies (commit after ``e080606``); run again by hand on this
+place of two copies (``f71d195``); run again by hand on this
 run's files, it wrote the same three reports.
 
 Release 1.0 is therefore commit ``d022c50`` with the verdicts above. The

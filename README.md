@@ -103,12 +103,13 @@ project's own: scan shift, clock-pin slew, clock trunks, flat timing, the
 four-state reset run, the floorplan and scan check on the finished layouts,
 the feed points, the hand-off views against their layouts and on a damaged
 view, the current density in the supply grids (and the same check on
-doubled currents, which must fail), and the demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or
-`--release` to the command (not both in one run). Other targets: `make bench`
-(every testbench run), `make unit` (the unit benches), `make xcheck` (the
-four-state run), `make acquisition` (the lock rate), `make synth`,
-`make place`, `make final` (both levels to GDS), `make views` (the hand-off
-views and their manifest), `make feed-points` and `make clock-trunks`.
+doubled currents, which must fail), and the demodulator's lock rate.
+`SIGNOFF_FLAGS` passes `--record` or `--release` to the command (not both in
+one run). Other targets: `make bench` (every testbench run), `make unit` (the
+unit benches), `make xcheck` (the four-state run), `make acquisition` (the
+lock rate), `make synth`, `make place`, `make final` (both levels to GDS),
+`make views` (the hand-off views and their manifest), `make feed-points`,
+`make clock-trunks` and `make current-density` (after a sign-off run).
 Results go to `build/`.
 
 ## Contents
