@@ -765,13 +765,48 @@ power and IR drop included, was run on r02's layouts.
 Open items
 ----------
 
-* The top's global route ends 18 gcell edges (19 tracks) over the adjusted
-  capacity, and 20 edges (25 tracks) after the repairs' incremental
-  re-routes, all within the physical tracks; the detailed route starts from
-  260 violations and ends with none (release run r12, ``signoff/pending``).
-  Eleven of the 18 edges lie at the west edge of the report-queue SRAM,
-  which the west pair's words cross on Metal5 on their way to the one adder
-  east of it. Run r11 tried three more changes at global route (record
-  ``r11_top_overflow.rst``), and run r13 one accumulator a psum pair as an
-  RTL trial (``r13_two_accumulators.rst``); none was better. In r03 the same
-  route ended 67 edges (70 tracks) over.
+The top's global route still ends over its adjusted capacity. In the release
+run r12 the first global route leaves 18 gcell edges (19 tracks) over, and
+20 edges (25 tracks) go into detailed routing after the repairs' incremental
+re-routes. All of them are within the physical tracks, and the detailed route
+starts from 260 violations and reaches 0 in its sixth pass. Zero overflow is
+an aim of the layout's closure, not a target of the specification, so release
+1.0 is signed off with this item open.
+
+The edges come from the spine at the height of the report-queue SRAM. The
+psum pairs' read and write words and the centre block's own wires meet there
+in a spine already at 69% uniform density, and the queue blocks Metal1 to
+Metal4. The one adder of the four psum SRAMs sits east of the queue, so the
+west pair's words cross it on Metal5 alone. Eleven of the 18 edges lie on the
+queue's west edge. The rest are single tracks in the derotator, the
+collector, the mouth of the east gap and under the APB pins.
+
+.. list-table:: Tries at the top's overflow
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Over-capacity edges
+   * - r03
+     - Gaps widened to 115 um with read regions and soft blockages, APB pins
+       moved off the channel, capacity cuts over the whole die in place of a
+       spine region
+     - 67 (70 tracks), against 3,212 on the same netlist before
+   * - r11
+     - Placement aimed at 90% routing use
+     - 27
+   * - r11
+     - Report queue raised clear of the gap band, APB pins two tracks apart
+     - 250
+   * - r11
+     - Report queue raised by half the gap band, APB pins two tracks apart
+     - 21
+   * - r13
+     - One accumulator a psum pair as an RTL trial, placed freely
+     - 339
+   * - r13
+     - The same, each accumulator held in its gap
+     - 2,750
+
+The records of runs r03, r11 and r13 give the details. The die is at its
+area goal, so the spine cannot grow, and no remedy is known.

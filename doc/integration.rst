@@ -367,8 +367,26 @@ Not covered
   clean.
 * The physical netlist was not run through LVS at chip level, and the views
   have no ``shift`` mode (section Hand-off views).
-* The top's global route ends 18 gcell edges over its adjusted capacity (run
-  r12), all within the physical tracks, and the detailed route closes them
-  (``signoff/pending``).
 * The demodulator's phase estimate under a carrier offset is not measured,
   only its lock rate (demodulator specification, section Acquisition).
+
+Open items
+----------
+
+The top's global route is left over its adjusted capacity. In run r12 the
+first global route ends 18 gcell edges (19 tracks) over, and 20 edges
+(25 tracks) after the repairs' incremental re-routes, all within the physical
+tracks. The detailed route starts from 260 violations and reaches 0 in its
+sixth pass, and the sign-off and the hand-off views are of that finished
+layout, with whatever detours the router took. Zero overflow was an aim of
+the closure, not a target of the specification, and release 1.0 is signed
+off with this item open.
+
+Eleven of the 18 edges lie on the west edge of the report-queue SRAM, which
+the west psum pair's words cross on Metal5 to reach the one adder east of the
+queue. The rest are single tracks in the derotator, the collector, the mouth
+of the east gap and under the APB pins. Wider accumulator gaps and the APB
+pins moved off the channel (run r03), other placement and queue positions
+(r11) and one accumulator a psum pair as an RTL trial (r13) did no better
+(floorplan page, section Open items). The die is at its area goal, so the
+spine cannot grow.

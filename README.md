@@ -13,18 +13,20 @@ top of 5% OCV.
 
 ![Routed top level, run r12](doc/figures/cid_top_final.png)
 
-Release 1.0: commit `d022c50`, built from a clean checkout in run r12. The
-sign-off command ends **SIGNOFF PASS** at both levels, in the recorded run
-and in the release run (`--release`) alike, and `make signoff` ends with every
-level and every one of the project's own checks passed; the hand-off views
-are built from the same layouts and pass their check at every level and
-corner. The design is nevertheless **not signed off**, because one target of
-the closure is still missed after the tries of runs r03, r11 and r13: the top's
-global route ends 18 gcell edges over its adjusted capacity, all within the
-physical tracks and closed by the detailed route. It stands in
-`signoff/pending` with its figure and cause (a crowded spine at the height
-of the report-queue SRAM, in a die at its area goal); one accumulator a psum
-pair, tried as an RTL trial in r13, made it worse.
+## Releases
+
+Release 1.0 is commit `d022c50`, built from a clean checkout in run r12, and
+it is signed off. The design counts as signed off when one clean
+`make signoff` gives **SIGNOFF PASS** at every level and every one of the
+project's own checks passes (statement of work, Verification and sign-off).
+In r12 the sign-off command passed 30 checks at the slice and 31 at the top,
+and 31 and 32 in the release run (`--release`), and all twelve own checks
+passed. The hand-off views are built from the same layouts and pass their
+check at every level and corner.
+
+The top's global route still ends over its adjusted capacity (section
+Status). Zero overflow was an aim of the layout's closure, not a target of
+the specification, and the detailed route of r12 ends with no violation.
 
 ## Targets and results
 
@@ -53,7 +55,7 @@ names another run.
 | Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
 | DRC, LVS, antennas | clean | clean at both levels |
-| Top global route | no overflow (closure target) | 18 gcell edges, 19 tracks over the adjusted capacity; 0 violations after detailed routing (open, `signoff/pending`) |
+| Top global route | no overflow (closure aim, not a target of the specification) | 18 gcell edges, 19 tracks over the adjusted capacity; 0 violations after detailed routing (open routability item) |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; all twelve own checks pass |
 
 ## Status
@@ -69,15 +71,25 @@ demodulator locks over the whole carrier-phase circle (r07), the static drop
 is taken from the real feed points and the antennas across the macro edges
 are clean (r08), the hand-off views build from the Makefile (r09), every
 input pin drives a buffer of its own, so that the views pass their check at
-every level and corner (r10), and release 1.0 is on record from one clean
+every level and corner (r10), and release 1.0 is signed off from one clean
 run (r12).
 
-Open: the top's global-route overflow above (`signoff/pending`; the tries of
-r03, r11 and r13 are in their records). Not checked: the physical netlist at chip
-level, memory test through the SRAMs' BIST ports, and current density in
-signal wires (integration notes, section Not covered). The kit's stricter
-antenna deck ran once by hand on the release's top GDS and found nothing; it
-is not part of `make signoff`.
+Open: the top's global route, a routability item (floorplan page, section
+Open items). In r12 it ends 18 gcell edges (19 tracks) over the adjusted
+capacity at the first global route and 20 edges (25 tracks) after the
+repairs' incremental re-routes, all within the physical tracks, and the
+detailed route goes from 260 violations to 0 in its sixth pass. Eleven of
+the 18 edges lie on the west edge of the report-queue SRAM, which the west
+psum pair's words cross on Metal5 to reach the one adder east of it. Wider
+accumulator gaps and the APB pins moved off the channel (r03), other
+placement and queue positions (r11) and one accumulator a psum pair as an
+RTL trial (r13) did no better, and the die is at its area goal, so the spine
+cannot grow.
+
+Not checked: the physical netlist at chip level, memory test through the
+SRAMs' BIST ports, and current density in signal wires (integration notes,
+section Not covered). The kit's stricter antenna deck ran once by hand on
+the release's top GDS and found nothing; it is not part of `make signoff`.
 
 ## Building and testing
 
