@@ -21,8 +21,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl -threads $(THREADS) -lib $(SLOW_LIB) -lef $
     $(addprefix -macro ,$(SRAM_SLOW_LIBS))
 
 # Reference for the equivalence checker: add --top, -o and the top's file
+REFERENCE_RTL ?= rtl
 SYNTH_REFERENCE = gatesyn ref --threads $(THREADS) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
-    -I rtl -y rtl
+    -I $(REFERENCE_RTL) -y $(REFERENCE_RTL)
 
 # Place and route
 # The router takes OpenROAD's scripts and the stock flow's variables.
@@ -47,7 +48,8 @@ LINT = verilator --lint-only -Wall
 
 # Equivalence
 # Job files name paths from their own folder, and the checker refuses inputs in that folder
-# itself, so the reference and the netlist are copied one folder below. EQUIV_NETLIST_<level>
+# itself, so the reference and the netlist are copied one folder below. It also refuses a
+# path through a link, such as a build folder that links elsewhere, so it runs in the real one. EQUIV_NETLIST_<level>
 # names the netlist to prove, the synthesized one unless the flow gives its last.
 EQUIV = eqcheck --config
 EQUIV_WALL_SECONDS ?= 3600
@@ -60,6 +62,13 @@ EQUIV_REFERENCE_FLAGS_cid_slice = --remove-port scan_out
 EQUIV_REFERENCE_FLAGS_cid_top = --blackbox cid_slice --remove-port scan_out
 EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/final/cid_slice.v
 EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/final/cid_top.v
+
+# The ECO'd top against the changed RTL, in $(BUILD)/eco/equiv
+EQUIV_TOP_eco = cid_top
+EQUIV_CLOCKS_eco = $(EQUIV_CLOCKS_cid_top)
+EQUIV_REFERENCE_FLAGS_eco = $(EQUIV_REFERENCE_FLAGS_cid_top)
+EQUIV_NETLIST_eco ?= $(BUILD)/eco/final/cid_top.v
+EQUIV_LEVELS += eco
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -70,6 +79,11 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB) $(SR
 $(BUILD)/%/equiv/in/ref.v: rtl/%.v $(wildcard rtl/*.v rtl/*.vh)
 	mkdir -p $(@D)
 	$(SYNTH_REFERENCE) --top $* $(EQUIV_REFERENCE_FLAGS_$*) --findings $@.found -o $@ $<
+
+$(BUILD)/eco/equiv/in/ref.v: REFERENCE_RTL = $(BUILD)/eco/src/rtl
+$(BUILD)/eco/equiv/in/ref.v: $(BUILD)/eco/src.stamp
+	mkdir -p $(@D)
+	$(SYNTH_REFERENCE) --top cid_top $(EQUIV_REFERENCE_FLAGS_eco) --findings $@.found -o $@ $(BUILD)/eco/src/rtl/cid_top.v
 
 define equiv_netlist
 $(BUILD)/$(1)/equiv/in/netlist.v: $$(EQUIV_NETLIST_$(1))
@@ -87,8 +101,8 @@ $(BUILD)/%/equiv/job.yaml: $(BUILD)/%/equiv/in/ref.v $(BUILD)/%/equiv/in/netlist
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$*'" \
-	    "verilog_design2_top: '$*'" \
+	    "verilog_design1_top: '$(or $(EQUIV_TOP_$*),$*)'" \
+	    "verilog_design2_top: '$(or $(EQUIV_TOP_$*),$*)'" \
 	    "liberty_files: [$(EQUIV_LIBERTY)]" \
 	    "mode: replace" \
 	    "golden_x: $$x" \
@@ -101,5 +115,13 @@ $(BUILD)/%/equiv/job.yaml: $(BUILD)/%/equiv/in/ref.v $(BUILD)/%/equiv/in/netlist
 	    "threads: $(THREADS)" > $@
 
 $(BUILD)/%/equiv/result.txt: $(BUILD)/%/equiv/job.yaml
-	cd $(@D) && $(EQUIV) job.yaml > equiv.log 2>&1
+	cd $$(realpath $(@D)) && $(EQUIV) job.yaml > equiv.log 2>&1
 	cp $(@D)/equiv.log $@
+
+# Equivalence of the finished netlists as an own check of the sign-off: a
+# verdict of equal at every level, the ECO'd top included
+.PHONY: equiv-final equiv-eco
+equiv-eco: $(BUILD)/eco/equiv/result.txt
+	grep -h 'Verdict' $<
+equiv-final: $(foreach level,$(EQUIV_LEVELS),$(BUILD)/$(level)/equiv/result.txt)
+	grep -h 'Verdict' $^
