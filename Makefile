@@ -10,6 +10,7 @@ include flow/layout.mk
 include flow/views.mk
 include tests/tests.mk
 include flow/checks.mk
+include flow/eco.mk
 
 .PHONY: all test ci function early equiv-ci signoff pending-check acquisition
 
@@ -39,20 +40,27 @@ early: place
 
 equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 
-# Whole sign-off: every level built to GDS with its ECO stage, the command at
-# each level (the slice first, since the top's levels check reads its verdict),
-# then the project's own checks. Each part runs even when one before it fails.
-# SIGNOFF_FLAGS takes --record, or --release --record for a release.
+# Whole sign-off: every level built to GDS with its ECO stage, and release
+# 1.1's ECO of the top; the command at each level (the slice first, since the
+# tops' levels checks read its verdict, then both tops side by side), then the
+# project's own checks on release 1.0 and on the ECO'd top. Each part runs
+# even when one before it fails. SIGNOFF_FLAGS takes --record, or --release
+# --record for a release.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
-    views-check views-check-damaged current-density current-density-damaged acquisition
-signoff: final
+    views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
+signoff: final eco
 	@failed=0; \
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/$$level.signoff.log; \
-	    grep -q '^SIGNOFF PASS' $(BUILD)/$$level.signoff.log || failed=1; \
+	$(call signoff_level,cid_slice); tail -3 $(BUILD)/cid_slice.signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/cid_slice.signoff.log || failed=1; \
+	$(call signoff_level,cid_top) & $(call signoff_level,cid_top_eco) & wait; \
+	for config in cid_top cid_top_eco; do \
+	    tail -3 $(BUILD)/$$config.signoff.log; \
+	    grep -q '^SIGNOFF PASS' $(BUILD)/$$config.signoff.log || failed=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || failed=1; \
+	$(MAKE) -k eco-checks || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; \
 	else echo "signoff: FAILED, see above"; fi; \
 	test $$failed -eq 0

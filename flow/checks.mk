@@ -4,8 +4,11 @@
 CHECK_LEVELS = cid_slice cid_top
 CHECKS = $(BUILD)/checks
 
-# where the sign-off command leaves each level's results, whatever BUILD is
+# where the sign-off command leaves each level's results, whatever BUILD is,
+# and the name of the run that each level's checks read
 SIGNOFF_RESULTS ?= build/signoff
+SIGNOFF_NAME_cid_slice ?= cid_slice
+SIGNOFF_NAME_cid_top ?= cid_top
 
 .PHONY: checks scan-sim clock-slew clock-trunks flat-timing
 checks: scan-sim clock-slew clock-trunks flat-timing
@@ -57,7 +60,7 @@ scan-sim: $(SCAN_NETLISTS_cid_top) $(BUILD)/cid_slice/scan_chains.txt $(BUILD)/c
 CLOCK_SLEW_LIMIT = 0.4
 CHECK_DEF_cid_slice ?= $(BUILD)/cid_slice/final/cid_slice.def
 CHECK_DEF_cid_top ?= $(BUILD)/cid_top/final/cid_top.def
-signoff_spef = $(wildcard $(SIGNOFF_RESULTS)/$(1)/parasitics/$(CORNER_NAME_$(2)).spef)
+signoff_spef = $(wildcard $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/parasitics/$(CORNER_NAME_$(2)).spef)
 
 clock_slew_session = \
 	LEVEL=$(1) SIGNOFF_MODE=$(2) SIGNOFF_ROLE=$(3) SIGNOFF_CORNER=$(CORNER_NAME_$(3)) \
@@ -107,9 +110,9 @@ flat_spef = $(CHECKS)/flat_timing/$(1).spef
 FLAT_INPUTS = $(patsubst %.def.odb,%.def,$(FLAT_ESTIMATE_ODB_cid_slice) $(FLAT_ESTIMATE_ODB_cid_top))
 FLAT_NOTE = placement estimates from $(FLAT_ESTIMATE_ODB_cid_slice) and $(FLAT_ESTIMATE_ODB_cid_top), not routed wires
 else
-FLAT_NETLIST_cid_slice = $(SIGNOFF_RESULTS)/cid_slice/layout/final.v
-FLAT_NETLIST_cid_top = $(SIGNOFF_RESULTS)/cid_top/layout/final.v
-flat_spef = $(SIGNOFF_RESULTS)/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
+FLAT_NETLIST_cid_slice = $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_cid_slice)/layout/final.v
+FLAT_NETLIST_cid_top = $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_cid_top)/layout/final.v
+flat_spef = $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/parasitics/$(CORNER_NAME_$(2)).spef
 FLAT_INPUTS =
 FLAT_NOTE = extracted SPEF of the routed levels
 endif
@@ -156,7 +159,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call final_layout_check,$(level))))
 # average limits. current-density-damaged doubles every current of the top,
 # whose worst piece reads over half its limit, and must fail.
 .PHONY: current-density current-density-damaged
-CURRENT_FILES = $(SIGNOFF_RESULTS)/$(1)/ir/VDD.current.csv $(SIGNOFF_RESULTS)/$(1)/ir/VSS.current.csv
+CURRENT_FILES = $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/ir/VDD.current.csv $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/ir/VSS.current.csv
 current_density = $(PYTHON) flow/check_current_density.py --lef $(TECH_LEF) --def $(CHECK_DEF_$(1)) \
 	--level $(1) $(2) $(call CURRENT_FILES,$(1))
 

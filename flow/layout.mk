@@ -213,16 +213,19 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_netlist,$(level))))
 # Feed points of the static drop at each level, from the routed top. The
 # sign-off reads the committed files, and feed-check holds them to the layout.
 .PHONY: feed-points feed-check
-feed_points = ODB=$(BUILD)/cid_top/final/cid_top.odb OUT_TOP=$(1)/cid_top.feed.toml OUT_SLICE=$(1)/cid_slice.feed.toml \
+FEED_DEF ?= $(BUILD)/cid_top/final/cid_top.def
+FEED_ODB ?= $(BUILD)/cid_top/final/cid_top.odb
+feed_points = ODB=$(FEED_ODB) OUT_TOP=$(1)/cid_top.feed.toml OUT_SLICE=$(1)/cid_slice.feed.toml \
 	$(ROUTER) $(LAYOUT_SCRIPTS)/feed_points.tcl > $(BUILD)/cid_top/feed_points.log 2>&1 \
 	|| { tail -20 $(BUILD)/cid_top/feed_points.log; exit 1; }
 
 feed-points: $(BUILD)/cid_top/final/cid_top.def $(LAYOUT_SCRIPTS)/feed_points.tcl
 	$(call feed_points,signoff)
 
-feed-check: $(BUILD)/cid_top/final/cid_top.def $(LAYOUT_SCRIPTS)/feed_points.tcl
-	mkdir -p $(BUILD)/feed
-	$(call feed_points,$(BUILD)/feed)
-	diff -u signoff/cid_top.feed.toml $(BUILD)/feed/cid_top.feed.toml
-	diff -u signoff/cid_slice.feed.toml $(BUILD)/feed/cid_slice.feed.toml
+FEED_OUT ?= $(BUILD)/feed
+feed-check: $(FEED_DEF) $(LAYOUT_SCRIPTS)/feed_points.tcl
+	mkdir -p $(FEED_OUT)
+	$(call feed_points,$(FEED_OUT))
+	diff -u signoff/cid_top.feed.toml $(FEED_OUT)/cid_top.feed.toml
+	diff -u signoff/cid_slice.feed.toml $(FEED_OUT)/cid_slice.feed.toml
 	@echo "feed-check: the committed feed points are those of the routed top"

@@ -4,6 +4,13 @@ VIEWS = $(BUILD)/views
 VIEW_CHECKS = $(BUILD)/views_check
 VIEW_CORNERS = slow typ fast
 VIEW_LEVELS = cid_slice cid_top
+
+# The hand-off is release 1.1: the slice of release 1.0, whose layouts this
+# tree rebuilds unchanged, and the top after its ECO
+VIEW_FINAL_cid_slice = $(BUILD)/cid_slice/final
+VIEW_FINAL_cid_top = $(BUILD)/eco/final
+VIEW_RELEASE_cid_slice = 1.0
+VIEW_RELEASE_cid_top = 1.1
 RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Libraries of each corner
@@ -49,10 +56,10 @@ $(VIEWS)/cid_slice/cid_slice_%.spef: $(SLICE_VIEWS)/cid_slice_%.spef
 
 # Top: timing view and parasitics, one router session for each corner
 define top_corner
-$(VIEWS)/cid_top/cid_top_$(1).lib: $(BUILD)/cid_top/final/cid_top.def $(SLICE_VIEWS)/cid_slice_$(1).lib \
+$(VIEWS)/cid_top/cid_top_$(1).lib: $(VIEW_FINAL_cid_top)/cid_top.def $(SLICE_VIEWS)/cid_slice_$(1).lib \
                                   $(LAYOUT_SCRIPTS)/view_timing.tcl $(LAYOUT_SCRIPTS)/view_constraints.tcl $(SDC_cid_top)
 	mkdir -p $$(@D) $(VIEW_CHECKS)
-	DESIGN=cid_top CORNER=$(1) ODB=$(BUILD)/cid_top/final/cid_top.odb SDC=$(SDC_cid_top) \
+	DESIGN=cid_top CORNER=$(1) ODB=$(VIEW_FINAL_cid_top)/cid_top.odb SDC=$(SDC_cid_top) \
 	  LIBS="$$(call view_libs,cid_top,$(1))" TECH_LEF=$(PLATFORM_LEF_DIR)/sg13g2_tech.lef \
 	  RULES=$(RCX_RULES) OUT=$$(@D) $(ROUTER) $(LAYOUT_SCRIPTS)/view_timing.tcl \
 	  > $(VIEW_CHECKS)/cid_top_timing_$(1).log 2>&1 || { tail -20 $(VIEW_CHECKS)/cid_top_timing_$(1).log; exit 1; }
@@ -61,24 +68,24 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_corner,$(corner))))
 
 # Top: abstract with its antenna areas
-$(VIEWS)/cid_top/cid_top.lef: $(BUILD)/cid_top/final/cid_top.def $(SLICE_VIEWS)/cid_slice.lef \
+$(VIEWS)/cid_top/cid_top.lef: $(VIEW_FINAL_cid_top)/cid_top.def $(SLICE_VIEWS)/cid_slice.lef \
                               $(LAYOUT_SCRIPTS)/view_abstract.tcl $(LAYOUT_SCRIPTS)/view_antenna.tcl
 	mkdir -p $(@D) $(VIEW_CHECKS)
-	ODB=$(BUILD)/cid_top/final/cid_top.odb OUT=$(VIEW_CHECKS)/cid_top_abstract.lef \
+	ODB=$(VIEW_FINAL_cid_top)/cid_top.odb OUT=$(VIEW_CHECKS)/cid_top_abstract.lef \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/view_abstract.tcl > $(VIEW_CHECKS)/cid_top_abstract.log 2>&1
-	ODB=$(BUILD)/cid_top/final/cid_top.odb LEF=$(VIEW_CHECKS)/cid_top_abstract.lef \
+	ODB=$(VIEW_FINAL_cid_top)/cid_top.odb LEF=$(VIEW_CHECKS)/cid_top_abstract.lef \
 	  LEFS="$(LEFS_cid_top)" OUT=$@ $(ROUTER) $(LAYOUT_SCRIPTS)/view_antenna.tcl \
 	  > $(VIEW_CHECKS)/cid_top_antenna.log 2>&1 || { tail -20 $(VIEW_CHECKS)/cid_top_antenna.log; exit 1; }
 
 # Both levels: GDS, netlists and constraints by mode
 define level_views
-$(VIEWS)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).def
+$(VIEWS)/$(1)/$(1).gds: $(VIEW_FINAL_$(1))/$(1).def
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final/$(1).gds $$@
+	cp $(VIEW_FINAL_$(1))/$(1).gds $$@
 
-$(VIEWS)/$(1)/$(1).v: $(BUILD)/$(1)/final/$(1).def $(LAYOUT_SCRIPTS)/view_netlist.tcl
+$(VIEWS)/$(1)/$(1).v: $(VIEW_FINAL_$(1))/$(1).def $(LAYOUT_SCRIPTS)/view_netlist.tcl
 	mkdir -p $$(@D) $(VIEW_CHECKS)
-	DESIGN=$(1) ODB=$(BUILD)/$(1)/final/$(1).odb OUT=$$(@D) \
+	DESIGN=$(1) ODB=$(VIEW_FINAL_$(1))/$(1).odb OUT=$$(@D) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/view_netlist.tcl > $(VIEW_CHECKS)/$(1)_netlist.log 2>&1
 $(VIEWS)/$(1)/$(1)_physical.v: $(VIEWS)/$(1)/$(1).v
 
@@ -99,11 +106,12 @@ $(VIEWS)/manifest.txt: $(foreach level,$(VIEW_LEVELS),$(call view_files,$(level)
                        $(LAYOUT_SCRIPTS)/view_manifest.tcl
 	commit=$$(git -C $(ROOT) rev-parse HEAD) && \
 	  if [ -n "$$(git -C $(ROOT) status --porcelain -- . ':!runs/signoff.csv')" ]; then commit=$$commit-dirty; fi && \
-	  tclsh $(LAYOUT_SCRIPTS)/view_manifest.tcl write $(VIEWS) $$commit
+	  tclsh $(LAYOUT_SCRIPTS)/view_manifest.tcl write $(VIEWS) $$commit \
+	      $(foreach level,$(VIEW_LEVELS),$(level) $(VIEW_RELEASE_$(level)))
 
 # Checks: the manifest, and each level's timing view against its routed timing
 check_view = DESIGN=$(1) CORNER=$(2) VIEW=$(3) SPEF=$(VIEWS)/$(1)/$(1)_$(2).spef \
-    ODB=$(BUILD)/$(1)/final/$(1).odb SDC=$(SDC_$(1)) LIBS="$(call view_libs,$(1),$(2))" \
+    ODB=$(VIEW_FINAL_$(1))/$(1).odb SDC=$(SDC_$(1)) LIBS="$(call view_libs,$(1),$(2))" \
     SKIP_PORTS="$(VIEW_SKIP_$(1))" $(TIMER) $(ROOT)/flow/check_views.tcl
 
 views-check: $(VIEWS)/manifest.txt $(ROOT)/flow/check_views.tcl $(LAYOUT_SCRIPTS)/view_constraints.tcl

@@ -4,8 +4,9 @@ PYTHON ?= python3
 PYTHONPATH := $(CURDIR)/model
 export PYTHONPATH
 
-BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+DESIGN_JSON ?= design.json
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops
 BENCH_DIR = $(BUILD)/bench
 LANES_BUILD = $(or $(LANES_OVERRIDE),design)
@@ -75,10 +76,12 @@ unit:
 	echo "unit: $$failed failed"; test $$failed -eq 0
 
 # four-state run: no control output unknown after reset
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_ARGS ?=
 xcheck:
-	mkdir -p $(BUILD)/xcheck
-	printf '%s\n' -Irtl $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BUILD)/xcheck/files.f
-	$(SIMULATE) -f $(BUILD)/xcheck/files.f --top cid_tb +test=overlap +period_ns=8 > $(BUILD)/xcheck/run.log 2>&1
-	grep -q '^BENCH PASS' $(BUILD)/xcheck/run.log
-	! grep -q '^BENCH FAIL' $(BUILD)/xcheck/run.log
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' -I$(dir $(firstword $(BENCH_RTL))) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(XCHECK_DIR)/files.f
+	$(SIMULATE) -f $(XCHECK_DIR)/files.f --top cid_tb +test=overlap +period_ns=8 $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1
+	grep -q '^BENCH PASS' $(XCHECK_DIR)/run.log
+	! grep -q '^BENCH FAIL' $(XCHECK_DIR)/run.log
 	@echo "xcheck: four-state run passed with no unknown control output after reset"

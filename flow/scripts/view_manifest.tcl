@@ -1,7 +1,8 @@
 # Manifest of the hand-off views: write it, or check the folder against it
-# tclsh view_manifest.tcl write FOLDER COMMIT, or tclsh view_manifest.tcl check FOLDER
+# tclsh view_manifest.tcl write FOLDER COMMIT LEVEL RELEASE ..., or tclsh view_manifest.tcl check FOLDER
 
 lassign $argv action folder commit
+set releases [lrange $argv 3 end]
 set manifest [file join $folder manifest.txt]
 set levels {cid_slice cid_top}
 
@@ -29,14 +30,18 @@ proc checksum {path} {
 }
 
 if {$action eq "write"} {
-  set lines [list "# file level view corner_or_mode sha256 commit"]
+  set lines [list "# file level view corner_or_mode sha256 release commit"]
   foreach level $levels {
     set names [lsort [lmap path [glob -nocomplain -directory [file join $folder $level] *] {file tail $path}]]
     if {![llength $names]} {
       error "no views in [file join $folder $level]"
     }
     foreach name $names {
-      lappend lines [join [list $level/$name $level {*}[describe $level $name] [checksum [file join $folder $level $name]] $commit]]
+      if {![dict exists $releases $level]} {
+        error "no release given for $level"
+      }
+      lappend lines [join [list $level/$name $level {*}[describe $level $name] [checksum [file join $folder $level $name]] \
+        [dict get $releases $level] $commit]]
     }
   }
   set channel [open $manifest w]
@@ -57,12 +62,12 @@ foreach line [split [read $channel] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 6} {
+  if {[llength $line] != 7} {
     puts "unparsed manifest line: $line"
     incr failures
     continue
   }
-  lassign $line name level view corner sum built
+  lassign $line name level view corner sum release built
   dict set named $name 1
   set path [file join $folder $name]
   if {![file exists $path] || [file size $path] == 0} {
@@ -71,8 +76,9 @@ foreach line [split [read $channel] \n] {
   } elseif {[checksum $path] ne $sum} {
     puts "$name: checksum differs from the manifest"
     incr failures
-  } elseif {[describe $level [file tail $name]] ne [list $view $corner] || ![regexp {^[0-9a-f]{40}(-dirty)?$} $built]} {
-    puts "$name: view, corner or commit does not fit the file"
+  } elseif {[describe $level [file tail $name]] ne [list $view $corner] || ![regexp {^[0-9a-f]{40}(-dirty)?$} $built]
+             || ![regexp {^[0-9]+\.[0-9]+$} $release]} {
+    puts "$name: view, corner, release or commit does not fit the file"
     incr failures
   }
 }
