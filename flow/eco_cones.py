@@ -55,8 +55,21 @@ COMPILED = {}
 
 
 def random_bits(name):
-    seed = int(hashlib.sha256(name.encode()).hexdigest(), 16)
-    return random.Random(seed).getrandbits(WIDTH)
+    """Uniform bits and bits that are mostly 1 or mostly 0, in blocks of 128, so
+    that wide AND and OR terms (the carry of a counter, say) see both values."""
+    generator = random.Random(int(hashlib.sha256(name.encode()).hexdigest(), 16))
+    value = 0
+    for block in range(WIDTH // 128):
+        bias = BIASES[block % len(BIASES)]
+        bits = 0
+        for position in range(128):
+            if generator.random() < bias:
+                bits |= 1 << position
+        value |= bits << (128 * block)
+    return value
+
+
+BIASES = (0.5, 0.97, 0.03, 0.5, 0.9, 0.1, 0.99, 0.01)
 
 
 def evaluate(function, values):
@@ -182,6 +195,7 @@ class Design:
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
         self.cache = {}
+        self.shapes = {}
 
     def is_leaf(self, name):
         cell = self.liberty[self.instances[name][0]]
@@ -250,6 +264,36 @@ class Design:
             stack.pop()
         return self.cache[net]
 
+    def structure(self, net):
+        """Structure of a net's cone, with buffers and drive strengths left out."""
+        if net in self.shapes:
+            return self.shapes[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.shapes:
+                stack.pop()
+                continue
+            kind = self.source(current)
+            if kind[0] != "gate":
+                self.shapes[current] = kind
+                stack.pop()
+                continue
+            master, pins = self.instances[kind[1]]
+            inputs = sorted((pin, bit) for pin, bit in pins.items()
+                            if pin_direction(self.liberty, master, pin) != "output")
+            waiting = [bit for _, bit in inputs if bit not in self.shapes]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = re.sub(r"_\d+$", "", master)
+            if function == "sg13g2_buf":
+                self.shapes[current] = self.shapes[inputs[0][1]]
+            else:
+                self.shapes[current] = hash((function, kind[2], tuple((pin, self.shapes[bit]) for pin, bit in inputs)))
+            stack.pop()
+        return self.shapes[net]
+
     def cone(self, net):
         """Gates of a net's cone, and its leaf nets."""
         gates = set()
@@ -304,11 +348,14 @@ def main():
     if not differing:
         raise SystemExit("eco_cones: no compare point differs, so there is nothing to change")
 
-    # Nets of the start by their values; a net that the change needs and the
+    # Nets of the start by their cones; a net that the change needs and the
     # start already has is read where it is
+    # Equal values on random patterns do not prove two nets equal (a counter's
+    # next bit matches the bit itself on nearly every pattern), so a net is
+    # only read where its cone has the same structure, leaves by name.
     existing = {}
     for net in sorted(set(release.driver) | set(release.loads)):
-        existing.setdefault(release.signature(net), []).append(net)
+        existing.setdefault(release.structure(net), []).append(net)
 
     def preference(net):
         kind = release.source(net)
@@ -328,7 +375,7 @@ def main():
                     if not release.instances[name][0].startswith("sg13g2_antenna")]) + added_loads.get(net, 0)
 
     def found(net, readers):
-        candidates = existing.get(changed.signature(net))
+        candidates = existing.get(changed.structure(net))
         if not candidates:
             return None
         free = [candidate for candidate in candidates if load_count(candidate) + readers <= arguments.max_fanout]
@@ -337,13 +384,23 @@ def main():
         elif changed.source(net)[0] == "gate":
             return None
         else:
+            # a register or port at its limit: a new buffer takes the change's readers
             choice = min(candidates, key=lambda candidate: (load_count(candidate), preference(candidate)))
-            print("eco_cones: %s is read past the fanout limit at %s" % (net, choice))
+            if load_count(choice) + 1 > arguments.max_fanout:
+                print("eco_cones: %s is read past the fanout limit at %s" % (net, choice))
+            else:
+                buffer = "%sfanout_%d" % (arguments.prefix, len(buffers))
+                buffers[buffer] = ("sg13g2_buf_2", {"A": "start:" + choice, "X": buffer})
+                drives["start:" + choice] = ("net", choice)
+                drives[buffer] = ("new", buffer)
+                added_loads[choice] = added_loads.get(choice, 0) + 1
+                return ("buffer", buffer)
         added_loads[choice] = added_loads.get(choice, 0) + readers
         return choice
 
     # New gates: the changed cones up to the nets that the start has
     new_gates = {}
+    buffers = {}
     reused = set()
     drives = {}
     # readers of each net within the change
@@ -363,6 +420,9 @@ def main():
             if net in drives:
                 continue
             match = found(net, within.get(net, 1))
+            if isinstance(match, tuple):
+                drives[net] = ("new", match[1])
+                continue
             if match is not None:
                 drives[net] = ("net", match)
                 reused.add(match)
@@ -381,6 +441,9 @@ def main():
         out.write("# Generated by flow/eco_cones.py from %s and %s; do not edit\n"
                   % (arguments.release, arguments.changed))
         out.write("set eco_cells {\n")
+        for gate, (master, pins) in sorted(buffers.items()):
+            connections = ["{%s %s %s}" % (pin, drives[net][0], tcl_word(drives[net][1])) for pin, net in sorted(pins.items())]
+            out.write("  {%s %s {%s}}\n" % (tcl_word(gate), master, " ".join(connections)))
         for gate in sorted(new_gates):
             master, pins = new_gates[gate]
             connections = []
@@ -440,22 +503,22 @@ def main():
 
     # Targets: new and removed cells, and the nets that get new wires (the new
     # nets, the nets of the start that gain or lose loads, and the dead nets)
-    new_nets = [net for net, (kind, _) in drives.items() if kind == "new"]
+    new_nets = sorted(set(name for kind, name in drives.values() if kind == "new"))
     report = {
         "changed_points": differing,
-        "cells_added": len(new_gates),
+        "cells_added": len(new_gates) + len(buffers),
         "nets_new": len(new_nets),
         "nets_reused": len(reused),
         "cells_removed": len(removed),
         "nets_dead": len(dead_nets),
         "nets_rerouted": len(new_nets) + len(reused | old_inputs | dead_nets),
-        "cells_by_master": count_masters(new_gates),
+        "cells_by_master": count_masters(dict(new_gates, **buffers)),
     }
     with open(arguments.report, "w") as out:
         json.dump(report, out, indent=1, sort_keys=True)
         out.write("\n")
     print("eco_cones: %d changed points, %d new cells, %d cells of the start removed, %d new nets, "
-          "%d nets of the start read, %d dead" % (len(differing), len(new_gates), len(removed), len(new_nets),
+          "%d nets of the start read, %d dead" % (len(differing), len(new_gates) + len(buffers), len(removed), len(new_nets),
                                                  len(reused), len(dead_nets)))
     for point in differing:
         print("  " + point)
