@@ -347,12 +347,66 @@ changes no logic function, and the
 equivalence check proves the finished netlists against the RTL. Where all is
 met it copies the database unchanged, as in runs r10 and r12.
 
-No change has been made to the design after release. A later change to the
-frozen design would go through the same stage: its edits written as a script
-on the routed database, run by the stage, with a sign-off configuration of
-its own that names the released database as the start of a ``[frozen]``
-table, so that the sign-off shows that nothing else moved. The repository
-has no such script or configuration yet.
+Functional ECO
+--------------
+
+Release 1.1 changes the top after release, as the specification asks for a
+change to a frozen design (specification, section Sign-off and releases). The
+change is a patch, ``eco/status_depth.patch``, to the model, the cases, the
+testbench and the RTL. ``make eco`` applies it to a copy of the sources in
+``build/eco/src`` and leaves release 1.0's sources, layout scripts and
+databases as they are, so that ``make`` still rebuilds release 1.0 exactly.
+The slices are not touched, and the ECO'd top uses release 1.0's slice views.
+
+The stage runs in these steps:
+
+#. Synthesis of the patched RTL with the release's script and constraints.
+#. ``flow/eco_cones.py`` reads the netlist of release 1.0's finished top and
+   the new synthesis netlist. It simulates both on the same random values of
+   every register, macro output and input port (1,024 patterns) and lists the
+   compare points (register, latch and macro inputs, output ports) whose
+   values differ. For those it takes the new netlist's fan-in cones and
+   reads, in place of a new gate, a net of the start whose cone has the same
+   structure (registers, macros and ports by name, buffers and drive
+   strengths left out) and that still has room under the fanout limit of 8.
+   Equal values alone are not enough: in a trial the carry of a counter is
+   almost never 1 on random values, so a counter's next bit looked equal to
+   the bit itself, and four ``STATUS`` bits came out wrong. A register to be
+   read that is at its fanout limit gets a new buffer. The script writes the
+   cells and connections for the router and the ECO's costs (cells added and
+   removed, nets rerouted), which stand as goals in the ECO's sign-off
+   configuration.
+#. ``flow/scripts/eco_change.tcl`` edits release 1.0's finished database. It
+   adds the new cells, connects the changed registers to them, and removes
+   the cells that nothing reads any more. The start's cells are locked while
+   the new cells take the nearest free sites, so that none of them moves. Fill
+   cells that stand where a new cell goes are removed, the rest keep their
+   names and places, and the gaps get fill of their own (``ECO_FILL_``). Only
+   the nets that gained or lost pins lose their wires. The router routes them
+   again, globally and then in detail, and antennas are repaired to the route
+   stage's margin of 15%.
+#. The timing stage of every level (section ECO stage) on extracted wires.
+#. Finishing and the GDS merge in a flow folder of its own
+   (``build/eco/orfs``), into ``build/eco/final``.
+
+``signoff/cid_top_eco.toml`` (run name ``cid_top-eco``) includes the top's
+locked limits, points at the patched sources, bench and synthesis and at the
+ECO'd layout, and has a ``[frozen]`` table whose start is release 1.0's
+finished top. It keeps ports, pins, pin order, outline, the placement of the
+start's cells and the clock tree. Three kinds are not kept, each for a
+reason: the netlist and the logic, because the change is functional, and the
+base layers, because new cells stand on sites that held fill. The cells of
+the old cones that were removed are listed under ``except``
+(``u_core_regs._*``). No register is added, so the clock tree is kept and no
+scan chain changes.
+
+Release 1.0 holds no spare cells, so a metal-only change is not possible on
+it: every ECO places new cells and changes the base layers. A later change
+goes through the same stage: a new patch in ``eco/`` against release 1.1's
+sources, a start that is the last released database, and its own
+configuration with its costs as goals. A change that adds registers also
+needs their scan stitching, which the stage does not do yet, and the
+``clock_tree`` kind then becomes an exception.
 
 Not covered
 -----------

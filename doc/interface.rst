@@ -238,8 +238,8 @@ which the replay then sends.
      - RO, core
      - --
      - [0] settings replayed and acknowledged, [1] report queue empty,
-       [2] report queue full, [11:4] reports queued (saturates at 255; a full
-       queue of 256 shows 255 with bit 2 set)
+       [2] report queue full, [12:4] reports queued, 0 to 256 (release 1.1;
+       see the note below the table)
    * - 0x010
      - ``THRESHOLD``
      - RW
@@ -297,6 +297,15 @@ which the replay then sends.
 
 Counters are 32 bits, count in ``clk``, wrap, and are cleared by ``rst_n``.
 A read returns the value at the moment the request reached ``clk``.
+
+Release 1.0 showed the queue depth in ``STATUS`` [11:4] and saturated it at
+255, so a full queue of 256 reports read 255 with bit 2 set. Firmware that
+drains the queue by the count it reads then left one report behind. Release
+1.1 widens the field to [12:4] and gives the whole count, 0 to 256, so that
+the count read is always the number of reports that can be taken. Bit 2 still
+means full (256 queued), and bits [31:13] and 3 read 0. Software that masks
+[11:4] reads the same as before for 0 to 255 queued, and 0 with bit 2 set for
+a full queue.
 
 Where requests meet
 -------------------

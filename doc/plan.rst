@@ -181,6 +181,30 @@ equal to the RTL (run r06). The flow also now gives Q-only flops the Q-only
 scan twin, which took the finished slice from 64.5% to 61.4% utilization in a
 trial build of that change (commit ``3f4f407``).
 
+Sign-off and releases
+---------------------
+
+The design is signed off when one ``make signoff`` from a clean checkout
+rebuilds every level to GDS, ECOs included, gives SIGNOFF PASS at every level,
+and passes every one of the project's own checks. A target of the
+specification that is still missed after three tries keeps the design open,
+with its row in ``signoff/pending``. Aims of the layout's closure that no
+target states (no global-route overflow at the top, for example) are kept as
+open items of the floorplan page instead.
+
+Release 1.0 is the frozen design. A later change goes in as a functional ECO
+on release 1.0's routed database, with a patch to a copy of the sources and a
+sign-off configuration of its own (integration notes, section ECO). Release
+1.0's sources and layout scripts stay as they are, so that ``make`` still
+rebuilds its databases exactly.
+
+Release 1.1 is the first such change. ``STATUS`` showed the report-queue depth
+in [11:4] saturated at 255, so a full queue of 256 read 255 and firmware that
+drained the queue by that count left one report behind. The field is now
+[12:4] with the whole count, 0 to 256 (interface page, section APB). The
+model, the cases and the testbench changed first, then the RTL, and the new
+queue-depth run fails on release 1.0's RTL and passes on the change.
+
 Size
 ----
 

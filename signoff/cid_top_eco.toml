@@ -18,15 +18,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core_regs._*"]
 reason = "release 1.1 gives STATUS [12:4] the whole queue depth; the old cones of read_data[12:4] in u_core_regs are removed"
 
-# The ECO's own targets, from the changed cones before the run: 68 new cells
-# (36 a22oi, 10 inv, 9 nand3, 1 nand2b and 12 buffers, copied where a net of
-# the start is already at the fanout limit), the 62 cells of the old cones, no
-# cell of the start moved or resized, and 208 nets of the change (68 new, 78
-# that gain or lose readers and 62 that go away), with as many again for
-# neighbours that the detailed router moves.
+# The ECO's own targets, from the changed cones before the run: 95 new cells
+# (the new cones of read_data[12:4] where no net of the start has the same
+# structure, and two buffers where a read_index register is at the fanout
+# limit), the 62 cells of the old cones, no cell of the start moved or
+# resized, and 223 nets of the change (95 new, 66 of the start that gain or
+# lose readers and 62 that go away), with as many again for neighbours that
+# the detailed router moves.
 [[goal]]
 figure = "cells_added"
-max = 68
+max = 95
 
 [[goal]]
 figure = "cells_removed"
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 416
+max = 446
 
 [[mode]]
 name = "func"

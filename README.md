@@ -18,7 +18,7 @@ top of 5% OCV.
 Release 1.0 is commit `d022c50`, built from a clean checkout in run r12, and
 it is signed off. The design counts as signed off when one clean
 `make signoff` gives **SIGNOFF PASS** at every level and every one of the
-project's own checks passes (statement of work, Verification and sign-off).
+project's own checks passes (specification, section Sign-off and releases).
 In r12 the sign-off command passed 30 checks at the slice and 31 at the top,
 and 31 and 32 in the release run (`--release`), and all twelve own checks
 passed. The hand-off views are built from the same layouts and pass their
