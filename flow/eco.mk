@@ -109,7 +109,7 @@ $(ECO_FINAL)/cid_top.v: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/write_netlist
 ECO_BENCH_DIR = $(ECO)/bench
 ECO_BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))" 2>/dev/null)
 ECO_BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['bench']['files']))" 2>/dev/null)
-ECO_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0][6:] + ''.join(',' + w for w in p.split()[1:]) for p in json.load(open('$(ECO_SOURCE)/design.json'))['bench']['plusargs']))" 2>/dev/null)
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0][6:] + ''.join(',' + w for w in p.split()[1:]) for p in json.load(open('$(ECO_SOURCE)/design.json'))['bench']['plusargs']))" 2>/dev/null) queue_full
 
 eco_verilate = cd $(ECO_SOURCE) && $(VERILATE) --top-module cid_tb -I$(1) $(SIM_MODELS) \
     $(addprefix $(1)/,$(notdir $(ECO_BENCH_RTL))) $(ECO_BENCH_TB) -Mdir $(abspath $(2)) > $(abspath $(2))/build.log 2>&1

@@ -390,11 +390,12 @@ def main():
                 print("eco_cones: %s is read past the fanout limit at %s" % (net, choice))
             else:
                 buffer = "%sfanout_%d" % (arguments.prefix, len(buffers))
-                buffers[buffer] = ("sg13g2_buf_2", {"A": "start:" + choice, "X": buffer})
+                output = buffer + "_x"
+                buffers[buffer] = ("sg13g2_buf_2", {"A": "start:" + choice, "X": output})
                 drives["start:" + choice] = ("net", choice)
-                drives[buffer] = ("new", buffer)
+                drives[output] = ("new", output)
                 added_loads[choice] = added_loads.get(choice, 0) + 1
-                return ("buffer", buffer)
+                return ("buffer", output)
         added_loads[choice] = added_loads.get(choice, 0) + readers
         return choice
 
