@@ -21,8 +21,10 @@ test: ci
 
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
-# scan targets, and equivalence of the last netlist.
-CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check
+# scan targets, and equivalence of the last netlist; then release 1.1's ECO of the
+# top, its bench (and the new run's failure on release 1.0's RTL) and its proof.
+CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check \
+    eco eco-test equiv-eco
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
