@@ -151,11 +151,15 @@ access, or on a later revision that brings the BIST ports out.
 Hand-off views
 --------------
 
-``make views`` writes every view of both levels from the finished layouts of
-one build, into ``build/views/cid_slice/`` and ``build/views/cid_top/``. The
-slice's views are the ones that the top was built with, so the two levels
-always agree. Nothing under ``build/`` is committed, and ``make final views``
-rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
+``make views`` writes the views of release 1.1 from the finished layouts of
+one build: the slice of release 1.0 into ``build/views/cid_slice/``, and the
+top after its functional ECO (section Functional ECO) into
+``build/views/cid_top/``. The slice's views are the ones that the top was
+built with, so the two levels always agree. The ECO changes the top's logic
+inside only, and its pins and outline are those of release 1.0, which the
+sign-off's ``frozen`` check holds. Nothing under ``build/`` is committed,
+and ``make final eco views`` rebuilds everything from a checkout (pass
+``BUILD=`` for another folder).
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +186,11 @@ rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
      - the constraints by mode and the grade script, as in ``constraints/``
 
 ``build/views/manifest.txt`` has one line for each file: its path, level,
-view, corner or mode, SHA-256 and the commit that it was built from
+view, corner or mode, SHA-256, the release that it belongs to (1.0 for the
+slice, 1.1 for the top) and the commit that it was built from
 (``git rev-parse HEAD``, with ``-dirty`` when ``git status`` shows changes
-other than the sign-off record ``runs/signoff.csv``).
+other than the sign-off record ``runs/signoff.csv``). Release 1.0 is commit
+``d022c50``, and every later commit rebuilds its layouts unchanged.
 
 The port budgets in the SDC files use ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which the chip's timing set-up must source as well.
