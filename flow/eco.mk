@@ -20,7 +20,7 @@ ECO_MACRO_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
 
 .PHONY: eco eco-sources eco-bench eco-bench-release eco-test eco-checks eco-layout-check
 
-eco: $(ECO_FINAL)/cid_top.def $(ECO_FINAL)/cid_top.png $(ECO_FINAL)/cid_top.v
+eco: $(ECO_FINAL)/cid_top.def $(ECO_FINAL)/cid_top.png $(ECO_FINAL)/cid_top_change.png $(ECO_FINAL)/cid_top.v
 
 # Changed sources
 # The copy is refreshed by content, so that an unchanged file keeps its date
@@ -99,6 +99,11 @@ $(ECO_FINAL)/cid_top.gds: $(ECO_FINAL)/cid_top.def
 
 $(ECO_FINAL)/cid_top.png: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_cid_top)" DEF=$< PNG=$@ \
+	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
+
+# The ECO's new cells, with 20 um around them
+$(ECO_FINAL)/cid_top_change.png: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_cid_top)" DEF=$< PNG=$@ ZOOM_PREFIX=eco1_ \
 	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
 
 $(ECO_FINAL)/cid_top.v: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/write_netlist.tcl
