@@ -181,6 +181,34 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - not judged
      - --
 
+   * - r14
+     - slice
+     - release 1.0 rebuilt, signed off
+     - +0.559
+     - 0
+     - +0.051
+     - --
+     - 0
+     - 561,595
+   * - r14
+     - top
+     - release 1.0 rebuilt, signed off
+     - +0.507
+     - 0
+     - +0.085
+     - 18 edges, 19 tracks
+     - 0
+     - 493,553
+   * - r14
+     - top, ECO
+     - release 1.1, signed off
+     - +0.507
+     - 0
+     - +0.085
+     - 0 edges (the edits' global route)
+     - 0
+     - 493,816
+
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
 standard-cell area of the finished level.
@@ -190,8 +218,10 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r04_clock_trunks.rst``, ``r05_repeatable_builds.rst``, ``r06_mutants.rst``,
 ``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
 ``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst``,
-``r12_release.rst`` and ``r13_two_accumulators.rst`` (with its patch in
-``patches/``). ``signoff.csv`` holds the figures that the sign-off
-command recorded, last in r12 (commit ``d022c50``), the same as in r10. Run
+``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
+``patches/``) and ``r14_release_1_1.rst``. ``signoff.csv`` holds the figures
+that the sign-off command recorded, last in r14 (commit ``a99b3bc``), where
+the slice's and release 1.0 top's rows are those of r12 and r10 and the rows
+of ``cid_top-eco`` are new. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -30,3 +30,19 @@ cid_top,setup_slack_ns,0.507168
 cid_top,synth_cells,23593
 cid_top,timed_endpoints,24296
 cid_top,wire_length_um,1.84767e+06
+cid_top-eco,bench_burst_cycles,1578.1
+cid_top-eco,bench_burst_passes,12
+cid_top-eco,burst_interval_ratio,0.978485
+cid_top-eco,cell_area_um2,493816
+cid_top-eco,core_area_um2,7.09529e+06
+cid_top-eco,die_area_um2,7.16383e+06
+cid_top-eco,excepted_endpoints,584
+cid_top-eco,exceptions,15
+cid_top-eco,hold_slack_ns,0.085237
+cid_top-eco,max_delays_ns,33
+cid_top-eco,period_ns,8
+cid_top-eco,power_mw,176.316
+cid_top-eco,setup_slack_ns,0.507169
+cid_top-eco,synth_cells,23486
+cid_top-eco,timed_endpoints,24296
+cid_top-eco,wire_length_um,1.8532e+06

@@ -11,7 +11,7 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
 top of 5% OCV.
 
-![Routed top level, run r12](doc/figures/cid_top_final.png)
+![Routed top level of release 1.1, run r14](doc/figures/cid_top_final.png)
 
 ## Releases
 
@@ -24,14 +24,28 @@ and 31 and 32 in the release run (`--release`), and all twelve own checks
 passed. The hand-off views are built from the same layouts and pass their
 check at every level and corner.
 
+Release 1.1 is commit `a99b3bc`, built from a clean checkout in run r14, and
+it is signed off. It changes one field: `STATUS` [12:4] gives the number of
+reports queued, 0 to 256, where release 1.0 saturated [11:4] at 255 (interface
+page, section APB). The change is a functional ECO on release 1.0's routed
+top (integration notes, section Functional ECO): 95 cells added and 62
+removed, no cell of the start moved or resized, and the slices untouched. In
+r14 one `make signoff` rebuilt release 1.0 with finished DEFs equal byte for
+byte to r12's, gave **SIGNOFF PASS** at `cid_slice` (30 checks), `cid_top`
+(31) and the ECO'd top `cid_top-eco` (32, its `frozen` check included), and
+passed every own check on both tops. The new testbench run `queue_depth`
+fails on release 1.0's RTL and passes on release 1.1. The hand-off views are
+release 1.1's: the slice of release 1.0 and the ECO'd top.
+
 The top's global route still ends over its adjusted capacity (section
 Status). Zero overflow was an aim of the layout's closure, not a target of
 the specification, and the detailed route of r12 ends with no violation.
 
 ## Targets and results
 
-Figures are from run r12, the release run of commit `d022c50`, unless a row
-names another run.
+Figures are from run r14 of commit `a99b3bc`, release 1.1, unless a row
+names another run. The top's figures hold for both releases unless a row
+says otherwise.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -41,28 +55,30 @@ names another run.
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% of 9,984 bursts within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
 | Slice size | about 27,000 cells, 4 SRAMs | 27,501 cells synthesized |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,593 cells synthesized |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,593 cells synthesized (release 1.0); the ECO added 95 and removed 62 |
 | Slice utilization | 62% | 61.6% of the finished slice |
 | Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
 | Channels between slices | at most 40 um | 39.84 um |
 | Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.284 ns (slow, `make clock-slew`) |
 | Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,725 trunk wires (slice), 2,085 (top) (`make clock-trunks`) |
-| Static IR drop, from the feed points | 1.5% a level | 0.045% (slice), 0.247% (top) |
-| Current density in the supply grid | technology LEF's average limits | worst 35.7% (slice) and 62.7% (top) of the limit, at via stacks (`make current-density`) |
-| Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical |
+| Static IR drop, from the feed points | 1.5% a level | 0.045% (slice), 0.247% (top, both releases) |
+| Current density in the supply grid | technology LEF's average limits | worst 35.7% (slice) and 62.7% (top, both releases) of the limit, at via stacks (`make current-density`) |
+| Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical (both tops) |
 | Scan | 4 chains a slice, 4 at the top | 4 chains a slice and 4 at the top; all 20 shift (`make scan-sim`) |
 | Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
-| DRC, LVS, antennas | clean | clean at both levels |
-| Top global route | no overflow (closure aim, not a target of the specification) | 18 gcell edges, 19 tracks over the adjusted capacity; 0 violations after detailed routing (open routability item) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels, also with `--release`; all twelve own checks pass |
+| DRC, LVS, antennas | clean | clean at both levels and on the ECO'd top |
+| Top global route | no overflow (closure aim, not a target of the specification) | release 1.0: 18 gcell edges, 19 tracks over the adjusted capacity, 0 violations after detailed routing (open routability item); the ECO's global route: 0 edges over, 0 violations |
+| ECO of release 1.1 | start's cells kept, costs as derived from the cones | 95 cells added (goal 95), 62 removed (62), 0 moved, 0 resized, 298 nets rerouted (446); `frozen` passes |
+| `STATUS` queue depth | 0 to 256 in [12:4] | `queue_depth` passes on release 1.1 and fails on release 1.0 (reads 255 for 256) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `cid_slice`, `cid_top` and `cid_top-eco`; every own check passes on both tops (r14) |
 
 ## Status
 
 Closed: the specification and its design review, the bit-exact model,
 the RTL (frozen at r02, with two changes after freeze, each with its reason
-in the plan), the self-checking testbench with twelve runs, constraints by
+in the plan), the self-checking testbench with twelve runs (thirteen in release 1.1), constraints by
 mode and level with the long-life grade, and both levels through synthesis,
 scan, placement, clock tree, routing, the ECO stage and GDS from one clean
 build. The clock trunks keep to the rule at both levels (r04), the builds
@@ -71,8 +87,9 @@ demodulator locks over the whole carrier-phase circle (r07), the static drop
 is taken from the real feed points and the antennas across the macro edges
 are clean (r08), the hand-off views build from the Makefile (r09), every
 input pin drives a buffer of its own, so that the views pass their check at
-every level and corner (r10), and release 1.0 is signed off from one clean
-run (r12).
+every level and corner (r10), release 1.0 is signed off from one clean
+run (r12), and release 1.1 changes the `STATUS` queue depth by a functional
+ECO of the top and is signed off from one clean run (r14).
 
 Open: the top's global route, a routability item (floorplan page, section
 Open items). In r12 it ends 18 gcell edges (19 tracks) over the adjusted
@@ -107,20 +124,30 @@ layouts to the floorplan and scan targets and the committed feed points to
 the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
 chain, and checks placed and finished slack and the router's violations
-against `signoff/pending`. It ends with a line of passed and failed steps.
+against `signoff/pending`. Then it builds release 1.1's ECO of the top, runs
+its testbench (and its new run on release 1.0's RTL, where it must fail) and
+proves the ECO'd netlist equal to the changed RTL. It ends with a line of
+passed and failed steps.
 
-`make signoff` builds both levels to GDS with the ECO stage, runs the sign-off
-command at the slice and then at the top, and then every check of the
-project's own: scan shift, clock-pin slew, clock trunks, flat timing, the
-four-state reset run, the floorplan and scan check on the finished layouts,
-the feed points, the hand-off views against their layouts and on a damaged
-view, the current density in the supply grids (and the same check on
-doubled currents, which must fail), and the demodulator's lock rate.
-`SIGNOFF_FLAGS` passes `--record` or `--release` to the command (not both in
+`make signoff` builds both levels of release 1.0 to GDS with the ECO stage,
+then release 1.1's ECO of the top (`make eco`), runs the sign-off command at
+the slice and then at `cid_top` and `cid_top-eco` (`signoff/cid_top_eco.toml`)
+side by side, and then every check of the project's own: scan shift,
+clock-pin slew, clock trunks, flat timing, the four-state reset run, the
+floorplan and scan check on the finished layouts, the feed points, the
+hand-off views against their layouts and on a damaged view, the current
+density in the supply grids (and the same check on doubled currents, which
+must fail), the equivalence of every finished netlist to its RTL, and the
+demodulator's lock rate; and on the ECO'd top again scan shift, clock-pin
+slew, clock trunks, flat timing, the four-state run on the patched sources,
+the feed points, the current density, the floorplan check, the ECO's bench
+with its failure on release 1.0's RTL, and its equivalence (`make
+eco-checks`). `SIGNOFF_FLAGS` passes `--record` or `--release` to the command (not both in
 one run). Other targets: `make bench` (every testbench run), `make unit` (the
 unit benches), `make xcheck` (the four-state run), `make acquisition` (the
 lock rate), `make synth`, `make place`, `make final` (both levels to GDS),
-`make views` (the hand-off views and their manifest), `make feed-points`,
+`make views` (the hand-off views of release 1.1 and their manifest), `make eco`
+(release 1.1's ECO of the top), `make eco-bench`, `make feed-points`,
 `make clock-trunks` and `make current-density` (after a sign-off run).
 Results go to `build/`.
 
