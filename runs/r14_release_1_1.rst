@@ -13,6 +13,10 @@ minutes and ended::
     SIGNOFF PASS cid_top-eco: 32 passed; not applicable: rebuilt, record
     signoff: every level and own check passed
 
+After it, ``signoff run signoff/cid_top_eco.toml --release -j 6`` in its own
+folder ended ``SIGNOFF PASS cid_top-eco: 33 passed; not applicable:
+rebuilt``, its ``record`` check 18 of 18 against the figures just recorded.
+
 .. image:: figures/r14_cid_top_eco.png
 
 The change

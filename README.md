@@ -32,8 +32,9 @@ top (integration notes, section Functional ECO): 95 cells added and 62
 removed, no cell of the start moved or resized, and the slices untouched. In
 r14 one `make signoff` rebuilt release 1.0 with finished DEFs equal byte for
 byte to r12's, gave **SIGNOFF PASS** at `cid_slice` (30 checks), `cid_top`
-(31) and the ECO'd top `cid_top-eco` (32, its `frozen` check included), and
-passed every own check on both tops. The new testbench run `queue_depth`
+(31) and the ECO'd top `cid_top-eco` (32, its `frozen` check included; 33
+in its release run with `--release`), and passed every own check on both
+tops. The new testbench run `queue_depth`
 fails on release 1.0's RTL and passes on release 1.1. The hand-off views are
 release 1.1's: the slice of release 1.0 and the ECO'd top.
 
