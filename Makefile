@@ -10,7 +10,11 @@ include flow/layout.mk
 include flow/views.mk
 include tests/tests.mk
 include flow/checks.mk
+# A functional ECO of the finished top stands outside the main line: it is
+# included only when a change is given (ECO_PATCH, see the integration notes)
+ifneq ($(ECO_PATCH),)
 include flow/eco.mk
+endif
 
 .PHONY: all test ci function early equiv-ci signoff pending-check acquisition
 
@@ -21,10 +25,8 @@ test: ci
 
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
-# scan targets, and equivalence of the last netlist; then release 1.1's ECO of the
-# top, its bench (and the new run's failure on release 1.0's RTL) and its proof.
-CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check \
-    eco eco-test equiv-eco
+# scan targets, and equivalence of the last netlist.
+CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -42,27 +44,22 @@ early: place
 
 equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 
-# Whole sign-off: every level built to GDS with its ECO stage, and release
-# 1.1's ECO of the top; the command at each level (the slice first, since the
-# tops' levels checks read its verdict, then both tops side by side), then the
-# project's own checks on release 1.0 and on the ECO'd top. Each part runs
-# even when one before it fails. SIGNOFF_FLAGS takes --record, or --release
+# Whole sign-off: every level built to GDS with its ECO stage; the command at
+# each level (the slice first, since the top's levels check reads its
+# verdict), then the project's own checks. Each part runs even when one
+# before it fails. SIGNOFF_FLAGS takes --record, or --release
 # --record for a release.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
     views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
-signoff: final eco
+signoff: final
 	@failed=0; \
-	$(call signoff_level,cid_slice); tail -3 $(BUILD)/cid_slice.signoff.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/cid_slice.signoff.log || failed=1; \
-	$(call signoff_level,cid_top) & $(call signoff_level,cid_top_eco) & wait; \
-	for config in cid_top cid_top_eco; do \
-	    tail -3 $(BUILD)/$$config.signoff.log; \
+	for config in $(LEVELS); do \
+	    $(call signoff_level,$$config); tail -3 $(BUILD)/$$config.signoff.log; \
 	    grep -q '^SIGNOFF PASS' $(BUILD)/$$config.signoff.log || failed=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || failed=1; \
-	$(MAKE) -k eco-checks || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; \
 	else echo "signoff: FAILED, see above"; fi; \
 	test $$failed -eq 0

@@ -80,7 +80,7 @@
       "+test=overlap",
       "+test=phases",
       "+test=malformed",
-      "+test=queue_full",
+      "+test=queue_depth",
       "+test=settings",
       "+test=core_reset",
       "+test=apb_reset",

@@ -1,12 +1,16 @@
-# Release 1.1: a functional ECO of the top on release 1.0's finished database
-# The patch changes a copy of the sources; release 1.0's sources, its layout
-# scripts and its databases stay as they are, and the slices are not touched.
+# A functional ECO of the top on the finished database of this tree's release
+# The patch (ECO_PATCH, for patch -p1) changes a copy of the sources; the
+# release's sources, its layout scripts and its databases stay as they are,
+# and the slices are not touched. Release 1.1 was made so (commit a99b3bc).
+# ECO_NEW_RUN names the bench run that the change adds, which must fail on
+# the release's RTL; ECO_BENCH_EXTRA adds runs that the design file leaves out.
 
 ECO = $(BUILD)/eco
-ECO_PATCH = eco/status_depth.patch
+ECO_NEW_RUN ?=
+ECO_BENCH_EXTRA ?=
 ECO_SOURCE = $(ECO)/src
 ECO_TREE = rtl tb model tests design.json
-ECO_NAME = cid_top-eco
+ECO_NAME ?= cid_top-eco
 ECO_RESULTS = $(abspath $(ECO))/orfs/results/ihp-sg13g2/cid_top/base
 ECO_OBJECTS = $(abspath $(ECO))/orfs/objects/ihp-sg13g2/cid_top/base
 ECO_FLOW = $(FLOW_MAKE) --no-print-directory \
@@ -52,7 +56,7 @@ $(ECO)/synth/cid_top.v: $(ECO)/src.stamp constraints/cid_top_func.sdc $(GRADE) t
 	cp constraints/cid_top_shift.sdc $(@D)/cid_top_shift.sdc
 	cp $(GRADE) $(@D)/
 
-# The start: netlist of release 1.0's finished top
+# The start: netlist of the release's finished top
 $(ECO)/start.v: $(BUILD)/cid_top/final/cid_top.def $(LAYOUT_SCRIPTS)/write_netlist.tcl
 	mkdir -p $(@D)
 	ODB=$(BUILD)/cid_top/final/cid_top.odb OUT=$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $@.log 2>&1
@@ -82,7 +86,7 @@ $(ECO)/eco.odb: $(ECO)/change.odb $(LAYOUT_SCRIPTS)/eco.tcl $(LAYOUT_SCRIPTS)/vi
 	  || { tail -20 $(ECO)/eco.log; exit 1; }
 	grep FLW-010 $(ECO)/eco.log
 
-# Finishing in a flow folder of its own, with release 1.0's constraints
+# Finishing in a flow folder of its own, with the release's constraints
 $(ECO_FINAL)/cid_top.def: $(ECO)/eco.odb
 	rm -rf $(abspath $(ECO))/orfs
 	mkdir -p $(ECO_RESULTS)
@@ -109,12 +113,12 @@ $(ECO_FINAL)/cid_top_change.png: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/pict
 $(ECO_FINAL)/cid_top.v: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/write_netlist.tcl
 	ODB=$(ECO_FINAL)/cid_top.odb OUT=$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $@.log 2>&1
 
-# Testbench of release 1.1 on the changed sources, and its queue-depth run on
-# release 1.0's RTL, where it must fail
+# Testbench on the changed sources, and the change's new run on the
+# release's RTL, where it must fail
 ECO_BENCH_DIR = $(ECO)/bench
 ECO_BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))" 2>/dev/null)
 ECO_BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['bench']['files']))" 2>/dev/null)
-ECO_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0][6:] + ''.join(',' + w for w in p.split()[1:]) for p in json.load(open('$(ECO_SOURCE)/design.json'))['bench']['plusargs']))" 2>/dev/null) queue_full
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0][6:] + ''.join(',' + w for w in p.split()[1:]) for p in json.load(open('$(ECO_SOURCE)/design.json'))['bench']['plusargs']))" 2>/dev/null) $(ECO_BENCH_EXTRA)
 
 eco_verilate = cd $(ECO_SOURCE) && $(VERILATE) --top-module cid_tb -I$(1) $(SIM_MODELS) \
     $(addprefix $(1)/,$(notdir $(ECO_BENCH_RTL))) $(ECO_BENCH_TB) -Mdir $(abspath $(2)) > $(abspath $(2))/build.log 2>&1
@@ -135,12 +139,13 @@ eco-bench: $(ECO)/src.stamp
 	echo "eco bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 eco-bench-release: $(ECO)/src.stamp
+	test -n "$(ECO_NEW_RUN)" || { echo "eco-bench-release: ECO_NEW_RUN is not set"; exit 1; }
 	mkdir -p $(ECO_BENCH_DIR)/release
 	$(call eco_verilate,$(ROOT)/rtl,$(ECO_BENCH_DIR)/release)
-	if ( $(call eco_run,$(ECO_BENCH_DIR)/release,queue_depth,$(ECO_BENCH_DIR)/release/queue_depth.log) ); then \
-	    echo "eco-bench-release: the queue-depth run passed on release 1.0's RTL"; exit 1; fi
-	grep -m5 'BENCH FAIL\|STATUS' $(ECO_BENCH_DIR)/release/queue_depth.log
-	@echo "eco-bench-release: the queue-depth run fails on release 1.0's RTL, as it must"
+	if ( $(call eco_run,$(ECO_BENCH_DIR)/release,$(ECO_NEW_RUN),$(ECO_BENCH_DIR)/release/$(ECO_NEW_RUN).log) ); then \
+	    echo "eco-bench-release: the run $(ECO_NEW_RUN) passed on the release's RTL"; exit 1; fi
+	grep -m5 'BENCH FAIL' $(ECO_BENCH_DIR)/release/$(ECO_NEW_RUN).log
+	@echo "eco-bench-release: the run $(ECO_NEW_RUN) fails on the release's RTL, as it must"
 
 eco-test: eco-bench eco-bench-release
 
@@ -152,7 +157,7 @@ $(ECO_FINAL)/floorplan_check.txt: $(ECO_FINAL)/cid_top.def flow/check_floorplan.
 	grep 'utilization\|CHECK' $@
 eco-layout-check: $(ECO_FINAL)/floorplan_check.txt
 
-# The project's own checks on the ECO'd top, with release 1.0's slice
+# The project's own checks on the ECO'd top, with the release's slice
 ECO_CHECK_VARS = CHECK_LEVELS=cid_top CHECKS=$(BUILD)/checks_eco SIGNOFF_NAME_cid_top=$(ECO_NAME) \
     CHECK_DEF_cid_top=$(ECO_FINAL)/cid_top.def SCAN_NETLIST_cid_top=$(ECO_FINAL)/cid_top.v \
     FEED_DEF=$(ECO_FINAL)/cid_top.def FEED_ODB=$(ECO_FINAL)/cid_top.odb FEED_OUT=$(BUILD)/feed_eco XCHECK_DIR=$(BUILD)/xcheck_eco \

@@ -5,12 +5,11 @@ VIEW_CHECKS = $(BUILD)/views_check
 VIEW_CORNERS = slow typ fast
 VIEW_LEVELS = cid_slice cid_top
 
-# The hand-off is release 1.1: the slice of release 1.0, whose layouts this
-# tree rebuilds unchanged, and the top after its ECO
+# The hand-off is release 1.2: both levels built from the sources by this tree
 VIEW_FINAL_cid_slice = $(BUILD)/cid_slice/final
-VIEW_FINAL_cid_top = $(BUILD)/eco/final
-VIEW_RELEASE_cid_slice = 1.0
-VIEW_RELEASE_cid_top = 1.1
+VIEW_FINAL_cid_top = $(BUILD)/cid_top/final
+VIEW_RELEASE_cid_slice = 1.2
+VIEW_RELEASE_cid_top = 1.2
 RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Libraries of each corner

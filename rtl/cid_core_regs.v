@@ -66,8 +66,7 @@ module cid_core_regs (
     // status word
     wire        queue_empty = queued == 9'd0;
     wire        queue_full = queued[8];
-    wire [7:0]  queued_shown = queue_full ? 8'hFF : queued[7:0];
-    wire [31:0] status = {20'd0, queued_shown, 1'b0, queue_full, queue_empty, settings_ready};
+    wire [31:0] status = {19'd0, queued, 1'b0, queue_full, queue_empty, settings_ready};
 
     // read handshake
     wire request_sync;

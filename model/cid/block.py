@@ -85,6 +85,8 @@ def run(events, lanes=32):
     * ``rpt_ready``: ``value`` 0 or 1. While 0, reports stay in the
       256-entry queue and a report committed to a full queue is dropped.
       At 1 (the default) every queued report leaves.
+    * ``rpt_take``: ``count`` reports leave from the head of the queue
+      while rpt_ready is otherwise held at 0.
 
     Rules that follow the interface page: a burst is the first of its
     integration when its carrier's count is 0 and the dump when the count
@@ -126,12 +128,20 @@ def run(events, lanes=32):
             report_owner.append(burst_index)
         core.queue.clear()
 
+    def take(count):
+        if ready or count > len(core.queue):
+            raise ValueError("cannot take %d of %d queued reports" % (count, len(core.queue)))
+        for word, burst_index in core.queue[:count]:
+            reports.append(word)
+            report_owner.append(burst_index)
+        del core.queue[:count]
+
     def status():
         queued = len(core.queue)
         value = 1
         value |= int(queued == 0) << 1
         value |= int(queued >= top.QUEUE_DEPTH) << 2
-        value |= min(queued, 255) << 4
+        value |= queued << 4
         return value
 
     def dispatch(event):
@@ -273,6 +283,8 @@ def run(events, lanes=32):
             ready = bool(event["value"])
             if ready:
                 flush()
+        elif kind == "rpt_take":
+            take(event["count"])
         else:
             raise ValueError("unknown event kind " + repr(kind))
 

@@ -315,7 +315,7 @@ module cid_top_unit_tb;
             send_bursts(burst_count);
             repeat (40000) @(posedge clk);
             apb_read(12'h008, value, error);
-            if (value[2] !== 1'b1 || value[11:4] !== 8'hFF || irq !== 1'b0) begin
+            if (value[3:1] !== 3'b010 || value[12:4] !== 9'd256 || irq !== 1'b0) begin
                 $error("STATUS %08x with a full queue, irq %b", value, irq);
                 errors++;
             end
