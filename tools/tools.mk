@@ -63,12 +63,14 @@ EQUIV_REFERENCE_FLAGS_cid_top = --blackbox cid_slice --remove-port scan_out
 EQUIV_NETLIST_cid_slice ?= $(BUILD)/cid_slice/final/cid_slice.v
 EQUIV_NETLIST_cid_top ?= $(BUILD)/cid_top/final/cid_top.v
 
-# The ECO'd top against the changed RTL, in $(BUILD)/eco/equiv
+# The ECO'd top against the changed RTL, in $(BUILD)/eco/equiv, when an ECO is given
+ifneq ($(ECO_PATCH),)
 EQUIV_TOP_eco = cid_top
 EQUIV_CLOCKS_eco = $(EQUIV_CLOCKS_cid_top)
 EQUIV_REFERENCE_FLAGS_eco = $(EQUIV_REFERENCE_FLAGS_cid_top)
 EQUIV_NETLIST_eco ?= $(BUILD)/eco/final/cid_top.v
 EQUIV_LEVELS += eco
+endif
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -80,10 +82,12 @@ $(BUILD)/%/equiv/in/ref.v: rtl/%.v $(wildcard rtl/*.v rtl/*.vh)
 	mkdir -p $(@D)
 	$(SYNTH_REFERENCE) --top $* $(EQUIV_REFERENCE_FLAGS_$*) --findings $@.found -o $@ $<
 
+ifneq ($(ECO_PATCH),)
 $(BUILD)/eco/equiv/in/ref.v: REFERENCE_RTL = $(BUILD)/eco/src/rtl
 $(BUILD)/eco/equiv/in/ref.v: $(BUILD)/eco/src.stamp
 	mkdir -p $(@D)
 	$(SYNTH_REFERENCE) --top cid_top $(EQUIV_REFERENCE_FLAGS_eco) --findings $@.found -o $@ $(BUILD)/eco/src/rtl/cid_top.v
+endif
 
 define equiv_netlist
 $(BUILD)/$(1)/equiv/in/netlist.v: $$(EQUIV_NETLIST_$(1))
@@ -119,7 +123,7 @@ $(BUILD)/%/equiv/result.txt: $(BUILD)/%/equiv/job.yaml
 	cp $(@D)/equiv.log $@
 
 # Equivalence of the finished netlists as an own check of the sign-off: a
-# verdict of equal at every level, the ECO'd top included
+# verdict of equal at every level (and at the ECO'd top, when an ECO is given)
 .PHONY: equiv-final equiv-eco
 equiv-eco: $(BUILD)/eco/equiv/result.txt
 	grep -h 'Verdict' $<
