@@ -86,3 +86,49 @@ xcheck:
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/run.log
 	! grep -q '^BENCH FAIL' $(XCHECK_DIR)/run.log
 	@echo "xcheck: four-state run passed with no unknown control output after reset"
+
+# Gate check: every port of the top and of each slice, cycle for cycle, against a build in
+# which every clock gate passes the clock unchanged. The tracers are generated from the
+# elaborated design of each build, so a port added later is traced with no change here.
+GATE_DIR = $(BUILD)/gate_check
+GATE_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),queue_full)
+GATE_MODULES = cid_top cid_slice
+# The lane hold registers have no load enable of their own, their gate is the enable, so
+# that gate keeps the kit's model in the reference and is not checked here.
+GATE_KEEP ?= u_lane.u_hold_gate
+GATE_JOBS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+GATE_DEFINES = $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE))
+GATE_RTL := $(BENCH_RTL)
+GATE_OPEN_RTL = $(patsubst rtl/cid_clock_gate.v,tests/gate_check/open_clock_gate.v,$(GATE_RTL))
+# the simulator's dump of the elaborated design, without building it
+GATE_ELABORATE = $(filter-out --binary,$(VERILATE)) --json-only
+GATE_SCRIPTS = tests/gate_check/gen_tracer.py tests/gate_check/gate_check.py
+
+.PHONY: gate-check
+
+# build: folder, include folder, design files
+define gate_build
+$(GATE_DIR)/$(1)/Vcid_tb: $(3) $(BENCH_TB) $(2)/cid_config.vh $(GATE_SCRIPTS)
+	mkdir -p $$(@D)
+	$(GATE_ELABORATE) --top-module cid_top -I$(2) $(GATE_DEFINES) $(SIM_MODELS) $(3) \
+	    -Mdir $$(@D)/ports > $$(@D)/ports.log 2>&1 || { tail -n 20 $$(@D)/ports.log; exit 1; }
+	$(PYTHON) tests/gate_check/gen_tracer.py --json $$(@D)/ports/Vcid_top.tree.json \
+	    $(addprefix --module ,$(GATE_MODULES)) --out $$(@D)/tracer.sv
+	$(VERILATE) --top-module cid_tb -I$(2) $(GATE_DEFINES) $(SIM_MODELS) $(3) $(BENCH_TB) $$(@D)/tracer.sv \
+	    -Mdir $$(@D) > $$(@D)/build.log 2>&1 || { tail -n 20 $$(@D)/build.log; exit 1; }
+endef
+$(eval $(call gate_build,design,rtl,$(GATE_RTL)))
+$(eval $(call gate_build,reference,rtl,$(GATE_OPEN_RTL)))
+
+# The open gate stands in for rtl/cid_clock_gate.v, and a design list without that file
+# would give two equal builds and a check that passes on anything.
+$(GATE_DIR)/reference/Vcid_tb: | gate-open-check
+.PHONY: gate-open-check
+gate-open-check:
+	@test -n "$(filter rtl/cid_clock_gate.v,$(GATE_RTL))" \
+	    || { echo "gate-check: rtl/cid_clock_gate.v is not among the design files"; exit 1; }
+
+gate-check: $(GATE_DIR)/design/Vcid_tb $(GATE_DIR)/reference/Vcid_tb
+	$(PYTHON) tests/gate_check/gate_check.py --reference $(GATE_DIR)/reference/Vcid_tb \
+	    --design $(GATE_DIR)/design/Vcid_tb --out $(GATE_DIR)/runs --jobs $(GATE_JOBS) \
+	    --keep "$(GATE_KEEP)" $(addprefix --module ,$(GATE_MODULES)) $(GATE_RUNS)
