@@ -92,6 +92,7 @@ xcheck:
 # elaborated design of each build, so a port added later is traced with no change here.
 GATE_DIR = $(BUILD)/gate_check
 GATE_RUNS = $(BENCH_RUNS) $(filter-out $(BENCH_RUNS),queue_full)
+GATE_DAMAGED_RUNS ?= workload
 GATE_MODULES = cid_top cid_slice
 # The lane hold registers have no load enable of their own, their gate is the enable, so
 # that gate keeps the kit's model in the reference and is not checked here.
@@ -100,11 +101,13 @@ GATE_JOBS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 GATE_DEFINES = $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE))
 GATE_RTL := $(BENCH_RTL)
 GATE_OPEN_RTL = $(patsubst rtl/cid_clock_gate.v,tests/gate_check/open_clock_gate.v,$(GATE_RTL))
+GATE_DAMAGED_SRC = $(GATE_DIR)/damaged/src
+GATE_DAMAGED_RTL = $(addprefix $(GATE_DAMAGED_SRC)/,$(GATE_RTL))
 # the simulator's dump of the elaborated design, without building it
 GATE_ELABORATE = $(filter-out --binary,$(VERILATE)) --json-only
 GATE_SCRIPTS = tests/gate_check/gen_tracer.py tests/gate_check/gate_check.py
 
-.PHONY: gate-check
+.PHONY: gate-check gate-check-damaged
 
 # build: folder, include folder, design files
 define gate_build
@@ -119,6 +122,7 @@ $(GATE_DIR)/$(1)/Vcid_tb: $(3) $(BENCH_TB) $(2)/cid_config.vh $(GATE_SCRIPTS)
 endef
 $(eval $(call gate_build,design,rtl,$(GATE_RTL)))
 $(eval $(call gate_build,reference,rtl,$(GATE_OPEN_RTL)))
+$(eval $(call gate_build,damaged,$(GATE_DAMAGED_SRC)/rtl,$(GATE_DAMAGED_RTL)))
 
 # The open gate stands in for rtl/cid_clock_gate.v, and a design list without that file
 # would give two equal builds and a check that passes on anything.
@@ -128,7 +132,19 @@ gate-open-check:
 	@test -n "$(filter rtl/cid_clock_gate.v,$(GATE_RTL))" \
 	    || { echo "gate-check: rtl/cid_clock_gate.v is not among the design files"; exit 1; }
 
+$(GATE_DAMAGED_SRC)/rtl/cid_config.vh $(GATE_DAMAGED_RTL) &: rtl/*.v rtl/*.vh tests/gate_check/late_hold_gate.patch
+	rm -rf $(GATE_DAMAGED_SRC)
+	mkdir -p $(GATE_DAMAGED_SRC)
+	cp -r rtl $(GATE_DAMAGED_SRC)/
+	patch -s -p1 -d $(GATE_DAMAGED_SRC) < tests/gate_check/late_hold_gate.patch
+
 gate-check: $(GATE_DIR)/design/Vcid_tb $(GATE_DIR)/reference/Vcid_tb
 	$(PYTHON) tests/gate_check/gate_check.py --reference $(GATE_DIR)/reference/Vcid_tb \
 	    --design $(GATE_DIR)/design/Vcid_tb --out $(GATE_DIR)/runs --jobs $(GATE_JOBS) \
 	    --keep "$(GATE_KEEP)" $(addprefix --module ,$(GATE_MODULES)) $(GATE_RUNS)
+
+# The same check on a design with a deliberately wrong gate: passes only when the traces differ.
+gate-check-damaged: $(GATE_DIR)/damaged/Vcid_tb $(GATE_DIR)/reference/Vcid_tb
+	$(PYTHON) tests/gate_check/gate_check.py --reference $(GATE_DIR)/reference/Vcid_tb \
+	    --design $(GATE_DIR)/damaged/Vcid_tb --out $(GATE_DIR)/damaged/runs --jobs $(GATE_JOBS) \
+	    --keep "$(GATE_KEEP)" $(addprefix --module ,$(GATE_MODULES)) --expect-difference $(GATE_DAMAGED_RUNS)
