@@ -25,8 +25,9 @@ test: ci
 
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
-# scan targets, and equivalence of the last netlist.
-CI_STEPS = model-check cases-check function place layout_check final feed-check early equiv-ci scan-sim pending-check
+# scan targets, and equivalence of the last netlist. The gate check holds every
+# port to a build with the clock gates open.
+CI_STEPS = model-check cases-check gate-check gate-check-damaged function place layout_check final feed-check early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
@@ -50,7 +51,7 @@ equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 # before it fails. SIGNOFF_FLAGS takes --record, or --release
 # --record for a release.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
+OWN_CHECKS = gate-check gate-check-damaged scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
     views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
 signoff: final

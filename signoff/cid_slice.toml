@@ -81,3 +81,8 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 reason = "the core reset, asserted asynchronously and released through the slice's own synchronizer"
+
+# Workload power at the typical corner: one slice, 15% below release 1.1's 37.17 mW
+[[goal]]
+figure = "power_mw"
+max = 31.6

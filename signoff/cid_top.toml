@@ -115,3 +115,8 @@ reason = "the core's reset state, synchronized into pclk so that core-side reads
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]
 reason = "APB word addresses ignore the two low bits, and the protection type is ignored (interface page, section APB)"
+
+# Workload power at the typical corner: the whole block with its four slices, 15% below release 1.1's 176.3 mW
+[[goal]]
+figure = "power_mw"
+max = 149.9
