@@ -7,7 +7,9 @@
 module cid_accumulator (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
 
+    input  wire               summing,
     input  wire               beat_valid,
     input  wire [7:0]         beat_phase,
     input  wire [2:0]         beat_carrier,
@@ -49,7 +51,23 @@ module cid_accumulator (
 
     integer k;
 
-    always @(posedge clk or negedge rst_n) begin
+    // pipeline clock
+    // Beats come only while the collector is summing. The attributes shift in every open
+    // cycle but are used only beside their valid flag, so they may hold while idle. The
+    // gate is open in reset because a two-state simulation that starts in reset resets
+    // the flops only through clock edges.
+    wire        stage_enable = ~rst_n | summing | stage_valid[1] | stage_valid[2] | stage_valid[3] |
+                               stage_valid[4] | stage_valid[5] | stage_valid[6];
+    wire        stage_clk;
+
+    cid_clock_gate u_gate_stage (
+        .clk(clk),
+        .enable(stage_enable),
+        .scan_en(scan_en),
+        .gated_clk(stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (k = 1; k <= STAGES; k = k + 1) begin
                 stage_valid[k] <= 1'b0;
@@ -87,7 +105,7 @@ module cid_accumulator (
     wire read_next = stage_valid[2] & ~stage_first[2];
     wire write_next = stage_valid[5];
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             psum_enable <= 4'd0;
             psum_write <= 1'b0;
@@ -112,11 +130,22 @@ module cid_accumulator (
     reg  [255:0] read_flops;
     reg  [3:0]   read_select;
 
-    always @(posedge clk) begin
+    // The read flops are used only under read_select, which follows this enable by a cycle.
+    wire        read_enable = stage_valid[4] & ~stage_first[4];
+    wire        read_clk;
+
+    cid_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(read_enable),
+        .scan_en(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_flops <= psum_read_data;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_select <= 4'd0;
         end else begin
@@ -134,7 +163,7 @@ module cid_accumulator (
     wire [31:0] addend_i = {{8{rotated_i[23]}}, rotated_i} & {32{keep}};
     wire [31:0] addend_q = {{8{rotated_q[23]}}, rotated_q} & {32{keep}};
 
-    always @(posedge clk) begin
+    always @(posedge stage_clk) begin
         if (stage_valid[5]) begin
             total_i <= previous[63:32] + addend_i;
             total_q <= previous[31:0] + addend_q;

@@ -8,6 +8,7 @@
 module cid_collector (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // slices
     input  wire [3:0]   lsum_valid,
@@ -22,6 +23,7 @@ module cid_collector (
     output wire         record_pop,
 
     // lane sums out
+    output wire         summing,
     output wire         beat_valid,
     output wire [21:0]  beat_i,
     output wire [21:0]  beat_q,
@@ -75,7 +77,20 @@ module cid_collector (
         end
     end
 
-    always @(posedge clk) begin
+    // Answers are taken only when due, one cycle after this enable, so data that a
+    // slice offers at any other time may be missed.
+    reg  [RESPONSE_DELAY:0] due_line;
+    wire         answer_enable = due_line[RESPONSE_DELAY-1];
+    wire         answer_clk;
+
+    cid_clock_gate u_gate_answer (
+        .clk(clk),
+        .enable(answer_enable),
+        .scan_en(scan_en),
+        .gated_clk(answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
         for (s = 0; s < 4; s = s + 1) begin
             if (lsum_valid[s]) begin
                 lsum_data_q[s] <= lsum_data[44 * s +: 44];
@@ -153,7 +168,6 @@ module cid_collector (
     reg  [1:0]   state;
     reg  [1:0]   slice;
     reg          slot;
-    reg  [RESPONSE_DELAY:0] due_line;
     reg  [2:0]   in_flight;
     reg  [5:0]   received;
     reg  [5:0]   lane_total;
@@ -212,7 +226,20 @@ module cid_collector (
 
     assign record_pop = header_taken & opening_pass;
 
-    always @(posedge clk or negedge rst_n) begin
+    // pass clock
+    // The gate is open in reset because a two-state simulation that starts in reset
+    // resets these flops only through clock edges.
+    wire         pass_enable = ~rst_n | (state != SELECT) | any_pending | (drained != 4'd0);
+    wire         pass_clk;
+
+    cid_clock_gate u_gate_pass (
+        .clk(clk),
+        .enable(pass_enable),
+        .scan_en(scan_en),
+        .gated_clk(pass_clk)
+    );
+
+    always @(posedge pass_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= SELECT;
             slice <= 2'd0;
@@ -286,13 +313,14 @@ module cid_collector (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pass_clk) begin
         if (header_taken) begin
             estimate_cos <= answer[23:12];
             estimate_sin <= answer[11:0];
         end
     end
 
+    assign summing = state == SUMS;
     assign beat_valid = sum_taken;
     assign beat_i = answer[43:22];
     assign beat_q = answer[21:0];

@@ -4,7 +4,9 @@
 module cid_derotator (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
 
+    input  wire               summing,
     input  wire               beat_valid,
     input  wire signed [21:0] beat_i,
     input  wire signed [21:0] beat_q,
@@ -22,8 +24,26 @@ module cid_derotator (
     reg               operand_pair;
     reg  signed [21:0] operand_cos;
     reg  signed [21:0] operand_sin;
+    reg               product_valid;
+    reg               joined_valid;
 
-    always @(posedge clk or negedge rst_n) begin
+    // multiplier clock
+    // The products load in every open cycle and only those that the valid flags follow
+    // are used, so they may hold while idle. Beats come only while the collector is summing.
+    // The gate is open in reset because a two-state simulation that starts in reset resets
+    // the flops only through clock edges.
+    wire              rotate_enable = ~rst_n | summing | second_half | operand_valid | product_valid |
+                                      joined_valid | rotated_valid;
+    wire              rotate_clk;
+
+    cid_clock_gate u_gate_rotate (
+        .clk(clk),
+        .enable(rotate_enable),
+        .scan_en(scan_en),
+        .gated_clk(rotate_clk)
+    );
+
+    always @(posedge rotate_clk or negedge rst_n) begin
         if (!rst_n) begin
             second_half <= 1'b0;
             operand_valid <= 1'b0;
@@ -35,7 +55,7 @@ module cid_derotator (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge rotate_clk) begin
         if (beat_valid) begin
             operand_cos <= beat_i;
             operand_sin <= beat_q;
@@ -46,7 +66,6 @@ module cid_derotator (
     end
 
     // split products
-    reg               product_valid;
     reg               product_pair;
     reg  signed [22:0] cos_high;
     reg  signed [23:0] cos_low;
@@ -58,7 +77,7 @@ module cid_derotator (
     wire signed [10:0] sin_operand_high = operand_sin[21:11];
     wire signed [11:0] sin_operand_low = {1'b0, operand_sin[10:0]};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge rotate_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_pair <= 1'b0;
@@ -68,7 +87,7 @@ module cid_derotator (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge rotate_clk) begin
         cos_high <= cos_operand_high * estimate_cos;
         cos_low <= cos_operand_low * estimate_cos;
         sin_high <= sin_operand_high * estimate_sin;
@@ -76,12 +95,11 @@ module cid_derotator (
     end
 
     // joined products
-    reg               joined_valid;
     reg               joined_pair;
     reg  signed [33:0] cos_product;
     reg  signed [33:0] sin_product;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge rotate_clk or negedge rst_n) begin
         if (!rst_n) begin
             joined_valid <= 1'b0;
             joined_pair <= 1'b0;
@@ -91,7 +109,7 @@ module cid_derotator (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge rotate_clk) begin
         cos_product <= {cos_high, 11'd0} + {{10{cos_low[23]}}, cos_low};
         sin_product <= {sin_high, 11'd0} + {{10{sin_low[23]}}, sin_low};
     end
@@ -101,7 +119,7 @@ module cid_derotator (
     wire signed [34:0] sin_wide = {sin_product[33], sin_product};
     wire signed [34:0] combined = joined_pair ? (cos_wide - sin_wide) : (cos_wide + sin_wide);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge rotate_clk or negedge rst_n) begin
         if (!rst_n) begin
             rotated_valid <= 1'b0;
         end else begin
@@ -109,7 +127,7 @@ module cid_derotator (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge rotate_clk) begin
         if (joined_valid & ~joined_pair) begin
             rotated_i <= combined[34:11];
         end

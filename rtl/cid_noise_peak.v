@@ -4,6 +4,7 @@
 module cid_noise_peak (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        commit_valid,
     input  wire [1:0]  commit_slice,
@@ -24,7 +25,22 @@ module cid_noise_peak (
     // step sequence
     reg  [4:0]  step;
 
-    always @(posedge clk or negedge rst_n) begin
+    // commit clock
+    // The logarithm's input and its stages load in every open cycle, and only the values
+    // taken at steps 2 and 3 are used, so they may hold between commits. The gate is open
+    // in reset because a two-state simulation that starts in reset resets the flops only
+    // through clock edges.
+    wire        commit_enable = ~rst_n | commit_valid | (step != 5'd0) | report_valid;
+    wire        commit_clk;
+
+    cid_clock_gate u_gate_commit (
+        .clk(clk),
+        .enable(commit_enable),
+        .scan_en(scan_en),
+        .gated_clk(commit_clk)
+    );
+
+    always @(posedge commit_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= 5'd0;
         end else begin
@@ -38,7 +54,7 @@ module cid_noise_peak (
     reg         fresh;
     reg         dump_bad;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge commit_clk or negedge rst_n) begin
         if (!rst_n) begin
             carrier <= 3'd0;
             phase <= 8'd0;
@@ -57,17 +73,17 @@ module cid_noise_peak (
     wire [13:0] logarithm;
     reg  [13:0] peak_log;
 
-    always @(posedge clk) begin
+    always @(posedge commit_clk) begin
         log_input <= commit_valid ? commit_peak : commit_noise;
     end
 
     cid_log2 u_log2 (
-        .clk(clk),
+        .clk(commit_clk),
         .value(log_input),
         .logarithm(logarithm)
     );
 
-    always @(posedge clk) begin
+    always @(posedge commit_clk) begin
         if (step[2]) begin
             peak_log <= logarithm;
         end
@@ -86,7 +102,7 @@ module cid_noise_peak (
     reg  signed [14:0] noise_difference;
     reg  [13:0] noise_log;
 
-    always @(posedge clk) begin
+    always @(posedge commit_clk) begin
         if (step[3]) begin
             noise_log <= logarithm;
             peak_difference <= $signed({1'b0, peak_log}) - $signed({1'b0, current_floor});
@@ -102,7 +118,7 @@ module cid_noise_peak (
 
     integer c;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge commit_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (c = 0; c < 8; c = c + 1) begin
                 floor[c] <= 14'd0;
@@ -124,7 +140,7 @@ module cid_noise_peak (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge commit_clk) begin
         if (step[4]) begin
             report_data <= {carrier, phase, ratio, count_used};
         end

@@ -6,6 +6,7 @@
 module cid_power (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        total_valid,
     input  wire [31:0] total_i,
@@ -23,8 +24,28 @@ module cid_power (
 
     // operand of the squarer
     reg         second_half;
+    reg         product_valid;
+    reg         pair_valid;
+    reg         square_valid;
+    reg         power_valid;
 
-    always @(posedge clk or negedge rst_n) begin
+    // squarer clock
+    // Products, pairs and attributes load in every open cycle, but only the slot that
+    // the valid flags follow is ever used, so they may hold while the squarer is idle.
+    // The gate is open in reset because a two-state simulation that starts in reset
+    // resets these flops only through clock edges.
+    wire        square_enable = ~rst_n | total_valid | second_half | product_valid | pair_valid |
+                                square_valid | power_valid;
+    wire        square_clk;
+
+    cid_clock_gate u_gate_square (
+        .clk(clk),
+        .enable(square_enable),
+        .scan_en(scan_en),
+        .gated_clk(square_clk)
+    );
+
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             second_half <= 1'b0;
         end else begin
@@ -38,7 +59,6 @@ module cid_power (
     wire signed [11:0] low = {1'b0, operand[10:0]};
 
     // chunk products
-    reg         product_valid;
     reg         product_pair;
     reg  [18:0] high_high;
     reg  [21:0] middle_middle;
@@ -47,7 +67,7 @@ module cid_power (
     reg  signed [21:0] high_low;
     reg  [21:0] middle_low;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_pair <= 1'b0;
@@ -62,7 +82,7 @@ module cid_power (
     wire signed [23:0] low_square = low * low;
     wire signed [23:0] middle_low_product = middle * low;
 
-    always @(posedge clk) begin
+    always @(posedge square_clk) begin
         high_high <= high_square[18:0];
         middle_middle <= middle_square[21:0];
         low_low <= low_square[21:0];
@@ -72,13 +92,12 @@ module cid_power (
     end
 
     // pairs: bits from 0, from 22 and from 33
-    reg         pair_valid;
     reg         pair_second;
     reg  [34:0] low_pair;
     reg  signed [23:0] middle_pair;
     reg  signed [30:0] high_pair;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
             pair_second <= 1'b0;
@@ -88,14 +107,13 @@ module cid_power (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge square_clk) begin
         low_pair <= {13'd0, low_low} + {middle_low, 12'd0};
         middle_pair <= $signed({2'b00, middle_middle}) + $signed({high_low[21], high_low, 1'b0});
         high_pair <= $signed({1'b0, high_high, 11'd0}) + $signed({{8{high_middle[21]}}, high_middle, 1'b0});
     end
 
     // squares
-    reg         square_valid;
     reg  [63:0] square_i;
     reg  [63:0] square_q;
 
@@ -103,7 +121,7 @@ module cid_power (
                          {{18{middle_pair[23]}}, middle_pair, 22'd0} +
                          {high_pair, 33'd0};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             square_valid <= 1'b0;
         end else begin
@@ -111,7 +129,7 @@ module cid_power (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge square_clk) begin
         if (pair_valid & ~pair_second) begin
             square_i <= square;
         end
@@ -127,7 +145,7 @@ module cid_power (
 
     integer k;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (k = 1; k <= 4; k = k + 1) begin
                 delay_phase[k] <= 8'd0;
@@ -147,13 +165,12 @@ module cid_power (
     end
 
     // power
-    reg         power_valid;
     reg  [63:0] power;
     reg  [7:0]  power_phase;
     reg  [1:0]  power_slice;
     reg         power_commit;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             power_valid <= 1'b0;
             power_phase <= 8'd0;
@@ -167,7 +184,7 @@ module cid_power (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge square_clk) begin
         if (square_valid) begin
             power <= square_i + square_q;
         end
@@ -183,7 +200,17 @@ module cid_power (
     wire        greater = power > context_peak;
     wire [63:0] noise_term = {8'd0, power[63:8]};
 
-    always @(posedge clk) begin
+    wire        context_enable = power_valid;
+    wire        context_clk;
+
+    cid_clock_gate u_gate_context (
+        .clk(clk),
+        .enable(context_enable),
+        .scan_en(scan_en),
+        .gated_clk(context_clk)
+    );
+
+    always @(posedge context_clk) begin
         if (power_valid) begin
             if (opening | greater) begin
                 peak[power_slice] <= power;

@@ -380,6 +380,7 @@ module cid_top (
     assign scan_out[3:0] = 4'd0;
 
     // lane sums through derotation and accumulation
+    wire         summing;
     wire         beat_valid;
     wire [21:0]  beat_i;
     wire [21:0]  beat_q;
@@ -399,6 +400,7 @@ module cid_top (
     cid_collector u_collector (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .lsum_valid(lsum_valid),
         .lsum_head(lsum_head),
         .lsum_data(lsum_data),
@@ -407,6 +409,7 @@ module cid_top (
         .record_valid(record_valid),
         .record_data(record_data),
         .record_pop(record_pop),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_i(beat_i),
         .beat_q(beat_q),
@@ -431,6 +434,8 @@ module cid_top (
     cid_derotator u_derotator (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_i(beat_i),
         .beat_q(beat_q),
@@ -456,6 +461,8 @@ module cid_top (
     cid_accumulator u_accumulator (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_phase(beat_phase),
         .beat_carrier(beat_carrier),
@@ -526,6 +533,7 @@ module cid_top (
     cid_power u_power (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .total_valid(total_valid),
         .total_i(total_i),
         .total_q(total_q),
@@ -545,6 +553,7 @@ module cid_top (
     cid_noise_peak u_noise_peak (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .commit_valid(commit_valid),
         .commit_slice(commit_slice),
         .commit_peak(commit_peak),

@@ -15,7 +15,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DCID_L
     rtl/cid_top.v rtl/cid_ingress.v rtl/cid_dispatcher.v rtl/cid_collector.v rtl/cid_derotator.v \
     rtl/cid_accumulator.v rtl/cid_power.v rtl/cid_log2.v rtl/cid_noise_peak.v rtl/cid_report_queue.v \
     rtl/cid_apb_regs.v rtl/cid_settings_sender.v rtl/cid_settings_receiver.v rtl/cid_core_regs.v \
-    rtl/cid_sync.v rtl/cid_reset_sync.v rtl/cid_sram_512x64.v rtl/cid_sram_256x32.v \
+    rtl/cid_sync.v rtl/cid_reset_sync.v rtl/cid_clock_gate.v tests/models/sg13g2_slgcp_1.v \
+    rtl/cid_sram_512x64.v rtl/cid_sram_256x32.v \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" > "$build.log" 2>&1
 
