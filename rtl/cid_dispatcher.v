@@ -5,6 +5,7 @@
 module cid_dispatcher (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // ingress
     output wire        open,
@@ -168,7 +169,21 @@ module cid_dispatcher (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // burst clock
+    // A start needs a head beat, and beats are released only in SEND. This and the other
+    // gates are open in reset because a two-state simulation that starts in reset resets
+    // the flops only through clock edges.
+    wire        burst_enable = ~rst_n | (state == SEND) | head_valid | cfg_request | (carrier_restart != 8'd0);
+    wire        burst_clk;
+
+    cid_clock_gate u_gate_burst (
+        .clk(clk),
+        .enable(burst_enable),
+        .scan_en(scan_en),
+        .gated_clk(burst_clk)
+    );
+
+    always @(posedge burst_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_first <= 1'b0;
             hold_last <= 1'b0;
@@ -196,7 +211,7 @@ module cid_dispatcher (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge burst_clk) begin
         if (start | (release_beat & head_pop)) begin
             hold_i <= head_i;
             hold_q <= head_q;
@@ -206,7 +221,7 @@ module cid_dispatcher (
     // carrier counts and restarts
     integer c;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge burst_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (c = 0; c < 8; c = c + 1) begin
                 burst_count[c] <= 8'd0;
@@ -233,13 +248,31 @@ module cid_dispatcher (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_valid <= 4'd0;
+        end else begin
+            for (s = 0; s < 4; s = s + 1) begin
+                bin_valid[s] <= release_beat && current_slice == s[1:0];
+            end
+        end
+    end
+
+    wire        bin_enable = ~rst_n | (state == SEND);
+    wire        bin_clk;
+
+    cid_clock_gate u_gate_bin (
+        .clk(clk),
+        .enable(bin_enable),
+        .scan_en(scan_en),
+        .gated_clk(bin_clk)
+    );
+
+    always @(posedge bin_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bin_first <= 4'd0;
             bin_last <= 4'd0;
             bin_dump <= 4'd0;
             bin_tag <= 12'd0;
         end else begin
             for (s = 0; s < 4; s = s + 1) begin
-                bin_valid[s] <= release_beat && current_slice == s[1:0];
                 if (release_beat && current_slice == s[1:0]) begin
                     bin_first[s] <= hold_first;
                     bin_last[s] <= release_final;
@@ -250,7 +283,7 @@ module cid_dispatcher (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge bin_clk) begin
         for (s = 0; s < 4; s = s + 1) begin
             if (release_beat && current_slice == s[1:0]) begin
                 bin_i[12 * s +: 12] <= hold_i;
@@ -289,7 +322,17 @@ module cid_dispatcher (
     end
 
     // settings words into every slice shadow
-    always @(posedge clk or negedge rst_n) begin
+    wire        cfg_enable = ~rst_n | cfg_request | cfg_valid | cfg_done;
+    wire        cfg_clk;
+
+    cid_clock_gate u_gate_cfg (
+        .clk(clk),
+        .enable(cfg_enable),
+        .scan_en(scan_en),
+        .gated_clk(cfg_clk)
+    );
+
+    always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_valid <= 1'b0;
             cfg_addr <= 4'd0;
@@ -314,7 +357,7 @@ module cid_dispatcher (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge cfg_clk) begin
         if (cfg_write) begin
             if (!cfg_apply) begin
                 cfg_data <= cfg_value;
@@ -341,7 +384,7 @@ module cid_dispatcher (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge burst_clk) begin
         if (record_push) begin
             record_entry[record_write] <= {burst_first, burst_fresh, cut & full_length};
         end

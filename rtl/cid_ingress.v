@@ -6,6 +6,7 @@
 module cid_ingress (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        smp_valid,
     output reg         smp_ready,
@@ -91,7 +92,17 @@ module cid_ingress (
         end
     end
 
-    always @(posedge clk) begin
+    wire entry_enable = edge_valid;
+    wire entry_clk;
+
+    cid_clock_gate u_gate_entry (
+        .clk(clk),
+        .enable(entry_enable),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
         if (push) begin
             entry[write_pointer] <= edge_beat;
         end

@@ -5,6 +5,7 @@
 module cid_report_queue (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        push_valid,
     input  wire [31:0] push_data,
@@ -55,7 +56,30 @@ module cid_report_queue (
     wire [2:0]  ahead = buffer_count + {2'd0, read_port} + {2'd0, read_pins} + {2'd0, read_flop_valid};
     wire        issue = ~accept & (stored != 9'd0) & (ahead < BUFFER_DEPTH);
 
+    // report clock
+    // The gate is open for a push, a read in flight or a report still to pass the output.
+    // It is also open in reset because a two-state simulation that starts in reset resets
+    // the flops only through clock edges.
+    wire        report_enable = ~rst_n | push_valid | push_dropped | memory_enable | read_pins |
+                                read_flop_valid | rpt_valid | (stored != 9'd0) | (buffer_count != 3'd0);
+    wire        report_clk;
+
+    cid_clock_gate u_gate_report (
+        .clk(clk),
+        .enable(report_enable),
+        .scan_en(scan_en),
+        .gated_clk(report_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq <= 1'b0;
+        end else begin
+            irq <= irq_enable & (total != 9'd0);
+        end
+    end
+
+    always @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
             total <= 9'd0;
             stored <= 9'd0;
@@ -66,13 +90,11 @@ module cid_report_queue (
             memory_address <= 8'd0;
             push_accepted <= 1'b0;
             push_dropped <= 1'b0;
-            irq <= 1'b0;
         end else begin
             total <= total + {8'd0, accept} - {8'd0, taken};
             stored <= stored + {8'd0, accept} - {8'd0, issue};
             push_accepted <= accept;
             push_dropped <= push_valid & full;
-            irq <= irq_enable & (total != 9'd0);
             memory_enable <= accept | issue;
             memory_write <= accept;
             if (accept) begin
@@ -85,13 +107,13 @@ module cid_report_queue (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge report_clk) begin
         if (accept) begin
             memory_write_data <= push_data;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_port <= 1'b0;
             read_pins <= 1'b0;
@@ -103,7 +125,18 @@ module cid_report_queue (
         end
     end
 
-    always @(posedge clk) begin
+    // The read flop is used only while read_flop_valid is high, a cycle after read_pins.
+    wire        buffer_enable = read_pins | read_flop_valid;
+    wire        buffer_clk;
+
+    cid_clock_gate u_gate_buffer (
+        .clk(clk),
+        .enable(buffer_enable),
+        .scan_en(scan_en),
+        .gated_clk(buffer_clk)
+    );
+
+    always @(posedge buffer_clk) begin
         read_flop <= memory_read_data;
     end
 
@@ -114,7 +147,7 @@ module cid_report_queue (
     wire        bypass = output_free & buffer_empty & read_flop_valid;
     wire        buffer_push = read_flop_valid & ~bypass;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge report_clk or negedge rst_n) begin
         if (!rst_n) begin
             rpt_valid <= 1'b0;
             rpt_data <= 32'd0;
@@ -139,7 +172,7 @@ module cid_report_queue (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge buffer_clk) begin
         if (buffer_push) begin
             buffer[buffer_write] <= read_flop;
         end

@@ -172,6 +172,7 @@ module cid_top (
     cid_ingress u_ingress (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .smp_valid(smp_valid),
         .smp_ready(smp_ready),
         .smp_first(smp_first),
@@ -219,6 +220,7 @@ module cid_top (
     cid_dispatcher u_dispatcher (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .open(open),
         .head_valid(head_valid),
         .head_first(head_first),
@@ -579,6 +581,7 @@ module cid_top (
     cid_report_queue u_report_queue (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .push_valid(report_valid),
         .push_data(report_data),
         .push_accepted(report_accepted),
