@@ -12,6 +12,7 @@ module cid_apb_regs #(
 ) (
     input  wire         pclk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [11:0]  paddr,
     input  wire         psel,
@@ -135,7 +136,22 @@ module cid_apb_regs #(
 
     integer n;
 
-    always @(posedge pclk or negedge rst_n) begin
+    // settings clock
+    // A write shows only at the port in its own access cycle, so the enable comes from
+    // the bus rather than from a flop, with 15 ns of the 25 ns period after the APB input
+    // delay. The gate is open in reset because a two-state simulation that starts in reset
+    // resets these flops, several of them to ones, only through clock edges.
+    wire settings_enable = ~rst_n | write_access;
+    wire settings_clk;
+
+    cid_clock_gate u_gate_settings (
+        .clk(pclk),
+        .enable(settings_enable),
+        .scan_en(scan_en),
+        .gated_clk(settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             control <= 1'b0;
             threshold <= THRESHOLD_RESET;
@@ -153,34 +169,51 @@ module cid_apb_regs #(
                 carrier_enable[n] <= 1'b0;
                 carrier_length[n] <= 8'd0;
             end
+        end else begin
+            if (write_access) begin
+                if (is_control) begin
+                    control <= write_merged_control[0];
+                end
+                if (is_threshold) begin
+                    threshold <= write_merged_threshold[13:0];
+                end
+                if (is_slice) begin
+                    slice_word[word[2:0]] <= write_merged_slice;
+                end
+                if (is_apply) begin
+                    applied[0] <= slice_word[0];
+                    applied[1] <= slice_word[1];
+                end
+                if (is_carrier) begin
+                    carrier_enable[word[2:0]] <= write_merged_carrier[0];
+                    carrier_length[word[2:0]] <= write_merged_carrier[15:8];
+                end
+            end
+        end
+    end
+
+    // marks for the sender, one cycle after the write
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
             mark <= 20'd0;
         end else begin
             mark <= 20'd0;
             if (write_access) begin
                 if (is_control) begin
-                    control <= write_merged_control[0];
                     mark[0] <= 1'b1;
                 end
                 if (is_threshold) begin
-                    threshold <= write_merged_threshold[13:0];
                     mark[1] <= 1'b1;
                 end
-                if (is_slice) begin
-                    slice_word[word[2:0]] <= write_merged_slice;
-                    if (word[2:1] != 2'd0) begin
-                        mark[{2'b00, word[2:0]}] <= 1'b1;
-                    end
+                if (is_slice && word[2:1] != 2'd0) begin
+                    mark[{2'b00, word[2:0]}] <= 1'b1;
                 end
                 if (is_apply) begin
-                    applied[0] <= slice_word[0];
-                    applied[1] <= slice_word[1];
                     mark[ITEM_APPLIED] <= 1'b1;
                     mark[ITEM_APPLIED + 1] <= 1'b1;
                     mark[ITEM_APPLY] <= 1'b1;
                 end
                 if (is_carrier) begin
-                    carrier_enable[word[2:0]] <= write_merged_carrier[0];
-                    carrier_length[word[2:0]] <= write_merged_carrier[15:8];
                     mark[ITEM_CARRIER + word[2:0]] <= 1'b1;
                 end
             end

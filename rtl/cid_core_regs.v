@@ -2,6 +2,7 @@
 module cid_core_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        burst_dispatched,
     input  wire        burst_cut_bad,
@@ -45,21 +46,40 @@ module cid_core_regs (
     reg  [31:0] count_dropped;
     reg  [31:0] count_unlock;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate is open in reset because a two-state simulation that starts in reset
+    // resets the counters only through clock edges.
+    wire        counters_enable = ~rst_n | burst_dispatched | burst_cut_bad | (drop_q != 4'd0) |
+                                  (unlock_q != 4'd0) | report_accepted | report_dropped;
+    wire        counters_clk;
+
+    cid_clock_gate u_gate_counters (
+        .clk(clk),
+        .enable(counters_enable),
+        .scan_en(scan_en),
+        .gated_clk(counters_clk)
+    );
+
+    always @(posedge counters_clk or negedge rst_n) begin
         if (!rst_n) begin
             count_bursts <= 32'd0;
             count_bad <= 32'd0;
             count_reports <= 32'd0;
             count_dropped <= 32'd0;
             count_unlock <= 32'd0;
-            core_up <= 1'b0;
         end else begin
-            core_up <= 1'b1;
             count_bursts <= count_bursts + {31'd0, burst_dispatched};
             count_bad <= count_bad + {29'd0, bad_events};
             count_reports <= count_reports + {31'd0, report_accepted};
             count_dropped <= count_dropped + {31'd0, report_dropped};
             count_unlock <= count_unlock + {29'd0, unlock_events};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_up <= 1'b0;
+        end else begin
+            core_up <= 1'b1;
         end
     end
 
@@ -86,7 +106,17 @@ module cid_core_regs (
         end
     end
 
-    always @(posedge clk) begin
+    wire        read_enable = request_sync & ~read_acknowledge;
+    wire        read_clk;
+
+    cid_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(read_enable),
+        .scan_en(scan_en),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
         if (request_sync & ~read_acknowledge) begin
             case (read_index)
                 3'd0: read_data <= status;

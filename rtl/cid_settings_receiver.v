@@ -6,6 +6,7 @@
 module cid_settings_receiver (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        request,
     input  wire [4:0]  item,
@@ -63,8 +64,30 @@ module cid_settings_receiver (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acknowledge <= 1'b0;
             settings_ready <= 1'b0;
+        end else begin
+            settings_ready <= marker_seen & ~replaying_sync;
+        end
+    end
+
+    // item clock
+    // The enable is taken from the synchronized request, never from the APB side, and
+    // the item's data is held still while that request is up. The gate is open in reset
+    // because a two-state simulation that starts in reset resets the flops only through
+    // clock edges.
+    wire settings_enable = ~rst_n | request_sync | acknowledge | cfg_request | (carrier_restart != 8'd0);
+    wire settings_clk;
+
+    cid_clock_gate u_gate_settings (
+        .clk(clk),
+        .enable(settings_enable),
+        .scan_en(scan_en),
+        .gated_clk(settings_clk)
+    );
+
+    always @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acknowledge <= 1'b0;
             marker_seen <= 1'b0;
             abandoned <= 1'b0;
             irq_enable <= 1'b0;
@@ -77,7 +100,6 @@ module cid_settings_receiver (
             cfg_word <= 3'd0;
         end else begin
             carrier_restart <= 8'd0;
-            settings_ready <= marker_seen & ~replaying_sync;
 
             if (!request_sync) begin
                 acknowledge <= 1'b0;
@@ -130,7 +152,7 @@ module cid_settings_receiver (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge settings_clk) begin
         if (arrival) begin
             cfg_value <= data;
             if (item == ITEM_WORD0) begin

@@ -5,6 +5,7 @@
 module cid_settings_sender (
     input  wire         pclk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire [19:0]  mark,
     input  wire [639:0] item_values,
@@ -90,7 +91,17 @@ module cid_settings_sender (
         end
     end
 
-    always @(posedge pclk) begin
+    wire launch_enable = launch;
+    wire launch_clk;
+
+    cid_clock_gate u_gate_launch (
+        .clk(pclk),
+        .enable(launch_enable),
+        .scan_en(scan_en),
+        .gated_clk(launch_clk)
+    );
+
+    always @(posedge launch_clk) begin
         if (launch) begin
             item <= lowest;
             data <= item_values[32 * lowest +: 32];

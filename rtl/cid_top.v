@@ -89,6 +89,7 @@ module cid_top (
     ) u_apb_regs (
         .pclk(pclk),
         .rst_n(apb_rst_n),
+        .scan_en(scan_en),
         .paddr(paddr),
         .psel(psel),
         .penable(penable),
@@ -111,6 +112,7 @@ module cid_top (
     cid_settings_sender u_settings_sender (
         .pclk(pclk),
         .rst_n(apb_rst_n),
+        .scan_en(scan_en),
         .mark(mark),
         .item_values(item_values),
         .core_up_sync(core_up_sync),
@@ -139,6 +141,7 @@ module cid_top (
     cid_settings_receiver u_settings_receiver (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .request(settings_request),
         .item(settings_item),
         .data(settings_data),
@@ -612,6 +615,7 @@ module cid_top (
     cid_core_regs u_core_regs (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .burst_dispatched(burst_dispatched),
         .burst_cut_bad(burst_cut_bad),
         .stat_drop(stat_drop),
