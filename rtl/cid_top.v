@@ -89,6 +89,7 @@ module cid_top (
     ) u_apb_regs (
         .pclk(pclk),
         .rst_n(apb_rst_n),
+        .scan_en(scan_en),
         .paddr(paddr),
         .psel(psel),
         .penable(penable),
@@ -111,6 +112,7 @@ module cid_top (
     cid_settings_sender u_settings_sender (
         .pclk(pclk),
         .rst_n(apb_rst_n),
+        .scan_en(scan_en),
         .mark(mark),
         .item_values(item_values),
         .core_up_sync(core_up_sync),
@@ -139,6 +141,7 @@ module cid_top (
     cid_settings_receiver u_settings_receiver (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .request(settings_request),
         .item(settings_item),
         .data(settings_data),
@@ -172,6 +175,7 @@ module cid_top (
     cid_ingress u_ingress (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .smp_valid(smp_valid),
         .smp_ready(smp_ready),
         .smp_first(smp_first),
@@ -219,6 +223,7 @@ module cid_top (
     cid_dispatcher u_dispatcher (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .open(open),
         .head_valid(head_valid),
         .head_first(head_first),
@@ -380,6 +385,7 @@ module cid_top (
     assign scan_out[3:0] = 4'd0;
 
     // lane sums through derotation and accumulation
+    wire         summing;
     wire         beat_valid;
     wire [21:0]  beat_i;
     wire [21:0]  beat_q;
@@ -399,6 +405,7 @@ module cid_top (
     cid_collector u_collector (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .lsum_valid(lsum_valid),
         .lsum_head(lsum_head),
         .lsum_data(lsum_data),
@@ -407,6 +414,7 @@ module cid_top (
         .record_valid(record_valid),
         .record_data(record_data),
         .record_pop(record_pop),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_i(beat_i),
         .beat_q(beat_q),
@@ -431,6 +439,8 @@ module cid_top (
     cid_derotator u_derotator (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_i(beat_i),
         .beat_q(beat_q),
@@ -456,6 +466,8 @@ module cid_top (
     cid_accumulator u_accumulator (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
+        .summing(summing),
         .beat_valid(beat_valid),
         .beat_phase(beat_phase),
         .beat_carrier(beat_carrier),
@@ -526,6 +538,7 @@ module cid_top (
     cid_power u_power (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .total_valid(total_valid),
         .total_i(total_i),
         .total_q(total_q),
@@ -545,6 +558,7 @@ module cid_top (
     cid_noise_peak u_noise_peak (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .commit_valid(commit_valid),
         .commit_slice(commit_slice),
         .commit_peak(commit_peak),
@@ -570,6 +584,7 @@ module cid_top (
     cid_report_queue u_report_queue (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .push_valid(report_valid),
         .push_data(report_data),
         .push_accepted(report_accepted),
@@ -600,6 +615,7 @@ module cid_top (
     cid_core_regs u_core_regs (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .burst_dispatched(burst_dispatched),
         .burst_cut_bad(burst_cut_bad),
         .stat_drop(stat_drop),
