@@ -36,7 +36,8 @@ proc output_of {inst} {
 }
 
 # Tree nets above a clock pin, nearest first, as pairs of net and driving pin.
-# The walk stops at a clock gate, since the SRAMs run on the free clock.
+# The SRAMs run on the free clock, so where the walk meets a clock gate, the
+# gated nets found so far are dropped and the walk goes on above the gate.
 proc clock_ancestors {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -47,11 +48,20 @@ proc clock_ancestors {iterm} {
         set driver $candidate
       }
     }
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match *slgcp* [[$inst getMaster] getName]]} {
+      set chain {}
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![is_buffer $inst]} {
       break
     }
     lappend chain [list $net $driver]
-    set net [[[$driver getInst] findITerm A] getNet]
+    set net [[$inst findITerm A] getNet]
   }
   return $chain
 }
