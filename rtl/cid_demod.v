@@ -6,6 +6,7 @@
 module cid_demod (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         start,
     input  wire         sample_valid,
     input  wire [11:0]  sample_i,
@@ -34,8 +35,50 @@ module cid_demod (
     wire [15:0] timing_threshold = settings[111:96];
     wire [3:0]  amplitude_shift = settings[131:128];
 
-    // input and flush
+    // clock gates of core, filter and remodulator
+    reg  [3:0] active_tail;
     reg        active;
+    wire       core_enable = start || active || active_tail != 4'd0;
+    wire       filter_enable = core_enable;
+    wire       remod_enable = core_enable;
+    wire       core_clk;
+    wire       filter_clk;
+    wire       remod_clk;
+
+    cid_clock_gate u_gate_core (
+        .clk(clk),
+        .enable(core_enable),
+        .scan_en(scan_en),
+        .gated_clk(core_clk)
+    );
+
+    cid_clock_gate u_gate_filter (
+        .clk(clk),
+        .enable(filter_enable),
+        .scan_en(scan_en),
+        .gated_clk(filter_clk)
+    );
+
+    cid_clock_gate u_gate_remod (
+        .clk(clk),
+        .enable(remod_enable),
+        .scan_en(scan_en),
+        .gated_clk(remod_clk)
+    );
+
+    // The free-running stages (feed, filter, products, remodulator) settle
+    // within four cycles of a reset or of the end of a burst, so the gates stay
+    // open that long. The tail resets to ones and runs on the free clock, which
+    // also keeps the gates open while the reset is asserted.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_tail <= 4'hF;
+        end else begin
+            active_tail <= {active_tail[2:0], start || active};
+        end
+    end
+
+    // input and flush
     reg        complete;
     reg  [9:0] taken;
     reg        last_taken;
@@ -46,7 +89,7 @@ module cid_demod (
     wire       flush = active && complete && !last_taken;
     wire       finished;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             complete <= 1'b0;
@@ -71,7 +114,7 @@ module cid_demod (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         feed_i <= take ? sample_i : 12'd0;
         feed_q <= take ? sample_q : 12'd0;
     end
@@ -82,7 +125,7 @@ module cid_demod (
     wire [11:0] filter_q;
 
     cid_demod_filter u_filter (
-        .clk       (clk),
+        .clk       (filter_clk),
         .rst_n     (rst_n),
         .clear     (start),
         .in_valid  (feed_valid),
@@ -107,7 +150,7 @@ module cid_demod (
     wire              is_last = following >= 10'd528;
     wire [9:0]        release_limit = is_last ? 10'd512 : (following >= 10'd16 ? following - 10'd16 : 10'd0);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             filter_index <= 10'd0;
             next_strobe <= 10'd0;
@@ -138,7 +181,7 @@ module cid_demod (
     reg valid_5;
     reg valid_6;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
             valid_2 <= 1'b0;
@@ -156,7 +199,7 @@ module cid_demod (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (capture) begin
             assert (!valid_1 && !valid_2);
         end
@@ -171,7 +214,7 @@ module cid_demod (
     reg  [9:0]         strobe_1;
     reg  [9:0]         limit_1;
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (capture) begin
             strobe_i_1 <= filter_i;
             strobe_q_1 <= filter_q;
@@ -201,7 +244,7 @@ module cid_demod (
         .sine   (table_sin)
     );
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (valid_1) begin
             cos_2 <= table_cos;
             sin_2 <= table_sin;
@@ -220,7 +263,7 @@ module cid_demod (
     wire signed [11:0] operand_c = valid_2 ? strobe_i_2 : (valid_3 ? strobe_q_2 : {1'b0, gain});
     wire signed [11:0] operand_s = valid_2 ? strobe_q_2 : (valid_3 ? strobe_i_2 : {1'b0, gain});
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         product_c <= operand_c * cos_2;
         product_s <= operand_s * sin_2;
     end
@@ -232,7 +275,7 @@ module cid_demod (
     reg signed [13:0]  z_i;
     reg signed [13:0]  z_q;
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (valid_3) begin
             z_i <= rotated_i[24:11];
         end
@@ -246,7 +289,7 @@ module cid_demod (
     reg  [9:0]         limit_5;
     reg  [7:0]         word_offset;
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (valid_4) begin
             symbol_5 <= symbol_2;
             strobe_5 <= strobe_2;
@@ -283,7 +326,7 @@ module cid_demod (
     wire signed [11:0] push_gain_c = product_c[22:11];
     wire signed [11:0] push_gain_s = product_s[22:11];
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (valid_5) begin
             phase_error <= inside_5 ? phase_detect : 15'sd0;
             timing_error <= timing_detect;
@@ -319,7 +362,7 @@ module cid_demod (
 
     integer r;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude <= 14'd0;
             for (r = 0; r < 12; r = r + 1) begin
@@ -356,14 +399,14 @@ module cid_demod (
     wire               head_start = symbol_6 < 8'd16;
     wire [19:0]        frequency_next = head_start ? frequency : frequency + integral_term[19:0];
 
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         if (valid_5) begin
             symbol_6 <= symbol_5;
             inside_6 <= inside_5;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             theta <= 20'd0;
             step_slot[0] <= 20'd0;
@@ -403,7 +446,7 @@ module cid_demod (
     wire               room_down = tau != -4'sd8;
     wire               timing_step = (step_up && room_up) || (!step_up && step_down && room_down);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             hold <= 5'd0;
             timing_sum <= 20'd0;
@@ -446,7 +489,7 @@ module cid_demod (
     wire [23:0] gain_product = amplitude * 10'd672;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             gain <= 11'd0;
         end else if (start) begin
@@ -457,7 +500,7 @@ module cid_demod (
     end
 
     // estimate at the middle of the unique word
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_c <= 12'd2047;
             estimate_s <= 12'd0;
@@ -472,7 +515,7 @@ module cid_demod (
 
     // remodulator
     cid_demod_remod u_remod (
-        .clk             (clk),
+        .clk             (remod_clk),
         .rst_n           (rst_n),
         .clear           (start),
         .push            (valid_5),
@@ -512,7 +555,7 @@ module cid_demod (
     wire [6:0] word_near = word_early[4:0] > word_expected[4:0] ? word_early : word_expected;
 
     // The counts settle many cycles before done, so the choice takes two registered steps.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             word_expected <= 7'd0;
             word_early <= 7'd0;
@@ -552,7 +595,7 @@ module cid_demod (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_cos <= 12'd0;
             estimate_sin <= 12'd0;

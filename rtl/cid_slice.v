@@ -194,6 +194,7 @@ module cid_slice #(
     cid_demod u_demod (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .start(demod_start),
         .sample_valid(demod_valid),
         .sample_i(demod_i),

@@ -29,6 +29,7 @@ module cid_demod_tb;
     cid_demod dut (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .start           (start),
         .sample_valid    (sample_valid),
         .sample_i        (sample_i),
