@@ -2,6 +2,7 @@
 module cid_lane (
     input  wire        clk,
     input  wire        scan_en,
+    input  wire        sum_enable,
     input  wire        first,
     input  wire        load,
     input  wire        chip,
@@ -17,6 +18,7 @@ module cid_lane (
     wire [21:0] base_q;
     wire [21:0] term_i;
     wire [21:0] term_q;
+    wire        sum_clk;
     wire        hold_clk;
 
     // chip 1 subtracts: add the inverted residual with a carry in
@@ -25,7 +27,17 @@ module cid_lane (
     assign base_i = first ? 22'd0 : sum_i;
     assign base_q = first ? 22'd0 : sum_q;
 
-    always @(posedge clk) begin
+    // sum gate
+    cid_clock_gate u_gate_sum (
+        .clk(clk),
+        .enable(sum_enable),
+        .scan_en(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    // The sums stop between passes. Their stale values never reach the hold
+    // registers, because every pass starts with first.
+    always @(posedge sum_clk) begin
         sum_i <= base_i + term_i + {21'd0, chip};
         sum_q <= base_q + term_q + {21'd0, chip};
     end

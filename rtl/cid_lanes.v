@@ -16,6 +16,7 @@ module cid_lanes #(
     input  wire [11:0]      replica_i,
     input  wire [11:0]      replica_q,
     input  wire             zero,
+    input  wire             pass_valid,
     input  wire             pass_first,
     input  wire             pass_last,
 
@@ -43,13 +44,24 @@ module cid_lanes #(
 
     reg  [12:0] residual_i [0:GROUPS-1];
     reg  [12:0] residual_q [0:GROUPS-1];
+    reg  [GROUPS-1:0] group_valid;
     reg  [GROUPS-1:0] group_first;
     reg  [GROUPS-1:0] group_last;
     reg  [GROUPS-1:0] group_load;
+    wire        residual_enable = pass_valid;
+    wire        residual_clk;
 
     integer group;
 
-    always @(posedge clk) begin
+    cid_clock_gate u_gate_residual (
+        .clk(clk),
+        .enable(residual_enable),
+        .scan_en(scan_en),
+        .gated_clk(residual_clk)
+    );
+
+    // Between passes the residual stops. The lanes add it only during a pass.
+    always @(posedge residual_clk) begin
         for (group = 0; group < GROUPS; group = group + 1) begin
             residual_i[group] <= zero ? 13'd0 : difference_i;
             residual_q[group] <= zero ? 13'd0 : difference_q;
@@ -58,10 +70,12 @@ module cid_lanes #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            group_valid <= {GROUPS{1'b0}};
             group_first <= {GROUPS{1'b0}};
             group_last <= {GROUPS{1'b0}};
             group_load <= {GROUPS{1'b0}};
         end else begin
+            group_valid <= {GROUPS{pass_valid}};
             group_first <= {GROUPS{pass_first}};
             group_last <= {GROUPS{pass_last}};
             group_load <= group_last;
@@ -78,6 +92,7 @@ module cid_lanes #(
             cid_lane u_lane (
                 .clk(clk),
                 .scan_en(scan_en),
+                .sum_enable(group_valid[lane / 8]),
                 .first(group_first[lane / 8]),
                 .load(group_load[lane / 8]),
                 .chip(chips[lane]),
@@ -89,6 +104,18 @@ module cid_lanes #(
         end
     endgenerate
 
+    // The drain gate also opens during a reset, so that the flops behind it take
+    // their reset values even where a simulation starts with the reset low.
+    reg        reset_tail;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_tail <= 1'b1;
+        end else begin
+            reset_tail <= 1'b0;
+        end
+    end
+
     // held header and drain position
     reg  [43:0] header_hold;
     reg  [5:0]  beat_index;
@@ -97,14 +124,23 @@ module cid_lanes #(
     wire        last_pass = header_hold[39];
     wire [5:0]  beat_count = last_pass ? LAST_COUNT : LANE_COUNT;
     wire        send = pull & pending;
+    wire        drain_enable = load || pending || beat_valid || reset_tail;
+    wire        drain_clk;
 
-    always @(posedge clk) begin
+    cid_clock_gate u_gate_drain (
+        .clk(clk),
+        .enable(drain_enable),
+        .scan_en(scan_en),
+        .gated_clk(drain_clk)
+    );
+
+    always @(posedge drain_clk) begin
         if (load) begin
             header_hold <= header;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge drain_clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
             beat_index <= 6'd0;
@@ -132,7 +168,7 @@ module cid_lanes #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge drain_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
             beat_head <= 1'b0;
@@ -142,7 +178,7 @@ module cid_lanes #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge drain_clk) begin
         if (send) begin
             beat_data <= beat_index == 6'd0 ? header_hold : lane_beat;
         end

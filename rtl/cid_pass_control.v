@@ -30,6 +30,7 @@ module cid_pass_control #(
     output wire       fill_start,
 
     // read pipeline timing
+    output wire       residual_valid,
     output wire       residual_first,
     output wire       residual_last,
     output wire       lane_advance,
@@ -189,6 +190,7 @@ module cid_pass_control #(
         end
     end
 
+    assign residual_valid = stage[3][0];
     assign residual_first = stage[3][1];
     assign residual_last = stage[3][2];
     assign lane_advance = stage[4][0];

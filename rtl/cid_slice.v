@@ -217,6 +217,7 @@ module cid_slice #(
     wire [8:0]  read_address;
     wire        filling;
     wire        fill_start;
+    wire        residual_valid;
     wire        residual_first;
     wire        residual_last;
     wire        lane_advance;
@@ -245,6 +246,7 @@ module cid_slice #(
         .read_address(read_address),
         .filling(filling),
         .fill_start(fill_start),
+        .residual_valid(residual_valid),
         .residual_first(residual_first),
         .residual_last(residual_last),
         .lane_advance(lane_advance),
@@ -423,6 +425,7 @@ module cid_slice #(
         .replica_i(replica_word[11:0]),
         .replica_q(replica_word[23:12]),
         .zero(pair_bad[read_pair]),
+        .pass_valid(residual_valid),
         .pass_first(residual_first),
         .pass_last(residual_last),
         .chips(chips),
