@@ -8,6 +8,7 @@ module cid_code_gen #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire [8:0]       taps_a,
     input  wire [8:0]       taps_b,
     input  wire [8:0]       seed_a,
@@ -34,8 +35,32 @@ module cid_code_gen #(
     wire             chip = state_a[0] ^ state_b[0];
     wire [LANES-1:0] shifted = {chip, window[LANES-1:1]};
 
-    // fill count
+    // The gate also opens during a reset, so that the flops behind it take
+    // their reset values even where a simulation starts with the reset low.
+    reg        reset_tail;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_tail <= 1'b1;
+        end else begin
+            reset_tail <= 1'b0;
+        end
+    end
+
+    // gate
+    wire             code_enable = fill_start || filling || advance || reload || capture
+                                || reset_tail;
+    wire             code_clk;
+
+    cid_clock_gate u_gate_code (
+        .clk(clk),
+        .enable(code_enable),
+        .scan_en(scan_en),
+        .gated_clk(code_clk)
+    );
+
+    // fill count
+    always @(posedge code_clk or negedge rst_n) begin
         if (!rst_n) begin
             filling <= 1'b0;
             fill_count <= 6'd0;
@@ -49,7 +74,7 @@ module cid_code_gen #(
     end
 
     // generators and window
-    always @(posedge clk) begin
+    always @(posedge code_clk) begin
         if (fill_start) begin
             state_a <= seed_a;
             state_b <= seed_b;
@@ -65,7 +90,7 @@ module cid_code_gen #(
     end
 
     // next pass
-    always @(posedge clk) begin
+    always @(posedge code_clk) begin
         if (capture) begin
             next_pass_a <= state_a;
             next_pass_b <= state_b;

@@ -386,6 +386,7 @@ module cid_slice #(
     ) u_code_gen (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .taps_a(code_set[8:0]),
         .taps_b(code_set[17:9]),
         .seed_a(code_set[26:18]),
