@@ -7,6 +7,7 @@
 module cid_burst_receive (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // beats from the boundary registers
     input  wire        beat_valid,
@@ -62,6 +63,30 @@ module cid_burst_receive (
     reg  [9:0] count;
     reg        settled;
 
+    // The gate also opens during a reset, so that the flops behind it take
+    // their reset values even where a simulation starts with the reset low.
+    reg        reset_tail;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_tail <= 1'b1;
+        end else begin
+            reset_tail <= 1'b0;
+        end
+    end
+
+    // gate, open while beats arrive or the demodulator's result is pending
+    wire       receive_enable = beat_valid || demod_start || demod_valid || demod_end
+                             || demod_done || settled || finished || reset_tail;
+    wire       receive_clk;
+
+    cid_clock_gate u_gate_receive (
+        .clk(clk),
+        .enable(receive_enable),
+        .scan_en(scan_en),
+        .gated_clk(receive_clk)
+    );
+
     // beat acceptance
     wire       accept_first = beat_valid && beat_first && !busy && write_free;
     wire       taken = accept_first || (beat_valid && receiving);
@@ -70,7 +95,7 @@ module cid_burst_receive (
 
     // Estimate and unlock are taken one cycle after done, where they are valid
     // whether they change with done or in the edge after it.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge receive_clk or negedge rst_n) begin
         if (!rst_n) begin
             settled <= 1'b0;
         end else begin
@@ -87,7 +112,7 @@ module cid_burst_receive (
     assign burst_done = complete;
     assign idle = !busy;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge receive_clk or negedge rst_n) begin
         if (!rst_n) begin
             receiving <= 1'b0;
             busy <= 1'b0;
@@ -135,7 +160,7 @@ module cid_burst_receive (
     assign sample_data = {beat_q, beat_i};
 
     // demodulator feed
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge receive_clk or negedge rst_n) begin
         if (!rst_n) begin
             demod_start <= 1'b0;
             demod_valid <= 1'b0;
@@ -147,13 +172,14 @@ module cid_burst_receive (
         end
     end
 
-    always @(posedge clk) begin
+    // Without a beat these hold, and the demodulator takes them only with demod_valid.
+    always @(posedge receive_clk) begin
         demod_i <= beat_i;
         demod_q <= beat_q;
     end
 
     // per pair
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge receive_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_tag <= 6'd0;
             pair_dump <= 2'd0;

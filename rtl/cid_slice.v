@@ -132,6 +132,7 @@ module cid_slice #(
     cid_burst_receive u_receive (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .beat_valid(beat_valid),
         .beat_first(beat_first),
         .beat_last(beat_last),
