@@ -176,6 +176,7 @@ module cid_slice #(
     cid_slice_config u_config (
         .clk(clk),
         .rst_n(reset_n),
+        .scan_en(scan_en),
         .write_valid(write_valid),
         .write_address(write_address),
         .write_data(write_data),

@@ -6,6 +6,7 @@ module cid_slice_config #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // settings writes
     input  wire         write_valid,
@@ -28,8 +29,40 @@ module cid_slice_config #(
     reg [17:0]  shadow_seeds;
     reg [191:0] shadow_demod;
 
-    // shadow
+    // The shadow gate also opens during a reset, so that the shadow takes its
+    // defaults even where a simulation starts with the reset low.
+    reg        reset_tail;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_tail <= 1'b1;
+        end else begin
+            reset_tail <= 1'b0;
+        end
+    end
+
+    // gates, open on a settings write and at a burst's first beat
+    wire        shadow_enable = write_valid || reset_tail;
+    wire        copy_enable = latch;
+    wire        shadow_clk;
+    wire        copy_clk;
+
+    cid_clock_gate u_gate_shadow (
+        .clk(clk),
+        .enable(shadow_enable),
+        .scan_en(scan_en),
+        .gated_clk(shadow_clk)
+    );
+
+    cid_clock_gate u_gate_copy (
+        .clk(clk),
+        .enable(copy_enable),
+        .scan_en(scan_en),
+        .gated_clk(copy_clk)
+    );
+
+    // shadow
+    always @(posedge shadow_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_taps <= {9'h059, 9'h011};
             shadow_seeds <= {9'h1FF, 9'h001};
@@ -50,7 +83,7 @@ module cid_slice_config #(
     end
 
     // copies taken with the first beat
-    always @(posedge clk) begin
+    always @(posedge copy_clk) begin
         if (latch) begin
             demod_settings <= shadow_demod;
             if (latch_pair) begin
