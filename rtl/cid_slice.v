@@ -309,11 +309,35 @@ module cid_slice #(
         end
     end
 
-    always @(posedge clk) begin
+    // Addresses and write data are loaded only in the cycles that can request
+    // an access, so their stale values between accesses never reach a bank.
+    wire bank_address_enable = beat_valid || replica_write || read_enable;
+    wire bank_data_enable = beat_valid || replica_write;
+    wire bank_address_clk;
+    wire bank_data_clk;
+
+    cid_clock_gate u_gate_bank_address (
+        .clk(clk),
+        .enable(bank_address_enable),
+        .scan_en(scan_en),
+        .gated_clk(bank_address_clk)
+    );
+
+    cid_clock_gate u_gate_bank_data (
+        .clk(clk),
+        .enable(bank_data_enable),
+        .scan_en(scan_en),
+        .gated_clk(bank_data_clk)
+    );
+
+    always @(posedge bank_address_clk) begin
         sample_address0 <= sample_request0 ? sample_address : read_address;
         sample_address1 <= sample_request1 ? sample_address : read_address;
         replica_address0 <= replica_request0 ? replica_address : read_address;
         replica_address1 <= replica_request1 ? replica_address : read_address;
+    end
+
+    always @(posedge bank_data_clk) begin
         sample_write_data <= sample_data;
         replica_write_data <= {replica_q, replica_i};
     end
@@ -368,10 +392,73 @@ module cid_slice #(
     reg [23:0] replica_data0;
     reg [23:0] replica_data1;
 
-    always @(posedge clk) begin
+    // A bank's output changes only in the cycle after its enable pin is set,
+    // so each read flop is clocked in that cycle alone. The enables reset to
+    // one to keep the read flops following the banks through a reset.
+    reg  sample_data0_enable;
+    reg  sample_data1_enable;
+    reg  replica_data0_enable;
+    reg  replica_data1_enable;
+    wire sample_data0_clk;
+    wire sample_data1_clk;
+    wire replica_data0_clk;
+    wire replica_data1_clk;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            sample_data0_enable <= 1'b1;
+            sample_data1_enable <= 1'b1;
+            replica_data0_enable <= 1'b1;
+            replica_data1_enable <= 1'b1;
+        end else begin
+            sample_data0_enable <= sample_enable0;
+            sample_data1_enable <= sample_enable1;
+            replica_data0_enable <= replica_enable0;
+            replica_data1_enable <= replica_enable1;
+        end
+    end
+
+    cid_clock_gate u_gate_sample_data0 (
+        .clk(clk),
+        .enable(sample_data0_enable),
+        .scan_en(scan_en),
+        .gated_clk(sample_data0_clk)
+    );
+
+    cid_clock_gate u_gate_sample_data1 (
+        .clk(clk),
+        .enable(sample_data1_enable),
+        .scan_en(scan_en),
+        .gated_clk(sample_data1_clk)
+    );
+
+    cid_clock_gate u_gate_replica_data0 (
+        .clk(clk),
+        .enable(replica_data0_enable),
+        .scan_en(scan_en),
+        .gated_clk(replica_data0_clk)
+    );
+
+    cid_clock_gate u_gate_replica_data1 (
+        .clk(clk),
+        .enable(replica_data1_enable),
+        .scan_en(scan_en),
+        .gated_clk(replica_data1_clk)
+    );
+
+    always @(posedge sample_data0_clk) begin
         sample_data0 <= sample_read0[23:0];
+    end
+
+    always @(posedge sample_data1_clk) begin
         sample_data1 <= sample_read1[23:0];
+    end
+
+    always @(posedge replica_data0_clk) begin
         replica_data0 <= replica_read0[23:0];
+    end
+
+    always @(posedge replica_data1_clk) begin
         replica_data1 <= replica_read1[23:0];
     end
 
@@ -450,7 +537,6 @@ module cid_slice #(
             stat_unlock <= 1'b0;
             lsum_valid <= 1'b0;
             lsum_head <= 1'b0;
-            lsum_data <= 44'd0;
         end else begin
             bin_ready <= write_free && receive_idle && !burst_start;
             run_req <= request;
@@ -459,9 +545,37 @@ module cid_slice #(
             stat_unlock <= unlock;
             lsum_valid <= beat_valid_out;
             lsum_head <= beat_head_out;
-            if (beat_valid_out) begin
-                lsum_data <= beat_data_out;
-            end
+        end
+    end
+
+    // The gate also opens during a reset, so that lsum_data takes its reset
+    // value even where a simulation starts with the reset low.
+    reg        reset_tail;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            reset_tail <= 1'b1;
+        end else begin
+            reset_tail <= 1'b0;
+        end
+    end
+
+    // lane-sum data
+    wire lsum_enable = beat_valid_out || reset_tail;
+    wire lsum_clk;
+
+    cid_clock_gate u_gate_lsum (
+        .clk(clk),
+        .enable(lsum_enable),
+        .scan_en(scan_en),
+        .gated_clk(lsum_clk)
+    );
+
+    always @(posedge lsum_clk or negedge reset_n) begin
+        if (!reset_n) begin
+            lsum_data <= 44'd0;
+        end else if (beat_valid_out) begin
+            lsum_data <= beat_data_out;
         end
     end
 
