@@ -140,6 +140,180 @@ Each level has its own reset synchronizers, so a slice may leave reset a
 cycle apart from the top. The dispatcher waits for every slice's
 ``stat_busy`` to fall before its first grant.
 
+Clock gating
+------------
+
+Most registers of the block sit idle most of the time. A slice's demodulator
+works on one burst in each of its burst periods (about 6% of the workload),
+its lanes add only while a pass runs (68%), and the top's power, noise and
+peak units wake only at dumps. Since release 1.2 each such group of
+registers is clocked through a clock gate that opens only while the group
+can change. Every gate is the kit's latch-based ``sg13g2_slgcp_1`` behind
+the wrapper ``cid_clock_gate`` (instances ``u_gate_<group>``). The latch
+takes the enable while the clock is low, so an enable that is high in a cycle
+passes the next rising edge.
+
+The gating is coarse. Every register keeps its own load condition in the
+RTL, and the gate's enable is the union of those conditions, computed from
+the present state, so the gate can only save edges that would have changed
+nothing. A group whose registers take data in every cycle while busy (a
+pipeline) has an enable that also covers the cycles in which the pipeline
+drains. Some data registers in such groups (lane sums between passes,
+products of an idle squarer, an SRAM read flop after a cycle without an
+access) now hold a stale value where they used to follow their inputs; each
+such value is never used before it is loaded again, and the RTL says so at
+the gate. The ports of the slice and of the top are the same in every cycle
+as with every gate open, which ``make gate-check`` holds on every bench run
+(verification page).
+
+Each enable that has registers with an asynchronous reset behind it is also
+high while the level's reset is asserted (the top ORs in ``~rst_n``, the
+slice uses a flop that is 1 in reset and for one cycle after). The registers
+then take their reset values through clock edges as well, as they did
+before gating. The silicon does not need this, but a two-state simulation
+that starts in reset sees no reset edge and would leave them at 0.
+
+In ``shift`` ``scan_en`` drives every gate's test enable (``SCE``), so every
+gate is open and every register shifts on the shift clock. In capture the
+gates follow their enables, which ATPG models like any other logic. Gated
+registers stay on the four chains of their level.
+
+Enables come from registers of the free clock through at most about four
+gates. The one exception is the APB settings gate, whose enable is the write
+access itself (``psel``, ``penable``, ``pwrite``); the APB ports arrive 10 ns
+into the 25 ns ``pclk`` period. The clock-gating check at each gate (enable
+to the gate's clock pin, setup at the slow corner and hold at the fast one)
+is an ordinary timing check of the sign-off, and the run record gives its
+worst slack. No timing exception was added for the gates.
+
+Not gated: the reset and crossing synchronizers, the SRAMs' clock pins (an
+SRAM is enabled only on an access already), the slice's input registers
+(their only enable would be an input port, with 2.5 ns to spare), and small
+groups under about 16 registers. The tables below list the gates. Open
+shares are the share of clock edges that a gate passes in the workload run
+(run r15).
+
+.. list-table:: Clock gates of a slice
+   :header-rows: 1
+   :widths: 26 30 8 36
+
+   * - Gate
+     - Registers
+     - Count
+     - Enable
+   * - ``u_demod.u_gate_core``, ``u_gate_filter``, ``u_gate_remod``
+     - Demodulator core, matched filter and loops, remodulator
+     - 664, 764, 496
+     - ``start``, a burst active, or four cycles after either
+       (``active_tail``), one enable for all three
+   * - ``u_lanes.g_lane[n].u_lane.u_gate_sum`` (one per lane)
+     - The lane's I and Q sums
+     - 44 each
+     - The pass's lane stage is running (``group_valid``, a copy per group
+       of eight lanes)
+   * - ``u_lanes.g_lane[n].u_lane.u_hold_gate`` (since release 1.0)
+     - The lane's hold register
+     - 44 each
+     - The last address of a pass (``load``); this gate is the hold
+       register's only load enable
+   * - ``u_lanes.u_gate_residual``
+     - Residual of each group
+     - 78
+     - Read data at the residual stage (``pass_valid``)
+   * - ``u_lanes.u_gate_drain``
+     - Header, beat counter and output beat of the drain
+     - 97
+     - ``load``, beats pending, or a beat just sent
+   * - ``u_code_gen.u_gate_code``
+     - LFSR states, fill and window
+     - 89
+     - Fill start, filling, advance, reload or capture
+   * - ``u_receive.u_gate_receive``
+     - Burst receiver
+     - 102
+     - A beat, a feed flag to the demodulator, or its result pending
+   * - ``u_config.u_gate_shadow``, ``u_config.u_gate_copy``
+     - Settings as written, and the copies a burst takes at its first beat
+     - 110, 146
+     - A settings write; a burst's first beat accepted
+   * - ``u_gate_bank_address``, ``u_gate_bank_data``
+     - SRAM addresses and write data
+     - 36, 48
+     - A beat, a replica write or a pass read; a beat or a replica write
+   * - ``u_gate_sample_data0`` and three more
+     - Read flops of each SRAM
+     - 24 each
+     - The bank was enabled in the cycle before
+   * - ``u_gate_lsum``
+     - ``lsum_data``
+     - 44
+     - A beat leaves the lanes
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+   :widths: 26 30 8 36
+
+   * - Gate
+     - Registers
+     - Count
+     - Enable
+   * - ``u_power.u_gate_square``
+     - Squarer pipeline
+     - 473
+     - A dump total, or a value in any stage of the squarer
+   * - ``u_power.u_gate_context``
+     - Peak and noise contexts of the four slices
+     - 544
+     - ``power_valid``
+   * - ``u_noise_peak.u_gate_commit``
+     - Commit steps, logarithm, floors, dump counts, report
+     - 391
+     - A commit or one of its six steps running
+   * - ``u_accumulator.u_gate_stage``, ``u_gate_read``
+     - Accumulator stages and SRAM controls; partial-sum read flops
+     - 190, 256
+     - The collector summing, or a beat in the six stages; a read whose
+       data reaches the SRAM pins
+   * - ``u_derotator.u_gate_rotate``
+     - Derotator pipeline
+     - 262
+     - The collector summing, or a slot in the pipeline
+   * - ``u_collector.u_gate_answer``, ``u_gate_pass``
+     - Lane-sum capture; pass bookkeeping
+     - 176, 93
+     - An answer due in the next cycle; not idle, a pass pending, or
+       ``drained`` to clear
+   * - ``u_dispatcher.u_gate_burst``, ``u_gate_bin``, ``u_gate_cfg``
+     - Burst records and counts; the bin bus; the settings bus to the slices
+     - 138, 120, 40
+     - Sending, a head beat, a settings request or a restart; sending; a
+       settings request or its strobes
+   * - ``u_ingress.u_gate_entry``
+     - Sample skid entries
+     - 87
+     - A push
+   * - ``u_report_queue.u_gate_report``, ``u_gate_buffer``
+     - Queue pointers, SRAM controls and output; read flop and buffer
+     - 121, 160
+     - A push, a read in flight or a report waiting; read data at the pins
+       or in the read flop
+   * - ``u_settings_receiver.u_gate_settings``
+     - Settings and code words on the core side
+     - 199
+     - A synchronized request, its acknowledge, a slice word or a restart
+   * - ``u_core_regs.u_gate_counters``, ``u_gate_read``
+     - Event counters; read data of the crossing
+     - 160, 32
+     - Any counted event; a new read request
+   * - ``u_settings_sender.u_gate_launch`` (``pclk``)
+     - Item and data of the crossing
+     - 37
+     - A launch
+   * - ``u_apb_regs.u_gate_settings`` (``pclk``)
+     - APB settings
+     - 407
+     - An APB write access
+
 Test
 ----
 
@@ -147,10 +321,9 @@ Scan uses the kit's scan flops (``sg13g2_sdfrbp``, and ``sg13g2_sdfrbpq``
 where a flop has Q alone) in four chains per slice and four at the top
 (chains 0 to 2 on ``clk``, chain 3 on ``pclk``; top ports ``scan_in``
 and ``scan_out`` bits 4 to 19 are the slices' chains, four each in slice
-order). In ``shift`` both clock ports carry the 25 MHz shift clock, and
-``test_mode`` holds every internal reset released. Clock gates are
-``sg13g2_slgcp_1`` behind the wrapper ``cid_clock_gate``, with ``scan_en``
-on the test enable.
+order). In ``shift`` both clock ports carry the 25 MHz shift clock,
+``test_mode`` holds every internal reset released, and ``scan_en`` opens
+every clock gate (section Clock gating).
 
 RTL freeze
 ----------

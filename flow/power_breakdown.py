@@ -82,6 +82,29 @@ def read_activity(path):
     return duty
 
 
+def gated_registers(netlist):
+    """Registers on each clock gate's output net, in a flat synthesized netlist."""
+    cell_re = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\($")
+    pin_re = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+    gate_nets = {}
+    clocks = collections.Counter()
+    cell = name = None
+    with open(netlist) as handle:
+        for line in handle:
+            match = cell_re.match(line)
+            if match:
+                cell, name = match.group(1), match.group(2).lstrip("\\")
+                continue
+            match = pin_re.match(line)
+            if match and cell:
+                pin, net = match.group(1), match.group(2).strip()
+                if CLOCK_GATE.search(cell) and pin == "GCLK":
+                    gate_nets[name] = net
+                elif SEQUENTIAL.search(cell) and pin == "CLK":
+                    clocks[net] += 1
+    return {gate: clocks[net] for gate, net in gate_nets.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="sign-off run folder (build/signoff/NAME)")
@@ -89,6 +112,7 @@ def main():
     parser.add_argument("--busy", action="append", default=[],
                         help="UNIT=PIN: share of the workload that PIN is 1")
     parser.add_argument("--slice-run", help="the slice's sign-off run, whose power each slice instance adds at the top")
+    parser.add_argument("--netlist", help="synthesized netlist, for the registers behind each clock gate")
     parser.add_argument("--json", help="write the figures here too")
     args = parser.parse_args()
     run = Path(args.run)
@@ -163,11 +187,15 @@ def main():
         if pin not in activity:
             raise SystemExit(f"power_breakdown: gate enable {pin} has no activity")
         opened[name] = activity[pin][1]
+    registers = gated_registers(args.netlist) if args.netlist else {}
     by_prefix = collections.defaultdict(list)
     for name, share in opened.items():
-        by_prefix[re.sub(r"\[\d+\]", "[*]", name)].append(share)
-    for prefix, shares in sorted(by_prefix.items()):
-        print(f"  {prefix:50s} {len(shares):3d} gates  open {100 * sum(shares) / len(shares):5.1f}%")
+        by_prefix[re.sub(r"\[\d+\]", "[*]", name)].append((share, registers.get(name)))
+    for prefix, items in sorted(by_prefix.items()):
+        shares = [share for share, _ in items]
+        counts_known = [count for _, count in items if count is not None]
+        flops = f"{sum(counts_known):5d} registers" if len(counts_known) == len(items) else "  registers not found"
+        print(f"  {prefix:50s} {len(items):3d} gates {flops}  open {100 * sum(shares) / len(shares):5.1f}%")
     print(f"  clock rate {clock_rate / 2e6:.1f} MHz")
 
     if args.json:
