@@ -148,6 +148,7 @@ if {[llength [all_clocks]] > 1} {
 set sram_lead 0.5
 set sram_buffer sg13g2_buf_8
 set sram_tap_fanout 8
+set sram_tap_slew 0.25
 if {![info exists ::sram_clock_nets]} {
   set ::sram_clock_nets [dict create]
 }
@@ -194,6 +195,7 @@ dict for {name net_name} $::sram_clock_nets {
 
   set best_error inf
   set best_tap ""
+  set slew_misses [sta::max_slew_violation_count]
   foreach tap $taps {
     # A tap net keeps within the fanout limit of 8 with the new buffer on it
     set sinks 0
@@ -207,6 +209,14 @@ dict for {name net_name} $::sram_clock_nets {
     }
     $buffer_input connect [lindex $tap 0]
     estimate_parasitics -placement
+    # The top's trunk nets have little slew to spare: in a first gated build
+    # two SRAM buffers on one took it to 0.45 ns routed against the clock
+    # limit of 0.4, where the placement estimate read 0.31. A tap is taken
+    # only with its estimate within 0.25 ns at the new buffer.
+    if {[sta::max_slew_violation_count] > $slew_misses
+        || [get_property [sta::db_to_sta_pin $buffer_input] slew_max] > $sram_tap_slew} {
+      continue
+    }
     set total 0.0
     foreach flop $flops {
       set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}]
@@ -220,7 +230,7 @@ dict for {name net_name} $::sram_clock_nets {
     }
   }
   if {$best_tap eq ""} {
-    utl::error FLW 66 "every clock net above the read flops of $name already drives $sram_tap_fanout pins"
+    utl::error FLW 66 "every clock net above the read flops of $name already drives $sram_tap_fanout pins or would break the slew limit"
   }
   $buffer_input connect [lindex $best_tap 0]
   utl::info FLW 63 "$name clock from [[lindex $best_tap 0] getName], [format %.3f $best_lead] ns ahead of [llength $flops] read flops"
