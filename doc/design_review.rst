@@ -237,3 +237,105 @@ scale of the table above.
      - minor
      - Stated as an average, with the rate by quarter-sample band
      - ``tests/acquisition.py`` prints every band
+
+Clock gating
+------------
+
+The clock gating of release 1.2 (specification, section Clock gating) got the
+same review, by a reviewer with no part in it who was given the requirements
+and the specification with that section. The reviewer read the RTL and ran
+the gate check and one small testbench of their own. The review found no
+reachable state in which a gate drops an edge that the ungated design needs.
+Rows G2 and G3 were graded serious, G5 serious if it failed, the rest minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The settings sender's ``item`` and ``data`` were said to hold still
+       through an APB reset, but ``launch`` is high in that reset, so with
+       item 3 in flight they reload item 0 at the next ``pclk`` edge. The
+       core has taken the item within three ``clk`` edges, about 1 ns before
+       that edge (shown in simulation). Release 1.0 behaves the same
+     - minor
+     - The comment is corrected. The behaviour is release 1.1's function and
+       stays; the replay after the reset rewrites every setting
+     - ``apb_reset`` (the bench's APB reset run); listed as a weakness on the
+       verification page
+   * - G2
+     - No run of the gated design existed, while the specification cited
+       run r15 and a record of the gates' timing
+     - serious
+     - Run r15 judged the gates on routed layouts of both levels, and the
+       release run r16 signed them off
+     - Runs r15 and r16
+   * - G3
+     - The specification still said that a change goes in as an ECO on
+       release 1.0 and that ``make`` rebuilds release 1.0
+     - serious
+     - Section Sign-off and releases states that release 1.2 reopens the RTL,
+       and why; releases 1.0 and 1.1 are built from their commits
+     - Release run r16 from a clean checkout
+   * - G4
+     - Enables were said to come from free-running registers, but most come
+       from registers behind the same gate, which launch after the gate's
+       insertion delay
+     - minor
+     - Text corrected; the worst clock-gating slack at each level is in the
+       run record
+     - Runs r15 and r16 (sign-off ``slack``)
+   * - G5
+     - Gated registers on port paths (``lsum_data``, ``rpt_data``, the APB
+       settings) may arrive outside the sign-off's port window of the mean
+       clock arrival, since nothing balances gated leaves against free ones
+     - serious if it fails
+     - The sign-off's ``clocks`` check judges it on the finished layouts
+     - Runs r15 and r16 (sign-off ``clocks``)
+   * - G6
+     - The collector's answer gate opens only when an answer is due, not on
+       every ``lsum_valid``, so it is narrower than its registers' load
+       condition
+     - minor
+     - The specification states the exception, and an assertion in the
+       collector fails any ``lsum_valid`` that comes when no answer is due
+     - Every bench run (assertion in ``cid_collector``)
+   * - G7
+     - The clock-trunk report treats a clock gate as a leaf load, so a net
+       that feeds gates gets the default rule
+     - minor
+     - Kept: a gate is a sink of the free tree, like a register, and the tree
+       below it has trunks of its own, which get the rule
+     - ``make clock-trunks`` on the finished layouts of r16
+   * - G8
+     - The open shares (demodulator 6%, lanes 68%) are those of the workload
+       run, whose bursts come at about 71% of the stated throughput. At full
+       throughput the lane gates would be open at least 95% and the
+       demodulator's at least 8%
+     - minor
+     - The power goals are stated on the workload run, the same activity as
+       release 1.1's figure. The integration notes give a figure at full
+       throughput, from the lanes' and demodulator's measured power
+     - Integration notes, section Power
+   * - G9
+     - The gate check runs at 23 lanes only, with ``scan_en`` and
+       ``test_mode`` low, from a zero start and without resets at random
+       times. The 92 lane hold gates are not checked
+     - minor
+     - Listed as limits of the check on the verification page. A lockstep
+       probe of the slice against release 1.1 on random stimulus with random
+       resets at 8, 23, 32 and 40 lanes found no difference, but it is not
+       part of the project
+     - Verification page, section Clock gates
+   * - G10
+     - The reason for leaving the slice's input registers ungated quoted the
+       top's 2.5 ns sample-bus budget; the slice's own inputs arrive 4.0 ns
+       into the cycle
+     - minor
+     - Corrected
+     - None needed

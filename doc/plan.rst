@@ -178,17 +178,27 @@ gate is open and every register shifts on the shift clock. In capture the
 gates follow their enables, which ATPG models like any other logic. Gated
 registers stay on the four chains of their level.
 
-Enables come from registers of the free clock through at most about four
-gates. The one exception is the APB settings gate, whose enable is the write
-access itself (``psel``, ``penable``, ``pwrite``); the APB ports arrive 10 ns
-into the 25 ns ``pclk`` period. The clock-gating check at each gate (enable
-to the gate's clock pin, setup at the slow corner and hold at the fast one)
-is an ordinary timing check of the sign-off, and the run record gives its
-worst slack. No timing exception was added for the gates.
+Enables come from registers through at most about four gates. Many of those
+registers sit behind the gate that they hold open (a unit's busy flag, for
+example), so they launch after the gate's insertion delay and are captured
+at the gate's earlier clock pin. The APB settings gate is the one whose
+enable comes from ports: the write access itself (``psel``, ``penable``,
+``pwrite``), which arrives 10 ns into the 25 ns ``pclk`` period. The
+clock-gating check at each gate (enable to the gate's clock pin, setup at the
+slow corner and hold at the fast one) is an ordinary timing check of the
+sign-off, and the run record gives its worst slack. No timing exception was
+added for the gates.
+
+One gate is narrower than the load conditions of its registers. The
+collector's answer gate opens only in the cycle before an answer is due,
+while ``lsum_data_q`` would load whenever a slice offers a beat. A slice
+answers exactly four cycles after a pull, so the two agree, and an assertion
+in the collector holds it in every simulation.
 
 Not gated: the reset and crossing synchronizers, the SRAMs' clock pins (an
 SRAM is enabled only on an access already), the slice's input registers
-(their only enable would be an input port, with 2.5 ns to spare), and small
+(their only enable would be an input port, which arrives 4.0 ns into the
+cycle), and small
 groups under about 16 registers. The tables below list the gates. Open
 shares are the share of clock edges that a gate passes in the workload run
 (run r15).
@@ -352,7 +362,8 @@ receiver) as one decoded write per field, so that the sign-off's mutant check
 can read them. It changes no function, and the finished netlists are proved
 equal to the RTL (run r06). The flow also now gives Q-only flops the Q-only
 scan twin, which took the finished slice from 64.5% to 61.4% utilization in a
-trial build of that change (commit ``3f4f407``).
+trial build of that change (commit ``3f4f407``). Release 1.2 reopened the RTL
+for clock gating (section Sign-off and releases).
 
 Sign-off and releases
 ---------------------
@@ -365,18 +376,26 @@ with its row in ``signoff/pending``. Aims of the layout's closure that no
 target states (no global-route overflow at the top, for example) are kept as
 open items of the floorplan page instead.
 
-Release 1.0 is the frozen design. A later change goes in as a functional ECO
-on release 1.0's routed database, with a patch to a copy of the sources and a
-sign-off configuration of its own (integration notes, section ECO). Release
-1.0's sources and layout scripts stay as they are, so that ``make`` still
-rebuilds its databases exactly.
+Release 1.0 is the frozen design (commit ``d022c50``). A small change goes
+in as a functional ECO on the routed database of the release before it, with
+a patch to a copy of the sources and a sign-off configuration of its own
+(integration notes, section Functional ECO).
 
-Release 1.1 is the first such change. ``STATUS`` showed the report-queue depth
-in [11:4] saturated at 255, so a full queue of 256 read 255 and firmware that
-drained the queue by that count left one report behind. The field is now
-[12:4] with the whole count, 0 to 256 (interface page, section APB). The
-model, the cases and the testbench changed first, then the RTL, and the new
-queue-depth run fails on release 1.0's RTL and passes on the change.
+Release 1.1 (commit ``a99b3bc``) is the first such change. ``STATUS`` showed
+the report-queue depth in [11:4] saturated at 255, so a full queue of 256 read
+255 and firmware that drained the queue by that count left one report
+behind. The field is now [12:4] with the whole count, 0 to 256 (interface
+page, section APB). The model, the cases and the testbench changed first,
+then the RTL, and the new queue-depth run fails on release 1.0's RTL and
+passes on the change.
+
+Release 1.2 reopens the RTL for power, which no ECO could recover: it adds
+the clock gates of section Clock gating to most register groups of both
+levels, with release 1.1's function at every port in every cycle, and both
+levels are built again from the RTL. Release 1.1's change is folded into the
+sources first, and the testbench and the bench's cases are locked at release
+1.1's. Releases 1.0 and 1.1 stay buildable from their commits. The gating
+was reviewed as the plan was (design review, section Clock gating).
 
 Size
 ----

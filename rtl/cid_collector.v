@@ -338,6 +338,8 @@ module cid_collector (
             assert (!((state == HEADER) && answer_valid && !answer_head));
             assert (!((state == SUMS) && answer_valid && answer_head));
             assert (!(sum_taken && ({1'b0, phase_base} + {3'd0, received} > 9'd255)));
+            // lane sums arrive only when an answer is due, which the answer gate relies on
+            assert (!((lsum_valid != 4'd0) && !due_line[RESPONSE_DELAY-1]));
             for (s = 0; s < 4; s = s + 1) begin
                 assert (!(pending[s] == 2'd3));
             end

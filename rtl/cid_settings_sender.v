@@ -1,7 +1,8 @@
 // Settings sender: marked items cross to the core one at a time, lowest item first.
 // Every item is marked while the core is in reset or the APB side leaves reset, with the
-// replay marker last. The item and its data stay in flops without reset, so that they
-// hold still for the core even while this side is being reset.
+// replay marker last. The item and its data stay in flops without reset. Note that they
+// still reload while this side is in reset, since launch is high there; the core has
+// taken an item well before the next pclk edge, and the replay rewrites every setting.
 module cid_settings_sender (
     input  wire         pclk,
     input  wire         rst_n,
