@@ -85,3 +85,17 @@ foreach pin [get_pins -hierarchical *] {
 puts [format "largest clock slew %.3f ns at %s" $worst_slew $worst_pin]
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock-gating setup at each gate's enable, with the gate's clock arrival
+puts [format "%-50s %9s %9s" gate clock setup]
+set worst_gate inf
+foreach inst [$block getInsts] {
+  if {![string match *slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [pin_of [$inst findITerm GATE]] slack_max]
+  set clock [get_property [pin_of [$inst findITerm CLK]] arrival_max_rise]
+  set worst_gate [expr {min($worst_gate, $slack)}]
+  puts [format "%-50s %9.3f %9.3f" [$inst getName] $clock $slack]
+}
+puts [format "worst clock-gating setup slack %.3f ns" $worst_gate]
