@@ -74,4 +74,4 @@ pending-check: place final
 	tclsh flow/check_pending.tcl signoff/pending \
 	    $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt \
 	    $(level):final:$(BUILD)/$(level)/final/clock.txt \
-	    $(level):drc:$(BUILD)/$(level)/eco.log)
+	    $(level):drc:$(BUILD)/$(level)/eco_shift.log)

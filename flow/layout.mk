@@ -140,10 +140,18 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.def $(LAYOUT_SCRIPTS)/eco.tcl $(LAYOU
 	  || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
 	grep FLW-010 $(BUILD)/$(1)/eco.log
 
+# Shift-mode hold on the same database, a copy when it is met
+$(BUILD)/$(1)/eco_shift.odb: $(BUILD)/$(1)/eco.odb $(LAYOUT_SCRIPTS)/eco_shift.tcl $(LAYOUT_SCRIPTS)/via_resistance.tcl $(ROUTER_HOOKS)
+	ODB_IN=$(BUILD)/$(1)/eco.odb ODB_OUT=$$@ SHIFT_SDC=$(BUILD)/$(1)/synth/$(1)_shift.sdc \
+	  SLOW_LIBS="$(SLOW_LIBS_$(1))" FAST_LIBS="$(FAST_LIBS_$(1))" \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco_shift.tcl > $(BUILD)/$(1)/eco_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/eco_shift.log; exit 1; }
+	grep 'FLW-010[45]' $(BUILD)/$(1)/eco_shift.log
+
 # Finishing: final database and DEF, and the GDS merged with the kit's cells and the macros
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/eco.odb
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/eco_shift.odb
 	rm -f $$($(1)_RESULTS)/6_*
-	cp $(BUILD)/$(1)/eco.odb $$($(1)_RESULTS)/5_route.odb
+	cp $(BUILD)/$(1)/eco_shift.odb $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_FLOW) do-finish do-gds
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.odb $$(@D)/$(1).odb
