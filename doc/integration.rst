@@ -116,10 +116,23 @@ TopMetal2 straps cross their TopMetal1 pins. The sign-off computes each
 level's drop from exactly those points (``signoff/cid_top.feed.toml`` and
 ``signoff/cid_slice.feed.toml``,
 which ``make feed-points`` writes from the routed top and ``make feed-check``
-holds to it). In run r12 the drop was 0.247% at the top and 0.045% in
-a slice, at 176.3 mW in all on the workload at the typical corner. A chip grid
-that feeds the straps only at one edge, or from above at fewer points, must
-keep its own share within what is left of the 3%.
+holds to it). A chip grid that feeds the straps only at one edge, or from
+above at fewer points, must keep its own share within what is left of the 3%.
+
+Since release 1.2 nearly every register group sits behind a clock gate
+(specification, section Clock gating), so the block's power follows its
+load. On the workload run at the typical corner the block draws POWER_TOP mW
+in all, POWER_SLICE mW in each slice (release 1.1: 176.3 and 37.17 mW), with
+the drop at IR_TOP% at the top and IR_SLICE% in a slice (run r16). The
+workload feeds bursts at about 71% of the stated throughput. At full
+throughput the lanes' gates are open in at least 95% of cycles (68% on the
+workload) and the demodulator's in about 8% (6%), and the sample and replica SRAMs are read
+in 1.4 times as many cycles. Scaling the busy units' power of run r16 by
+those shares gives about 26 mW a slice and 115 mW in all at full throughput,
+an estimate that no run has measured. A chip's grid and IR budget should use
+the full-rate figure. Every clock edge of an idle period is saved, so the current steps by
+several milliamperes when bursts start after a gap; the block's own decap
+fill is what the layout gives, and a chip grid should not assume more.
 
 ``make current-density`` holds every piece of both grids to the technology
 LEF's average current density limit, at the currents of that drop analysis:
@@ -138,7 +151,10 @@ Scan
 and 3 on ``pclk`` at the top, and 4 to 19 in the slices (four each, slice 0
 first). No chain mixes the two clocks, so the tester may shift each clock's
 chains with that clock alone. ``scan_en`` drives every scan flop's enable and
-the test enable of every clock gate through its own buffer tree.
+the test enable of every clock gate through its own buffer tree, so every
+gate is open in shift and every register is on a chain, the gated ones
+included. In capture the gates follow their functional enables (62 gates in
+a slice and 19 at the top since release 1.2), which ATPG must model.
 
 Memories
 --------
@@ -151,15 +167,11 @@ access, or on a later revision that brings the BIST ports out.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1 from the finished layouts of
-one build: the slice of release 1.0 into ``build/views/cid_slice/``, and the
-top after its functional ECO (section Functional ECO) into
-``build/views/cid_top/``. The slice's views are the ones that the top was
-built with, so the two levels always agree. The ECO changes the top's logic
-inside only, and its pins and outline are those of release 1.0, which the
-sign-off's ``frozen`` check holds. Nothing under ``build/`` is committed,
-and ``make final eco views`` rebuilds everything from a checkout (pass
-``BUILD=`` for another folder).
+``make views`` writes the views of release 1.2 from the finished layouts of
+one build, into ``build/views/cid_slice/`` and ``build/views/cid_top/``. The
+slice's views are the ones that the top was built with, so the two levels
+always agree. Nothing under ``build/`` is committed, and ``make final views``
+rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +198,11 @@ and ``make final eco views`` rebuilds everything from a checkout (pass
      - the constraints by mode and the grade script, as in ``constraints/``
 
 ``build/views/manifest.txt`` has one line for each file: its path, level,
-view, corner or mode, SHA-256, the release that it belongs to (1.0 for the
-slice, 1.1 for the top) and the commit that it was built from
-(``git rev-parse HEAD``, with ``-dirty`` when ``git status`` shows changes
-other than the sign-off record ``runs/signoff.csv``). Release 1.0 is commit
-``d022c50``, and every later commit rebuilds its layouts unchanged.
+view, corner or mode, SHA-256, the release that it belongs to (1.2 for both
+levels) and the commit that it was built from (``git rev-parse HEAD``, with
+``-dirty`` when ``git status`` shows changes other than the sign-off record
+``runs/signoff.csv``). Release 1.0 is commit ``d022c50`` and release 1.1 is
+commit ``a99b3bc``; a checkout of either builds its own views.
 
 The port budgets in the SDC files use ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which the chip's timing set-up must source as well.
@@ -356,63 +368,41 @@ met it copies the database unchanged, as in runs r10 and r12.
 Functional ECO
 --------------
 
-Release 1.1 changes the top after release, as the specification asks for a
-change to a frozen design (specification, section Sign-off and releases). The
-change is a patch, ``eco/status_depth.patch``, to the model, the cases, the
-testbench and the RTL. ``make eco`` applies it to a copy of the sources in
-``build/eco/src`` and leaves release 1.0's sources, layout scripts and
-databases as they are, so that ``make`` still rebuilds release 1.0 exactly.
-The slices are not touched, and the ECO'd top uses release 1.0's slice views.
+Release 1.1 changed the top after release 1.0 by a functional ECO on its
+finished database (commit ``a99b3bc``, run r14), and release 1.2 folds that
+change into the sources. The ECO stage stays in the tree for the next small
+change: ``flow/eco.mk``, ``flow/eco_cones.py``, ``flow/eco_design.py``,
+``flow/scripts/eco_change.tcl`` and the router hook it names. Make includes
+``flow/eco.mk`` only when a change is given, so the main line builds no ECO.
 
-The stage runs in these steps:
+A change goes through the stage in these steps:
 
-#. Synthesis of the patched RTL with the release's script and constraints.
-#. ``flow/eco_cones.py`` reads the netlist of release 1.0's finished top and
-   the new synthesis netlist. It simulates both on the same random values of
-   every register, macro output and input port (1,024 patterns) and lists the
-   compare points (register, latch and macro inputs, output ports) whose
-   values differ. For those it takes the new netlist's fan-in cones and
-   reads, in place of a new gate, a net of the start whose cone has the same
-   structure (registers, macros and ports by name, buffers and drive
-   strengths left out) and that still has room under the fanout limit of 8.
-   Equal values alone are not enough: in a trial the carry of a counter is
-   almost never 1 on random values, so a counter's next bit looked equal to
-   the bit itself, and four ``STATUS`` bits came out wrong. A register to be
-   read that is at its fanout limit gets a new buffer. The script writes the
-   cells and connections for the router and the ECO's costs (cells added and
-   removed, nets rerouted), which stand as goals in the ECO's sign-off
-   configuration.
-#. ``flow/scripts/eco_change.tcl`` edits release 1.0's finished database. It
-   adds the new cells, connects the changed registers to them, and removes
-   the cells that nothing reads any more. The start's cells are locked while
-   the new cells take the nearest free sites, so that none of them moves. Fill
-   cells that stand where a new cell goes are removed, the rest keep their
-   names and places, and the gaps get fill of their own (``ECO_FILL_``). Only
-   the nets that gained or lost pins lose their wires. The router routes them
-   again, globally and then in detail, and antennas are repaired to the route
-   stage's margin of 15%.
-#. The timing stage of every level (section ECO stage) on extracted wires.
-#. Finishing and the GDS merge in a flow folder of its own
-   (``build/eco/orfs``), into ``build/eco/final``.
+#. Write the change as a patch (``patch -p1``) to the model, the cases, the
+   testbench and last the RTL, with a new bench run that fails on the
+   release's RTL. Note that the testbench and cases are locked, so a change
+   to them needs a new lock first.
+#. Write a sign-off configuration for the ECO'd top, as
+   ``signoff/cid_top_eco.toml`` of commit ``a99b3bc`` is written: it
+   includes the top's locked limits, points at the patched sources
+   (``build/eco/src/design_eco.json``) and at ``build/eco/final``, and has a
+   ``[frozen]`` table whose start is the release's finished top.
+#. Run ``make eco eco-test equiv-eco eco-checks ECO_PATCH=... ECO_NEW_RUN=...``.
+   The stage synthesizes the patched RTL with the release's script, finds the
+   changed compare points by simulating the release's finished netlist
+   against the new one on the same random register and port values, copies
+   the changed cones into the release's finished database (reading nets of
+   the start only where their cone has the same structure and is under the
+   fanout limit), removes the logic that nothing reads, places the new cells
+   on free sites with the start's cells locked, routes only the nets that
+   changed, repairs antennas and finishes in ``build/eco/orfs``. The costs
+   that the cones give (cells added and removed, nets rerouted) go into the
+   configuration as goals.
 
-``signoff/cid_top_eco.toml`` (run name ``cid_top-eco``) includes the top's
-locked limits, points at the patched sources, bench and synthesis and at the
-ECO'd layout, and has a ``[frozen]`` table whose start is release 1.0's
-finished top. It keeps ports, pins, pin order, outline, the placement of the
-start's cells and the clock tree. Three kinds are not kept, each for a
-reason: the netlist and the logic, because the change is functional, and the
-base layers, because new cells stand on sites that held fill. The cells of
-the old cones that were removed are listed under ``except``
-(``u_core_regs._*``). No register is added, so the clock tree is kept and no
-scan chain changes.
-
-Release 1.0 holds no spare cells, so a metal-only change is not possible on
-it: every ECO places new cells and changes the base layers. A later change
-goes through the same stage: a new patch in ``eco/`` against release 1.1's
-sources, a start that is the last released database, and its own
-configuration with its costs as goals. A change that adds registers also
-needs their scan stitching, which the stage does not do yet, and the
-``clock_tree`` kind then becomes an exception.
+Release 1.2 holds no spare cells, so a metal-only change is not possible:
+every ECO places new cells and changes the base layers. A change that adds
+registers also needs their scan stitching, which the stage does not do, and
+a register behind a clock gate needs that gate's enable to cover its load
+condition (specification, section Clock gating).
 
 Not covered
 -----------
