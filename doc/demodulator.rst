@@ -512,6 +512,13 @@ From a sample at the input to its filter output takes 5 cycles, the carrier
 loop takes 7 cycles from the NCO register back to itself, and a replica word
 is written 4 cycles after its sample is released.
 
+Since release 1.2 the three modules run on gated clocks (``u_gate_core``,
+``u_gate_filter`` and ``u_gate_remod``, one enable for all three). The gates
+open at ``start``, stay open while the burst is active, and close four cycles
+after ``active`` falls, which ``active_tail`` counts on the free clock. Every
+register holds the value it had in release 1.1 in every cycle, so the
+demodulator's unit testbench ties ``scan_en`` low and needs no other change.
+
 Unit testbench
 --------------
 

@@ -223,6 +223,13 @@ A slice takes settings writes and bursts only once ``stat_busy`` has fallen
 after reset, because its own synchronizer may release a cycle after the
 top's.
 
+Clock gates (release 1.2) change none of these cycles. Each unit's registers
+run on a gated clock whose enable covers every cycle in which they can change
+(specification, section Clock gating, which lists the slice's 62 gates). New
+ports between the units carry the enables: ``scan_en`` into the demodulator,
+code generator, burst receive and settings, ``residual_valid`` from the pass
+control, ``pass_valid`` into the lanes and ``sum_enable`` into each lane.
+
 Size
 ----
 

@@ -295,6 +295,15 @@ A slice word or an apply that was waiting for the dispatcher when the request
 fell still completes, but it is not acknowledged, because the APB side will
 send every setting again.
 
+Since release 1.2 the top's units run on gated clocks (specification,
+section Clock gating, which lists the 19 gates). A gate with reset registers
+behind it is open while its unit's reset is asserted, so those registers also
+take their reset values through clock edges. The collector gives the
+accumulator and the derotator a new signal, ``summing`` (the collector is in
+its sum state), for their enables. Registers that change in every cycle
+(``bin_valid``, ``irq``, ``settings_ready``, ``core_up``, ``mark``) moved to
+blocks of their own on the free clock.
+
 Rules settled here
 ------------------
 

@@ -208,6 +208,24 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 0 edges (the edits' global route)
      - 0
      - 493,816
+   * - r15
+     - slice
+     - routed, clock gates; 20.24 mW (release 1.1: 37.17)
+     - +0.711 (flow)
+     - 0
+     - +0.075 (flow)
+     - --
+     - 0
+     - 566,249
+   * - r15
+     - top
+     - routed, clock gates; own logic 8.69 mW (27.65), block 89.7 mW (176.3)
+     - +0.361 (flow)
+     - 0
+     - +0.082 (flow)
+     - 69 edges, 92 tracks
+     - 0
+     - 508,649
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -219,7 +237,8 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
 ``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst``,
 ``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
-``patches/``) and ``r14_release_1_1.rst``. ``signoff.csv`` holds the figures
+``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst`` and
+``r16_release_1_2.rst``. ``signoff.csv`` holds the figures
 that the sign-off command recorded, last in r14 (commit ``a99b3bc``), where
 the slice's and release 1.0 top's rows are those of r12 and r10 and the rows
 of ``cid_top-eco`` are new. Run

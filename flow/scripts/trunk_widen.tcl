@@ -318,6 +318,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set blocked [blockers $pieces $trunk_nets]
 }
 
+# Last pass: the rounds' own detailed routes can leave new narrow pieces that
+# nothing blocks (one in the gated slice of run r15), which a round that
+# moves no net never patched
+set pieces [narrow_pieces $trunk_nets]
+set laid [lay_patches $pieces [blockers $pieces $trunk_nets]]
+utl::info FLW 87 "last pass: $laid pieces patched where the spacing holds"
+
 set pieces [narrow_pieces $trunk_nets]
 foreach piece $pieces nets [blockers $pieces $trunk_nets] {
   lassign $piece net layer_name x y box own

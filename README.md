@@ -11,36 +11,35 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
 top of 5% OCV.
 
-![Routed top level of release 1.1, run r14](doc/figures/cid_top_final.png)
+![Routed top level of release 1.2, run r16](doc/figures/cid_top_final.png)
 
 ## Releases
 
-Release 1.0 is commit `d022c50`, built from a clean checkout in run r12, and
-it is signed off. The design counts as signed off when one clean
-`make signoff` gives **SIGNOFF PASS** at every level and every one of the
-project's own checks passes (specification, section Sign-off and releases).
-In r12 the sign-off command passed 30 checks at the slice and 31 at the top,
-and 31 and 32 in the release run (`--release`), and all twelve own checks
-passed. The hand-off views are built from the same layouts and pass their
-check at every level and corner.
+Release 1.2 is commit `228d756`, built from a clean checkout in run r16,
+and VERDICT_R16. It recovers power with release 1.1's function: nearly every
+register group of both levels sits behind a clock gate that opens only while
+the group can change (specification, section Clock gating), and both levels
+are built again from the RTL. On the workload at the typical corner a slice
+draws POWER_SLICE mW (release 1.1: 37.17) and the whole block POWER_TOP mW
+(176.3). Every port of the top and of each slice carries the same value in
+every cycle of every testbench run as with the gates open (`make gate-check`).
+The testbench and the bench's cases are locked at release 1.1's.
 
 Release 1.1 is commit `a99b3bc`, built from a clean checkout in run r14, and
-it is signed off. It changes one field: `STATUS` [12:4] gives the number of
-reports queued, 0 to 256, where release 1.0 saturated [11:4] at 255 (interface
-page, section APB). The change is a functional ECO on release 1.0's routed
-top (integration notes, section Functional ECO): 95 cells added and 62
-removed, no cell of the start moved or resized, and the slices untouched. In
-r14 one `make signoff` rebuilt release 1.0 with finished DEFs equal byte for
-byte to r12's, gave **SIGNOFF PASS** at `cid_slice` (30 checks), `cid_top`
-(31) and the ECO'd top `cid_top-eco` (32, its `frozen` check included; 33
-in its release run with `--release`), and passed every own check on both
-tops. The new testbench run `queue_depth`
-fails on release 1.0's RTL and passes on release 1.1. The hand-off views are
-release 1.1's: the slice of release 1.0 and the ECO'd top.
+it is signed off. It changed one field by a functional ECO on release 1.0's
+routed top: `STATUS` [12:4] gives the number of reports queued, 0 to 256,
+where release 1.0 saturated [11:4] at 255 (interface page, section APB).
+Release 1.2 carries that change in its sources.
 
-The top's global route still ends over its adjusted capacity (section
-Status). Zero overflow was an aim of the layout's closure, not a target of
-the specification, and the detailed route of r12 ends with no violation.
+Release 1.0 is commit `d022c50`, built from a clean checkout in run r12, and
+it is signed off. Each release builds from its own commit.
+
+The design counts as signed off when one clean `make signoff` gives
+**SIGNOFF PASS** at every level and every one of the project's own checks
+passes (specification, section Sign-off and releases). The top's global
+route still ends over its adjusted capacity (section Status). Zero overflow
+is an aim of the layout's closure, not a target of the specification, and
+the detailed route ends with no violation.
 
 ## Targets and results
 
@@ -77,37 +76,37 @@ says otherwise.
 
 ## Status
 
-Closed: the specification and its design review, the bit-exact model,
-the RTL (frozen at r02, with two changes after freeze, each with its reason
-in the plan), the self-checking testbench with twelve runs (thirteen in release 1.1), constraints by
-mode and level with the long-life grade, and both levels through synthesis,
-scan, placement, clock tree, routing, the ECO stage and GDS from one clean
-build. The clock trunks keep to the rule at both levels (r04), the builds
+Closed: the specification and its design reviews, the bit-exact model, the
+RTL, the self-checking testbench with thirteen runs (locked at release 1.1),
+constraints by mode and level with the long-life grade, and both levels
+through synthesis, scan, placement, clock tree, routing, the ECO stages and
+GDS from one clean build. The clock trunks keep to the rule (r04), the builds
 repeat exactly (r05), the mutant check passes at both levels (r06), the
 demodulator locks over the whole carrier-phase circle (r07), the static drop
 is taken from the real feed points and the antennas across the macro edges
-are clean (r08), the hand-off views build from the Makefile (r09), every
-input pin drives a buffer of its own, so that the views pass their check at
-every level and corner (r10), release 1.0 is signed off from one clean
-run (r12), and release 1.1 changes the `STATUS` queue depth by a functional
-ECO of the top and is signed off from one clean run (r14).
+are clean (r08), the hand-off views build from the Makefile (r09, r10),
+release 1.0 is signed off (r12), release 1.1 changes the `STATUS` queue depth
+by a functional ECO (r14), and release 1.2 gates the clocks of both levels
+(r15, r16).
 
 Open: the top's global route, a routability item (floorplan page, section
-Open items). In r12 it ends 18 gcell edges (19 tracks) over the adjusted
-capacity at the first global route and 20 edges (25 tracks) after the
-repairs' incremental re-routes, all within the physical tracks, and the
-detailed route goes from 260 violations to 0 in its sixth pass. Eleven of
-the 18 edges lie on the west edge of the report-queue SRAM, which the west
-psum pair's words cross on Metal5 to reach the one adder east of it. Wider
-accumulator gaps and the APB pins moved off the channel (r03), other
+Open items). In r16 it ends OVERFLOW_R16 over the adjusted capacity at the
+first global route, all within the physical tracks, and the detailed route
+ends with no violation. Release 1.0 ended 18 edges (19 tracks) over; the
+gated subtrees' clock nets, at double width and spacing on Metal4 and
+Metal5, now add to the spine's crowding around the report-queue SRAM (r15).
+Wider accumulator gaps and the APB pins moved off the channel (r03), other
 placement and queue positions (r11) and one accumulator a psum pair as an
 RTL trial (r13) did no better, and the die is at its area goal, so the spine
 cannot grow.
 
 Not checked: the physical netlist at chip level, memory test through the
-SRAMs' BIST ports, and current density in signal wires (integration notes,
-section Not covered). The kit's stricter antenna deck ran once by hand on
-the release's top GDS and found nothing; it is not part of `make signoff`.
+SRAMs' BIST ports, current density in signal wires (integration notes,
+section Not covered), and power at the full stated throughput, which the
+integration notes estimate (section Power). The kit's stricter antenna deck
+ran once by hand on release 1.0's top GDS and found nothing; it is not part
+of `make signoff`. Limits of the gate check are on the verification page
+(section Clock gates).
 
 ## Building and testing
 
@@ -118,39 +117,36 @@ sign-off command `signoff`. The test command, which CI runs, is:
 
     make test
 
-It runs the model checks, checks that the generated cases are current, runs
+It runs the model checks, checks that the generated cases are current, holds
+every port to a build with the clock gates open (`make gate-check`, and the
+same check on a damaged gate, which must fail), runs
 `signoff run --only lock,design,bench,coverage,mutants,faults` at both
 levels, builds both levels to their finished layouts, holds the placed
 layouts to the floorplan and scan targets and the committed feed points to
 the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
 chain, and checks placed and finished slack and the router's violations
-against `signoff/pending`. Then it builds release 1.1's ECO of the top, runs
-its testbench (and its new run on release 1.0's RTL, where it must fail) and
-proves the ECO'd netlist equal to the changed RTL. It ends with a line of
-passed and failed steps.
+against `signoff/pending`. It ends with a line of passed and failed steps.
 
-`make signoff` builds both levels of release 1.0 to GDS with the ECO stage,
-then release 1.1's ECO of the top (`make eco`), runs the sign-off command at
-the slice and then at `cid_top` and `cid_top-eco` (`signoff/cid_top_eco.toml`)
-side by side, and then every check of the project's own: scan shift,
+`make signoff` builds both levels to GDS with the ECO stages, runs the
+sign-off command at the slice and then at the top, and then every check of
+the project's own: the gate check and its damaged copy, scan shift,
 clock-pin slew, clock trunks, flat timing, the four-state reset run, the
 floorplan and scan check on the finished layouts, the feed points, the
 hand-off views against their layouts and on a damaged view, the current
 density in the supply grids (and the same check on doubled currents, which
 must fail), the equivalence of every finished netlist to its RTL, and the
-demodulator's lock rate; and on the ECO'd top again scan shift, clock-pin
-slew, clock trunks, flat timing, the four-state run on the patched sources,
-the feed points, the current density, the floorplan check, the ECO's bench
-with its failure on release 1.0's RTL, and its equivalence (`make
-eco-checks`). `SIGNOFF_FLAGS` passes `--record` or `--release` to the command (not both in
-one run). Other targets: `make bench` (every testbench run), `make unit` (the
-unit benches), `make xcheck` (the four-state run), `make acquisition` (the
-lock rate), `make synth`, `make place`, `make final` (both levels to GDS),
-`make views` (the hand-off views of release 1.1 and their manifest), `make eco`
-(release 1.1's ECO of the top), `make eco-bench`, `make feed-points`,
-`make clock-trunks` and `make current-density` (after a sign-off run).
-Results go to `build/`.
+demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or `--release` to
+the command (not both in one run). Other targets: `make bench` (every
+testbench run), `make unit` (the unit benches), `make xcheck` (the
+four-state run), `make acquisition` (the lock rate), `make synth`,
+`make place`, `make final` (both levels to GDS), `make views` (the hand-off
+views of release 1.2 and their manifest), `make feed-points`,
+`make clock-trunks` and `make current-density` (after a sign-off run), and
+`python3 flow/power_breakdown.py` (power by group, unit and clock gate from
+a sign-off run). A functional ECO of the finished top is built only when a
+change is given (integration notes, section Functional ECO). Results go to
+`build/`.
 
 ## Contents
 
