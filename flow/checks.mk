@@ -156,8 +156,9 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call final_layout_check,$(level))))
 
 # Current density in the supply grid of each finished level, from the currents
 # that the sign-off's drop analysis wrote, against the technology LEF's
-# average limits. current-density-damaged doubles every current of the top,
-# whose worst piece reads over half its limit, and must fail.
+# average limits. current-density-damaged takes every current of the top four
+# times over, where its worst piece reads over a quarter of its limit, and
+# must fail.
 .PHONY: current-density current-density-damaged
 CURRENT_FILES = $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/ir/VDD.current.csv $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/ir/VSS.current.csv
 current_density = $(PYTHON) flow/check_current_density.py --lef $(TECH_LEF) --def $(CHECK_DEF_$(1)) \
@@ -172,8 +173,8 @@ current-density: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) flow/che
 
 current-density-damaged: $(CHECK_DEF_cid_top) flow/check_current_density.py
 	mkdir -p $(CHECKS)/current_density
-	if $(call current_density,cid_top,--scale 2) > $(CHECKS)/current_density/damaged.txt 2>&1; then \
+	if $(call current_density,cid_top,--scale 4) > $(CHECKS)/current_density/damaged.txt 2>&1; then \
 	    cat $(CHECKS)/current_density/damaged.txt; \
-	    echo "current-density-damaged: the check passed doubled currents"; exit 1; \
+	    echo "current-density-damaged: the check passed currents four times over"; exit 1; \
 	fi
 	grep '^CURRENT DENSITY FAIL cid_top' $(CHECKS)/current_density/damaged.txt

@@ -21,8 +21,28 @@ read_verilog $::env(TOP_NETLIST)
 link_design cid_top
 
 # The grade reads SIGNOFF_ROLE and SIGNOFF_CORNER from the environment.
+# The top's port budgets count from the mean clock arrival of the top's own
+# registers, as in the top's sign-off, where the slices are macros and none of
+# their registers count. Flat, the slices' registers would pull that mean
+# about 0.2 ns earlier and move every port budget with it, so they are left
+# out of the registers that the constraints see while they are read.
 set ::clock_tree_built 1
+set register_commands {}
+foreach command {::all_registers ::sta::all_registers} {
+  if {[info commands $command] ne ""} {
+    rename $command ${command}_flat
+    proc $command {args} "lmap pin \[${command}_flat {*}\$args\] {
+      if {\[string match u_slice* \[get_full_name \$pin\]\]} continue
+      set pin
+    }"
+    lappend register_commands $command
+  }
+}
 read_sdc $::env(SDC)
+foreach command $register_commands {
+  rename $command {}
+  rename ${command}_flat $command
+}
 set_propagated_clock [all_clocks]
 
 # Parasitics of the top, then of each slice copy under its instance
