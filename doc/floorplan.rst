@@ -773,6 +773,15 @@ starts from 260 violations and reaches 0 in its sixth pass. Zero overflow is
 an aim of the layout's closure, not a target of the specification, so release
 1.0 is signed off with this item open.
 
+Release 1.2 made it worse. In run r16 the first global route leaves 69 gcell
+edges (92 tracks) over and the repairs 95, still within the physical tracks,
+and the detailed route goes from 387 violations to none. The congested edges
+lie in the same part of the spine and carry the trunk nets of the new gated
+subtrees (the report queue's, the collector's and the accumulator's), which
+take double width and spacing on Metal4 and Metal5. The outline, the
+channels and the placement targets are those of release 1.1, since the
+slice kept its 62% utilization.
+
 The edges come from the spine at the height of the report-queue SRAM. The
 psum pairs' read and write words and the centre block's own wires meet there
 in a spine already at 69% uniform density, and the queue blocks Metal1 to

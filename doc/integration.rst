@@ -71,10 +71,12 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In run r12 the sign-off gives the mean clock arrival at the
-registers, from the port: ``clk`` 1.970 ns at the slow corner, 1.232 ns at the
-typical and 0.841 ns at the fast corner (1.243, 0.779 and 0.531 ns inside a
-slice, from its own port), and ``pclk`` 1.849, 1.147 and 0.794 ns. The
+at the port). In run r16 the sign-off gives the mean clock arrival at the
+registers, from the port: ``clk`` 2.958 ns at the slow corner, 1.818 ns at the
+typical and 1.212 ns at the fast corner (1.452, 0.891 and 0.594 ns inside a
+slice, from its own port), and ``pclk`` 2.519, 1.555 and 1.069 ns. Release
+1.2's clock gates add a level and their own subtrees, so these are 0.2 to
+1.0 ns later than release 1.1's. The
 spread around those means is in the timing views' clock-tree paths. The port budgets count
 from the mean arrival at the port registers, so the chip need not balance its
 tree to the block's ports beyond that.
@@ -121,9 +123,9 @@ above at fewer points, must keep its own share within what is left of the 3%.
 
 Since release 1.2 nearly every register group sits behind a clock gate
 (specification, section Clock gating), so the block's power follows its
-load. On the workload run at the typical corner the block draws POWER_TOP mW
-in all, POWER_SLICE mW in each slice (release 1.1: 176.3 and 37.17 mW), with
-the drop at IR_TOP% at the top and IR_SLICE% in a slice (run r16). The
+load. On the workload run at the typical corner the block draws 89.65 mW
+in all, 20.24 mW in each slice (release 1.1: 176.3 and 37.17 mW), with
+the drop at 0.114% at the top and 0.033% in a slice (run r16). The
 workload feeds bursts at about 71% of the stated throughput. At full
 throughput the lanes' gates are open in at least 95% of cycles (68% on the
 workload) and the demodulator's in about 8% (6%), and the sample and replica SRAMs are read
@@ -138,9 +140,9 @@ fill is what the layout gives, and a chip grid should not assume more.
 LEF's average current density limit, at the currents of that drop analysis:
 a wire by the narrowest supply wire that the level draws on its layer, a via
 by the smallest via array on its pair of layers, so that each piece is judged
-at its worst. In run r12 the worst pieces are the via stacks from the Metal1
-rails, at 62.7% of the limit at the top (0.0543 mA, at the east edge) and
-35.7% in a slice; the TopMetal1 and TopMetal2 straps reach at most 5% of theirs. The
+at its worst. In run r16 the worst pieces are at CD_TOP of the limit at the
+top and CD_SLICE in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
+from the Metal1 rails). The
 figures rest on the workload's power at the typical corner; a chip that runs
 the block harder, or judges current at a hotter corner, should scale them.
 
@@ -349,7 +351,10 @@ width over each narrow piece where the rule's spacing to other nets holds.
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-run r12 the slice had 2,725 trunk wires and the top 2,085, and no exception.
+run r16 the slice had TRUNK_SLICE trunk wires and the top TRUNK_TOP, and no exception.
+A clock gate counts as a load of the free tree, like a register, so a net
+into gates is a leaf net; the tree below each gate has trunks of its own,
+which get the rule.
 
 ECO stage
 ---------
@@ -364,6 +369,14 @@ constraints hold them at 0 and leave their trees without transitions. It
 changes no logic function, and the
 equivalence check proves the finished netlists against the RTL. Where all is
 met it copies the database unchanged, as in runs r10 and r12.
+
+A second stage, ``flow/scripts/eco_shift.tcl``, then times the same database
+in the shift constraints, with ``scan_en`` free and ``clk`` and ``pclk`` in
+phase, and repairs hold there the same way. The functional constraints
+cannot see the paths between the two clocks, and behind the clock gates the
+trees no longer match leaf by leaf: in run r16 the top's shift hold was
+-0.191 ns before this stage and +0.096 ns after it, and the slice needed
+nothing.
 
 Functional ECO
 --------------

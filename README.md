@@ -20,7 +20,7 @@ and VERDICT_R16. It recovers power with release 1.1's function: nearly every
 register group of both levels sits behind a clock gate that opens only while
 the group can change (specification, section Clock gating), and both levels
 are built again from the RTL. On the workload at the typical corner a slice
-draws POWER_SLICE mW (release 1.1: 37.17) and the whole block POWER_TOP mW
+draws 20.24 mW (release 1.1: 37.17) and the whole block 89.65 mW
 (176.3). Every port of the top and of each slice carries the same value in
 every cycle of every testbench run as with the gates open (`make gate-check`).
 The testbench and the bench's cases are locked at release 1.1's.
@@ -43,36 +43,35 @@ the detailed route ends with no violation.
 
 ## Targets and results
 
-Figures are from run r14 of commit `a99b3bc`, release 1.1, unless a row
-names another run. The top's figures hold for both releases unless a row
-says otherwise.
+Figures are from run r16 of commit `aea69fd`, release 1.2, unless a row
+names another run; release 1.1's figures are from run r14.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.559 ns (slice), +0.507 ns (top), TNS 0 |
-| Hold, every mode and corner | 0 or more | +0.051 ns (slice), +0.085 ns (top) |
-| Flat timing across the levels | no negative slack | setup +0.506 ns, hold +0.051 ns (`make flat-timing`) |
+| Workload power, typical corner (release 1.2's goal) | a slice at most 31.6 mW, the block at most 149.9 mW | 20.24 mW a slice and 89.65 mW in all, against 37.17 and 176.3 mW in release 1.1 |
+| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.705 ns (slice), +0.346 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.103 ns (slice), +0.106 ns (top) |
+| Flat timing across the levels | no negative slack | setup +0.242 ns, hold +0.103 ns (`make flat-timing`) |
+| Clock gates | enables timed at every corner | worst clock-gating setup +3.752 ns (slice), +1.588 ns (top), slow corner |
+| Function of release 1.1 | every port, every cycle | traces equal in all 13 bench runs with the gates open (`make gate-check`) |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) |
-| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% of 9,984 bursts within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
-| Slice size | about 27,000 cells, 4 SRAMs | 27,501 cells synthesized |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,593 cells synthesized (release 1.0); the ECO added 95 and removed 62 |
-| Slice utilization | 62% | 61.6% of the finished slice |
+| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
+| Slice size | about 27,000 cells, 4 SRAMs | 27,588 cells synthesized |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,598 cells synthesized |
+| Slice utilization | 62 +/- 2% | 62.1% of the finished slice (61.6% in release 1.1) |
 | Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
 | Channels between slices | at most 40 um | 39.84 um |
-| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.284 ns (slow, `make clock-slew`) |
-| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,725 trunk wires (slice), 2,085 (top) (`make clock-trunks`) |
-| Static IR drop, from the feed points | 1.5% a level | 0.045% (slice), 0.247% (top, both releases) |
-| Current density in the supply grid | technology LEF's average limits | worst 35.7% (slice) and 62.7% (top, both releases) of the limit, at via stacks (`make current-density`) |
-| Power | -- | 37.17 mW a slice, 176.3 mW in all, workload at typical (both tops) |
-| Scan | 4 chains a slice, 4 at the top | 4 chains a slice and 4 at the top; all 20 shift (`make scan-sim`) |
-| Coverage | 90% of lines and branches | 99.5% and 98.9% (top), 99.2% and 98.9% (slice) |
-| Mutants | 85% of 30 drawn, 70% of 20 in control | 96.7% and 95% (top), 93.3% and 95% (slice) |
-| DRC, LVS, antennas | clean | clean at both levels and on the ECO'd top |
-| Top global route | no overflow (closure aim, not a target of the specification) | release 1.0: 18 gcell edges, 19 tracks over the adjusted capacity, 0 violations after detailed routing (open routability item); the ECO's global route: 0 edges over, 0 violations |
-| ECO of release 1.1 | start's cells kept, costs as derived from the cones | 95 cells added (goal 95), 62 removed (62), 0 moved, 0 resized, 298 nets rerouted (446); `frozen` passes |
-| `STATUS` queue depth | 0 to 256 in [12:4] | `queue_depth` passes on release 1.1 and fails on release 1.0 (reads 255 for 256) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `cid_slice`, `cid_top` and `cid_top-eco`; every own check passes on both tops (r14) |
+| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most CLOCK_SLEW_TOP ns (top, slow, `make clock-slew`) |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: TRUNKS (`make clock-trunks`) |
+| Static IR drop, from the feed points | 1.5% a level | 0.033% (slice), 0.114% (top) |
+| Current density in the supply grid | technology LEF's average limits | worst CD_SLICE (slice) and CD_TOP (top) of the limit (`make current-density`) |
+| Scan | 4 chains a slice, 4 at the top | all 20 chains shift, gated registers included (`make scan-sim`) |
+| Coverage | 90% of lines and branches | 99.5% and 98.2% (top), 99.3% and 98.7% (slice) |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels |
+| DRC, LVS, antennas | clean | clean at both levels |
+| Top global route | no overflow (closure aim, not a target of the specification) | 69 gcell edges, 92 tracks over the adjusted capacity, 0 violations after detailed routing (open routability item) |
+| Sign-off | SIGNOFF PASS at every level | VERDICT_TABLE |
 
 ## Status
 
@@ -90,7 +89,7 @@ by a functional ECO (r14), and release 1.2 gates the clocks of both levels
 (r15, r16).
 
 Open: the top's global route, a routability item (floorplan page, section
-Open items). In r16 it ends OVERFLOW_R16 over the adjusted capacity at the
+Open items). In r16 it ends 69 gcell edges (92 tracks) over the adjusted capacity at the
 first global route, all within the physical tracks, and the detailed route
 ends with no violation. Release 1.0 ended 18 edges (19 tracks) over; the
 gated subtrees' clock nets, at double width and spacing on Metal4 and
