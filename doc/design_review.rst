@@ -327,11 +327,12 @@ Rows G2 and G3 were graded serious, G5 serious if it failed, the rest minor.
        ``test_mode`` low, from a zero start and without resets at random
        times. The 92 lane hold gates are not checked
      - minor
-     - Listed as limits of the check on the verification page. A lockstep
-       probe of the slice against release 1.1 on random stimulus with random
-       resets at 8, 23, 32 and 40 lanes found no difference, but it is not
-       part of the project
-     - Verification page, section Clock gates
+     - The check also runs at 40 lanes on two runs. The rest is listed as
+       limits of the check on the verification page. A lockstep probe of the
+       slice against release 1.1 on random stimulus with random resets at 8,
+       23, 32 and 40 lanes found no difference, but it is not part of the
+       project
+     - ``make gate-check-lanes40``; verification page, section Clock gates
    * - G10
      - The reason for leaving the slice's input registers ungated quoted the
        top's 2.5 ns sample-bus budget; the slice's own inputs arrive 4.0 ns

@@ -226,6 +226,24 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 69 edges, 92 tracks
      - 0
      - 508,649
+   * - r16
+     - slice
+     - release 1.2; 20.24 mW
+     - +0.705
+     - 0
+     - +0.103
+     - --
+     - 0
+     - 566,249
+   * - r16
+     - top
+     - release 1.2; 89.65 mW in all
+     - +0.346
+     - 0
+     - +0.106
+     - 69 edges, 92 tracks
+     - 0
+     - 509,930
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -239,8 +257,7 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst`` and
 ``r16_release_1_2.rst``. ``signoff.csv`` holds the figures
-that the sign-off command recorded, last in r14 (commit ``a99b3bc``), where
-the slice's and release 1.0 top's rows are those of r12 and r10 and the rows
-of ``cid_top-eco`` are new. Run
+that the sign-off command recorded, last in r16 (commit ``aea69fd``); the
+rows of ``cid_top-eco`` are r14's, since release 1.2 has no ECO'd top. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -143,6 +143,12 @@ gate-check: $(GATE_DIR)/design/Vcid_tb $(GATE_DIR)/reference/Vcid_tb
 	    --design $(GATE_DIR)/design/Vcid_tb --out $(GATE_DIR)/runs --jobs $(GATE_JOBS) \
 	    --keep "$(GATE_KEEP)" $(addprefix --module ,$(GATE_MODULES)) $(GATE_RUNS)
 
+# The same check at 40 lanes, where the lanes' gates and the pass timing differ, on the
+# runs whose cases hold at that size
+.PHONY: gate-check-lanes40
+gate-check-lanes40:
+	$(MAKE) gate-check LANES_OVERRIDE=40 GATE_RUNS="phases workload" GATE_DIR=$(BUILD)/gate_check_lanes40
+
 # The same check on a design with a deliberately wrong gate: passes only when the traces differ.
 gate-check-damaged: $(GATE_DIR)/damaged/Vcid_tb $(GATE_DIR)/reference/Vcid_tb
 	$(PYTHON) tests/gate_check/gate_check.py --reference $(GATE_DIR)/reference/Vcid_tb \
