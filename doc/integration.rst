@@ -140,8 +140,8 @@ fill is what the layout gives, and a chip grid should not assume more.
 LEF's average current density limit, at the currents of that drop analysis:
 a wire by the narrowest supply wire that the level draws on its layer, a via
 by the smallest via array on its pair of layers, so that each piece is judged
-at its worst. In run r16 the worst pieces are at CD_TOP of the limit at the
-top and CD_SLICE in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
+at its worst. In run r16 the worst pieces are at 36.6% of the limit at the
+top and 24.4% in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
 from the Metal1 rails). The
 figures rest on the workload's power at the typical corner; a chip that runs
 the block harder, or judges current at a hotter corner, should scale them.
@@ -351,7 +351,7 @@ width over each narrow piece where the rule's spacing to other nets holds.
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-run r16 the slice had TRUNK_SLICE trunk wires and the top TRUNK_TOP, and no exception.
+run r16 the slice had 3,093 trunk wires and the top 2,719, and no exception.
 A clock gate counts as a load of the free tree, like a register, so a net
 into gates is a leaf net; the tree below each gate has trunks of its own,
 which get the rule.

@@ -4,10 +4,12 @@ r16: release 1.2, clock gating of both levels
 The run of commit ``aea69fd`` from a clean clone with an empty build folder:
 ``make signoff SIGNOFF_FLAGS=--record THREADS=4``. It built both levels
 from the RTL to GDS, ran the sign-off command at ``cid_slice`` and then at
-``cid_top``, and then the project's fifteen own checks. It took RUN_MINUTES
+``cid_top``, and then the project's fifteen own checks. It took 68
 minutes and ended::
 
-VERDICT_LINES
+    SIGNOFF PASS cid_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS cid_top: 31 passed; not applicable: frozen, rebuilt, record
+    signoff: every level and own check passed
 
 .. image:: figures/r16_cid_top_final.png
 
@@ -120,7 +122,42 @@ hold figures above.
 Own checks
 ----------
 
-OWN_CHECKS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``gate-check``, ``gate-check-damaged``
+     - 13 runs, traces equal (92 lane hold gates kept in the reference); the
+       damaged copy differs, as it must
+   * - ``scan-sim``
+     - 4 chains in the slice and 20 at the top shift in order
+   * - ``clock-slew``
+     - worst 0.256 ns (slice) and 0.399 ns (top, at ``clkbuf_leaf_2_clk``,
+       slow corner) against 0.4 ns; no pin over
+   * - ``clock-trunks``
+     - 3,093 trunk wires (slice) and 2,719 (top), none off the rule
+   * - ``flat-timing``
+     - setup +0.242 ns, hold +0.103 ns, worst over modes and corners
+   * - ``xcheck``
+     - four-state run passed, no unknown control output after reset
+   * - ``final-layout-check``
+     - both levels pass, slice utilization 62.1%
+   * - ``feed-check``
+     - the committed feed points are those of the routed top
+   * - ``views-check``, ``views-check-damaged``
+     - 6 of 6 (516 and 756 arcs a corner), the damaged view caught
+   * - ``current-density``, ``current-density-damaged``
+     - worst 24.4% (slice) and 36.6% (top) of the limit; four times the
+       top's currents fail on 4 pieces
+   * - ``equiv-final``
+     - EQUIVALENT at both levels
+   * - ``acquisition``
+     - 99.94% within 1 sample, 99.25% from 1 to 2
+
+The top's clock slew of 0.399 ns leaves 1 ps to the limit on one leaf
+buffer's input, the closest any figure of this release comes to its
+limit.
 
 Router marker
 -------------

@@ -1,35 +1,35 @@
 name,figure,value
 cid_slice,bench_burst_cycles,1578.1
 cid_slice,bench_burst_passes,12
-cid_slice,cell_area_um2,561595
+cid_slice,cell_area_um2,566249
 cid_slice,core_area_um2,1.23097e+06
 cid_slice,die_area_um2,1.25903e+06
 cid_slice,excepted_endpoints,8
 cid_slice,exceptions,7
-cid_slice,hold_slack_ns,0.050644
+cid_slice,hold_slack_ns,0.102584
 cid_slice,max_delays_ns,4
 cid_slice,period_ns,8
-cid_slice,power_mw,37.1654
-cid_slice,setup_slack_ns,0.559465
-cid_slice,synth_cells,27501
-cid_slice,timed_endpoints,25808
-cid_slice,wire_length_um,1.30343e+06
+cid_slice,power_mw,20.2397
+cid_slice,setup_slack_ns,0.705147
+cid_slice,synth_cells,27588
+cid_slice,timed_endpoints,26011
+cid_slice,wire_length_um,1.34084e+06
 cid_top,bench_burst_cycles,1578.1
 cid_top,bench_burst_passes,12
 cid_top,burst_interval_ratio,0.978485
-cid_top,cell_area_um2,493553
+cid_top,cell_area_um2,509930
 cid_top,core_area_um2,7.09529e+06
 cid_top,die_area_um2,7.16383e+06
 cid_top,excepted_endpoints,584
 cid_top,exceptions,15
-cid_top,hold_slack_ns,0.085313
+cid_top,hold_slack_ns,0.106181
 cid_top,max_delays_ns,33
 cid_top,period_ns,8
-cid_top,power_mw,176.314
-cid_top,setup_slack_ns,0.507168
-cid_top,synth_cells,23593
-cid_top,timed_endpoints,24296
-cid_top,wire_length_um,1.84767e+06
+cid_top,power_mw,89.6464
+cid_top,setup_slack_ns,0.34587
+cid_top,synth_cells,23598
+cid_top,timed_endpoints,24359
+cid_top,wire_length_um,1.95742e+06
 cid_top-eco,bench_burst_cycles,1578.1
 cid_top-eco,bench_burst_passes,12
 cid_top-eco,burst_interval_ratio,0.978485

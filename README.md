@@ -15,8 +15,8 @@ top of 5% OCV.
 
 ## Releases
 
-Release 1.2 is commit `228d756`, built from a clean checkout in run r16,
-and VERDICT_R16. It recovers power with release 1.1's function: nearly every
+Release 1.2 is commit `aea69fd`, built from a clean checkout in run r16,
+and it is signed off: **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) and every own check passed, in one `make signoff`. It recovers power with release 1.1's function: nearly every
 register group of both levels sits behind a clock gate that opens only while
 the group can change (specification, section Clock gating), and both levels
 are built again from the RTL. On the workload at the typical corner a slice
@@ -62,16 +62,16 @@ names another run; release 1.1's figures are from run r14.
 | Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
 | Channels between slices | at most 40 um | 39.84 um |
-| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most CLOCK_SLEW_TOP ns (top, slow, `make clock-slew`) |
-| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: TRUNKS (`make clock-trunks`) |
+| Transition | 0.8 ns data, 0.4 ns clock | no pin over at any corner; clock pins at most 0.399 ns (top, slow, `make clock-slew`) |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 3,093 trunk wires (slice), 2,719 (top) (`make clock-trunks`) |
 | Static IR drop, from the feed points | 1.5% a level | 0.033% (slice), 0.114% (top) |
-| Current density in the supply grid | technology LEF's average limits | worst CD_SLICE (slice) and CD_TOP (top) of the limit (`make current-density`) |
+| Current density in the supply grid | technology LEF's average limits | worst 24.4% (slice) and 36.6% (top) of the limit (`make current-density`) |
 | Scan | 4 chains a slice, 4 at the top | all 20 chains shift, gated registers included (`make scan-sim`) |
 | Coverage | 90% of lines and branches | 99.5% and 98.2% (top), 99.3% and 98.7% (slice) |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels |
 | DRC, LVS, antennas | clean | clean at both levels |
 | Top global route | no overflow (closure aim, not a target of the specification) | 69 gcell edges, 92 tracks over the adjusted capacity, 0 violations after detailed routing (open routability item) |
-| Sign-off | SIGNOFF PASS at every level | VERDICT_TABLE |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `cid_slice` and `cid_top`; every own check passes (r16) |
 
 ## Status
 
