@@ -11,6 +11,10 @@ minutes and ended::
     SIGNOFF PASS cid_top: 31 passed; not applicable: frozen, rebuilt, record
     signoff: every level and own check passed
 
+After it, ``signoff run --release -j 4`` at each level, in folders of their
+own, ended ``SIGNOFF PASS cid_slice: 31 passed`` and ``SIGNOFF PASS cid_top:
+32 passed``, their ``record`` checks against the figures just recorded.
+
 .. image:: figures/r16_cid_top_final.png
 
 .. image:: figures/r16_cid_slice_final.png

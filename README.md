@@ -16,7 +16,7 @@ top of 5% OCV.
 ## Releases
 
 Release 1.2 is commit `aea69fd`, built from a clean checkout in run r16,
-and it is signed off: **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) and every own check passed, in one `make signoff`. It recovers power with release 1.1's function: nearly every
+and it is signed off: **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) and every own check passed, in one `make signoff`, and 31 and 32 checks in the release runs (`--release`). It recovers power with release 1.1's function: nearly every
 register group of both levels sits behind a clock gate that opens only while
 the group can change (specification, section Clock gating), and both levels
 are built again from the RTL. On the workload at the typical corner a slice
