@@ -541,6 +541,132 @@ dict for {name seen} $scan_flops {
 }
 verdict [expr {$unchained == 0}] "$unchained scan flops on no chain"
 
+# Spare cells
+# Groups by name, each with the kinds that a change of control logic needs.
+# Every other standard cell but the fixed port buffers lies within the
+# level's reach of a group's centre, and no group stands in a macro's keep-out.
+set spare_kinds {sdfrbp_1 inv_1 buf_1 nand2_1 nor2_1 {a21oi_1 o21ai_1} xor2_1 mux2_1}
+if {$design eq "cid_slice"} {
+  set spare_reach 180.0
+} else {
+  set spare_reach 250.0
+}
+set groups [dict create]
+set spare_logic 0
+set logic 0
+foreach inst $cells {
+  set kind [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+    if {![string match tie* $kind]} {
+      incr spare_logic
+    }
+  } elseif {![string match antenna* $kind] && ![string match tie* $kind]} {
+    incr logic
+  }
+}
+set spare_share [expr {$logic > 0 ? 100.0 * $spare_logic / $logic : 0.0}]
+verdict [expr {$spare_share >= 1.0 && $spare_share <= 2.0}] \
+  "[dict size $groups] spare groups, [expr {$spare_logic}] spare cells besides ties, [format %.2f $spare_share]% of $logic cells (1 to 2)"
+
+set centres {}
+set incomplete {}
+set in_keepout {}
+set ungated_clock 1
+foreach {group members} $groups {
+  set kinds [lmap inst $members {regsub {^sg13g2_} [[$inst getMaster] getName] {}}]
+  foreach wanted $spare_kinds {
+    set found 0
+    foreach option $wanted {
+      if {[lsearch -exact $kinds $option] >= 0} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      lappend incomplete "$group lacks $wanted"
+    }
+  }
+  set x1 1e12
+  set y1 1e12
+  set x2 -1e12
+  set y2 -1e12
+  foreach inst $members {
+    lassign [box_um [$inst getBBox]] bx1 by1 bx2 by2
+    set x1 [expr {min($x1, $bx1)}]
+    set y1 [expr {min($y1, $by1)}]
+    set x2 [expr {max($x2, $bx2)}]
+    set y2 [expr {max($y2, $by2)}]
+    foreach macro [concat $srams $slices] {
+      if {[gap [list $bx1 $by1 $bx2 $by2] [box_um [$macro getBBox]]] < 10.0} {
+        lappend in_keepout [$inst getName]
+      }
+    }
+    if {[[$inst getMaster] isSequential]} {
+      # Only buffers between the flop and its clock port
+      set net [[$inst findITerm CLK] getNet]
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm GATE] ne "NULL"} {
+          set ungated_clock 0
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$net eq "NULL"} {
+        set ungated_clock 0
+      }
+    }
+  }
+  lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+verdict [expr {[llength $incomplete] == 0}] "every spare group holds [llength $spare_kinds] kinds [lrange $incomplete 0 4]"
+verdict [expr {[llength $in_keepout] == 0}] "[llength $in_keepout] spare cells within 10 um of a macro [lrange $in_keepout 0 4]"
+verdict $ungated_clock "spare flops clocked from a clock port through buffers only"
+
+# The reach holds for the cells of the synthesized netlist. Repeaters, port
+# buffers and clock buffers that the layout adds are reported only: at the top
+# some stand in the pin pockets above the north slices, far from any logic.
+proc spare_distance {inst} {
+  lassign [box_um [$inst getBBox]] bx1 by1 bx2 by2
+  set x [expr {($bx1 + $bx2) / 2}]
+  set y [expr {($by1 + $by2) / 2}]
+  set nearest 1e12
+  foreach centre $::centres {
+    set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}]
+  }
+  return $nearest
+}
+set furthest 0.0
+set furthest_cell ""
+set added_furthest 0.0
+set added_beyond 0
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    continue
+  }
+  set distance [spare_distance $inst]
+  if {[regexp {^(u_|_)|\$} $name]} {
+    if {$distance > $furthest} {
+      set furthest $distance
+      set furthest_cell $name
+    }
+  } else {
+    set added_furthest [expr {max($added_furthest, $distance)}]
+    if {$distance > $spare_reach} {
+      incr added_beyond
+    }
+  }
+}
+verdict [expr {[llength $centres] > 0 && $furthest > 0 && $furthest <= $spare_reach}] \
+  "every synthesized cell within [format %.0f $furthest] um of a spare group ($spare_reach), furthest $furthest_cell"
+puts "INFO cells that the layout adds: $added_beyond beyond $spare_reach um of a spare group, furthest at [format %.0f $added_furthest] um"
+
 # Scan enable buffer tree
 set nets [list [[$block findBTerm scan_en] getNet]]
 set worst 0

@@ -42,7 +42,7 @@ LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_st
 # Stage inputs, hashed so that a stage reruns when their content changes
 FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
                     tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place.tcl repair.tcl)
+PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl spares.tcl place.tcl repair.tcl)
 CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl via_resistance.tcl) $(ROOT)/constraints/grade.tcl
 ROUTE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,route_prepare.tcl route_repair.tcl fastroute.tcl \
                 trunk_layers.tcl trunk_widen.tcl route_finish.tcl) $(ROUTER_HOOKS)

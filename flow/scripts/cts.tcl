@@ -3,6 +3,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare flops held again before any repair
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port budgets against the built tree
 # The constraints count port budgets from the tree's mean arrival once it is
 # built, so they are read again here. The flow has dropped SDC_FILE by now.

@@ -17,3 +17,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 60 "[dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
+
+# Spare flops free for the tree builder, which stops on a flop it may not touch
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    incr spare_flops
+  }
+}
+utl::info FLW 61 "$spare_flops spare flops free for the clock tree"

@@ -14,6 +14,8 @@ if {$unplaced > 0} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # Clock port behind a clock pin, through clock gates and buffers
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -122,6 +124,22 @@ dict for {clock flops} $flops_of_clock {
     }
     set chain [lrange $ordered $start [expr {$end - 1}]]
     set start $end
+
+    # Repair may not buffer behind a spare flop, so none drives scan_out. Spares
+    # at the end go ahead of the last flop, or of its synchronizer's first stage.
+    set last [expr {[llength $chain] - 1}]
+    set position $last
+    while {$position > 0 && [string match spare_* [[lindex $chain $position] getName]]} {
+      incr position -1
+    }
+    if {$position < $last} {
+      set trailing [lrange $chain [expr {$position + 1}] end]
+      set chain [lrange $chain 0 $position]
+      if {$position > 0 && [regexp {[./]stage1(\y|_reg)} [[lindex $chain [expr {$position - 1}]] getName]]} {
+        incr position -1
+      }
+      set chain [linsert $chain $position {*}$trailing]
+    }
     set id [lindex $chain_ids $k]
 
     # scan_in to the first flop
@@ -165,3 +183,9 @@ dict for {clock flops} $flops_of_clock {
   }
 }
 close $report
+
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
