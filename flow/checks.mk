@@ -178,3 +178,26 @@ current-density-damaged: $(CHECK_DEF_cid_top) flow/check_current_density.py
 	    echo "current-density-damaged: the check passed currents four times over"; exit 1; \
 	fi
 	grep '^CURRENT DENSITY FAIL cid_top' $(CHECKS)/current_density/damaged.txt
+
+# Masks of the ECO'd top against its base
+# A metal-only ECO may change metal and via layers only. mask-check-damaged
+# moves one standard cell of the ECO'd top by a site in a copy, and must fail.
+.PHONY: mask-check mask-check-damaged
+MASK_BASE_GDS ?= $(BUILD)/cid_top/final/cid_top.gds
+MASK_ECO_GDS ?= $(BUILD)/eco/final/cid_top.gds
+MASKS = $(CHECKS)/masks
+check_masks = $(PYTHON) flow/check_masks.py compare --top cid_top --jobs $(THREADS) $(1) $(2)
+
+mask-check: $(MASK_BASE_GDS) $(MASK_ECO_GDS) flow/check_masks.py
+	mkdir -p $(MASKS)
+	$(call check_masks,$(MASK_BASE_GDS),$(MASK_ECO_GDS)) > $(MASKS)/masks.txt 2>&1 || failed=1; \
+	  grep -v ' 0\.000 *0$$' $(MASKS)/masks.txt; test -z "$$failed" && grep -q '^MASKS PASS' $(MASKS)/masks.txt
+
+mask-check-damaged: $(MASK_BASE_GDS) $(MASK_ECO_GDS) flow/check_masks.py
+	mkdir -p $(MASKS)
+	$(PYTHON) flow/check_masks.py move-cell --top cid_top $(MASK_ECO_GDS) $(MASKS)/moved_cell.gds
+	if $(call check_masks,$(MASK_BASE_GDS),$(MASKS)/moved_cell.gds) > $(MASKS)/damaged.txt 2>&1; then \
+	    cat $(MASKS)/damaged.txt; echo "mask-check-damaged: the check passed a moved cell"; exit 1; \
+	fi
+	grep -v ' 0\.000 *0$$' $(MASKS)/damaged.txt
+	grep -q '^MASKS FAIL: base layers differ' $(MASKS)/damaged.txt
