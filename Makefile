@@ -4,14 +4,18 @@ BUILD ?= build
 SIGNOFF ?= signoff
 LEVELS = cid_slice cid_top
 
+# Release 1.3 changes the top by a metal-only ECO on the base's spare cells
+# (integration notes, section Metal-only ECO). ECO_PATCH= builds the base alone.
+ECO_PATCH ?= eco/status_drop.patch
+ECO_SPARES ?= eco/status_drop_spares.tcl
+ECO_NEW_RUN ?= status_drop
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/views.mk
 include tests/tests.mk
 include flow/checks.mk
-# A functional ECO of the finished top stands outside the main line: it is
-# included only when a change is given (ECO_PATCH, see the integration notes)
 ifneq ($(ECO_PATCH),)
 include flow/eco.mk
 endif
@@ -45,22 +49,28 @@ early: place
 
 equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 
-# Whole sign-off: every level built to GDS with its ECO stage; the command at
-# each level (the slice first, since the top's levels check reads its
-# verdict), then the project's own checks. Each part runs even when one
-# before it fails. SIGNOFF_FLAGS takes --record, or --release
+# Whole sign-off: every level built to GDS with its ECO stage, and the ECO of
+# the top on the base; the command at each level (the slice first, since the
+# tops' levels checks read its verdict, then both tops side by side), then the
+# project's own checks on the base and on the ECO'd top. Each part runs even
+# when one before it fails. SIGNOFF_FLAGS takes --record, or --release
 # --record for a release.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = gate-check gate-check-damaged scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
     views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
+SIGNOFF_TOPS = cid_top $(if $(ECO_PATCH),cid_top_eco)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
-signoff: final
+signoff: final $(if $(ECO_PATCH),eco)
 	@failed=0; \
-	for config in $(LEVELS); do \
-	    $(call signoff_level,$$config); tail -3 $(BUILD)/$$config.signoff.log; \
+	$(call signoff_level,cid_slice); tail -3 $(BUILD)/cid_slice.signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/cid_slice.signoff.log || failed=1; \
+	$(foreach config,$(SIGNOFF_TOPS),$(call signoff_level,$(config)) &) wait; \
+	for config in $(SIGNOFF_TOPS); do \
+	    tail -3 $(BUILD)/$$config.signoff.log; \
 	    grep -q '^SIGNOFF PASS' $(BUILD)/$$config.signoff.log || failed=1; \
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || failed=1; \
+	$(if $(ECO_PATCH),$(MAKE) -k eco-checks || failed=1;) \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; \
 	else echo "signoff: FAILED, see above"; fi; \
 	test $$failed -eq 0

@@ -11,6 +11,7 @@ ECO_BENCH_EXTRA ?=
 ECO_SOURCE = $(ECO)/src
 ECO_TREE = rtl tb model tests design.json
 ECO_NAME ?= cid_top-eco
+ECO_SPARES ?=
 ECO_RESULTS = $(abspath $(ECO))/orfs/results/ihp-sg13g2/cid_top/base
 ECO_OBJECTS = $(abspath $(ECO))/orfs/objects/ihp-sg13g2/cid_top/base
 ECO_FLOW = $(FLOW_MAKE) --no-print-directory \
@@ -61,6 +62,23 @@ $(ECO)/start.v: $(BUILD)/cid_top/final/cid_top.def $(LAYOUT_SCRIPTS)/write_netli
 	mkdir -p $(@D)
 	ODB=$(BUILD)/cid_top/final/cid_top.odb OUT=$@ $(ROUTER) $(LAYOUT_SCRIPTS)/write_netlist.tcl > $@.log 2>&1
 
+ifneq ($(ECO_SPARES),)
+# The change on the base's spare cells (ECO_SPARES gives its cells and the pins
+# that it moves): spares joined, touched nets routed again, metal only. No
+# repair follows, since it would add or resize cells.
+$(ECO)/change.odb: $(ECO_SPARES) $(BUILD)/cid_top/final/cid_top.def $(LAYOUT_SCRIPTS)/eco_spares.tcl \
+                   $(LAYOUT_SCRIPTS)/via_resistance.tcl $(ROUTER_HOOKS) tools/eco_hooks.tcl
+	mkdir -p $(@D)
+	ODB_IN=$(BUILD)/cid_top/final/cid_top.odb ODB_OUT=$@ CHANGE=$(ECO_SPARES) REPORT=$(ECO)/change.txt \
+	  SDC=$(SDC_cid_top) SLOW_LIBS="$(SLOW_LIBS_cid_top)" FAST_LIBS="$(FAST_LIBS_cid_top)" \
+	  ECO_HOOKS=$(abspath tools/eco_hooks.tcl) \
+	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco_spares.tcl > $(ECO)/change.log 2>&1 \
+	  || { tail -20 $(ECO)/change.log; exit 1; }
+	grep 'FLW-014[4-7]' $(ECO)/change.log
+
+$(ECO)/eco.odb: $(ECO)/change.odb
+	cp $< $@
+else
 # Changed cones, and the ECO's costs as the cones give them
 $(ECO)/cones.tcl: $(ECO)/synth/cid_top.v $(ECO)/start.v flow/eco_cones.py
 	$(PYTHON) flow/eco_cones.py --release $(ECO)/start.v --changed $(ECO)/synth/cid_top.v \
@@ -85,6 +103,7 @@ $(ECO)/eco.odb: $(ECO)/change.odb $(LAYOUT_SCRIPTS)/eco.tcl $(LAYOUT_SCRIPTS)/vi
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/eco.tcl > $(ECO)/eco.log 2>&1 \
 	  || { tail -20 $(ECO)/eco.log; exit 1; }
 	grep FLW-010 $(ECO)/eco.log
+endif
 
 # Finishing in a flow folder of its own, with the release's constraints
 $(ECO_FINAL)/cid_top.def: $(ECO)/eco.odb
@@ -105,9 +124,10 @@ $(ECO_FINAL)/cid_top.png: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_cid_top)" DEF=$< PNG=$@ \
 	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
 
-# The ECO's new cells, with 20 um around them
+# The ECO's new or joined cells, with 20 um around them
+ECO_ZOOM = $(if $(ECO_SPARES),ZOOM_FILE=$(ECO)/change_cells.txt,ZOOM_PREFIX=eco1_)
 $(ECO_FINAL)/cid_top_change.png: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_cid_top)" DEF=$< PNG=$@ ZOOM_PREFIX=eco1_ \
+	QT_QPA_PLATFORM=offscreen LEFS="$(LEFS_cid_top)" DEF=$< PNG=$@ $(ECO_ZOOM) \
 	  openroad -exit -no_init $(LAYOUT_SCRIPTS)/picture.tcl
 
 $(ECO_FINAL)/cid_top.v: $(ECO_FINAL)/cid_top.def $(LAYOUT_SCRIPTS)/write_netlist.tcl
@@ -165,4 +185,5 @@ ECO_CHECK_VARS = CHECK_LEVELS=cid_top CHECKS=$(BUILD)/checks_eco SIGNOFF_NAME_ci
 ECO_OWN_CHECKS = scan-sim clock-slew clock-trunks flat-timing xcheck feed-check current-density \
     current-density-damaged
 eco-checks: eco
-	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS) eco-layout-check eco-test equiv-eco
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) $(ECO_OWN_CHECKS) eco-layout-check eco-test equiv-eco \
+	    $(if $(ECO_SPARES),mask-check mask-check-damaged)

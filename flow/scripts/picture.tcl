@@ -22,21 +22,32 @@ foreach net [[ord::get_db_block] getNets] {
 set die [[ord::get_db_block] getDieArea]
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set microns [expr {[$die dx] / $dbu}]
-if {![info exists ::env(ZOOM_PREFIX)]} {
+if {![info exists ::env(ZOOM_PREFIX)] && ![info exists ::env(ZOOM_FILE)]} {
   save_image -resolution [expr {max(0.5, $microns / 1600.0)}] $::env(PNG)
   exit
 }
 
-# Or the cells whose names start with ZOOM_PREFIX, with 20 um around them
+# Or the cells whose names start with ZOOM_PREFIX, or that ZOOM_FILE lists,
+# with 20 um around them
+set listed {}
+if {[info exists ::env(ZOOM_FILE)]} {
+  set listed [split [string trim [read [open $::env(ZOOM_FILE)]]] "\n"]
+}
+proc zoomed {name} {
+  if {[info exists ::env(ZOOM_PREFIX)]} {
+    return [string match $::env(ZOOM_PREFIX)* $name]
+  }
+  return [expr {[lsearch -exact $::listed $name] >= 0}]
+}
 set boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $::env(ZOOM_PREFIX)* [$inst getName]]} {
+  if {[zoomed [$inst getName]]} {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 if {![llength $boxes]} {
-  error "no cell starts with $::env(ZOOM_PREFIX)"
+  error "no cell to zoom on"
 }
 set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / $dbu - 20}]
 set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] / $dbu - 20}]
@@ -46,7 +57,7 @@ set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / $dbu +
 foreach net [[ord::get_db_block] getNets] {
   set reached 0
   foreach iterm [$net getITerms] {
-    if {[string match $::env(ZOOM_PREFIX)* [[$iterm getInst] getName]]} {
+    if {[zoomed [[$iterm getInst] getName]]} {
       set reached 1
       break
     }
