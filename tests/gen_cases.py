@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cid import block  # noqa: E402
 from cid import demod  # noqa: E402
+from cid import slice as cid_slice  # noqa: E402
 from cid import stimulus  # noqa: E402
 from cid import top  # noqa: E402
 
@@ -84,6 +85,22 @@ REPLAY_CLK = 1200
 # a drain waits for two bursts' passes in one slice, which the bench works out from LANES, and this margin
 DRAIN_PASSES = 1 << 23
 DRAIN_MARGIN_CLK = 2000
+
+# The model runs again over every prefix of a case that a drain or watch needs, so each
+# burst's slice result is kept.
+SLICE_RESULTS = {}
+run_burst_uncached = cid_slice.run_burst
+
+
+def run_burst_once(samples_i, samples_q, words, tag, dump, lanes):
+    key = (tuple(int(value) for value in samples_i), tuple(int(value) for value in samples_q),
+           tuple(words), tag, dump, lanes)
+    if key not in SLICE_RESULTS:
+        SLICE_RESULTS[key] = run_burst_uncached(samples_i, samples_q, words, tag, dump, lanes)
+    return SLICE_RESULTS[key]
+
+
+block.cid_slice.run_burst = run_burst_once
 
 
 class Case:
