@@ -40,6 +40,7 @@ BOTH = 3
 
 # flags of a write or read
 EXPECT_ERROR = 1 << 16
+MET_BY_RESET = 1 << 17
 NO_COMPARE = 1 << 18
 MAY_ABORT = 1 << 19
 
@@ -137,9 +138,12 @@ class Case:
         else:
             self.pending_items += 1
 
-    def read(self, address, compare=True, error=None):
-        """A read whose data and error flag come from the model unless compare is False."""
-        a = address
+    def read(self, address, compare=True, error=None, background=False):
+        """A read whose data and error flag come from the model unless compare is False.
+
+        A background read may be cut by presetn, and its data are compared when it completes.
+        """
+        a = address | (MAY_ABORT if background else 0)
         if not compare:
             a |= NO_COMPARE
             if error is None:
@@ -149,6 +153,12 @@ class Case:
             self.op(OP_READ, a, 0)
             return
         index = self.op(OP_READ, a, 0)
+        self.events.append({"kind": "apb_read", "address": address})
+        self.reads.append(index)
+
+    def read_met_by_reset(self, address):
+        """A core-side read that rst_n may meet: pslverr and 0, or the model's value before the reset, or 0."""
+        index = self.op(OP_READ, address | MET_BY_RESET, 0)
         self.events.append({"kind": "apb_read", "address": address})
         self.reads.append(index)
 
@@ -235,6 +245,16 @@ class Case:
         """Wait until the driver is idle, every report so far has left and the passes are done."""
         index = self.op(OP_DRAIN, DRAIN_PASSES | DRAIN_MARGIN_CLK, 0)
         self.words[index].append("reports")
+        self.in_flight = []
+
+    def wait_reports(self):
+        """Wait until the driver is idle and every report so far has left.
+
+        The generator checks that the last burst sent is a dump that reports, so every burst
+        has committed once its report is in, and a reset after it loses nothing.
+        """
+        index = self.op(OP_DRAIN, 0, 0)
+        self.words[index].append("settled")
         self.in_flight = []
 
     # resets
@@ -327,14 +347,14 @@ class Case:
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         reports = result["reports"]
-        drained = prefix_reports(self)
+        marked = marked_values(self)
         with open(os.path.join(folder, "program.hex"), "w") as handle:
             handle.write(HEADER)
             handle.write("// %s\n" % comment)
             for index, word in enumerate(self.words):
                 operation, a, b = word[0], word[1], word[2]
-                if len(word) > 3 and word[3] == "reports":
-                    b = drained[index]
+                if index in marked:
+                    b = marked[index]
                 handle.write("%02x%06x%08x\n" % (operation, a, b))
         with open(os.path.join(folder, "samples.hex"), "w") as handle:
             handle.write(HEADER)
@@ -348,14 +368,33 @@ class Case:
                 handle.write("%08x\n" % word)
 
 
-def prefix_reports(case):
-    """Reports that have left by each drain, from the model run on the events before it."""
-    counts = {}
+def marked_values(case):
+    """Arguments that come from the model run on the events before their step.
+
+    A drain or wait gets the number of reports that have left by then.
+    """
+    results = {}
+
+    def before(index):
+        if index not in results:
+            results[index] = block.run(case.events[:case.event_marks[index]], case.lanes)
+        return results[index]
+
+    values = {}
+    dispatched = 0
     for index, word in enumerate(case.words):
-        if len(word) > 3 and word[3] == "reports":
-            events = case.events[:case.event_marks[index]]
-            counts[index] = len(block.run(events, case.lanes)["reports"]) if events else 0
-    return counts
+        mark = word[3] if len(word) > 3 else None
+        if mark in ("reports", "settled"):
+            result = before(index)
+            values[index] = len(result["reports"])
+            bursts = result["bursts"]
+            if mark == "settled" and len(bursts) > dispatched:
+                last = bursts[-1]
+                dumps = result["dumps"]
+                if not last["dump"] or not dumps or dumps[-1]["burst"] != last["index"] or dumps[-1]["report"] is None:
+                    raise RuntimeError("%s: step %d waits for a report that the last burst does not give" % (case.name, index))
+            dispatched = len(bursts)
+    return values
 
 
 # host bursts meant to lock on which the model finds no unique word
@@ -371,6 +410,9 @@ CASE_THRESHOLD = block.THRESHOLD_RESET
 EARLY_THRESHOLD = 0x0480
 
 CODE_B = (0x0033_0021, 0x013C_00A5)
+
+# terminals of the sweep's marked bursts, none in the last pass at LANES = 23
+SWEEP_PHASES = (12, 45, 78, 111, 144, 177, 210, 243)
 
 # stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
 # (Ki 9, Kp 6) and symbol clock offset
@@ -854,6 +896,16 @@ def sweep():
     signals = Signals(9000, words)
     boot(case, {4: 1})
     probe = signals.host()
+    marked = [signals.host((phase,)) for phase in SWEEP_PHASES]
+
+    # A floor burst and one with a terminal: the report of the second shows the lane sums of both.
+    def pair(step):
+        case.burst(4, probe, key="probe")
+        index = step % len(marked)
+        case.burst(4, marked[index], key=("marked", index))
+        case.wait_idle()
+        case.wait_clk(100)
+        case.read(COUNT_BURSTS)
 
     # rst_n over a write of CARRIER[4], enabled and disabled in turn
     for step in range(16):
@@ -862,10 +914,8 @@ def sweep():
         case.write(CARRIER + 16, carrier_word(1, enable))
         case.reset_events(CORE)
         case.wait_clk(REPLAY_CLK)
-        case.burst(4, probe, key="probe")
-        case.wait_idle()
-        case.wait_clk(100)
-        case.read(COUNT_BURSTS)
+        pair(step)
+        case.wait_reports()
 
     # presetn over the same write: the register returns to its reset value
     for step in range(16):
@@ -874,27 +924,29 @@ def sweep():
         case.reset_events(APB)
         case.wait_clk(REPLAY_CLK)
         case.read(CARRIER + 16)
-        case.burst(4, probe, key="probe")
-        case.wait_idle()
-        case.wait_clk(100)
-        case.read(COUNT_BURSTS)
+        pair(step)
+        case.wait_reports()
         case.write(CARRIER + 16, carrier_word(1))
         case.settle()
 
     # each reset over a read of COUNT_BURSTS
     for which in (CORE, APB):
         for step in range(12):
-            case.reset_later(which, 20 * step)
-            case.read(COUNT_BURSTS, compare=False)
+            if which == CORE:
+                case.reset_later(CORE, 20 * step, model=False)
+                case.read_met_by_reset(COUNT_BURSTS)
+                case.reset_events(CORE)
+            else:
+                case.reset_later(APB, 20 * step)
+                case.read(COUNT_BURSTS, background=True)
             case.wait_clk(REPLAY_CLK)
             case.read(COUNT_BURSTS)
             if which == APB:
                 case.write(CARRIER + 16, carrier_word(1))
                 case.settle()
-            case.burst(4, probe, key="probe")
-            case.wait_idle()
-            case.wait_clk(100)
-            case.read(COUNT_BURSTS)
+            pair(step)
+            if which == CORE:
+                case.wait_reports()
     case.end()
     return case, "resets swept in 23 ns steps over a settings crossing and in 20 ns steps over a core-side read"
 
