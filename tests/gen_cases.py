@@ -33,6 +33,7 @@ OP_READY_MODE = 0x0A
 OP_FIGURE = 0x0B
 OP_RELEASE = 0x0C
 OP_TAKE = 0x0D
+OP_WATCH = 0x0E
 
 CORE = 1
 APB = 2
@@ -291,10 +292,27 @@ class Case:
         else:
             self.events.append({"kind": "rpt_ready", "value": 1})
 
-    def take(self, count):
-        """Exactly count reports leave, with rpt_ready held low before and after."""
-        self.op(OP_TAKE, 0, count)
+    def take(self, count, spacing=0):
+        """Exactly count reports leave, spacing cycles apart, with rpt_ready held low before and after."""
+        self.op(OP_TAKE, spacing, count)
         self.events.append({"kind": "rpt_take", "count": count})
+
+    # STATUS watch
+    def watch(self):
+        """Read STATUS back to back in the background until watch_end, with no APB step between.
+
+        It starts with no burst in flight, so every report that enters the queue during it
+        comes from a burst that starts during it.
+        """
+        if self.in_flight:
+            raise RuntimeError("%s: a STATUS watch starts with bursts in flight" % self.name)
+        index = self.op(OP_WATCH, 1, 0)
+        self.words[index].append("watch")
+        self.watch_start = index
+
+    def watch_end(self):
+        index = self.op(OP_WATCH, 0, 0)
+        self.words[index] += ["watch_end", self.watch_start]
 
     def figure(self, kind):
         self.op(OP_FIGURE, kind, 0)
@@ -371,7 +389,9 @@ class Case:
 def marked_values(case):
     """Arguments that come from the model run on the events before their step.
 
-    A drain or wait gets the number of reports that have left by then.
+    A drain or wait gets the number of reports that have left by then. A watch starts with the
+    number of reports queued and the number that will enter during it, and ends with the number
+    of different counts that its reads must see, half of those that the queue passes through.
     """
     results = {}
 
@@ -394,6 +414,13 @@ def marked_values(case):
                 if not last["dump"] or not dumps or dumps[-1]["burst"] != last["index"] or dumps[-1]["report"] is None:
                     raise RuntimeError("%s: step %d waits for a report that the last burst does not give" % (case.name, index))
             dispatched = len(bursts)
+        elif mark == "watch_end":
+            start = word[4]
+            first = before(start)
+            last = before(index)
+            entries = last["counters"]["COUNT_REPORTS"] - first["counters"]["COUNT_REPORTS"]
+            values[start] = len(first["queued"]) | (entries << 16)
+            values[index] = abs(len(last["queued"]) - len(first["queued"])) // 2 + 1
     return values
 
 
@@ -413,6 +440,10 @@ CODE_B = (0x0033_0021, 0x013C_00A5)
 
 # terminals of the sweep's marked bursts, none in the last pass at LANES = 23
 SWEEP_PHASES = (12, 45, 78, 111, 144, 177, 210, 243)
+
+# cycles between the reports of a paced take, about twice a STATUS read, so that the reads
+# of a watch see nearly every count
+TAKE_SPACING = 48
 
 # stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
 # (Ki 9, Kp 6) and symbol clock offset
@@ -653,8 +684,9 @@ def queue_depth():
     boot(case, carriers, irq=True)
     case.read(STATUS)
 
-    # fill to 256 with rpt_ready held low
+    # fill to 256 with rpt_ready held low, STATUS read throughout
     case.ready(READY_HELD_LOW)
+    case.watch()
     for carrier in range(8):
         case.burst(carrier, signals.host(), key=("floor", carrier))
     pool = [signals.host((31 * index % 256,)) for index in range(16)]
@@ -663,18 +695,26 @@ def queue_depth():
     if len(block.run(case.events, case.lanes)["queued"]) != top.QUEUE_DEPTH:
         raise RuntimeError("queue_depth: a burst of the fill leaves no report, so the queue is not full")
     case.drain()
+    case.watch_end()
     case.read(STATUS)
 
     # 14 more that find the queue full and are dropped
+    case.watch()
     for count in range(14):
         case.burst(count % 8, pool[count % 16], key=("pool", count % 16))
     case.drain()
+    case.watch_end()
     case.read(STATUS)
     case.counters()
 
-    # down to 255, 128, 2, 1 and 0
+    # down to 255, 128, 2, 1 and 0, the long steps paced and read throughout
     for count in (1, 127, 126, 1, 1):
-        case.take(count)
+        if count > 1:
+            case.watch()
+            case.take(count, TAKE_SPACING)
+            case.watch_end()
+        else:
+            case.take(count)
         case.read(STATUS)
 
     # three more after both queue pointers have wrapped
@@ -690,7 +730,7 @@ def queue_depth():
     for count in range(8):
         case.burst(count, pool[count + 8], key=("pool", count + 8))
     case.end()
-    return case, "STATUS with 256 reports queued and 14 dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
+    return case, "STATUS while 256 reports fill the queue and 14 are dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
 
 
 def settings():
