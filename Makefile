@@ -26,8 +26,9 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist. The gate check holds every
-# port to a build with the clock gates open.
-CI_STEPS = model-check cases-check gate-check gate-check-damaged gate-check-lanes40 function place layout_check final feed-check early equiv-ci scan-sim pending-check
+# port to a build with the clock gates open, and the sweep runs must fail on
+# damaged lanes.
+CI_STEPS = model-check cases-check gate-check gate-check-damaged gate-check-lanes40 bench-damaged function place layout_check final feed-check early equiv-ci scan-sim pending-check
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

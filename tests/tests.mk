@@ -43,6 +43,42 @@ bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The sweep runs on a copy whose lane hold registers load in every cycle: passes only when
+# every one of them fails on the reports.
+BENCH_DAMAGED_SRC = $(BENCH_DIR)/damaged/src
+BENCH_DAMAGED_RTL = $(addprefix $(BENCH_DAMAGED_SRC)/,$(BENCH_RTL))
+BENCH_DAMAGED_RUNS = sweep sweep,+seed=7
+BENCH_DAMAGED_CASES ?= tests/cases/
+
+.PHONY: bench-damaged
+
+$(BENCH_DAMAGED_SRC)/rtl/cid_config.vh $(BENCH_DAMAGED_RTL) &: rtl/*.v rtl/*.vh tests/damage/lane_hold_every_cycle.patch
+	rm -rf $(BENCH_DAMAGED_SRC)
+	mkdir -p $(BENCH_DAMAGED_SRC)
+	cp -r rtl $(BENCH_DAMAGED_SRC)/
+	patch -s -p1 -d $(BENCH_DAMAGED_SRC) < tests/damage/lane_hold_every_cycle.patch
+
+$(BENCH_DIR)/damaged/Vcid_tb: $(BENCH_DAMAGED_RTL) $(BENCH_DAMAGED_SRC)/rtl/cid_config.vh $(BENCH_TB)
+	$(VERILATE) --top-module cid_tb -I$(BENCH_DAMAGED_SRC)/rtl $(SIM_MODELS) $(BENCH_DAMAGED_RTL) $(BENCH_TB) \
+	    -Mdir $(@D) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+bench_damaged_log = $(BENCH_DIR)/damaged/$$(echo $$run | tr ',+=' '___').log
+
+# the two runs go side by side
+bench-damaged: $(BENCH_DIR)/damaged/Vcid_tb
+	@for run in $(BENCH_DAMAGED_RUNS); do \
+	    $< $$(echo "+test=$$run" | tr ',' ' ') +cases=$(BENCH_DAMAGED_CASES) +period_ns=8 > $(bench_damaged_log) 2>&1 & \
+	done; wait; \
+	caught=0; missed=0; \
+	for run in $(BENCH_DAMAGED_RUNS); do \
+	    if grep -qE '^BENCH FAIL: (report [0-9]+ |[0-9]+ of [0-9]+ reports|[0-9]+ reports, expected)' $(bench_damaged_log) \
+	        && ! grep -qE '^BENCH PASS' $(bench_damaged_log); then \
+	        caught=$$((caught + 1)); echo "bench-damaged $$run: fails, as it must"; \
+	        grep -m 3 -E '^BENCH FAIL' $(bench_damaged_log); \
+	    else missed=$$((missed + 1)); echo "bench-damaged $$run: MISSED, no report failed ($(bench_damaged_log))"; fi; \
+	done; \
+	echo "bench-damaged: $$caught of $(words $(BENCH_DAMAGED_RUNS)) runs fail on the damaged lanes"; test $$missed -eq 0
+
 # The review's R3 run at the top of the lane range.
 bench-lanes40:
 	$(MAKE) bench LANES_OVERRIDE=40 BENCH_RUNS="phases workload"
