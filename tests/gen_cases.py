@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from cid import block  # noqa: E402
 from cid import demod  # noqa: E402
+from cid import slice as cid_slice  # noqa: E402
 from cid import stimulus  # noqa: E402
 from cid import top  # noqa: E402
 
@@ -32,6 +33,7 @@ OP_READY_MODE = 0x0A
 OP_FIGURE = 0x0B
 OP_RELEASE = 0x0C
 OP_TAKE = 0x0D
+OP_WATCH = 0x0E
 
 CORE = 1
 APB = 2
@@ -39,6 +41,7 @@ BOTH = 3
 
 # flags of a write or read
 EXPECT_ERROR = 1 << 16
+MET_BY_RESET = 1 << 17
 NO_COMPARE = 1 << 18
 MAY_ABORT = 1 << 19
 
@@ -85,6 +88,22 @@ REPLAY_CLK = 1200
 DRAIN_PASSES = 1 << 23
 DRAIN_MARGIN_CLK = 2000
 
+# The model runs again over every prefix of a case that a drain or watch needs, so each
+# burst's slice result is kept.
+SLICE_RESULTS = {}
+run_burst_uncached = cid_slice.run_burst
+
+
+def run_burst_once(samples_i, samples_q, words, tag, dump, lanes):
+    key = (tuple(int(value) for value in samples_i), tuple(int(value) for value in samples_q),
+           tuple(words), tag, dump, lanes)
+    if key not in SLICE_RESULTS:
+        SLICE_RESULTS[key] = run_burst_uncached(samples_i, samples_q, words, tag, dump, lanes)
+    return SLICE_RESULTS[key]
+
+
+block.cid_slice.run_burst = run_burst_once
+
 
 class Case:
     """One run of the testbench: its program, its samples and the model's events."""
@@ -120,9 +139,12 @@ class Case:
         else:
             self.pending_items += 1
 
-    def read(self, address, compare=True, error=None):
-        """A read whose data and error flag come from the model unless compare is False."""
-        a = address
+    def read(self, address, compare=True, error=None, background=False):
+        """A read whose data and error flag come from the model unless compare is False.
+
+        A background read may be cut by presetn, and its data are compared when it completes.
+        """
+        a = address | (MAY_ABORT if background else 0)
         if not compare:
             a |= NO_COMPARE
             if error is None:
@@ -132,6 +154,12 @@ class Case:
             self.op(OP_READ, a, 0)
             return
         index = self.op(OP_READ, a, 0)
+        self.events.append({"kind": "apb_read", "address": address})
+        self.reads.append(index)
+
+    def read_met_by_reset(self, address):
+        """A core-side read that rst_n may meet: pslverr and 0, or the model's value before the reset, or 0."""
+        index = self.op(OP_READ, address | MET_BY_RESET, 0)
         self.events.append({"kind": "apb_read", "address": address})
         self.reads.append(index)
 
@@ -220,6 +248,16 @@ class Case:
         self.words[index].append("reports")
         self.in_flight = []
 
+    def wait_reports(self):
+        """Wait until the driver is idle and every report so far has left.
+
+        The generator checks that the last burst sent is a dump that reports, so every burst
+        has committed once its report is in, and a reset after it loses nothing.
+        """
+        index = self.op(OP_DRAIN, 0, 0)
+        self.words[index].append("settled")
+        self.in_flight = []
+
     # resets
     def reset(self, which, length_ps=MINIMUM_RESET_PS, model=True):
         self.op(OP_RESET, which, length_ps)
@@ -254,10 +292,27 @@ class Case:
         else:
             self.events.append({"kind": "rpt_ready", "value": 1})
 
-    def take(self, count):
-        """Exactly count reports leave, with rpt_ready held low before and after."""
-        self.op(OP_TAKE, 0, count)
+    def take(self, count, spacing=0):
+        """Exactly count reports leave, spacing cycles apart, with rpt_ready held low before and after."""
+        self.op(OP_TAKE, spacing, count)
         self.events.append({"kind": "rpt_take", "count": count})
+
+    # STATUS watch
+    def watch(self):
+        """Read STATUS back to back in the background until watch_end, with no APB step between.
+
+        It starts with no burst in flight, so every report that enters the queue during it
+        comes from a burst that starts during it.
+        """
+        if self.in_flight:
+            raise RuntimeError("%s: a STATUS watch starts with bursts in flight" % self.name)
+        index = self.op(OP_WATCH, 1, 0)
+        self.words[index].append("watch")
+        self.watch_start = index
+
+    def watch_end(self):
+        index = self.op(OP_WATCH, 0, 0)
+        self.words[index] += ["watch_end", self.watch_start]
 
     def figure(self, kind):
         self.op(OP_FIGURE, kind, 0)
@@ -310,14 +365,14 @@ class Case:
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         reports = result["reports"]
-        drained = prefix_reports(self)
+        marked = marked_values(self)
         with open(os.path.join(folder, "program.hex"), "w") as handle:
             handle.write(HEADER)
             handle.write("// %s\n" % comment)
             for index, word in enumerate(self.words):
                 operation, a, b = word[0], word[1], word[2]
-                if len(word) > 3 and word[3] == "reports":
-                    b = drained[index]
+                if index in marked:
+                    b = marked[index]
                 handle.write("%02x%06x%08x\n" % (operation, a, b))
         with open(os.path.join(folder, "samples.hex"), "w") as handle:
             handle.write(HEADER)
@@ -331,14 +386,42 @@ class Case:
                 handle.write("%08x\n" % word)
 
 
-def prefix_reports(case):
-    """Reports that have left by each drain, from the model run on the events before it."""
-    counts = {}
+def marked_values(case):
+    """Arguments that come from the model run on the events before their step.
+
+    A drain or wait gets the number of reports that have left by then. A watch starts with the
+    number of reports queued and the number that will enter during it, and ends with the number
+    of different counts that its reads must see, half of those that the queue passes through.
+    """
+    results = {}
+
+    def before(index):
+        if index not in results:
+            results[index] = block.run(case.events[:case.event_marks[index]], case.lanes)
+        return results[index]
+
+    values = {}
+    dispatched = 0
     for index, word in enumerate(case.words):
-        if len(word) > 3 and word[3] == "reports":
-            events = case.events[:case.event_marks[index]]
-            counts[index] = len(block.run(events, case.lanes)["reports"]) if events else 0
-    return counts
+        mark = word[3] if len(word) > 3 else None
+        if mark in ("reports", "settled"):
+            result = before(index)
+            values[index] = len(result["reports"])
+            bursts = result["bursts"]
+            if mark == "settled" and len(bursts) > dispatched:
+                last = bursts[-1]
+                dumps = result["dumps"]
+                if not last["dump"] or not dumps or dumps[-1]["burst"] != last["index"] or dumps[-1]["report"] is None:
+                    raise RuntimeError("%s: step %d waits for a report that the last burst does not give" % (case.name, index))
+            dispatched = len(bursts)
+        elif mark == "watch_end":
+            start = word[4]
+            first = before(start)
+            last = before(index)
+            entries = last["counters"]["COUNT_REPORTS"] - first["counters"]["COUNT_REPORTS"]
+            values[start] = len(first["queued"]) | (entries << 16)
+            values[index] = abs(len(last["queued"]) - len(first["queued"])) // 2 + 1
+    return values
 
 
 # host bursts meant to lock on which the model finds no unique word
@@ -354,6 +437,13 @@ CASE_THRESHOLD = block.THRESHOLD_RESET
 EARLY_THRESHOLD = 0x0480
 
 CODE_B = (0x0033_0021, 0x013C_00A5)
+
+# terminals of the sweep's marked bursts, none in the last pass at LANES = 23
+SWEEP_PHASES = (12, 45, 78, 111, 144, 177, 210, 243)
+
+# cycles between the reports of a paced take, about twice a STATUS read, so that the reads
+# of a watch see nearly every count
+TAKE_SPACING = 48
 
 # stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
 # (Ki 9, Kp 6) and symbol clock offset
@@ -594,8 +684,9 @@ def queue_depth():
     boot(case, carriers, irq=True)
     case.read(STATUS)
 
-    # fill to 256 with rpt_ready held low
+    # fill to 256 with rpt_ready held low, STATUS read throughout
     case.ready(READY_HELD_LOW)
+    case.watch()
     for carrier in range(8):
         case.burst(carrier, signals.host(), key=("floor", carrier))
     pool = [signals.host((31 * index % 256,)) for index in range(16)]
@@ -604,18 +695,26 @@ def queue_depth():
     if len(block.run(case.events, case.lanes)["queued"]) != top.QUEUE_DEPTH:
         raise RuntimeError("queue_depth: a burst of the fill leaves no report, so the queue is not full")
     case.drain()
+    case.watch_end()
     case.read(STATUS)
 
     # 14 more that find the queue full and are dropped
+    case.watch()
     for count in range(14):
         case.burst(count % 8, pool[count % 16], key=("pool", count % 16))
     case.drain()
+    case.watch_end()
     case.read(STATUS)
     case.counters()
 
-    # down to 255, 128, 2, 1 and 0
+    # down to 255, 128, 2, 1 and 0, the long steps paced and read throughout
     for count in (1, 127, 126, 1, 1):
-        case.take(count)
+        if count > 1:
+            case.watch()
+            case.take(count, TAKE_SPACING)
+            case.watch_end()
+        else:
+            case.take(count)
         case.read(STATUS)
 
     # three more after both queue pointers have wrapped
@@ -631,7 +730,7 @@ def queue_depth():
     for count in range(8):
         case.burst(count, pool[count + 8], key=("pool", count + 8))
     case.end()
-    return case, "STATUS with 256 reports queued and 14 dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
+    return case, "STATUS while 256 reports fill the queue and 14 are dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
 
 
 def settings():
@@ -837,6 +936,16 @@ def sweep():
     signals = Signals(9000, words)
     boot(case, {4: 1})
     probe = signals.host()
+    marked = [signals.host((phase,)) for phase in SWEEP_PHASES]
+
+    # A floor burst and one with a terminal: the report of the second shows the lane sums of both.
+    def pair(step):
+        case.burst(4, probe, key="probe")
+        index = step % len(marked)
+        case.burst(4, marked[index], key=("marked", index))
+        case.wait_idle()
+        case.wait_clk(100)
+        case.read(COUNT_BURSTS)
 
     # rst_n over a write of CARRIER[4], enabled and disabled in turn
     for step in range(16):
@@ -845,10 +954,8 @@ def sweep():
         case.write(CARRIER + 16, carrier_word(1, enable))
         case.reset_events(CORE)
         case.wait_clk(REPLAY_CLK)
-        case.burst(4, probe, key="probe")
-        case.wait_idle()
-        case.wait_clk(100)
-        case.read(COUNT_BURSTS)
+        pair(step)
+        case.wait_reports()
 
     # presetn over the same write: the register returns to its reset value
     for step in range(16):
@@ -857,27 +964,29 @@ def sweep():
         case.reset_events(APB)
         case.wait_clk(REPLAY_CLK)
         case.read(CARRIER + 16)
-        case.burst(4, probe, key="probe")
-        case.wait_idle()
-        case.wait_clk(100)
-        case.read(COUNT_BURSTS)
+        pair(step)
+        case.wait_reports()
         case.write(CARRIER + 16, carrier_word(1))
         case.settle()
 
     # each reset over a read of COUNT_BURSTS
     for which in (CORE, APB):
         for step in range(12):
-            case.reset_later(which, 20 * step)
-            case.read(COUNT_BURSTS, compare=False)
+            if which == CORE:
+                case.reset_later(CORE, 20 * step, model=False)
+                case.read_met_by_reset(COUNT_BURSTS)
+                case.reset_events(CORE)
+            else:
+                case.reset_later(APB, 20 * step)
+                case.read(COUNT_BURSTS, background=True)
             case.wait_clk(REPLAY_CLK)
             case.read(COUNT_BURSTS)
             if which == APB:
                 case.write(CARRIER + 16, carrier_word(1))
                 case.settle()
-            case.burst(4, probe, key="probe")
-            case.wait_idle()
-            case.wait_clk(100)
-            case.read(COUNT_BURSTS)
+            pair(step)
+            if which == CORE:
+                case.wait_reports()
     case.end()
     return case, "resets swept in 23 ns steps over a settings crossing and in 20 ns steps over a core-side read"
 
