@@ -8,7 +8,8 @@ LEVELS = cid_slice cid_top
 # (integration notes, section Metal-only ECO). ECO_PATCH= builds the base alone.
 ECO_PATCH ?= eco/status_drop.patch
 ECO_SPARES ?= eco/status_drop_spares.tcl
-ECO_NEW_RUN ?= status_drop
+ECO_NEW_RUN ?= drop_flag
+ECO_BENCH_EXTRA ?= queue_depth queue_full
 
 include tools/tools.mk
 include flow/synth.mk
