@@ -226,8 +226,8 @@ which the replay then sends.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43494401
-     - Block identifier and revision
+     - 0x43494402
+     - Block identifier and revision (0x43494401 before the drop flag)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -238,8 +238,9 @@ which the replay then sends.
      - RO, core
      - --
      - [0] settings replayed and acknowledged, [1] report queue empty,
-       [2] report queue full, [12:4] reports queued, 0 to 256 (release 1.1;
-       see the note below the table)
+       [2] report queue full, [3] a report has been dropped since the
+       previous read of ``STATUS``, [12:4] reports queued, 0 to 256 (see the
+       notes below the table)
    * - 0x010
      - ``THRESHOLD``
      - RW
@@ -303,9 +304,19 @@ Release 1.0 showed the queue depth in ``STATUS`` [11:4] and saturated it at
 drains the queue by the count it reads then left one report behind. Release
 1.1 widens the field to [12:4] and gives the whole count, 0 to 256, so that
 the count read is always the number of reports that can be taken. Bit 2 still
-means full (256 queued), and bits [31:13] and 3 read 0. Software that masks
+means full (256 queued), and bits [31:13] read 0. Software that masks
 [11:4] reads the same as before for 0 to 255 queued, and 0 with bit 2 set for
 a full queue.
+
+``STATUS`` [3] is the drop flag. It reads 1 when at least one report has been
+dropped at a full queue since the previous core-side read of ``STATUS``, or
+since ``rst_n``, and the read that returns it clears it. So software that
+polls ``STATUS`` learns of every loss without reading ``COUNT_DROPPED``. For
+example, with the queue full, two drops and then two reads give 0x100D and
+0x1005. Before this flag bit 3 read 0, so software that ignores it reads the
+same as before, and ``ID`` reads 0x43494402 instead of 0x43494401 so that
+software can tell the two parts apart. Reads of the counters leave the flag
+alone, and ``presetn`` does not clear it.
 
 Where requests meet
 -------------------
@@ -325,6 +336,10 @@ Where requests meet
   order, so each dump holds exactly the bursts of its integration.
 * Report queue: a report committed in the same cycle as a report is taken
   from a full queue is dropped (the queue is full at commit).
+* Drop flag and ``STATUS`` read: a drop in the ``clk`` cycle in which a read
+  of ``STATUS`` takes its value is kept for the next read. That read returns
+  the flag as it stood before the drop, so every drop shows in exactly one
+  read.
 
 Noise floor and reports
 -----------------------
