@@ -411,11 +411,63 @@ A change goes through the stage in these steps:
    that the cones give (cells added and removed, nets rerouted) go into the
    configuration as goals.
 
-Release 1.2 holds no spare cells, so a metal-only change is not possible:
-every ECO places new cells and changes the base layers. A change that adds
-registers also needs their scan stitching, which the stage does not do, and
-a register behind a clock gate needs that gate's enable to cover its load
-condition (specification, section Clock gating).
+This cone-copy stage places new cells and so changes every mask. It stays
+for a change that the spare cells cannot take. A change that adds registers
+also needs their scan stitching, which the stage does not do, and a register
+behind a clock gate needs that gate's enable to cover its load condition
+(specification, section Clock gating).
+
+Spare cells
+-----------
+
+From release 1.3 each level holds spare groups of 15 cells (two
+``sg13g2_sdfrbp_1``, two ``sg13g2_inv_1``, one ``sg13g2_buf_1``, three
+``sg13g2_nand2_1`` and three ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``) with four
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie their inputs. A group's
+cells are named ``spare_NN_KIND_K`` and stand fixed in two rows. The slice
+holds 26 groups and the top 23 (specification, section Floorplan and spare
+cells; floorplan page, section Spare cells, for the places). Spare flops are
+on the scan chains with ``D`` tied low and ``RESET_B`` tied high, clocked from
+the ungated ``clk``, or from ``pclk`` for one flop of each group beside the
+APB registers.
+
+Metal-only ECO
+--------------
+
+A change that fits the spare cells goes in through metal and via layers only,
+on the base's finished top. Release 1.3's change (``STATUS`` [3] and ``ID``)
+went in this way. The steps are:
+
+#. Write the change as a patch (``patch -p1``) to the model, the cases, the
+   testbench and last the RTL, with a new bench run that fails on the base's
+   RTL, as for the cone-copy stage.
+#. Write the change in spare cells (``eco/status_drop_spares.tcl`` is the
+   example). Each cell gives a name, its spare kind, and for each input pin
+   its source: the output of a register of the base (``q``, or ``nq`` for a
+   register that resets to 1, which the kit's flops hold inverted), a net on
+   a pin of the base, the value of an input port, or another cell of the
+   change. A flop also names its clock. Reconnections then move pins of the
+   base, usually a register's ``D``, onto cells of the change. The logic is
+   written from the RTL change at the register inputs, and the equivalence
+   check proves the ECO'd netlist against the patched RTL.
+#. Give the sign-off configuration (``signoff/cid_top_eco.toml``) its
+   ``[frozen]`` table against the base's finished top, keeping ports, pins,
+   pin order, outline, placement, clock tree and base layers, and goals of
+   no cell added, removed, moved or resized and at most twice the nets that
+   the mapping touches.
+#. Run ``make eco eco-checks ECO_PATCH=... ECO_SPARES=... ECO_NEW_RUN=...``
+   (the Makefile names release 1.3's change by default). The stage
+   (``flow/scripts/eco_spares.tcl``) places each cell of the change by its
+   sources, readers and neighbours, takes the free spare of that kind nearest
+   to it, follows a port's value along the repeaters that repair put on its
+   net to the piece nearest the cell, frees the spares from their ties,
+   reconnects them, and with every cell locked routes only the nets that it
+   touched. It adds no repair, since that would add or resize cells. The
+   mask check then compares the base's and the ECO'd GDS layer by layer.
+
+A spare flop is already on a chain, so a change that uses one keeps scan.
+Its data and reset come from the change, and its clock stays the ungated one.
 
 Not covered
 -----------

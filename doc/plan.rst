@@ -120,6 +120,57 @@ a burst is the first of its integration when the count is 0 and the dump when
 it equals the length minus 1. A restart (interface page) sets the count to 0
 and clears the floor's formed state.
 
+Floorplan and spare cells
+-------------------------
+
+The floorplan page gives outlines, macros, pins, grid and scan; this section
+states what a later change of function may rely on. From release 1.3 both
+levels carry spare cells, so that a small change of control or register logic
+after tape-out can go in through metal and via layers alone, on the base's
+diffusion, poly and contacts.
+
+A spare group holds 15 cells in two rows with their inputs tied by tie cells
+and their outputs open. The mix follows the changes that this block's control
+logic can expect: a new status or sticky bit (a flip-flop with reset and a few
+gates), a changed constant or decode in a read multiplexer (NAND2 and NOR2
+trees), an inverted or gated condition (inverters, AOI21, OAI21), a new
+select (MUX2), a compare (XOR2) and a long net that needs a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count a group
+   * - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 2
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_buf_1``
+     - 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - 1 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+
+Each level gets 1 to 2% of its cells as spares. The groups are placed by query
+after the first global placement, first beside the logic most likely to change
+and then one at a time where a cell lies furthest from every group, until
+every cell lies within the level's reach of a group's centre: 180 um in a
+slice and 250 um at the top. The first groups go beside the settings (3), pass
+control (2) and burst receive (2) in a slice, and beside the core registers
+(3), the APB registers (4), the report queue (2), the noise and peak unit (2)
+and the dispatcher (2) at the top. No group stands within 10 um of a macro.
+
+The spare flops are clocked from the ungated clock (``clk``, and ``pclk`` for
+one flop of each group beside the APB registers) and join the scan chains by
+location like every other scan flop, never as a chain's last flop. Using one
+later therefore changes neither the clock tree nor the chains. Spare cells
+are held from every repair, resizing and buffer removal, and the flops are
+freed only while the clock tree is built. The floorplan check holds all of
+this on the finished layouts (floorplan page, section Spare cells).
+
 Clocks, resets and the settings crossing
 ----------------------------------------
 
@@ -396,6 +447,14 @@ levels are built again from the RTL. Release 1.1's change is folded into the
 sources first, and the testbench and the bench's cases are locked at release
 1.1's. Releases 1.0 and 1.1 stay buildable from their commits. The gating
 was reviewed as the plan was (design review, section Clock gating).
+
+Release 1.3 builds a new base of both levels with release 1.2's function and
+the spare cells of section Floorplan and spare cells, and then changes the top
+by a metal-only ECO on that base: ``STATUS`` [3] flags reports dropped since
+the last ``STATUS`` read, and ``ID`` reads 0x43494402 (interface page). The
+change joins spare cells on the base's routed database and routes only the
+nets that it touches (integration notes, section Metal-only ECO). The base and
+the ECO'd top are both signed off.
 
 Size
 ----
