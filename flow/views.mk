@@ -5,11 +5,12 @@ VIEW_CHECKS = $(BUILD)/views_check
 VIEW_CORNERS = slow typ fast
 VIEW_LEVELS = cid_slice cid_top
 
-# The hand-off is release 1.2: both levels built from the sources by this tree
+# The hand-off is release 1.3: the base's slice and the top after its
+# metal-only ECO, or the base's top where no ECO is given
 VIEW_FINAL_cid_slice = $(BUILD)/cid_slice/final
-VIEW_FINAL_cid_top = $(BUILD)/cid_top/final
-VIEW_RELEASE_cid_slice = 1.2
-VIEW_RELEASE_cid_top = 1.2
+VIEW_FINAL_cid_top = $(if $(ECO_PATCH),$(BUILD)/eco/final,$(BUILD)/cid_top/final)
+VIEW_RELEASE_cid_slice = 1.3
+VIEW_RELEASE_cid_top = 1.3
 RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Libraries of each corner
