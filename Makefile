@@ -32,8 +32,9 @@ test: ci
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist. The gate check holds every
 # port to a build with the clock gates open, and the sweep runs must fail on
-# damaged lanes.
-CI_STEPS = model-check cases-check gate-check gate-check-damaged gate-check-lanes40 bench-damaged function place layout_check final feed-check early equiv-ci scan-sim pending-check
+# damaged lanes. The ECO of the top is built and its bench and proof run.
+CI_STEPS = model-check cases-check gate-check gate-check-damaged gate-check-lanes40 bench-damaged function place layout_check final feed-check early equiv-ci scan-sim pending-check \
+    $(if $(ECO_PATCH),eco eco-test equiv-eco)
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

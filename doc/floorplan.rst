@@ -448,6 +448,65 @@ ports. Each
 stitch writes ``scan_chains.txt`` beside the placed design, with one line a
 flop, for the scan shift simulation.
 
+Spare cells
+-----------
+
+From release 1.3 both levels hold spare groups (specification, section
+Floorplan and spare cells). ``spares.tcl`` runs after the first global
+placement, ahead of the scan stitch, so that the spare flops join the chains
+by location.
+
+The count comes from the share that the specification asks for. A group has
+15 cells besides its ties, so 1 to 2% of the slice's 30,800 finished cells is
+21 to 41 groups, and of the top's 29,100 it is 20 to 38. The groups are
+placed until every cell lies within the level's reach of a group's centre,
+and that gives 26 groups in the slice (1.27%) and 23 at the top (1.19%). The
+reach is 180 um in the slice. A spare that far from the logic it joins adds
+about 360 um of Metal2 and Metal3 to the net, some 70 fF, which a ``_1`` cell
+drives in about 0.15 ns at the slow corner against the 8 ns period. The top's
+logic spreads along the 3 mm spine, so there the reach is 250 um.
+
+The first groups go beside the logic most likely to change. For each such
+module the script takes its placed cells, splits them along the longer side
+into as many parts as the module gets groups, and puts a group at the centre
+of each part. Further groups then go, one at a time, beside the cell that lies
+furthest from every group. Each group takes the free place nearest its target
+where two rows hold it whole, with no macro within 10 um, and with 20 sites
+and a row kept clear around it, so no two groups abut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First groups
+     - Reach
+     - Groups
+   * - slice
+     - settings 3, pass control 2, burst receive 2
+     - 180 um
+     - 26
+   * - top
+     - core registers 3, APB registers 4, report queue 2, noise and peak 2, dispatcher 2
+     - 250 um
+     - 23
+
+A group is 76 um of row in two rows (287 um2), so the slice's 26 groups take
+7,460 um2, 0.8% of the core less its SRAMs. The slice's utilization rises
+from 62.1% in release 1.2 (run r16) to 62.8% in a trial build of the spares.
+The groups are FIRM, so neither placement nor legalization moves them, and
+every spare cell is marked dont-touch once its ties (and, for a flop, its
+chain) are connected. The flops are freed only while the clock tree is
+built, because the tree builder stops on a flop it may not touch. Repair
+cannot buffer behind a dont-touch flop, so a spare flop never ends a chain:
+trailing spares move ahead of the chain's last flop (or of that flop's
+synchronizer first stage).
+
+The top's pin pockets above the north slices hold only port buffers and the
+repeaters that repair adds on the long APB and report nets, up to 1,023 um
+from the nearest group in the trial build. No change is expected there, so
+the reach is held for the cells of the synthesized netlist, and the cells
+that the layout adds are reported.
+
 Checks
 ------
 
@@ -485,6 +544,8 @@ miss.
      - signals within Metal1 to Metal5, tracks at 0.48 and 0.42 um, the capacity cuts above, fill without decap, clock tree clusters of at most 8, hold margin at least 0.1 ns
    * - scan
      - every register a scan flop, each chain traced from ``scan_in`` to ``scan_out`` through buffers and inverters, one clock a chain, no chain ending on a synchronizer's first stage, every scan flop on a chain, ``scan_en`` nets at most 8 loads
+   * - spare cells
+     - 1 to 2% of the level's other cells besides ties, every group with scan flops, inverters, buffers, NAND2, NOR2, AOI21 or OAI21, XOR2 and MUX2, no spare within 10 um of a macro, spare flops clocked through buffers alone, every synthesized cell within 180 um (slice) or 250 um (top) of a group's centre
 
 The check was seen to fail in run r00 on the first placement of the slice, in a
 1440 x 900 um outline taken from the architecture's estimates, at 69.1%
