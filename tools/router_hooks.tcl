@@ -10,10 +10,11 @@ proc extract_for_timing {args} {
   extract_parasitics -for_timing {*}$args
 }
 
-# Setup, hold, slew and load repair on a routed database: it extracts, repairs,
-# routes the changes, and takes back a round that gains too little
-proc repair_routed {extract_args} {
-  repair_routed_timing -extract_args $extract_args -hold_margin 0.0 -setup_margin 0.0 \
+# Setup, hold, slew and load repair on a routed database, hold to a margin if
+# given: it extracts, repairs, routes the changes, and takes back a round that
+# gains too little
+proc repair_routed {extract_args {hold_margin 0.0}} {
+  repair_routed_timing -extract_args $extract_args -hold_margin $hold_margin -setup_margin 0.0 \
     -all_gains -more_rounds
 }
 
