@@ -611,7 +611,7 @@ foreach {group members} $groups {
             set driver [$iterm getInst]
           }
         }
-        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm GATE] ne "NULL"} {
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
           set ungated_clock 0
           break
         }
@@ -628,9 +628,10 @@ verdict [expr {[llength $incomplete] == 0}] "every spare group holds [llength $s
 verdict [expr {[llength $in_keepout] == 0}] "[llength $in_keepout] spare cells within 10 um of a macro [lrange $in_keepout 0 4]"
 verdict $ungated_clock "spare flops clocked from a clock port through buffers only"
 
-# The reach holds for the cells of the synthesized netlist. Repeaters, port
-# buffers and clock buffers that the layout adds are reported only: at the top
-# some stand in the pin pockets above the north slices, far from any logic.
+# The reach holds for every cell but the buffers and inverters that the layout
+# adds (repeaters, port buffers, clock buffers), which are reported only: at
+# the top some stand in the pin pockets above the north slices, far from any
+# logic.
 proc spare_distance {inst} {
   lassign [box_um [$inst getBBox]] bx1 by1 bx2 by2
   set x [expr {($bx1 + $bx2) / 2}]
@@ -651,7 +652,7 @@ foreach inst $cells {
     continue
   }
   set distance [spare_distance $inst]
-  if {[regexp {^(u_|_)|\$} $name]} {
+  if {[regexp {^(u_|_)|\$} $name] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
     if {$distance > $furthest} {
       set furthest $distance
       set furthest_cell $name
@@ -664,8 +665,50 @@ foreach inst $cells {
   }
 }
 verdict [expr {[llength $centres] > 0 && $furthest > 0 && $furthest <= $spare_reach}] \
-  "every synthesized cell within [format %.0f $furthest] um of a spare group ($spare_reach), furthest $furthest_cell"
-puts "INFO cells that the layout adds: $added_beyond beyond $spare_reach um of a spare group, furthest at [format %.0f $added_furthest] um"
+  "every cell but added buffers within [format %.0f $furthest] um of a spare group ($spare_reach), furthest $furthest_cell"
+puts "INFO buffers and inverters that the layout adds: $added_beyond beyond $spare_reach um of a spare group, furthest at [format %.0f $added_furthest] um"
+
+# Spares still free for a change: inputs on ties, outputs reaching nothing
+set free [dict create]
+set used {}
+foreach {group members} $groups {
+  foreach inst $members {
+    set kind [regsub {^sg13g2_} [[$inst getMaster] getName] {}]
+    if {[string match tie* $kind]} {
+      continue
+    }
+    set sequential [[$inst getMaster] isSequential]
+    set is_free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && (!$sequential || $pin in {D RESET_B})} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+        }
+        set is_free [expr {$is_free && $tied}]
+      }
+      if {!$sequential && [$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        set is_free 0
+      }
+    }
+    if {$is_free} {
+      dict incr free $kind
+    } else {
+      lappend used [$inst getName]
+    }
+  }
+}
+set free_text {}
+dict for {kind count} $free {
+  lappend free_text "$count $kind"
+}
+puts "INFO spares free: [join $free_text {, }]; in use: [llength $used]"
 
 # Scan enable buffer tree
 set nets [list [[$block findBTerm scan_en] getNet]]

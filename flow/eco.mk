@@ -25,7 +25,8 @@ ECO_MACRO_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
 
 .PHONY: eco eco-sources eco-bench eco-bench-release eco-test eco-checks eco-layout-check
 
-eco: $(ECO_FINAL)/cid_top.def $(ECO_FINAL)/cid_top.png $(ECO_FINAL)/cid_top_change.png $(ECO_FINAL)/cid_top.v
+eco: $(ECO_FINAL)/cid_top.def $(ECO_FINAL)/cid_top.png $(ECO_FINAL)/cid_top_change.png $(ECO_FINAL)/cid_top.v \
+     $(ECO)/synth/cid_top.v $(ECO)/src.stamp
 
 # Changed sources
 # The copy is refreshed by content, so that an unchanged file keeps its date

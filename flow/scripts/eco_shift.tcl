@@ -30,7 +30,10 @@ proc shift_misses {when} {
   return $hold
 }
 
-if {[shift_misses "routed"] < 0} {
+# The sign-off's extraction read 20 ps less hold on a crossing path than
+# this one in a trial build of release 1.3, so hold is repaired to a margin.
+set shift_hold_margin 0.05
+if {[shift_misses "routed"] < $shift_hold_margin} {
   set fill_masters {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isFiller]} {
@@ -38,14 +41,14 @@ if {[shift_misses "routed"] < 0} {
     }
   }
   remove_fillers
-  repair_routed $extract_args
+  repair_routed $extract_args $shift_hold_margin
   filler_placement [lsort -unique $fill_masters]
   global_connect
   check_placement
   extract_for_timing {*}$extract_args
   shift_misses "after the shift ECO"
 } else {
-  utl::info FLW 105 "shift hold met, nothing changed"
+  utl::info FLW 105 "shift hold met with its margin, nothing changed"
 }
 
 report_route_violations

@@ -58,7 +58,7 @@ proc source_net {source} {
       set net [[[base_cell $name] findITerm $pin] getNet]
     }
     input {
-      return {}
+      set net [port_value $name]
     }
     cell {
       return {}
@@ -73,45 +73,85 @@ proc source_net {source} {
   return $net
 }
 
-# Nets that carry a port's value: behind its input buffer, and behind each
-# pair of inverting or one non-inverting repeater that repair put on the way
-proc port_nets {port} {
+proc repeater_kind {inst} {
+  if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+    return $kind
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets that carry the same value as a net of the base: up through the
+# repeaters that repair put on its way to the first logic driver or input
+# buffer, then down through every repeater again, keeping the nets with an
+# even number of inverters between them and the net
+proc value_nets {net} {
+  set inverted 0
+  set root $net
+  while {1} {
+    set driver [driver_of $root]
+    if {$driver eq "NULL" || [string match port_buffer_* [$driver getName]]} {
+      break
+    }
+    set kind [repeater_kind $driver]
+    if {$kind eq "" || [[$driver findITerm A] getNet] eq "NULL"} {
+      break
+    }
+    set inverted [expr {$inverted ^ ($kind eq "inv")}]
+    set root [[$driver findITerm A] getNet]
+  }
+  set nets {}
+  set queue [list [list $root $inverted]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] candidate parity
+    set queue [lrange $queue 1 end]
+    if {!$parity && ![$candidate isDoNotTouch]} {
+      lappend nets $candidate
+    }
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      set kind [repeater_kind $inst]
+      if {![$iterm isInputSignal] || $kind eq ""} {
+        continue
+      }
+      set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [expr {$parity ^ ($kind eq "inv")}]]
+      }
+    }
+  }
+  return $nets
+}
+
+# The net behind a port's input buffer, which alone reads the port
+proc port_value {port} {
   set port_net [[$::block findBTerm $port] getNet]
   if {$port_net eq "NULL"} {
     utl::error FLW 148 "port $port has no net"
   }
-  set nets {}
-  set queue {}
-  foreach iterm [$port_net getITerms] {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [list [$output getNet] 0]
-      }
-    }
+  set readers [$port_net getITerms]
+  if {[llength $readers] != 1 || [repeater_kind [[lindex $readers 0] getInst]] ne "buf"} {
+    utl::error FLW 149 "port $port is not read by one input buffer alone"
   }
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net inverted
-    set queue [lrange $queue 1 end]
-    if {!$inverted} {
-      lappend nets $net
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]
-        }
-      }
-    }
-  }
-  if {![llength $nets]} {
-    utl::error FLW 149 "port $port drives no net behind its buffer"
-  }
-  return $nets
+  return [[[[lindex $readers 0] getInst] findITerm X] getNet]
 }
 
 proc centre {inst} {
@@ -142,7 +182,7 @@ proc clock_port {iterm} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+    if {$driver eq "NULL" || [repeater_kind $driver] ne "buf"} {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -160,7 +200,7 @@ foreach cell $eco_spare_cells {
   foreach {pin source} $inputs {
     set net [source_net $source]
     dict set source_nets "$name/$pin" $net
-    if {$net ne {}} {
+    if {$net ne {} && [lindex $source 0] ne "input"} {
       set points {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -211,17 +251,26 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
-# A port's value comes from the net of its repeater chain with a pin nearest to the cell
+# Each source of the base is then taken from the net of its repeater tree
+# with the same value, a free load under the fanout limit and a pin nearest
+# to the cell
+set fanout_limit 8
+set added_loads [dict create]
 foreach cell $eco_spare_cells {
   lassign $cell name kind inputs
   lassign [dict get $position $name] x y
   foreach {pin source} $inputs {
-    if {[lindex $source 0] ne "input"} {
+    set base_net [dict get $source_nets "$name/$pin"]
+    if {$base_net eq {}} {
       continue
     }
     set best "NULL"
     set best_distance -1
-    foreach net [port_nets [lindex $source 1]] {
+    foreach net [value_nets $base_net] {
+      set added [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
+      if {[loads $net] + $added + 1 > $fanout_limit} {
+        continue
+      }
       foreach iterm [$net getITerms] {
         lassign [centre [$iterm getInst]] px py
         set distance [expr {hypot($px - $x, $py - $y)}]
@@ -231,14 +280,42 @@ foreach cell $eco_spare_cells {
         }
       }
     }
+    if {$best eq "NULL"} {
+      utl::error FLW 151 "no net carries [list $source] for $name/$pin under the fanout limit of $fanout_limit"
+    }
+    dict incr added_loads [$best getName]
     dict set source_nets "$name/$pin" $best
   }
 }
 
 # Spares of the base, free ones by kind
+# A spare is free while each input that a change may use is on a tie and its
+# output reaches nothing; an earlier change leaves its spares in use.
+proc spare_free {inst} {
+  set sequential [[$inst getMaster] isSequential]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && (!$sequential || $pin in {D RESET_B})} {
+      if {$net eq "NULL"} {
+        return 0
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        return 0
+      }
+    }
+    if {!$sequential && [$iterm isOutputSignal] && $net ne "NULL" && [loads $net] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]
+      && [spare_free $inst]} {
     dict lappend spares [regsub {^sg13g2_} [[$inst getMaster] getName] {}] $inst
   }
 }
@@ -249,6 +326,9 @@ foreach cell $eco_spare_cells {
   lassign [dict get $position $name] x y
   set best "NULL"
   set best_distance -1
+  if {![dict exists $spares $kind]} {
+    utl::error FLW 143 "no free spare $kind for $name"
+  }
   foreach spare [dict get $spares $kind] {
     if {[dict exists $used [$spare getName]]} {
       continue
@@ -326,6 +406,9 @@ foreach reconnection $eco_spare_reconnect {
   set net [dict get $output_net [lindex $source 1]]
   $iterm connect $net
   lappend touched $net
+}
+foreach cell $eco_spare_cells {
+  [dict get $spare_of [lindex $cell 0]] setDoNotTouch 1
 }
 utl::info FLW 144 "[llength $eco_spare_cells] spare cells joined, [llength $eco_spare_reconnect] pins of the base moved"
 
