@@ -316,7 +316,10 @@ example, with the queue full, two drops and then two reads give 0x100D and
 0x1005. Before this flag bit 3 read 0, so software that ignores it reads the
 same as before, and ``ID`` reads 0x43494402 instead of 0x43494401 so that
 software can tell the two parts apart. Reads of the counters leave the flag
-alone, and ``presetn`` does not clear it.
+alone, and ``presetn`` does not clear it. The flag is cleared when the core
+takes the read, so a ``STATUS`` read that ``presetn`` cuts after the request
+has crossed to the core can clear it without returning it, and the drops
+before that read are then not shown (``COUNT_DROPPED`` still counts them).
 
 Where requests meet
 -------------------
@@ -339,7 +342,7 @@ Where requests meet
 * Drop flag and ``STATUS`` read: a drop in the ``clk`` cycle in which a read
   of ``STATUS`` takes its value is kept for the next read. That read returns
   the flag as it stood before the drop, so every drop shows in exactly one
-  read.
+  read that completes, unless ``presetn`` cuts a read that the core has taken.
 
 Noise floor and reports
 -----------------------

@@ -158,7 +158,10 @@ Each level gets 1 to 2% of its cells as spares. The groups are placed by query
 after the first global placement, first beside the logic most likely to change
 and then one at a time where a cell lies furthest from every group, until
 every cell lies within the level's reach of a group's centre: 180 um in a
-slice and 250 um at the top. The first groups go beside the settings (3), pass
+slice and 250 um at the top. The reach is held for every cell but the
+buffers and inverters that the layout adds. At the top some of those stand in
+the pin pockets above the north slices, far from any logic, where a channel
+of 40 um leaves no room for a group; they lie up to about 1,030 um from one. The first groups go beside the settings (3), pass
 control (2) and burst receive (2) in a slice, and beside the core registers
 (3), the APB registers (4), the report queue (2), the noise and peak unit (2)
 and the dispatcher (2) at the top. No group stands within 10 um of a macro.
