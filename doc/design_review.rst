@@ -340,3 +340,87 @@ Rows G2 and G3 were graded serious, G5 serious if it failed, the rest minor.
      - minor
      - Corrected
      - None needed
+
+Spare cells and metal-only ECO
+------------------------------
+
+The spare-cell plan and the metal-only ECO of release 1.3 (specification,
+section Floorplan and spare cells; integration notes, sections Spare cells
+and Metal-only ECO) got the same review, by a reviewer with no part in it who
+was given the requirements, the plan, the scripts and the change, and a trial
+build of the base and the ECO'd top. The reviewer checked the change's spare
+logic against the patched RTL exhaustively in a small script of their own,
+ran the flag in a simulation with ``presetn`` cut into a read, and read the
+trial build's netlists and logs. S1 and S2 were graded serious, S3 to S5 and
+S8 medium, S6 and S7 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The change took ``read_enable`` from the GATE net of the read's clock
+       gate, which already had 8 loads, so the ECO'd top had 9 on it and
+       failed the sign-off's electrical check at every corner
+     - serious
+     - The stage takes each source from the net of its repeater tree that
+       carries the same value and has a load free under the fanout limit,
+       and stops if there is none
+     - The ECO'd top's sign-off, electrical check (release run)
+   * - S2
+     - With the spare path, a clean ``make signoff`` built neither the
+       changed sources' design file nor their synthesis, which the ECO's
+       sign-off reads
+     - serious
+     - ``make eco`` builds both
+     - The release run from a clean clone
+   * - S3
+     - A ``STATUS`` read that ``presetn`` cuts after the core took it clears
+       the flag unseen, while the interface page said every drop shows in
+       exactly one read
+     - medium
+     - The interface page states the case. The core cannot tell a cut read
+       from a whole one, and ``COUNT_DROPPED`` still counts the drops
+     - Not in a bench run; listed as a weakness on the verification page
+   * - S4
+     - The reach held only for cells with synthesis names, which also let
+       repair's rebuilt logic gates and cells under other instance names off,
+       while the plan said every cell
+     - medium
+     - The reach now holds for every cell but the buffers and inverters that
+       the layout adds, and the plan states the pin pockets' exception
+     - Floorplan check on the finished layouts (release run)
+   * - S5
+     - A spare was taken as free by name, so a later ECO could pick one that
+       this change uses, and the check counted used spares as spares
+     - medium
+     - A spare is free only while its inputs are tied and its output open;
+       used spares are held again, and the check reports free spares by kind
+     - Floorplan check of the ECO'd top (release run)
+   * - S6
+     - A port's value was read from every output behind the port's net,
+       whatever the cell, so a port without its own input buffer could give
+       an inverted value
+     - minor
+     - A port must be read by one buffer alone, and repeater trees are
+       followed with their inversions counted
+     - Equivalence of the ECO'd netlist with the patched RTL
+   * - S7
+     - The clock walks of the stage and of the check passed any cell with an
+       ``A`` pin and no ``GATE`` pin, so a spare flop clocked through logic
+       would pass
+     - minor
+     - Both follow buffers alone
+     - Floorplan check (release run)
+   * - S8
+     - The trial top missed hold in shift by 14 ps at the slow corner on
+       ``u_settings_sender.request`` into the receiver's synchronizer,
+       where the flow's extraction read +6 ps
+     - medium
+     - The shift stage repairs hold to a 50 ps margin
+     - The top's sign-off, slack check (release run)
