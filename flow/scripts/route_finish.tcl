@@ -1,3 +1,3 @@
-# After detailed route: the clock-trunk patches
+# After detailed route: the trunk rule on the tapered pieces of the clock trunks
 
 source [file join [file dirname [info script]] trunk_widen.tcl]

@@ -1,12 +1,16 @@
-# After detailed route: trunk wires at the trunk rule's width up to the via stack over each pin
+# After detailed route: trunk wires on Metal4 and Metal5 at the trunk rule's width
 
-# The router enters a pin at the default width for a few microns, and at a
-# port or between close pins the default width can run further. Each such
-# piece of a trunk on Metal4 or Metal5 gets a patch of the rule's width over
-# it, where the rule's spacing to every other shape on the layer holds.
-# Signal wires that stand too close are taken up and routed again around
-# the patches.
+# The router tapers a net on a non-default rule to the default width wherever
+# its wire lies over a pin, and none of its settings keeps the rule there.
+# Over the 2.5 um tall output pin of the larger buffers that leaves up to
+# 2.7 um of narrow trunk. Each tapered path on
+# Metal4 or Metal5 is therefore written again with the rule's layer rule, in
+# the net's own wire, so that the router's check and later routes see a wire
+# of the rule and not a patch beside it. Signal and leaf clock wires that then
+# stand within the rule's spacing, or that the router's check marks, are taken
+# up and routed again.
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set ::widen_dbu [$block getDbUnitsPerMicron]
 set ndr [$block findNonDefaultRule CID_CLOCK_TRUNK]
 if {$ndr eq "NULL"} {
@@ -14,10 +18,12 @@ if {$ndr eq "NULL"} {
 }
 set ::widen_bin_size [expr {10 * $::widen_dbu}]
 foreach layer_name {Metal4 Metal5} {
-  set layer_rule [$ndr getLayerRule [[ord::get_db_tech] findLayer $layer_name]]
+  set layer [$tech findLayer $layer_name]
+  set layer_rule [$ndr getLayerRule $layer]
+  set ::widen_rule($layer_name) $layer_rule
   set ::widen_width($layer_name) [$layer_rule getWidth]
   set ::widen_spacing($layer_name) [$layer_rule getSpacing]
-  set ::widen_min_spacing($layer_name) [[[ord::get_db_tech] findLayer $layer_name] getSpacing]
+  set ::widen_min_spacing($layer_name) [$layer getSpacing]
 }
 
 set trunk_nets {}
@@ -27,91 +33,146 @@ foreach net [$block getNets] {
   }
 }
 
-# Narrow pieces of trunk wire, each as net, layer, centre-line start and wide box
-proc narrow_pieces {trunk_nets} {
-  set shape [odb::dbShape]
-  set pieces {}
-  foreach net $trunk_nets {
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer_name [[$shape getTechLayer] getName]
-      if {![info exists ::widen_width($layer_name)]} {
-        continue
-      }
-      set width [expr {min([$shape getDX], [$shape getDY])}]
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      if {$width >= $::widen_width($layer_name) || $length == 0} {
-        continue
-      }
-      set half [expr {$::widen_width($layer_name) / 2}]
-      if {[$shape getDY] > [$shape getDX]} {
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set y [expr {[$shape yMin] + $width / 2}]
-        set box [list [expr {$x - $half}] [expr {$y - $half}] \
-                      [expr {$x + $half}] [expr {[$shape yMax] - $width / 2 + $half}]]
-      } else {
-        set x [expr {[$shape xMin] + $width / 2}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-        set box [list [expr {$x - $half}] [expr {$y - $half}] \
-                      [expr {[$shape xMax] - $width / 2 + $half}] [expr {$y + $half}]]
-      }
-      # A patch joins the net's wide wire that ends within the spacing of
-      # its ends, which would otherwise leave a notch. Patches already laid
-      # cover the piece.
-      set vertical [expr {[$shape getDY] > [$shape getDX]}]
-      set spacing $::widen_spacing($layer_name)
-      set covered 0
-      set others [odb::dbWireShapeItr]
-      set other [odb::dbShape]
-      $others begin [$net getWire]
-      while {[$others next $other]} {
-        if {[$other isVia] || [[$other getTechLayer] getName] ne $layer_name
-            || min([$other getDX], [$other getDY]) < $::widen_width($layer_name)} {
-          continue
-        }
-        lassign $box x1 y1 x2 y2
-        if {[$other xMin] <= $x1 && [$other yMin] <= $y1 && [$other xMax] >= $x2 && [$other yMax] >= $y2} {
-          set covered 1
-          break
-        }
-        if {$vertical && [$other xMin] <= $x1 && [$other xMax] >= $x2} {
-          if {[$other yMax] < $y1 && $y1 - [$other yMax] < $spacing} {
-            lset box 1 [$other yMax]
-          } elseif {[$other yMin] > $y2 && [$other yMin] - $y2 < $spacing} {
-            lset box 3 [$other yMin]
-          }
-        } elseif {!$vertical && [$other yMin] <= $y1 && [$other yMax] >= $y2} {
-          if {[$other xMax] < $x1 && $x1 - [$other xMax] < $spacing} {
-            lset box 0 [$other xMax]
-          } elseif {[$other xMin] > $x2 && [$other xMin] - $x2 < $spacing} {
-            lset box 2 [$other xMin]
-          }
-        }
-      }
-      if {!$covered} {
-        set own {}
-        $others begin [$net getWire]
-        while {[$others next $other]} {
-          if {[$other isVia] || [[$other getTechLayer] getName] eq $layer_name} {
-            lappend own [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
-          }
-        }
-        lappend pieces [list $net $layer_name $x $y $box $own]
+# Wire paths of a net, each as layer, wire type, layer rule and its steps
+proc wire_paths {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set paths {}
+  while 1 {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 { lappend paths [list [$decoder getLayer] [$decoder getWireType] NULL {}] }
+      4 { lset paths end 3 [concat [lindex $paths end 3] [list [list point {*}[$decoder getPoint]]]] }
+      5 { lset paths end 3 [concat [lindex $paths end 3] [list [list point_ext {*}[$decoder getPoint_ext]]]] }
+      6 { lset paths end 3 [concat [lindex $paths end 3] [list [list via [$decoder getVia]]]] }
+      7 { lset paths end 3 [concat [lindex $paths end 3] [list [list tech_via [$decoder getTechVia]]]] }
+      8 { lset paths end 3 [concat [lindex $paths end 3] [list [list rect {*}[$decoder getRect]]]] }
+      9 { lset paths end 3 [concat [lindex $paths end 3] [list [list iterm [$decoder getITerm]]]] }
+      10 { lset paths end 3 [concat [lindex $paths end 3] [list [list bterm [$decoder getBTerm]]]] }
+      11 { lset paths end 2 [$decoder getRule] }
+      12 { break }
+      default {
+        # junctions, shorts and virtual wires are not written by this router
+        return {}
       }
     }
   }
-  return $pieces
+  return $paths
 }
 
-# Shapes within the rule's spacing of each wide box: another net's, a pin,
-# or one of the same net that comes that close without touching (a notch).
-# Supply wires and the SRAMs' own metal need only the layer's spacing, as the
-# router holds the trunk rule's wires to them. Returns for each piece the blocking signal nets,
-# or "fixed" where a shape that cannot move blocks it.
+# Tapered segments of the trunk nets on Metal4 and Metal5 take the rule.
+# Returns the segments that were given it, each as net, layer, centre-line
+# start, wide box and the net's own shapes, and then those left tapered.
+proc rule_tapers {trunk_nets} {
+  set candidates {}
+  foreach net $trunk_nets {
+    set paths [wire_paths $net]
+    if {[llength $paths] == 0} {
+      utl::warn FLW 88 "[$net getName] has a wire that is not plain paths, left as routed"
+      continue
+    }
+    set own {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      lappend own [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    foreach path $paths {
+      lassign $path layer type rule steps
+      set points [lsearch -all -inline -index 0 $steps point]
+      if {$rule ne "NULL" || [$layer getName] ni {Metal4 Metal5} || [llength $points] != 2} {
+        continue
+      }
+      set layer_name [$layer getName]
+      lassign $points start end
+      set half [expr {$::widen_width($layer_name) / 2}]
+      set x1 [expr {min([lindex $start 1], [lindex $end 1])}]
+      set y1 [expr {min([lindex $start 2], [lindex $end 2])}]
+      set x2 [expr {max([lindex $start 1], [lindex $end 1])}]
+      set y2 [expr {max([lindex $start 2], [lindex $end 2])}]
+      set extended [list [expr {$x1 - $half}] [expr {$y1 - $half}] [expr {$x2 + $half}] [expr {$y2 + $half}]]
+      if {$x1 == $x2} {
+        set flush [list [expr {$x1 - $half}] $y1 [expr {$x2 + $half}] $y2]
+      } else {
+        set flush [list $x1 [expr {$y1 - $half}] $x2 [expr {$y2 + $half}]]
+      }
+      lappend candidates [list $net $layer_name [lindex $start 1] [lindex $start 2] $extended $own $path $flush]
+    }
+  }
+
+  # The router tapers where the rule's spacing to fixed metal fails (a trunk
+  # that drops to Metal4 beside an SRAM's supply strap, at the top). Such a
+  # segment takes the rule without its end extensions if that keeps the
+  # spacing, since the wide wire beyond it then covers the ends.
+  set chosen {}
+  set flush_paths {}
+  set retry {}
+  foreach candidate $candidates nets [blockers $candidates $trunk_nets] {
+    if {[lsearch -glob $nets "fixed *"] >= 0} {
+      lappend retry [lreplace $candidate 4 4 [lindex $candidate 7]]
+    } else {
+      lappend chosen $candidate
+    }
+  }
+  set left {}
+  foreach candidate $retry nets [blockers $retry $trunk_nets] {
+    if {[lsearch -glob $nets "fixed *"] >= 0} {
+      lappend left $candidate
+    } else {
+      lappend chosen $candidate
+      lappend flush_paths [lindex $candidate 6]
+    }
+  }
+  set widen [dict create]
+  foreach candidate $chosen {
+    dict lappend widen [lindex $candidate 0] [lindex $candidate 6]
+  }
+  dict for {net tapers} $widen {
+    set encoder [odb::dbWireEncoder]
+    set paths [wire_paths $net]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+      lassign $path layer type rule steps
+      set widened [expr {$path in $tapers}]
+      if {$widened} {
+        set rule $::widen_rule([$layer getName])
+      }
+      if {$rule eq "NULL"} {
+        $encoder newPath $layer $type
+      } else {
+        $encoder newPath $layer $type $rule
+      }
+      foreach step $steps {
+        switch [lindex $step 0] {
+          point {
+            if {$widened && $path in $flush_paths} {
+              $encoder addPoint [lindex $step 1] [lindex $step 2] 0
+            } else {
+              $encoder addPoint [lindex $step 1] [lindex $step 2]
+            }
+          }
+          point_ext { $encoder addPoint [lindex $step 1] [lindex $step 2] [lindex $step 3] }
+          via { $encoder addVia [lindex $step 1] }
+          tech_via { $encoder addTechVia [lindex $step 1] }
+          rect { $encoder addRect {*}[lrange $step 1 4] }
+          iterm { $encoder addITerm [lindex $step 1] }
+          bterm { $encoder addBTerm [lindex $step 1] }
+        }
+      }
+    }
+    $encoder end
+  }
+  return [list [lmap candidate $chosen {lrange $candidate 0 5}] $left]
+}
+
+# Shapes within the rule's spacing of each widened segment: another net's, a
+# pin of another net, an SRAM's metal, or one of the same net that comes that
+# close without touching (a notch). Supply wires need only the layer's
+# spacing, as the router holds the trunk rule's wires to them.
+# Returns for each piece the signal nets in the way, or "fixed NAME" where a
+# shape that is not taken up stands there (another trunk, a supply, a pin or
+# a macro).
 proc blockers {pieces trunk_nets} {
   set block [ord::get_db_block]
   set bins [dict create]
@@ -147,7 +208,7 @@ proc blockers {pieces trunk_nets} {
           lappend seen $index
           lassign [lindex $pieces $index] net layer x y box own
           lassign $box cx1 cy1 cx2 cy2
-          set spacing [expr {$owner in {supply macro} ? $::widen_min_spacing($layer_name) : $::widen_spacing($layer_name)}]
+          set spacing [expr {$owner eq "supply" ? $::widen_min_spacing($layer_name) : $::widen_spacing($layer_name)}]
           set near [expr {$x1 < $cx2 + $spacing && $x2 > $cx1 - $spacing && $y1 < $cy2 + $spacing && $y2 > $cy1 - $spacing}]
           set touching [expr {$x1 <= $cx2 && $x2 >= $cx1 && $y1 <= $cy2 && $y2 >= $cy1}]
           if {!$near || ($owner eq $net && $touching)} {
@@ -187,7 +248,7 @@ proc blockers {pieces trunk_nets} {
           }
           if {$owner ne $net && $movable} {
             lappend found($index) $owner
-          } elseif {$owner in {supply pin macro}} {
+          } elseif {$owner in {supply macro}} {
             lappend found($index) "fixed $owner"
           } else {
             lappend found($index) "fixed [$owner getName]"
@@ -233,9 +294,12 @@ proc blockers {pieces trunk_nets} {
   }
   set movable 0
   foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} {
+      continue
+    }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        apply $check pin [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        apply $check [$bterm getNet] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
     }
   }
@@ -264,72 +328,73 @@ proc blockers {pieces trunk_nets} {
   return [lmap index [lsort -integer [array names found]] {lsort -unique $found($index)}]
 }
 
-proc lay_patches {pieces blocked} {
-  set encoder [odb::dbWireEncoder]
-  set laid 0
-  foreach piece $pieces nets $blocked {
-    if {[llength $nets] > 0} {
-      continue
+# Signal nets in the router's own markers, other than the trunks
+proc marked_nets {trunk_nets report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && $net ni $trunk_nets && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
     }
-    lassign $piece net layer_name x y box own
-    lassign $box x1 y1 x2 y2
-    $encoder append [$net getWire]
-    $encoder newPath [[ord::get_db_tech] findLayer $layer_name] ROUTED
-    $encoder addPoint $x $y
-    $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
-    $encoder end
-    incr laid
   }
-  return $laid
+  return $nets
 }
 
-# First pass: patches where the spacing already holds
-set pieces [narrow_pieces $trunk_nets]
-set blocked [blockers $pieces $trunk_nets]
-set laid [lay_patches $pieces $blocked]
-utl::info FLW 81 "[llength $trunk_nets] trunk nets, [llength $pieces] narrow pieces: $laid patched at once"
-
-# Further passes: signal and leaf clock wires beside the rest are routed again
-# around the patches, until no piece is left that they alone block
-for {set round 1} {$round <= 3} {incr round} {
+# Rounds: rule on the tapers, then the wires in the way routed again. A
+# round's route may move a trunk and taper it anew, which the next round
+# mends. Up to four rounds.
+set report [file join $::env(REPORTS_DIR) trunk_rule_drc.rpt]
+set widened 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [rule_tapers $trunk_nets] pieces left
+  incr widened [llength $pieces]
   set moved {}
-  foreach nets $blocked {
-    if {[llength $nets] > 0 && [lsearch -glob $nets "fixed *"] < 0} {
-      lappend moved {*}$nets
+  foreach nets [blockers $pieces $trunk_nets] {
+    foreach item $nets {
+      if {![string match "fixed *" $item]} {
+        lappend moved $item
+      }
     }
   }
-  set moved [lsort -unique $moved]
+  drt::check_drc -output_file $report
+  set moved [lsort -unique [concat $moved [marked_nets $trunk_nets $report]]]
+  utl::info FLW 81 "round $round: [llength $pieces] tapered trunk segments given the rule, [llength $moved] nets in the way"
   if {[llength $moved] == 0} {
     break
   }
   foreach net $moved {
     odb::dbWire_destroy [$net getWire]
   }
-  set pieces [narrow_pieces $trunk_nets]
-  set blocked [blockers $pieces $trunk_nets]
-  set laid [lay_patches $pieces $blocked]
-  utl::info FLW 82 "round $round: [llength $moved] nets taken up, $laid more pieces patched"
   if {[info exists ::all_args]} {
     detailed_route {*}$::all_args
   } else {
     detailed_route
   }
-  set pieces [narrow_pieces $trunk_nets]
-  set blocked [blockers $pieces $trunk_nets]
 }
 
-# Last pass: the rounds' own detailed routes can leave new narrow pieces that
-# nothing blocks (one in the gated slice of run r15), which a round that
-# moves no net never patched
-set pieces [narrow_pieces $trunk_nets]
-set laid [lay_patches $pieces [blockers $pieces $trunk_nets]]
-utl::info FLW 87 "last pass: $laid pieces patched where the spacing holds"
-
-set pieces [narrow_pieces $trunk_nets]
+# What is left: tapers that fixed metal keeps narrow, and widened segments
+# still within the rule's spacing of another shape
+lassign [rule_tapers $trunk_nets] pieces left
+incr widened [llength $pieces]
+foreach piece $left {
+  lassign $piece net layer_name x y
+  utl::info FLW 86 [format "tapered segment of %s on %s at (%.2f, %.2f) left narrow beside fixed metal" [$net getName] $layer_name \
+    [expr {$x / double($::widen_dbu)}] [expr {$y / double($::widen_dbu)}]]
+}
+set crowded 0
 foreach piece $pieces nets [blockers $pieces $trunk_nets] {
-  lassign $piece net layer_name x y box own
-  utl::info FLW 86 [format "narrow piece of %s on %s at (%.2f, %.2f) beside %s" [$net getName] $layer_name \
+  if {[llength $nets] == 0} {
+    continue
+  }
+  lassign $piece net layer_name x y
+  utl::info FLW 89 [format "widened segment of %s on %s at (%.2f, %.2f) within the rule's spacing of %s" [$net getName] $layer_name \
     [expr {$x / double($::widen_dbu)}] [expr {$y / double($::widen_dbu)}] [lsort -unique [lmap item $nets {
       if {[string match "fixed *" $item]} {lindex $item 1} else {$item getName}}]]]
+  incr crowded
 }
-utl::info FLW 83 "[llength $pieces] narrow trunk pieces left"
+utl::info FLW 83 "[llength $trunk_nets] trunk nets, $widened tapered segments given the rule, [llength $left] left narrow, $crowded within the rule's spacing of another shape"
+drt::check_drc -output_file $report
