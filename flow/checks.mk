@@ -55,9 +55,10 @@ scan-sim: $(SCAN_NETLISTS_cid_top) $(BUILD)/cid_slice/scan_chains.txt $(BUILD)/c
 
 # Clock-pin slew, every level, mode and corner
 # Parasitics are the sign-off's extraction where it has run, and placement
-# estimates otherwise, which the log names. The limit is the specification's
-# clock transition limit, in ns.
-CLOCK_SLEW_LIMIT = 0.4
+# estimates otherwise, which the log names. The limit, in ns, stays 0.02 ns
+# under the specification's clock transition limit of 0.4, so that a later
+# metal-only change to the layout has room on the clock pins.
+CLOCK_SLEW_LIMIT = 0.38
 CHECK_DEF_cid_slice ?= $(BUILD)/cid_slice/final/cid_slice.def
 CHECK_DEF_cid_top ?= $(BUILD)/cid_top/final/cid_top.def
 signoff_spef = $(wildcard $(SIGNOFF_RESULTS)/$(SIGNOFF_NAME_$(1))/parasitics/$(CORNER_NAME_$(2)).spef)

@@ -17,3 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 60 "[dict size $::sram_clock_nets] SRAM clock pins taken off the tree"
+
+# Tree slew aim
+# The tree builder keeps every clock net within the clock-path transition
+# limit on placement estimates, and routed trunks come out up to 30% slower
+# (run r16: 0.334 ns estimated, 0.399 ns extracted at a top leaf buffer's
+# input). The tree is therefore built to 0.28 ns. The clock-tree hook reads
+# the constraints again, which puts the grade's limit back for the repairs.
+set_max_transition -clock_path 0.28 [all_clocks]
