@@ -244,6 +244,24 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 69 edges, 92 tracks
      - 0
      - 509,930
+   * - r17
+     - slice
+     - routed, trunk rule in the router's wire; clock pins at most 0.237 ns
+     - +0.761
+     - 0
+     - +0.029
+     - --
+     - 0
+     - 566,877
+   * - r17
+     - top
+     - routed, trunk rule in the router's wire; clock pins at most 0.256 ns
+     - +0.621
+     - 0
+     - +0.061
+     - 93 edges, 106 tracks
+     - 0
+     - 504,494
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -255,8 +273,8 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r07_acquisition.rst``, ``r08_power_feed_and_antennas.rst``,
 ``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst``,
 ``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
-``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst`` and
-``r16_release_1_2.rst``. ``signoff.csv`` holds the figures
+``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
+``r16_release_1_2.rst`` and ``r17_trunks_and_slew.rst``. ``signoff.csv`` holds the figures
 that the sign-off command recorded, last in r16 (commit ``aea69fd``); the
 rows of ``cid_top-eco`` are r14's, since release 1.2 has no ECO'd top. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
