@@ -25,9 +25,18 @@ if {[llength [all_clocks]] == 0} {
 # layout, and the output says so.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source [file join [file dirname [info script]] scripts via_resistance.tcl]
+set unannotated_drivers {}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
+  # A SPEF of another build leaves nets without parasitics, whose slews then
+  # read low
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)$} $line -> driver]} {
+      lappend unannotated_drivers $driver
+    }
+  }
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -64,10 +73,18 @@ proc pin_kind {pin} {
 
 set measured {}
 set unknown {}
+set unannotated {}
 set kinds [dict create]
 foreach pin [concat [get_ports *] [get_pins -hierarchical *]] {
   if {[llength [get_property $pin clocks]] == 0} {
     continue
+  }
+  if {[llength $unannotated_drivers] > 0 && ![get_property $pin is_port]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[lsearch -exact $unannotated_drivers [get_full_name $driver]] >= 0} {
+        lappend unannotated [get_full_name $pin]
+      }
+    }
   }
   set kind [pin_kind $pin]
   dict incr kinds $kind
@@ -105,10 +122,15 @@ foreach name [lrange $unknown 0 9] {
   puts "no slew at $name"
 }
 
+foreach name [lrange $unannotated 0 9] {
+  puts "no parasitics on the net of $name"
+}
+
 set failed [expr {[llength $measured] == 0 || ![dict exists $kinds register] || [llength $over] > 0
-                  || [llength $unknown] > 0}]
+                  || [llength $unknown] > 0 || [llength $unannotated] > 0}]
 set worst [lindex $measured 0]
-set summary "[llength $measured] clock pins, [llength $over] over $limit ns, [llength $unknown] without a slew"
+set summary "[llength $measured] clock pins, [llength $over] over $limit ns, [llength $unknown] without a slew,\
+ [llength $unannotated] without parasitics"
 if {[llength $worst] > 0} {
   append summary ", worst [format %.3f [lindex $worst 0]] ns at [lindex $worst 1]"
 }
