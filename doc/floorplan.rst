@@ -660,11 +660,13 @@ Routing and finishing
 Global route uses the capacity cuts described above, over the whole die at
 both levels. Signals route on Metal2 to Metal5. Every net on the clock-trunk
 rule is held to Metal4 and Metal5 by both routers, so that only the via stack
-over a pin lies below them, and after detailed routing ``trunk_widen.tcl``
-lays a patch of the rule's width over each narrow piece of a trunk on Metal4
-or Metal5 where the rule's spacing to other nets holds. Signal and leaf clock
-wires that alone stand in the way are taken up and routed again around the
-patches, in up to three rounds. The slice's abstract and the SRAMs' LEFs carry
+over a pin lies below them. The router tapers a rule's wire to the default
+width over a pin and has no setting that stops it, so after detailed routing
+``trunk_widen.tcl`` writes the rule back into the router's own wire on each
+tapered path of a trunk on Metal4 or Metal5 (no patch beside the path).
+Signal and leaf clock wires that the router's check then marks, or that stand
+within the rule's spacing, are taken up and routed again, in up to four
+rounds (run r17). The slice's abstract and the SRAMs' LEFs carry
 their pins' antenna areas, so the router's antenna repair sees every net
 across a macro edge and puts a diode only where one is needed; after global
 route it repairs to 15% under the limits, because the sign-off once read a top

@@ -345,8 +345,9 @@ Clock trunks
 The specification asks for clock trunks above the leaf buffers on Metal4 and
 Metal5 at twice the width and spacing. The layout gives every trunk net the
 rule ``CID_CLOCK_TRUNK`` after the clock tree, holds those nets to Metal4 and
-Metal5 in both routers, and after detailed routing lays a patch of the rule's
-width over each narrow piece where the rule's spacing to other nets holds.
+Metal5 in both routers, and after detailed routing writes the rule back into
+the router's own wire where the router tapered it over a driver's pin, with
+the router's check clean afterwards (run r17).
 ``make clock-trunks`` runs ``flow/report_clock_trunks.tcl`` on each finished
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
