@@ -202,3 +202,15 @@ mask-check-damaged: $(MASK_BASE_GDS) $(MASK_ECO_GDS) flow/check_masks.py
 	fi
 	grep -v ' 0\.000 *0$$' $(MASKS)/damaged.txt
 	grep -q '^MASKS FAIL: base layers differ' $(MASKS)/damaged.txt
+
+# Free tracks around the spare groups of each finished level, for the record
+SPARE_TRACK_MARGIN = 20
+.PHONY: spare-tracks
+spare-tracks: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level)))
+	mkdir -p $(CHECKS)/spare_tracks
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS), \
+	  ODB=$(dir $(CHECK_DEF_$(level)))$(level).odb MARGIN=$(SPARE_TRACK_MARGIN) $(ROUTER) flow/spare_tracks.tcl \
+	    > $(CHECKS)/spare_tracks/$(level).txt 2>&1 || failed=1; \
+	  grep '^SPARE TRACKS' $(CHECKS)/spare_tracks/$(level).txt || failed=1;) \
+	test $$failed -eq 0
