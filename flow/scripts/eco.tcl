@@ -16,6 +16,11 @@ read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The sign-off's extraction read 1.7% more slew than this one on a long
+# scan_en net of the top (0.813 ns against the grade's 0.8 in run r18), so
+# slews are held to 5% under the grade here.
+set_max_transition 0.76 [current_design]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
 set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]

@@ -118,34 +118,41 @@ sign-off command `signoff`. The test command, which CI runs, is:
 
 It runs the model checks, checks that the generated cases are current, holds
 every port to a build with the clock gates open (`make gate-check`, and the
-same check on a damaged gate, which must fail), runs
+same check on a damaged gate, which must fail), runs the sweep runs on a copy
+with damaged lanes, which must fail (`make bench-damaged`), runs
 `signoff run --only lock,design,bench,coverage,mutants,faults` at both
 levels, builds both levels to their finished layouts, holds the placed
 layouts to the floorplan and scan targets and the committed feed points to
 the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
-chain, and checks placed and finished slack and the router's violations
-against `signoff/pending`. It ends with a line of passed and failed steps.
+chain, checks placed and finished slack and the router's violations against
+`signoff/pending`, and builds release 1.3's metal-only ECO of the top with
+its bench, the new run's failure on the base and its proof. It ends with a
+line of passed and failed steps.
 
-`make signoff` builds both levels to GDS with the ECO stages, runs the
-sign-off command at the slice and then at the top, and then every check of
-the project's own: the gate check and its damaged copy, scan shift,
-clock-pin slew, clock trunks, flat timing, the four-state reset run, the
-floorplan and scan check on the finished layouts, the feed points, the
-hand-off views against their layouts and on a damaged view, the current
-density in the supply grids (and the same check on doubled currents, which
-must fail), the equivalence of every finished netlist to its RTL, and the
-demodulator's lock rate. `SIGNOFF_FLAGS` passes `--record` or `--release` to
+`make signoff` builds both levels to GDS with the ECO stages and the ECO'd
+top, runs the sign-off command at the slice and then at the top and the
+ECO'd top side by side, and then every check of the project's own: the gate
+check and its damaged copy, scan shift, clock-pin slew (0.38 ns), clock
+trunks, flat timing, the four-state reset run, the floorplan, scan and
+spare-cell check on the finished layouts, the feed points, the hand-off views
+against their layouts and on a damaged view, the current density in the
+supply grids (and the same check on four times the currents, which must
+fail), the equivalence of every finished netlist to its RTL, and the
+demodulator's lock rate; then the ECO'd top's own checks, with its bench,
+its proof and the mask comparison with the base (and on a copy with one cell
+moved, which must fail). `SIGNOFF_FLAGS` passes `--record` or `--release` to
 the command (not both in one run). Other targets: `make bench` (every
 testbench run), `make unit` (the unit benches), `make xcheck` (the
 four-state run), `make acquisition` (the lock rate), `make synth`,
-`make place`, `make final` (both levels to GDS), `make views` (the hand-off
-views of release 1.2 and their manifest), `make feed-points`,
-`make clock-trunks` and `make current-density` (after a sign-off run), and
+`make place`, `make final` (both levels to GDS), `make eco` (the ECO'd top),
+`make views` (the hand-off views of release 1.3 and their manifest),
+`make feed-points`, `make clock-trunks`, `make spare-tracks` and
+`make current-density` (after a sign-off run), and
 `python3 flow/power_breakdown.py` (power by group, unit and clock gate from
-a sign-off run). A functional ECO of the finished top is built only when a
-change is given (integration notes, section Functional ECO). Results go to
-`build/`.
+a sign-off run). `ECO_PATCH=` builds the base alone; the integration notes
+describe how a change goes in as a metal-only or a cone-copy ECO (sections
+Metal-only ECO and Functional ECO). Results go to `build/`.
 
 ## Contents
 
