@@ -17,10 +17,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The sign-off's extraction read 1.7% more slew than this one on a long
-# scan_en net of the top (0.813 ns against the grade's 0.8 in run r18), so
-# slews are held to 5% under the grade here.
-set_max_transition 0.76 [current_design]
+# The sign-off times the slow corner with 12% more wire capacitance than
+# this extraction, and on a long scan_en net of the top it read 0.813 ns
+# where this session read 0.727 (run r18). Slews are therefore held to
+# 0.70 ns here, 12.5% under the grade's 0.8.
+set_max_transition 0.70 [current_design]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
 set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
