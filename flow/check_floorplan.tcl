@@ -402,13 +402,27 @@ foreach {layer wanted} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 }
 
 # Scan: every flop a scan flop, chains traced from scan_in to scan_out
+# This session reads LEF alone, which marks no cell sequential, so a register
+# is a cell with a clock or gate pin, clock gates and macros aside
+proc is_register {master} {
+  if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+    return 0
+  }
+  foreach pin {CLK GATE GATE_N} {
+    if {[$master findMTerm $pin] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set plain {}
 set scan_flops [dict create]
 foreach inst $cells {
   set master [$inst getMaster]
   if {[string match sg13g2_sdfrbp* [$master getName]]} {
     dict set scan_flops [$inst getName] 0
-  } elseif {[$master isSequential] && ![string match *slgcp* [$master getName]]} {
+  } elseif {[is_register $master]} {
     lappend plain [$inst getName]
   }
 }
@@ -418,7 +432,7 @@ verdict [expr {[llength $plain] == 0}] "[llength $plain] registers without scan 
 # passes the chain on, which repair may put anywhere on it
 proc repeater_output {inst} {
   set master [$inst getMaster]
-  if {[$master isSequential] || [$master isBlock]} {
+  if {[is_register $master] || [$master isBlock]} {
     return "NULL"
   }
   set inputs 0
@@ -601,7 +615,7 @@ foreach {group members} $groups {
         lappend in_keepout [$inst getName]
       }
     }
-    if {[[$inst getMaster] isSequential]} {
+    if {[is_register [$inst getMaster]]} {
       # Only buffers between the flop and its clock port
       set net [[$inst findITerm CLK] getNet]
       while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -677,7 +691,7 @@ foreach {group members} $groups {
     if {[string match tie* $kind]} {
       continue
     }
-    set sequential [[$inst getMaster] isSequential]
+    set sequential [is_register [$inst getMaster]]
     set is_free 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
