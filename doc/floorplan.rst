@@ -460,7 +460,7 @@ The count comes from the share that the specification asks for. A group has
 15 cells besides its ties, so 1 to 2% of the slice's 30,800 finished cells is
 21 to 41 groups, and of the top's 29,100 it is 20 to 38. The groups are
 placed until every cell lies within the level's reach of a group's centre,
-and that gives 26 groups in the slice (1.27%) and 23 at the top (1.19%). The
+and in run r19 that gave 26 groups in the slice (1.27%) and 30 at the top (1.54%). The
 reach is 180 um in the slice. A spare that far from the logic it joins adds
 about 360 um of Metal2 and Metal3 to the net, some 70 fF, which a ``_1`` cell
 drives in about 0.15 ns at the slow corner against the 8 ns period. The top's
@@ -488,11 +488,11 @@ and a row kept clear around it, so no two groups abut.
    * - top
      - core registers 3, APB registers 4, report queue 2, noise and peak 2, dispatcher 2
      - 250 um
-     - 23
+     - 30
 
 A group is 76 um of row in two rows (287 um2), so the slice's 26 groups take
 7,460 um2, 0.8% of the core less its SRAMs. The slice's utilization rises
-from 62.1% in release 1.2 (run r16) to 62.8% in a trial build of the spares.
+from 62.1% in release 1.2 (run r16) to 62.9% in run r19.
 The groups are FIRM, so neither placement nor legalization moves them, and
 every spare cell is marked dont-touch once its ties (and, for a flop, its
 chain) are connected. The flops are freed only while the clock tree is
@@ -502,10 +502,11 @@ trailing spares move ahead of the chain's last flop (or of that flop's
 synchronizer first stage).
 
 The top's pin pockets above the north slices hold only port buffers and the
-repeaters that repair adds on the long APB and report nets, up to 1,023 um
-from the nearest group in the trial build. No change is expected there, so
-the reach is held for the cells of the synthesized netlist, and the cells
-that the layout adds are reported.
+repeaters that repair adds on the long APB and report nets, up to 1,021 um
+from the nearest group in run r19. No change is expected there, so the
+reach is held for every cell but the buffers and inverters that the layout
+adds, and those are reported. The top's furthest such cell lay exactly at the
+reach, 250 um, in run r19, so a layout change there can fail the check.
 
 Checks
 ------

@@ -427,7 +427,7 @@ From release 1.3 each level holds spare groups of 15 cells (two
 ``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``) with four
 ``sg13g2_tielo`` and one ``sg13g2_tiehi`` that tie their inputs. A group's
 cells are named ``spare_NN_KIND_K`` and stand fixed in two rows. The slice
-holds 26 groups and the top 23 (specification, section Floorplan and spare
+holds 26 groups and the top 30 in run r19 (specification, section Floorplan and spare
 cells; floorplan page, section Spare cells, for the places). Spare flops are
 on the scan chains with ``D`` tied low and ``RESET_B`` tied high, clocked from
 the ungated ``clk``, or from ``pclk`` for one flop of each group beside the
