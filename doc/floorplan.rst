@@ -846,6 +846,16 @@ take double width and spacing on Metal4 and Metal5. The outline, the
 channels and the placement targets are those of release 1.1, since the
 slice kept its 62% utilization.
 
+Release 1.3 made it worse again. The tree's slew aim of run r17 took it to
+93 edges (106 tracks), and the base of run r19, whose 30 spare groups take
+rows in the spine, leaves 203 edges (251 tracks) over at the first global
+route, all within the physical tracks. The detailed route ends with no
+violation. Around the spare groups beside the core and APB registers, 58 to
+97% of the track length on Metal3 to Metal5 stays free (run r19,
+``make spare-tracks``), and the metal-only ECO's own global route had no edge
+over capacity. Groups of fewer rows in the spine, or a count nearer the share's
+lower end, are the next things to try.
+
 The edges come from the spine at the height of the report-queue SRAM. The
 psum pairs' read and write words and the centre block's own wires meet there
 in a spine already at 69% uniform density, and the queue blocks Metal1 to

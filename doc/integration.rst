@@ -123,9 +123,12 @@ above at fewer points, must keep its own share within what is left of the 3%.
 
 Since release 1.2 nearly every register group sits behind a clock gate
 (specification, section Clock gating), so the block's power follows its
-load. On the workload run at the typical corner the block draws 89.65 mW
-in all, 20.24 mW in each slice (release 1.1: 176.3 and 37.17 mW), with
-the drop at 0.114% at the top and 0.033% in a slice (run r16). The
+load. On the workload run at the typical corner the release 1.3 base draws
+93.30 mW in all, 20.96 mW in each slice (release 1.2: 89.65 and 20.24 mW,
+release 1.1: 176.3 and 37.17 mW), with the drop at 0.126% at the top and
+0.032% in a slice (run r19). The ECO'd top draws the same. The rise over
+release 1.2 is the clock tree's slew aim (run r17) and the spare flops on the
+free clock. The
 workload feeds bursts at about 71% of the stated throughput. At full
 throughput the lanes' gates are open in at least 95% of cycles (68% on the
 workload) and the demodulator's in about 8% (6%), and the sample and replica SRAMs are read
@@ -140,8 +143,8 @@ fill is what the layout gives, and a chip grid should not assume more.
 LEF's average current density limit, at the currents of that drop analysis:
 a wire by the narrowest supply wire that the level draws on its layer, a via
 by the smallest via array on its pair of layers, so that each piece is judged
-at its worst. In run r16 the worst pieces are at 36.6% of the limit at the
-top and 24.4% in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
+at its worst. In run r19 the worst pieces are at 40.9% of the limit at the
+top and 26.1% in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
 from the Metal1 rails). The
 figures rest on the workload's power at the typical corner; a chip that runs
 the block harder, or judges current at a hotter corner, should scale them.
@@ -169,8 +172,10 @@ access, or on a later revision that brings the BIST ports out.
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.2 from the finished layouts of
-one build, into ``build/views/cid_slice/`` and ``build/views/cid_top/``. The
+``make views`` writes the views of release 1.3 (the base's slice and the
+top after its metal-only ECO, or the base's top when ``ECO_PATCH=`` is given)
+from the finished layouts of one build, into ``build/views/cid_slice/`` and
+``build/views/cid_top/``. The
 slice's views are the ones that the top was built with, so the two levels
 always agree. Nothing under ``build/`` is committed, and ``make final views``
 rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
@@ -200,7 +205,7 @@ rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
      - the constraints by mode and the grade script, as in ``constraints/``
 
 ``build/views/manifest.txt`` has one line for each file: its path, level,
-view, corner or mode, SHA-256, the release that it belongs to (1.2 for both
+view, corner or mode, SHA-256, the release that it belongs to (1.3 for both
 levels) and the commit that it was built from (``git rev-parse HEAD``, with
 ``-dirty`` when ``git status`` shows changes other than the sign-off record
 ``runs/signoff.csv``). Release 1.0 is commit ``d022c50`` and release 1.1 is
@@ -352,7 +357,7 @@ the router's check clean afterwards (run r17).
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-run r16 the slice had 3,093 trunk wires and the top 2,719, and no exception.
+run r19 the slice had 2,630 trunk wires and the top 2,764, and no exception.
 A clock gate counts as a load of the free tree, like a register, so a net
 into gates is a leaf net; the tree below each gate has trunks of its own,
 which get the rule.

@@ -262,6 +262,51 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 93 edges, 106 tracks
      - 0
      - 504,494
+   * - r18
+     - slice
+     - release 1.3 attempt (commit ``25bf3cc``): SIGNOFF PASS
+     - +0.747
+     - 0
+     - +0.079
+     - --
+     - 0
+     - 573,844
+   * - r18
+     - top, ECO'd top
+     - SIGNOFF FAIL at both on the electrical check: 0.813 ns slew on a ``scan_en`` net (0.8 allowed)
+     - +0.426
+     - 0
+     - +0.084
+     - 203 edges, 251 tracks
+     - 0
+     - 516,861
+   * - r19
+     - slice
+     - release 1.3 (commit ``f82a5e6``), base with 26 spare groups: SIGNOFF PASS
+     - +0.747
+     - 0
+     - +0.079
+     - --
+     - 0
+     - 573,844
+   * - r19
+     - top
+     - base with 30 spare groups: SIGNOFF PASS
+     - +0.426
+     - 0
+     - +0.084
+     - 203 edges, 251 tracks
+     - 0
+     - 516,959
+   * - r19
+     - ECO'd top
+     - metal-only ECO on 32 spares, 77 nets rerouted: SIGNOFF PASS
+     - +0.426
+     - 0
+     - +0.084
+     - 0 edges (the change's route)
+     - 0
+     - 516,959
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -274,8 +319,9 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r09_release.rst``, ``r10_release.rst``, ``r11_top_overflow.rst``,
 ``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
-``r16_release_1_2.rst`` and ``r17_trunks_and_slew.rst``. ``signoff.csv`` holds the figures
-that the sign-off command recorded, last in r16 (commit ``aea69fd``); the
-rows of ``cid_top-eco`` are r14's, since release 1.2 has no ECO'd top. Run
+``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
+``r19_release_1_3.rst`` (with r18). ``signoff.csv`` holds the figures that
+the sign-off command recorded, last in r19 (commit ``f82a5e6``), the rows of
+``cid_top-eco`` included. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.
