@@ -4,12 +4,13 @@ BUILD ?= build
 SIGNOFF ?= signoff
 LEVELS = cid_slice cid_top
 
-# Release 1.3 changes the top by a metal-only ECO on the base's spare cells
-# (integration notes, section Metal-only ECO). ECO_PATCH= builds the base alone.
-ECO_PATCH ?= eco/status_drop.patch
-ECO_SPARES ?= eco/status_drop_spares.tcl
-ECO_NEW_RUN ?= drop_flag
-ECO_BENCH_EXTRA ?= queue_depth queue_full
+# Core clock of the benches and the unit benches, the 140 MHz grade of release 2.0
+CLK_PERIOD_NS = 7.14
+
+# A change to a frozen release goes in as a patch to a copy of the sources, and
+# ECO_PATCH names it (integration notes, sections Metal-only ECO and Functional
+# ECO). Release 2.0 carries release 1.3's change in its sources, so none is set.
+ECO_PATCH ?=
 
 include tools/tools.mk
 include flow/synth.mk

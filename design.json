@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.14,
+      "target_ns": 7.14
     },
     {
       "port": "pclk",
@@ -80,7 +80,7 @@
       "+test=overlap",
       "+test=phases",
       "+test=malformed",
-      "+test=queue_depth",
+      "+test=drop_flag",
       "+test=settings",
       "+test=core_reset",
       "+test=apb_reset",

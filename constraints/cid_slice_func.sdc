@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.14 [get_ports clk]
 set_clock_uncertainty -setup 0.24 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -49,6 +49,6 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]
 
 # Reset
 # rst_n reaches only the slice's reset synchronizer, whose release is retimed to clk. Its
-# assertion is bounded to the slice's half of the top's 8 ns, and removal is not checked.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+# assertion is bounded to the slice's half of the top's 7.14 ns, and removal is not checked.
+set_max_delay 3.57 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -46,5 +46,5 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports {stat_busy stat_drop stat_unlo
 # Reset
 # rst_n reaches only the slice's reset synchronizer, whose release is retimed to clk. Its
 # assertion is bounded as in functional mode, and removal is not checked.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 3.57 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core and APB clocks
-create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name clk -period 7.14 [get_ports clk]
 create_clock -name pclk -period 25.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.24 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
@@ -61,19 +61,21 @@ set_output_delay {*}$pclk_edge -min 0.0 [get_ports {scan_out[3]}]
 
 # Resets
 # Both resets are asynchronous and reach only reset synchronizers, in the top and in every slice.
-# Assertion is bounded to one period of the reset's own clock, and removal is not checked,
-# because the synchronizers retime the release.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# Assertion is bounded to one period of the reset's own clock (7.14 ns for clk at the 140 MHz
+# grade), so that every synchronizer in the block sees the reset within the same cycle, and
+# removal is not checked, because the synchronizers retime the release.
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
 # The clocks are unrelated. Settings, status and counters cross by a request and acknowledge
-# through two-flop synchronizers, with the data held still while the request is up, so every
-# crossing only has to arrive within one core period, well inside the two synchronizer cycles.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# through two-flop synchronizers, with the data held still while the request is up. The data is
+# read at least two destination cycles after the request changes (14.28 ns at clk, 50 ns at
+# pclk), so a bound of one core period, 7.14 ns at the 140 MHz grade, keeps a full period of margin.
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning; the bounds above keep the setup side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -53,7 +53,7 @@ set_output_delay {*}$pclk_edge -min 0.0 [get_ports {prdata* pready pslverr}]
 # Resets
 # Both resets are asynchronous and reach only reset synchronizers, whose outputs test_mode holds
 # released here. Assertion keeps the functional bounds, and removal is not checked.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 25.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.0,
-      "target_ns": 8.0
+      "period_ns": 7.14,
+      "target_ns": 7.14
     }
   ],
   "reset": {

@@ -144,7 +144,7 @@ ECO_BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0][
 eco_verilate = cd $(ECO_SOURCE) && $(VERILATE) --top-module cid_tb -I$(1) $(SIM_MODELS) \
     $(addprefix $(1)/,$(notdir $(ECO_BENCH_RTL))) $(ECO_BENCH_TB) -Mdir $(abspath $(2)) > $(abspath $(2))/build.log 2>&1
 
-eco_run = cd $(ECO_SOURCE) && $(abspath $(1))/Vcid_tb $$(echo "+test=$(2)" | tr ',' ' ') +period_ns=8 \
+eco_run = cd $(ECO_SOURCE) && $(abspath $(1))/Vcid_tb $$(echo "+test=$(2)" | tr ',' ' ') +period_ns=$(CLK_PERIOD_NS) \
     > $(abspath $(3)) 2>&1; grep -qE '^BENCH PASS' $(abspath $(3)) && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $(abspath $(3))
 
 eco-bench: $(ECO)/src.stamp

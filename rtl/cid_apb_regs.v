@@ -37,7 +37,7 @@ module cid_apb_regs #(
     input  wire [31:0]  read_data
 );
 
-    localparam [31:0] ID_VALUE = 32'h43494401;
+    localparam [31:0] ID_VALUE = 32'h43494402;
     localparam [31:0] WORD0_RESET = 32'h00590011;
     localparam [31:0] WORD1_RESET = 32'h01FF0001;
     localparam [13:0] THRESHOLD_RESET = 14'h0500;

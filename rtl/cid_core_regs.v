@@ -84,9 +84,10 @@ module cid_core_regs (
     end
 
     // status word
+    reg         dropped_since_read;
     wire        queue_empty = queued == 9'd0;
     wire        queue_full = queued[8];
-    wire [31:0] status = {19'd0, queued, 1'b0, queue_full, queue_empty, settings_ready};
+    wire [31:0] status = {19'd0, queued, dropped_since_read, queue_full, queue_empty, settings_ready};
 
     // read handshake
     wire request_sync;
@@ -107,6 +108,18 @@ module cid_core_regs (
     end
 
     wire        read_enable = request_sync & ~read_acknowledge;
+
+    // A drop in the cycle of the read that clears the flag is kept for the next read
+    wire        status_read = read_enable & (read_index == 3'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped_since_read <= 1'b0;
+        end else begin
+            dropped_since_read <= report_dropped | (dropped_since_read & ~status_read);
+        end
+    end
+
     wire        read_clk;
 
     cid_clock_gate u_gate_read (

@@ -311,8 +311,12 @@ class Case:
         self.watch_start = index
 
     def watch_end(self):
+        """Stop the watch. Nothing is in flight, so every drop came before its last read, which clears the flag."""
+        if self.in_flight:
+            raise RuntimeError("%s: a STATUS watch ends with bursts in flight" % self.name)
         index = self.op(OP_WATCH, 0, 0)
         self.words[index] += ["watch_end", self.watch_start]
+        self.events.append({"kind": "apb_read", "address": STATUS, "record": False})
 
     def figure(self, kind):
         self.op(OP_FIGURE, kind, 0)
@@ -365,12 +369,12 @@ class Case:
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         reports = result["reports"]
-        marked = marked_values(self)
+        marked, flags = marked_values(self)
         with open(os.path.join(folder, "program.hex"), "w") as handle:
             handle.write(HEADER)
             handle.write("// %s\n" % comment)
             for index, word in enumerate(self.words):
-                operation, a, b = word[0], word[1], word[2]
+                operation, a, b = word[0], word[1] | flags.get(index, 0), word[2]
                 if index in marked:
                     b = marked[index]
                 handle.write("%02x%06x%08x\n" % (operation, a, b))
@@ -390,8 +394,9 @@ def marked_values(case):
     """Arguments that come from the model run on the events before their step.
 
     A drain or wait gets the number of reports that have left by then. A watch starts with the
-    number of reports queued and the number that will enter during it, and ends with the number
-    of different counts that its reads must see, half of those that the queue passes through.
+    number of reports queued and the numbers that will enter and be dropped during it, and ends
+    with the number of different counts that its reads must see, half of those that the queue
+    passes through. Returns the values of b, and the bits that go into a.
     """
     results = {}
 
@@ -401,6 +406,7 @@ def marked_values(case):
         return results[index]
 
     values = {}
+    flags = {}
     dispatched = 0
     for index, word in enumerate(case.words):
         mark = word[3] if len(word) > 3 else None
@@ -418,10 +424,14 @@ def marked_values(case):
             start = word[4]
             first = before(start)
             last = before(index)
+            if first["dropped"]:
+                raise RuntimeError("%s: a STATUS watch starts with a drop not yet read" % case.name)
             entries = last["counters"]["COUNT_REPORTS"] - first["counters"]["COUNT_REPORTS"]
+            drops = last["counters"]["COUNT_DROPPED"] - first["counters"]["COUNT_DROPPED"]
             values[start] = len(first["queued"]) | (entries << 16)
+            flags[start] = drops << 8
             values[index] = abs(len(last["queued"]) - len(first["queued"])) // 2 + 1
-    return values
+    return values, flags
 
 
 # host bursts meant to lock on which the model finds no unique word
@@ -444,6 +454,11 @@ SWEEP_PHASES = (12, 45, 78, 111, 144, 177, 210, 243)
 # cycles between the reports of a paced take, about twice a STATUS read, so that the reads
 # of a watch see nearly every count
 TAKE_SPACING = 48
+
+# drops of the drop_flag run, and the cycles after each burst before the next, about one
+# burst's time at the stated throughput
+DROP_STEPS = 48
+DROP_GAP_CLK = 1100
 
 # stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
 # (Ki 9, Kp 6) and symbol clock offset
@@ -677,7 +692,18 @@ def queue_full():
 
 def queue_depth():
     """STATUS over a queue filled to exactly 256 reports, then taken down in counted steps."""
-    case = Case("queue_depth")
+    case = queue_steps("queue_depth", drop_sweep=False)
+    return case, "STATUS while 256 reports fill the queue and 14 are dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
+
+
+def drop_flag():
+    """The queue_depth steps, then reports dropped while STATUS is read, with a drop in a read's own cycle."""
+    case = queue_steps("drop_flag", drop_sweep=True)
+    return case, "queue_depth, then 48 drops under STATUS reads, each a cycle later against them, and the drop flag read twice"
+
+
+def queue_steps(name, drop_sweep):
+    case = Case(name)
     words = block.default_slice_words()
     signals = Signals(12000, words)
     carriers = {carrier: 1 for carrier in range(8)}
@@ -693,7 +719,7 @@ def queue_depth():
     for count in range(top.QUEUE_DEPTH):
         case.burst(count % 8, pool[count % 16], key=("pool", count % 16))
     if len(block.run(case.events, case.lanes)["queued"]) != top.QUEUE_DEPTH:
-        raise RuntimeError("queue_depth: a burst of the fill leaves no report, so the queue is not full")
+        raise RuntimeError("%s: a burst of the fill leaves no report, so the queue is not full" % name)
     case.drain()
     case.watch_end()
     case.read(STATUS)
@@ -706,6 +732,26 @@ def queue_depth():
     case.watch_end()
     case.read(STATUS)
     case.counters()
+
+    # Drops under back-to-back reads. Each burst starts one cycle later against the reads than
+    # the one before, so that some drop falls in the cycle in which a read takes its value.
+    if drop_sweep:
+        case.watch()
+        for step in range(DROP_STEPS):
+            case.burst(step % 8, pool[step % 16], key=("pool", step % 16))
+            case.wait_idle()
+            case.wait_clk(DROP_GAP_CLK + step)
+        case.drain()
+        case.watch_end()
+        case.read(STATUS)
+
+        # two drops with no read between them set the flag once, and its read clears it
+        for count in range(2):
+            case.burst(count, pool[count], key=("pool", count))
+        case.drain()
+        case.read(STATUS)
+        case.read(STATUS)
+        case.counters()
 
     # down to 255, 128, 2, 1 and 0, the long steps paced and read throughout
     for count in (1, 127, 126, 1, 1):
@@ -730,7 +776,7 @@ def queue_depth():
     for count in range(8):
         case.burst(count, pool[count + 8], key=("pool", count + 8))
     case.end()
-    return case, "STATUS while 256 reports fill the queue and 14 are dropped, then at 255, 128, 2, 1 and 0 as counted reports leave"
+    return case
 
 
 def settings():
@@ -1081,7 +1127,7 @@ def loops():
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth]
+            queue_depth, drop_flag]
 
 
 def build(name=None, lanes=32):

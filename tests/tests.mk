@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops \
-    queue_depth
+    queue_depth drop_flag
 BENCH_DIR = $(BUILD)/bench
 LANES_BUILD = $(or $(LANES_OVERRIDE),design)
 
@@ -36,7 +36,7 @@ bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo "+test=$$run" | tr ',' ' '); \
 	    log=$(BENCH_DIR)/L$(LANES_BUILD)/$$(echo $$run | tr ',+=' '___').log; \
-	    $< $$args +period_ns=8 > $$log 2>&1; \
+	    $< $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	    if grep -qE '^BENCH PASS' $$log && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $$log; then \
 	        passed=$$((passed + 1)); echo "bench $$run: pass $$(grep FIGURE $$log | tr '\n' ' ')"; \
 	    else failed=$$((failed + 1)); echo "bench $$run: FAIL ($$log)"; fi; \
@@ -67,7 +67,7 @@ bench_damaged_log = $(BENCH_DIR)/damaged/$$(echo $$run | tr ',+=' '___').log
 # the two runs go side by side
 bench-damaged: $(BENCH_DIR)/damaged/Vcid_tb
 	@for run in $(BENCH_DAMAGED_RUNS); do \
-	    $< $$(echo "+test=$$run" | tr ',' ' ') +cases=$(BENCH_DAMAGED_CASES) +period_ns=8 > $(bench_damaged_log) 2>&1 & \
+	    $< $$(echo "+test=$$run" | tr ',' ' ') +cases=$(BENCH_DAMAGED_CASES) +period_ns=$(CLK_PERIOD_NS) > $(bench_damaged_log) 2>&1 & \
 	done; wait; \
 	caught=0; missed=0; \
 	for run in $(BENCH_DAMAGED_RUNS); do \
@@ -92,7 +92,7 @@ unit:
 	@export PDK_ROOT=$(PDK_ROOT); failed=0; \
 	if $(VERILATE) --assert --top-module cid_demod_tb -f tests/unit/demod/files.f \
 	        -Mdir $(UNIT_DIR)/demod > $(UNIT_DIR)/demod.build.log 2>&1 \
-	    && $(UNIT_DIR)/demod/Vcid_demod_tb +period_ns=8 > $(UNIT_DIR)/demod.log 2>&1 \
+	    && $(UNIT_DIR)/demod/Vcid_demod_tb +period_ns=$(CLK_PERIOD_NS) > $(UNIT_DIR)/demod.log 2>&1 \
 	    && tail -n 5 $(UNIT_DIR)/demod.log | grep -q '^BENCH PASS' \
 	    && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $(UNIT_DIR)/demod.log; then \
 	    echo "unit demod: pass"; \
@@ -118,7 +118,7 @@ XCHECK_ARGS ?=
 xcheck:
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' -I$(dir $(firstword $(BENCH_RTL))) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(XCHECK_DIR)/files.f
-	$(SIMULATE) -f $(XCHECK_DIR)/files.f --top cid_tb +test=overlap +period_ns=8 $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1
+	$(SIMULATE) -f $(XCHECK_DIR)/files.f --top cid_tb +test=overlap +period_ns=$(CLK_PERIOD_NS) $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/run.log
 	! grep -q '^BENCH FAIL' $(XCHECK_DIR)/run.log
 	@echo "xcheck: four-state run passed with no unknown control output after reset"

@@ -9,7 +9,7 @@ BURST_LENGTH = 512
 CARRIERS = 8
 SLICES = 4
 
-ID_VALUE = 0x43494401
+ID_VALUE = 0x43494402
 THRESHOLD_RESET = 0x0500
 COUNTER_MASK = 0xFFFFFFFF
 
@@ -60,6 +60,7 @@ class Core:
         self.psums = [[(0, 0)] * top.CODE_PHASES for _ in range(CARRIERS)]
         self.counters = {name: 0 for name in COUNTER_ADDRESSES.values()}
         self.queue = []
+        self.dropped = False
 
 
 def run(events, lanes=32):
@@ -76,14 +77,16 @@ def run(events, lanes=32):
       0xF). It takes effect before the next burst is dispatched, so the
       testbench must let the settings cross first.
     * ``apb_read``: ``address``; the value and error flag are appended to
-      the result's ``reads``. Counters read their value at that point.
+      the result's ``reads`` unless ``record`` is False. Counters read their
+      value at that point, and a read of STATUS clears its drop flag.
     * ``core_reset``: optional ``lost`` (default 0), the number of the last
       dispatched bursts that were still inside the core and whose dumps
       therefore never commit. Queued reports not yet taken are cleared.
     * ``apb_reset``: the registers return to their reset values and the
       defaults reach the core, so every carrier is disabled and restarts.
     * ``rpt_ready``: ``value`` 0 or 1. While 0, reports stay in the
-      256-entry queue and a report committed to a full queue is dropped.
+      256-entry queue and a report committed to a full queue is dropped,
+      which sets the drop flag, STATUS [3].
       At 1 (the default) every queued report leaves.
     * ``rpt_take``: ``count`` reports leave from the head of the queue
       while rpt_ready is otherwise held at 0.
@@ -94,11 +97,13 @@ def run(events, lanes=32):
     restarts carrier c, a write to CODE_APPLY restarts every carrier, and the
     first dump after a restart discards the floor and counts its dump as 0.
     THRESHOLD is read when a dump commits, which in the design is a few
-    thousand cycles after its last burst was dispatched.
+    thousand cycles after its last burst was dispatched. A drop in the cycle
+    in which a STATUS read takes its value belongs after that read.
 
     Returns ``reports`` (words in the order they leave), ``counters`` (by
     register name), ``dumps`` (one record per commit), ``bursts`` (one
-    record per dispatched burst) and ``reads``.
+    record per dispatched burst), ``reads``, ``queued``, ``irq`` and
+    ``dropped`` (the drop flag).
     """
     registers = ApbRegisters()
     core = Core()
@@ -116,6 +121,7 @@ def run(events, lanes=32):
     def deliver(word, burst_index):
         if len(core.queue) >= top.QUEUE_DEPTH:
             core.counters["COUNT_DROPPED"] = (core.counters["COUNT_DROPPED"] + 1) & COUNTER_MASK
+            core.dropped = True
             return
         core.counters["COUNT_REPORTS"] = (core.counters["COUNT_REPORTS"] + 1) & COUNTER_MASK
         core.queue.append((word, burst_index))
@@ -141,6 +147,7 @@ def run(events, lanes=32):
         value = 1
         value |= int(queued == 0) << 1
         value |= int(queued >= top.QUEUE_DEPTH) << 2
+        value |= int(core.dropped) << 3
         value |= queued << 4
         return value
 
@@ -242,7 +249,9 @@ def run(events, lanes=32):
         if address == 0x004:
             return registers.control, False
         if address == 0x008:
-            return status(), False
+            value = status()
+            core.dropped = False
+            return value, False
         if address == 0x010:
             return registers.threshold, False
         if 0x040 <= address <= 0x05C:
@@ -265,7 +274,8 @@ def run(events, lanes=32):
             write(event["address"], event["data"], event.get("strobe", 0xF))
         elif kind == "apb_read":
             value, error = read(event["address"])
-            reads.append({"address": event["address"], "data": value, "error": error})
+            if event.get("record", True):
+                reads.append({"address": event["address"], "data": value, "error": error})
         elif kind == "core_reset":
             lost = event.get("lost", 0)
             if lost:
@@ -299,4 +309,5 @@ def run(events, lanes=32):
         "reads": reads,
         "queued": [word for word, _ in core.queue],
         "irq": bool(registers.control & 1) and bool(core.queue),
+        "dropped": core.dropped,
     }

@@ -308,14 +308,15 @@ module cid_top_unit_tb;
                 errors++;
             end
         end else if (test == "drops") begin
-            // the queue holds 256 reports and drops the rest while the stream is held off
+            // the queue holds 256 reports and drops the rest while the stream is held off, and
+            // the read shows the drops
             logic [31:0] value;
             logic error;
             rpt_ready = 1'b0;
             send_bursts(burst_count);
             repeat (40000) @(posedge clk);
             apb_read(12'h008, value, error);
-            if (value[3:1] !== 3'b010 || value[12:4] !== 9'd256 || irq !== 1'b0) begin
+            if (value[3:1] !== 3'b110 || value[12:4] !== 9'd256 || irq !== 1'b0) begin
                 $error("STATUS %08x with a full queue, irq %b", value, irq);
                 errors++;
             end
