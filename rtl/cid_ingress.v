@@ -1,15 +1,16 @@
 // Sample bus edge registers and the three-entry skid buffer in front of the dispatcher.
-// smp_ready is a flop. Only the port's valid, first and last flags reach its input,
-// through two gates, because the bus leaves about 2.5 ns to the first flop. A first
-// flag that cannot be dispatched at once stalls the buffer, and ready falls until its
-// slice is free, letting through at most the beats already on their way.
+// At 140 MHz the bus leaves about 1.7 ns inside the block, so every sample-bus pin goes
+// straight to a flop that loads in every cycle, with no gate in between. The transfer is
+// formed one cycle later from the registered valid and a registered copy of smp_ready.
+// smp_ready itself is a few gates behind flops only, and rises and falls in exactly the
+// cycles of release 1.3, whose ready flop read the port's flags.
 module cid_ingress (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
 
     input  wire        smp_valid,
-    output reg         smp_ready,
+    output wire        smp_ready,
     input  wire        smp_first,
     input  wire        smp_last,
     input  wire [2:0]  smp_tag,
@@ -30,39 +31,41 @@ module cid_ingress (
     localparam DEPTH = 3;
     localparam WIDTH = 29;
 
-    // edge register
+    // pin registers
     reg              edge_valid;
+    reg              edge_ready;
     reg  [WIDTH-1:0] edge_beat;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_valid <= 1'b0;
+            edge_ready <= 1'b0;
         end else begin
-            edge_valid <= smp_valid & smp_ready;
+            edge_valid <= smp_valid;
+            edge_ready <= smp_ready;
         end
     end
 
     always @(posedge clk) begin
-        if (smp_valid & smp_ready) begin
-            edge_beat <= {smp_first, smp_last, smp_tag, smp_i, smp_q};
-        end
+        edge_beat <= {smp_first, smp_last, smp_tag, smp_i, smp_q};
     end
 
+    wire edge_transfer = edge_valid & edge_ready;
     wire edge_first = edge_beat[28];
     wire edge_last = edge_beat[27];
 
     // burst state as seen at the port
-    // This is the only logic between the port and a flop. It lets ready fall right after
-    // the last beat of any length, and stay up through a gap just before it.
-    wire port_transfer = smp_valid & smp_ready;
-    reg  input_in_burst;
-    wire input_in_burst_next = port_transfer ? ((smp_first | input_in_burst) & ~smp_last) : input_in_burst;
+    // in_burst_before lags by one transfer, and in_burst is the state after the beat that
+    // the pin registers hold. Ready stays up through a gap just before a last beat and
+    // falls right after a last beat of any length.
+    reg  in_burst_before;
+    wire in_burst = edge_transfer ? ((edge_first | in_burst_before) & ~edge_last) : in_burst_before;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_in_burst <= 1'b0;
+            in_burst_before <= 1'b0;
         end else begin
-            input_in_burst <= input_in_burst_next;
+            in_burst_before <= in_burst;
         end
     end
 
@@ -72,7 +75,7 @@ module cid_ingress (
     reg  [1:0]       read_pointer;
     reg  [1:0]       count;
 
-    wire push = edge_valid;
+    wire push = edge_transfer;
     wire pop = head_pop & (count != 2'd0);
     wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -92,7 +95,7 @@ module cid_ingress (
         end
     end
 
-    wire entry_enable = edge_valid;
+    wire entry_enable = edge_transfer;
     wire entry_clk;
 
     cid_clock_gate u_gate_entry (
@@ -132,20 +135,28 @@ module cid_ingress (
         end
     end
 
-    // ready for the next cycle
+    // ready terms of the next cycle
     // A beat may still arrive this cycle while ready is high, so it counts as stored.
-    // While a first beat waits for its slice, ready follows open.
+    // While a first beat waits for its slice, ready follows open. The burst state is the
+    // one term that needs this cycle's beat, and it is formed from the pin registers.
     wire [2:0] committed = {1'b0, count_next} + {2'b00, smp_ready};
-    wire room = committed <= 3'd2;
-    wire first_waiting = (queued_firsts_next != 2'd0);
+    reg        ready_room;
+    reg        ready_first_waiting;
+    reg        ready_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            smp_ready <= 1'b0;
+            ready_room <= 1'b0;
+            ready_first_waiting <= 1'b0;
+            ready_open <= 1'b0;
         end else begin
-            smp_ready <= room & ((input_in_burst_next & ~first_waiting) | open);
+            ready_room <= committed <= 3'd2;
+            ready_first_waiting <= queued_firsts_next != 2'd0;
+            ready_open <= open;
         end
     end
+
+    assign smp_ready = ready_room & ((in_burst & ~ready_first_waiting) | ready_open);
 
     always @(posedge clk) begin
         if (rst_n) begin
