@@ -147,24 +147,51 @@ if {[llength [all_clocks]] > 1} {
 }
 
 # Early SRAM clock branch
-# Each SRAM clock pin gets a buffer of its own next to the pin, fed from the
-# tree net above its read flops that brings the pin nearest to 0.5 ns ahead
-# of them. Taps are tried from the read flops' leaf upward, each only while
-# its net stays within the kit's fanout limit of 8 (in an attempt of run r10
-# two SRAM buffers took one net of the slice's tree to 9).
-set sram_lead 0.5
+# The SRAM's aged clock to A_DOUT (up to 7.20 ns) is longer than the 7.14 ns
+# period, so each SRAM clock pin gets a buffer of its own next to the pin, fed
+# from a tree net above its read flops that puts the pin ahead of them. The
+# lead must lie in a window. The read into the flops sets the lower bound,
+# and the read check credits only about 0.86 of a lead measured on late
+# arrivals, since it takes the flops' branch early and the SRAM's late. The
+# SRAM's inputs, with its own setup of up to 0.53 ns, set the upper bound. Taps
+# are tried from the read flops' leaf upward, each only while its net stays
+# within the kit's fanout limit of 8 and the slew aim. Each is timed, and the
+# smallest lead whose read and input slack both keep their margins is taken;
+# where no tap does, the stage stops (review rows T1 and T2).
 set sram_buffer sg13g2_buf_8
 set sram_tap_fanout 8
 set sram_tap_slew 0.25
+set sram_read_margin 0.10
+set sram_input_margin 0.30
+set sram_read_credit 0.862
 if {![info exists ::sram_clock_nets]} {
   set ::sram_clock_nets [dict create]
 }
+
+proc worst_setup_slack {iterms} {
+  set worst inf
+  foreach iterm $iterms {
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 dict for {name net_name} $::sram_clock_nets {
   set sram [$block findInst $name]
   set pin [$sram findITerm A_CLK]
   set flops [read_flops $sram]
   if {[llength $flops] == 0} {
     utl::error FLW 61 "$name has no read flops to time its clock branch against"
+  }
+  set read_pins [lmap flop $flops {$flop findITerm D}]
+  set input_pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK"} {
+      lappend input_pins $iterm
+    }
   }
 
   # Read flop nearest the clock pin, whose branch gives the taps
@@ -200,11 +227,13 @@ dict for {name net_name} $::sram_clock_nets {
   set buffer_inst [$block findInst [get_full_name $buffer]]
   set buffer_input [$buffer_inst findITerm A]
 
-  set best_error inf
-  set best_tap ""
+  set chosen ""
+  set window_low ""
+  set window_high ""
+  set tried {}
   set slew_misses [sta::max_slew_violation_count]
   foreach tap $taps {
-    # A tap net keeps within the fanout limit of 8 with the new buffer on it
+    set tap_name [[lindex $tap 0] getName]
     set sinks 0
     foreach iterm [[lindex $tap 0] getITerms] {
       if {[$iterm isInputSignal] && $iterm ne $buffer_input} {
@@ -212,16 +241,17 @@ dict for {name net_name} $::sram_clock_nets {
       }
     }
     if {$sinks + 1 > $sram_tap_fanout} {
+      lappend tried "$tap_name full"
       continue
     }
     $buffer_input connect [lindex $tap 0]
     estimate_parasitics -placement
     # The top's trunk nets have little slew to spare: in a first gated build
     # two SRAM buffers on one took it to 0.45 ns routed against the clock
-    # limit of 0.4, where the placement estimate read 0.31. A tap is taken
-    # only with its estimate within 0.25 ns at the new buffer.
+    # limit of 0.4, where the placement estimate read 0.31.
     if {[sta::max_slew_violation_count] > $slew_misses
         || [get_property [sta::db_to_sta_pin $buffer_input] slew_max] > $sram_tap_slew} {
+      lappend tried "$tap_name slew"
       continue
     }
     set total 0.0
@@ -229,18 +259,33 @@ dict for {name net_name} $::sram_clock_nets {
       set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}]
     }
     set lead [expr {$total / [llength $flops] - [clock_arrival $pin]}]
-    set error [expr {abs($lead - $sram_lead)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_tap $tap
-      set best_lead $lead
+    set read_slack [worst_setup_slack $read_pins]
+    set input_slack [worst_setup_slack $input_pins]
+    lappend tried [format "%s lead %.3f read %.3f input %.3f" $tap_name $lead $read_slack $input_slack]
+
+    # Window from the first tap that is timed
+    if {$window_low eq ""} {
+      set window_low [expr {$lead + ($sram_read_margin - $read_slack) / $sram_read_credit}]
+      set window_high [expr {$lead + $input_slack - $sram_input_margin}]
+    }
+    if {$read_slack >= $sram_read_margin && $input_slack >= $sram_input_margin
+        && ($chosen eq "" || $lead < [lindex $chosen 1])} {
+      set chosen [list $tap $lead $read_slack $input_slack]
     }
   }
-  if {$best_tap eq ""} {
-    utl::error FLW 66 "every clock net above the read flops of $name already drives $sram_tap_fanout pins or would break the slew limit"
+  foreach line $tried {
+    utl::info FLW 69 "$name tap $line"
   }
-  $buffer_input connect [lindex $best_tap 0]
-  utl::info FLW 63 "$name clock from [[lindex $best_tap 0] getName], [format %.3f $best_lead] ns ahead of [llength $flops] read flops"
+  if {$window_low eq ""} {
+    utl::error FLW 65 "every clock net above the read flops of $name already drives $sram_tap_fanout pins or would break the slew limit"
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 66 "no tap above the read flops of $name gives a clock lead inside its window of [format %.3f $window_low] to [format %.3f $window_high] ns"
+  }
+  lassign $chosen tap lead read_slack input_slack
+  $buffer_input connect [lindex $tap 0]
+  utl::info FLW 63 [format "%s clock from %s, %.3f ns ahead of %d read flops, window %.3f to %.3f ns, read slack %.3f, input slack %.3f" \
+    $name [[lindex $tap 0] getName] $lead [llength $flops] $window_low $window_high $read_slack $input_slack]
 }
 estimate_parasitics -placement
 

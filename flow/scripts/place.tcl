@@ -59,6 +59,53 @@ foreach inst [$block getInsts] {
 
 if {$::env(DESIGN_NAME) eq "cid_top"} {
 
+  # Sample-bus pin registers at the west pins
+  # The bus leaves about 1.7 ns inside the block at 140 MHz, for the port
+  # buffer, its wire and the flop's setup. Each flop that a sample-bus input
+  # buffer drives goes into a band along the west edge beside the pins.
+  set pin_flops {}
+  set pin_low inf
+  set pin_high -inf
+  foreach bterm [$block getBTerms] {
+    if {![string match smp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set pin_low [expr {min($pin_low, [$box yMin])}]
+      set pin_high [expr {max($pin_high, [$box yMax])}]
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set output "NULL"
+      foreach candidate [[$iterm getInst] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set output $candidate
+        }
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+          lappend pin_flops [$load getInst]
+        }
+      }
+    }
+  }
+  if {[llength $pin_flops] > 0} {
+    set core [$block getCoreArea]
+    set band_depth [expr {round(30.0 * $dbu)}]
+    set band_reach [expr {round(30.0 * $dbu)}]
+    set region [odb::dbRegion_create $block sample_pins]
+    odb::dbBox_create $region [$core xMin] [expr {$pin_low - $band_reach}] \
+      [expr {[$core xMin] + $band_depth}] [expr {$pin_high + $band_reach}]
+    $region setRegionType INCLUSIVE
+    foreach flop $pin_flops {
+      $region addInst $flop
+    }
+  }
+  utl::info FLW 44 "[llength $pin_flops] sample-bus pin registers held at the west pins"
+
   # Pair multiplexer beside the read flops
   # Each psum pair shares a column, so bit i of both SRAMs leaves at the same
   # x. A gate fed only by read flops of one pair joins the first flop's region,
