@@ -2,8 +2,8 @@
 // At 140 MHz the bus leaves about 1.7 ns inside the block, so every sample-bus pin goes
 // straight to a flop that loads in every cycle, with no gate in between. The transfer is
 // formed one cycle later from the registered valid and a registered copy of smp_ready.
-// smp_ready itself is a few gates behind flops only, and rises and falls in exactly the
-// cycles of release 1.3, whose ready flop read the port's flags.
+// smp_ready itself is two or three gates behind flops only, and rises and falls in exactly
+// the cycles of release 1.3, whose ready flop read the port's flags.
 module cid_ingress (
     input  wire        clk,
     input  wire        rst_n,
@@ -137,26 +137,49 @@ module cid_ingress (
 
     // ready terms of the next cycle
     // A beat may still arrive this cycle while ready is high, so it counts as stored.
-    // While a first beat waits for its slice, ready follows open. The burst state is the
-    // one term that needs this cycle's beat, and it is formed from the pin registers.
+    // While a first beat waits for its slice, ready follows open. Only the burst state
+    // needs this cycle's beat, so the terms without it are registered as products, and the
+    // flags reach smp_ready from copies of the pin registers with one load each.
     wire [2:0] committed = {1'b0, count_next} + {2'b00, smp_ready};
-    reg        ready_room;
-    reg        ready_first_waiting;
+    wire       room = committed <= 3'd2;
+    wire       burst_room = room & (queued_firsts_next == 2'd0);
     reg        ready_open;
+    reg        ready_burst;
+    reg        ready_hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ready_room <= 1'b0;
-            ready_first_waiting <= 1'b0;
             ready_open <= 1'b0;
+            ready_burst <= 1'b0;
+            ready_hold <= 1'b0;
         end else begin
-            ready_room <= committed <= 3'd2;
-            ready_first_waiting <= queued_firsts_next != 2'd0;
-            ready_open <= open;
+            ready_open <= room & open;
+            ready_burst <= burst_room;
+            ready_hold <= burst_room & in_burst;
         end
     end
 
-    assign smp_ready = ready_room & ((in_burst & ~ready_first_waiting) | ready_open);
+    reg ready_valid;
+    reg ready_first;
+    reg ready_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_valid <= 1'b0;
+        end else begin
+            ready_valid <= smp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        ready_first <= smp_first;
+        ready_last <= smp_last;
+    end
+
+    wire ready_transfer = ready_valid & edge_ready;
+    wire ready_burst_goes_on = ~ready_last & ((ready_burst & ready_first) | ready_hold);
+
+    assign smp_ready = ready_open | (ready_transfer ? ready_burst_goes_on : ready_hold);
 
     always @(posedge clk) begin
         if (rst_n) begin

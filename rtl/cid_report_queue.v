@@ -39,6 +39,11 @@ module cid_report_queue (
     wire        accept = push_valid & ~full;
     wire        taken = rpt_valid & rpt_ready;
 
+    // Counts for both values of rpt_ready, which arrives late from the north edge
+    // and only selects between them
+    wire [8:0]  total_kept = total + {8'd0, accept};
+    wire [8:0]  total_taken = total_kept - {8'd0, rpt_valid};
+
     assign queued = total;
 
     // read-ahead pipeline: port cycle, data at the pins, read flop
@@ -91,7 +96,7 @@ module cid_report_queue (
             push_accepted <= 1'b0;
             push_dropped <= 1'b0;
         end else begin
-            total <= total + {8'd0, accept} - {8'd0, taken};
+            total <= rpt_ready ? total_taken : total_kept;
             stored <= stored + {8'd0, accept} - {8'd0, issue};
             push_accepted <= accept;
             push_dropped <= push_valid & full;
