@@ -103,13 +103,16 @@ $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_SAVE_DEF)
 
 # Placement: scan stitch, global placement, repair and detailed placement
+# The placed slack counts each SRAM clock pin at the planned lead over the
+# ideal clock (specification, section The 140 MHz grade).
+SRAM_CLOCK_LEAD = 0.8
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/floorplan.def
 	rm -f $$($(1)_RESULTS)/3_*
 	$$($(1)_FLOW) place
 	cp $$($(1)_RESULTS)/3_place.odb $$@.odb
 	cp $(LAYOUT_BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
 	$$($(1)_SAVE_DEF)
-	ODB=$$@.odb LIBS="$(SLOW_LIBS_$(1))" SDC=$(SDC_$(1)) \
+	ODB=$$@.odb LIBS="$(SLOW_LIBS_$(1))" SDC=$(SDC_$(1)) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/report_slack.tcl > $(BUILD)/$(1)/place_slack.txt
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def $(LAYOUT_SCRIPTS)/picture.tcl

@@ -244,13 +244,27 @@ dict for {name net_name} $::sram_clock_nets {
       lappend tried "$tap_name full"
       continue
     }
+    # The buffer sits by the SRAM's pin, or else on the way to the tap net's
+    # driver, where the tap net gains less wire and the buffer drives the rest. The top's trunk nets have little slew to spare: in a first
+    # gated build two SRAM buffers on one took it to 0.45 ns routed against the
+    # clock limit of 0.4, where the placement estimate read 0.31.
     $buffer_input connect [lindex $tap 0]
-    estimate_parasitics -placement
-    # The top's trunk nets have little slew to spare: in a first gated build
-    # two SRAM buffers on one took it to 0.45 ns routed against the clock
-    # limit of 0.4, where the placement estimate read 0.31.
-    if {[sta::max_slew_violation_count] > $slew_misses
-        || [get_property [sta::db_to_sta_pin $buffer_input] slew_max] > $sram_tap_slew} {
+    set driver_box [[lindex $tap 1] getBBox]
+    set placed ""
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    foreach share {0.0 0.33 0.67 1.0} {
+      set location [list [expr {round($pin_x + $share * ($driver_x - $pin_x))}] \
+        [expr {round($buffer_y + $share * ($driver_y - $buffer_y))}]]
+      $buffer_inst setLocation {*}$location
+      estimate_parasitics -placement
+      if {[sta::max_slew_violation_count] <= $slew_misses
+          && [get_property [sta::db_to_sta_pin $buffer_input] slew_max] <= $sram_tap_slew} {
+        set placed $location
+        break
+      }
+    }
+    if {$placed eq ""} {
       lappend tried "$tap_name slew"
       continue
     }
@@ -261,7 +275,8 @@ dict for {name net_name} $::sram_clock_nets {
     set lead [expr {$total / [llength $flops] - [clock_arrival $pin]}]
     set read_slack [worst_setup_slack $read_pins]
     set input_slack [worst_setup_slack $input_pins]
-    lappend tried [format "%s lead %.3f read %.3f input %.3f" $tap_name $lead $read_slack $input_slack]
+    lappend tried [format "%s lead %.3f read %.3f input %.3f, buffer at %.1f %.1f um" $tap_name $lead $read_slack $input_slack \
+      [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}]]
 
     # Window from the first tap that is timed
     if {$window_low eq ""} {
@@ -270,7 +285,7 @@ dict for {name net_name} $::sram_clock_nets {
     }
     if {$read_slack >= $sram_read_margin && $input_slack >= $sram_input_margin
         && ($chosen eq "" || $lead < [lindex $chosen 1])} {
-      set chosen [list $tap $lead $read_slack $input_slack]
+      set chosen [list $tap $lead $read_slack $input_slack $placed]
     }
   }
   foreach line $tried {
@@ -282,8 +297,9 @@ dict for {name net_name} $::sram_clock_nets {
   if {$chosen eq ""} {
     utl::error FLW 66 "no tap above the read flops of $name gives a clock lead inside its window of [format %.3f $window_low] to [format %.3f $window_high] ns"
   }
-  lassign $chosen tap lead read_slack input_slack
+  lassign $chosen tap lead read_slack input_slack placed
   $buffer_input connect [lindex $tap 0]
+  $buffer_inst setLocation {*}$placed
   utl::info FLW 63 [format "%s clock from %s, %.3f ns ahead of %d read flops, window %.3f to %.3f ns, read slack %.3f, input slack %.3f" \
     $name [[lindex $tap 0] getName] $lead [llength $flops] $window_low $window_high $read_slack $input_slack]
 }
@@ -370,6 +386,44 @@ while {[llength $queue] > 0} {
 foreach net $scan_enable_nets {
   $net setDoNotTouch 1
 }
+
+# Sample-bus pin hold
+# A sample-bus pin register sits near the mean clock arrival, which the bus's
+# minimum input delay counts from, so it needs a little delay for hold at the
+# fast corner. Left to repair, it got a four-stage delay cell of 0.67 ns at
+# the slow corner, out of the 1.7 ns that the bus leaves inside the block; a
+# one-stage cell gives about 0.1 ns at the fast corner for 0.3 ns at the slow.
+set bus_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match smp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set output [output_of [$iterm getInst]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend bus_nets [[$output getNet] getName]
+    }
+  }
+}
+set pin_delays 0
+foreach inst [$block getInsts] {
+  set d [$inst findITerm D]
+  if {$d eq "NULL" || [$d getNet] eq "NULL" || [lsearch -exact $bus_nets [[$d getNet] getName]] < 0} {
+    continue
+  }
+  set pin [sta::db_to_sta_pin $d]
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack > 0.15} {
+    continue
+  }
+  set pin_box [$d getBBox]
+  set name [string map {. _ / _ [ _ ] _ $ _} [$inst getName]]
+  set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
+    -buffer_name hold_$name -net_name hold_$name]
+  incr pin_delays
+}
+utl::info FLW 70 "$pin_delays sample-bus pin registers given a one-stage delay cell for hold"
 
 # Repair at both corners
 repair_timing -setup -setup_margin 0.0

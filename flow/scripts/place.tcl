@@ -62,7 +62,8 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
   # Sample-bus pin registers at the west pins
   # The bus leaves about 1.7 ns inside the block at 140 MHz, for the port
   # buffer, its wire and the flop's setup. Each flop that a sample-bus input
-  # buffer drives goes into a band along the west edge beside the pins.
+  # buffer drives goes into a band along the west edge beside the pins, 60 um
+  # deep, which leaves room for the port buffers and the taps.
   set pin_flops {}
   set pin_low inf
   set pin_high -inf
@@ -92,10 +93,40 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
       }
     }
   }
+
+  # The flops behind smp_ready join them, since the ready output has the
+  # same 1.7 ns from its flops to the pin.
+  set queue [list [[$block findBTerm smp_ready] getNet]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend pin_flops $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  set pin_flops [lsort -unique $pin_flops]
+
   if {[llength $pin_flops] > 0} {
     set core [$block getCoreArea]
-    set band_depth [expr {round(30.0 * $dbu)}]
-    set band_reach [expr {round(30.0 * $dbu)}]
+    set band_depth [expr {round(60.0 * $dbu)}]
+    set band_reach [expr {round(40.0 * $dbu)}]
     set region [odb::dbRegion_create $block sample_pins]
     odb::dbBox_create $region [$core xMin] [expr {$pin_low - $band_reach}] \
       [expr {[$core xMin] + $band_depth}] [expr {$pin_high + $band_reach}]
