@@ -167,6 +167,15 @@ class Case:
         """A core-side read while rst_n is low ends with an error and reads 0."""
         self.op(OP_READ, address | EXPECT_ERROR, 0)
 
+    def read_cut(self, address):
+        """A core-side read that presetn cuts after the core has taken it.
+
+        The model takes the read as the core does, and the step expects a value that no read
+        returns, so the run fails if the read completes.
+        """
+        self.op(OP_READ, address | MAY_ABORT, NEVER_READ)
+        self.events.append({"kind": "apb_read", "address": address, "record": False})
+
     def settle(self):
         """Let every setting written so far reach the core before the next burst."""
         self.wait_idle()
@@ -459,6 +468,15 @@ TAKE_SPACING = 48
 # burst's time at the stated throughput
 DROP_STEPS = 48
 DROP_GAP_CLK = 1100
+
+# A read that starts at a rising pclk edge sets up half a cycle later and raises its request
+# at the second edge after that, 50 ns in. The core takes it within three clk cycles, by 74 ns,
+# and the bench gives up on it while presetn is low at any falling edge up to 137.5 ns. The
+# cut falls in the middle, 104 ns plus the bench's 1.3 ns skew after the edge.
+CUT_DELAY_NS = 104
+
+# STATUS reads 0 in bits [31:13], so no read of it returns this
+NEVER_READ = 0xFFFF_FFFF
 
 # stimulus of the loops case: carrier offsets in cycles a sample, host magnitude, loop shifts
 # (Ki 9, Kp 6) and symbol clock offset
@@ -777,6 +795,50 @@ def queue_steps(name, drop_sweep):
         case.burst(count, pool[count + 8], key=("pool", count + 8))
     case.end()
     return case
+
+
+def drop_cut():
+    """S3: a STATUS read cut by presetn after the core took it clears the drop flag unseen."""
+    case = Case("drop_cut")
+    words = block.default_slice_words()
+    signals = Signals(13000, words)
+    carriers = {carrier: 1 for carrier in range(8)}
+    boot(case, carriers)
+
+    # fill to 256, then two drops
+    case.ready(READY_HELD_LOW)
+    for carrier in range(8):
+        case.burst(carrier, signals.host(), key=("floor", carrier))
+    pool = [signals.host((31 * index % 256,)) for index in range(16)]
+    for count in range(top.QUEUE_DEPTH + 2):
+        case.burst(count % 8, pool[count % 16], key=("pool", count % 16))
+    case.drain()
+    result = block.run(case.events, case.lanes)
+    if result["counters"]["COUNT_DROPPED"] != 2 or not result["dropped"]:
+        raise RuntimeError("drop_cut: the fill does not end in two drops")
+    case.read(COUNT_DROPPED)
+
+    # presetn in the read, timed from a pclk edge
+    case.wait_pclk(1)
+    case.reset_later(APB, CUT_DELAY_NS, model=False)
+    case.read_cut(STATUS)
+    case.reset_events(APB)
+    case.wait_clk(REPLAY_CLK)
+    case.read(STATUS)
+    case.read(COUNT_DROPPED)
+
+    # the flag still works after the reset: one carrier again, a floor and a drop
+    case.write(CARRIER, carrier_word(1))
+    case.settle()
+    case.burst(0, signals.host())
+    case.burst(0, pool[0], key=("pool", 0))
+    case.drain()
+    case.read(STATUS)
+    case.read(STATUS)
+
+    case.ready(READY_ALWAYS)
+    case.end()
+    return case, "S3: two drops at a full queue, then presetn cuts the STATUS read that the core has taken, and the flag is gone"
 
 
 def settings():
@@ -1127,7 +1189,7 @@ def loops():
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth, drop_flag]
+            queue_depth, drop_flag, drop_cut]
 
 
 def build(name=None, lanes=32):
