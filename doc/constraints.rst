@@ -44,7 +44,7 @@ Clocks
      - ``shift``
    * - ``clk``
      - top and slice
-     - 8.0 ns
+     - 7.14 ns (8.0 ns in releases 1.0 to 1.3)
      - 40.0 ns
    * - ``pclk``
      - top
@@ -202,13 +202,20 @@ delays against the mean clock arrival at the registers
 In ``func`` the scan outputs still carry the last register of each chain, so
 they are timed at 3.2 ns.
 
+At 7.14 ns the budgets keep their values in ns, so the time left inside the
+block shrinks by the 0.86 ns that the period lost: the sample bus leaves
+1.70 ns (2.56 ns at 8 ns), the report stream 3.30 ns and ``irq`` 3.70 ns.
+The sample bus's share is spent in the specification's section The 140 MHz
+grade.
+
 Slice port budgets
 ------------------
 
 Every slice port is registered on both sides of the boundary. A path that
 crosses it therefore runs from a register of one level to a register of the other. Of
-the 7.76 ns that such a path has (8.0 ns less 0.24 ns of uncertainty), we
-give the outside about half, 4.0 ns, and the slice the rest.
+the 6.90 ns that such a path has at 7.14 ns (7.14 ns less 0.24 ns of
+uncertainty), we give the outside 4.0 ns, as at 8 ns, and the slice the
+remaining 2.90 ns.
 
 The outside share must cover what the top spends between its register and the
 slice pin. The top places the collector and dispatcher registers next to the
@@ -219,14 +226,16 @@ own clock tree hangs below the top's, and we allow 0.8 ns for the difference
 between the top register's clock and the slice registers' mean arrival. The
 top therefore needs about 1.7 ns of its 4.0 ns. Inside, the slice needs an
 input buffer and the setup of a scan flop (0.37 ns), about 0.6 ns of its
-3.76 ns. Outputs are the same in reverse.
+2.90 ns. Outputs are the same in reverse. In run r20, which timed release
+1.3's slice at 7.14 ns, the worst functional input still had 1.45 ns to
+spare inside the slice.
 
 The scan ports and the reset are different, because the top carries them
 from its own edge to the slices' pins at the die centre, about 1,475 um from
 the east edge. Three ``sg13g2_buf_4`` stages of about 490 um each take about
 0.8 ns, or 0.9 ns aged. We allow 1.2 ns for the top's wire and add it to the
-top's own scan budget. The reset's bound of 8.0 ns at the top is shared in
-half.
+top's own scan budget. The reset's bound of 7.14 ns at the top is shared
+in half.
 
 Slice inputs are driven by ``sg13g2_buf_4``, as the top's repair buffers
 are, and outputs have a load of 20 fF. That is about 100 um of signal wire
@@ -253,8 +262,8 @@ slice output pin.
      - held at 0
      - 17.2 ns (16.0 + 1.2)
    * - ``rst_n``
-     - bounded to 4.0 ns
-     - bounded to 4.0 ns
+     - bounded to 3.57 ns
+     - bounded to 3.57 ns
 
 In ``shift`` the functional ports get half of the 40 ns period on the same
 reasoning. The slice's sign-off configuration must list these budgets, with
@@ -296,19 +305,19 @@ Every exception in the SDC files has its reason in a comment right above it.
    * - ``set_case_analysis 1`` on ``test_mode``
      - ``shift``
      - the tester holds it at 1 while shifting
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` from ``rst_n``
+   * - ``set_max_delay 7.14 -ignore_clock_latency`` from ``rst_n``
      - top, both modes
      - asynchronous reset, one core period to every synchronizer
    * - ``set_max_delay 25.0 -ignore_clock_latency`` from ``presetn``
      - top, both modes
      - asynchronous reset, one APB period
-   * - ``set_max_delay 4.0 -ignore_clock_latency`` from ``rst_n``
+   * - ``set_max_delay 3.57 -ignore_clock_latency`` from ``rst_n``
      - slice, both modes
-     - the slice's half of the top's 8.0 ns
+     - the slice's half of the top's 7.14 ns
    * - ``set_false_path -hold`` from each reset
      - all
      - the release is retimed by the synchronizers
-   * - ``set_max_delay 8.0 -ignore_clock_latency`` between ``clk`` and
+   * - ``set_max_delay 7.14 -ignore_clock_latency`` between ``clk`` and
        ``pclk``, both ways
      - top ``func``
      - unrelated clocks, crossing only through synchronized handshakes
@@ -319,9 +328,11 @@ Every exception in the SDC files has its reason in a comment right above it.
 The crossings between ``clk`` and ``pclk`` are all request and acknowledge
 handshakes through two-flop synchronizers, with the data held still while
 the request is up. The receiving side reads the data at least two of its own
-cycles after the request changes. A bound of one core period (8.0 ns) on
-every crossing path therefore keeps data ahead of the request with room to
-spare. Because no clock groups and no setup false paths are used, every
+cycles after the request changes, which is 14.28 ns at ``clk`` and 50 ns
+at ``pclk``. A bound of one core period (7.14 ns at the 140 MHz grade) on
+every crossing path therefore keeps data ahead of the request by at least
+one more period. The releases at 125 MHz bounded the same paths to 8.0 ns
+for the same reason. Because no clock groups and no setup false paths are used, every
 crossing keeps a bound.
 
 Use in the flow

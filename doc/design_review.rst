@@ -424,3 +424,72 @@ S8 medium, S6 and S7 minor.
      - medium
      - The shift stage repairs hold to a 50 ps margin
      - The top's sign-off, slack check (release run)
+
+The 140 MHz grade
+-----------------
+
+The plan's section on the 140 MHz grade (specification, section The 140 MHz
+grade) was reviewed before any design work by a reviewer with no part in it,
+who was given the requirements, the plan, the locked limits at 7.14 ns and
+release 1.3's documents, and who hunted faults against the budgets. T1 to T3
+were graded serious. The reviewer's minor point, that the 8.0 ns bounds on
+``rst_n`` and on the crossings were still safe but no longer had their
+stated reasons, is covered by restating them (constraints page, section
+Exceptions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The plan asked for 0.64 ns of SRAM clock lead plus the wire, but the
+       read check takes the flops' branch early and the SRAM's late, so it
+       credits about 0.86 of a lead measured on late arrivals. With
+       release 1.3's leads of 0.44 to 0.46 ns every slice SRAM read fails
+       at 7.14 ns, and the tap search settled for shorter leads when
+       blocked
+     - serious
+     - The clock stage times the read and input paths at each tap and takes
+       the smallest lead that keeps 0.10 ns of read slack, or stops with the
+       window that it derived. A tap may also be reached with the buffer on
+       the way to the tap net's driver, where a far tap keeps its slew
+     - Run r20 (release 1.3's slice reads -0.054 to -0.113 ns at 7.14 ns);
+       runs r21 and T1_RUN (each SRAM's window, built lead and read slack)
+   * - T2
+     - The SRAM's input setup (``A_MEN`` and ``A_WEN``, up to 0.53 ns) was
+       left out of the upper bound, and the partial-sum SRAMs' leads of
+       0.86 to 1.67 ns behind the accumulator's one read gate were taken to
+       leave their control pins about 0.5 ns short at 7.14 ns
+     - serious
+     - Each SRAM's window has its upper bound from the timed input paths
+       with the SRAM's setup, and the clock stage stops where a tap would
+       break it. Release 1.3's layouts at 7.14 ns showed no such miss (the
+       tightest input, a partial-sum ``A_DIN``, had +1.30 ns behind leads
+       of up to 1.9 ns), and the built leads lie at the bottom of windows
+       that reach 3.5 ns and more, so the read gate is not split
+     - Run r20 (every SRAM input's slack at 7.14 ns); runs r21 and T1_RUN
+       (window tops and input slack)
+   * - T3
+     - The ingress already captured the bus at the west pins, but
+       ``smp_valid & smp_ready`` enabled 29 of its flops and ``smp_ready``
+       was computed from the port's flags: 2.21 ns used at 8 ns against
+       1.70 ns at 7.14 ns
+     - serious
+     - No gate between a sample-bus pin and its flop. The plan's ready flop
+       fed from registered flags would react a cycle late, after a last beat
+       stay high for one more cycle, take the next burst's first beat and
+       then have to fall inside that burst whenever the next slice is not
+       free, which the locked bench fails. ``smp_ready`` is instead release
+       1.3's ready moved behind the pin registers, two gates from registered
+       products, so the skid buffer keeps three entries. The pin registers
+       and the flops behind ``smp_ready`` sit in a band at the west pins, and
+       a pin register that needs hold delay gets a one-stage cell
+     - ``malformed``, ``gaps`` and ``overlap`` with the bench's rule on when
+       ``smp_ready`` may fall (all 14 runs, ``burst_cycles`` 1,578.1 as in
+       release 1.3); run r20 (-0.434 ns) and runs r21 and T1_RUN (sample-bus
+       and ``smp_ready`` port slack)

@@ -11,8 +11,9 @@ phases, integrates the correlations coherently over a programmable number of
 bursts per carrier, and reports the strongest code phase when it stands out
 from the carrier's noise floor.
 
-The block is closed in IHP SG13G2 at 125 MHz at the slow corner
-(1.08 V, 125 C) with a 5% end-of-life derate on top of 5% OCV. Ports and
+The block is closed in IHP SG13G2 at 140 MHz (release 2.0; releases 1.0 to
+1.3 are the 125 MHz grade) at the slow corner (1.08 V, 125 C) with a 5%
+end-of-life derate on top of 5% OCV. Ports and
 registers are given in the interface page; this page describes how the block
 works. The demodulator has a page of its own.
 
@@ -418,6 +419,146 @@ equal to the RTL (run r06). The flow also now gives Q-only flops the Q-only
 scan twin, which took the finished slice from 64.5% to 61.4% utilization in a
 trial build of that change (commit ``3f4f407``). Release 1.2 reopened the RTL
 for clock gating (section Sign-off and releases).
+
+The 140 MHz grade
+-----------------
+
+Release 2.0 closes release 1.3's function with ``clk`` at 7.14 ns in mode
+``func``, at the same corner and grade. The uncertainty, derates, transition
+limits, the APB and shift clocks and every port budget keep their values in
+ns, since they come from jitter, ageing and wires outside the block. The
+carrier loop keeps its 7 registers and every port behaves in every cycle as
+in release 1.3, because the testbench and its cases are locked at release
+1.3's.
+
+What misses at 7.14 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r20 timed release 1.3's finished layouts (the slice and the top after
+its metal-only ECO) at 7.14 ns with the sign-off's timing, and flat across
+both levels. The slice missed at 103 endpoints by up to 0.113 ns, the top at
+36 by up to 0.434 ns, and the flat design at 453 by up to 0.56 ns. Hold
+passed at every corner. The failing endpoints fall into these classes (slow
+corner, mode ``func``; a flat count covers the four slices).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Class
+     - Endpoints (flat)
+     - Worst slack, ns (flat)
+     - Fix and expected gain
+   * - Sample bus into the ingress: ``smp_valid & smp_ready`` enables 29
+       flops
+     - 29 (29)
+     - -0.434 (-0.56)
+     - No gate between pin and flop (review row T3); about 1 ns to spare
+   * - ``smp_ready``: its flop reads the port's flags
+     - 1 (1)
+     - -0.093 (-0.22)
+     - Ready from registered terms only; 0.3 to 0.5 ns
+   * - SRAM reads into their flops, slice
+     - 96 (384)
+     - -0.113 (-0.11)
+     - Clock lead by window (review row T1), 0.44 to 0.46 ns now; 0.86 of
+       every ns of added lead
+   * - Demodulator arithmetic (``product_c``) and amplitude update
+     - 4 (16)
+     - -0.095 (-0.10)
+     - Synthesis and repair at 7.14 ns; these paths had about 0.8 ns to
+       spare at 8 ns and were never pushed
+   * - Lanes (``group_first``) and the settings into the step slot
+     - 3 (15)
+     - -0.035 (-0.15)
+     - As above
+   * - Collector into the dispatcher's record count, accumulator
+       read-modify-write
+     - 3 (3)
+     - -0.085 (-0.09)
+     - As above
+   * - ``scan_in`` to the slices' first scan flops, mode ``func``
+     - 3 (3)
+     - -0.029 (-0.10)
+     - The top's repair at 7.14 ns
+   * - The slice view's minimum period
+     - 4
+     - -0.194
+     - Follows the slice's own timing
+
+The carrier loop, the derotator's multiplies, the report stream, ``irq``,
+the slice's functional boundary ports (1.45 ns or more to spare inside the
+slice) and the clock-gate enables did not miss. Neither did any SRAM input:
+the tightest were the partial-sum SRAMs' ``A_DIN`` at +1.30 ns and
+``A_MEN`` at +1.91 ns behind leads of up to 1.9 ns, so the input side of
+review row T2 was not seen on release 1.3's layouts.
+
+Budgets at 7.14 ns
+~~~~~~~~~~~~~~~~~~
+
+The sample bus leaves 7.14 - 0.24 - 5.2 = 1.70 ns from the mean clock
+arrival to the ingress flops. The port buffer takes about 0.13 ns, the
+flop's setup up to 0.34 ns, and the capture clock is taken early (0.95)
+against a budget counted from the late mean, which costs about 0.4 ns on a
+2.7 ns tree. The pin registers therefore sit in a 60 um band at the west
+pins with nothing between pin and flop but the port buffer and, where hold
+at the fast corner needs it, one one-stage delay cell (about 0.3 ns at the
+slow corner). ``smp_ready`` has the same 1.70 ns from its flops, which sit
+in the same band, through two gates and the output buffer.
+
+The ready output keeps release 1.3's timing. The architecture proposed a
+ready flop fed from registered flags, which would rise and fall one cycle
+later. After a last beat that ready would stay high for one more cycle, the
+channelizer could start the next burst in it, and ready would then have to
+fall inside that burst whenever the next slice is not free, which the locked
+bench fails (review row T3). Instead the port flags are registered
+unconditionally, and ``smp_ready`` is formed in the next cycle from those
+registers and three registered products:
+
+.. code-block:: text
+
+   smp_ready = ready_open
+             | (ready_valid & edge_ready ? ~ready_last & (ready_burst & ready_first | ready_hold)
+                                         : ready_hold)
+
+This is release 1.3's ready exactly, moved behind the pin registers, so the
+skid buffer keeps its three entries.
+
+Each SRAM clock pin must lead its read flops by a lead in a window. The read
+sets the lower bound: the aged clock to ``A_DOUT`` is 7.07 ns on the 512x32
+(at a 0.11 ns clock slew and 10 fF) and 7.20 ns on the 512x64, and the
+read flop's setup is up to 0.34 ns, so 0.64 ns on the 512x64 must come from
+the lead. The check takes the flops' branch early and the SRAM's late, so a
+lead measured on late arrivals counts only about 0.86 of itself, and the
+lower bound is about 0.75 ns plus the wire's share. The SRAM's inputs set the
+upper bound: ``A_MEN`` and ``A_WEN`` need up to 0.53 ns of setup, and each
+input path keeps only the period less the lead. The clock stage times the
+read and input paths at each tap, from the read flops' leaf upward, and takes
+the smallest lead that keeps 0.10 ns of read slack and 0.30 ns of input
+slack, or stops. The windows that it derived in run r22, and the leads that
+it built, are these (placement estimates, slow corner).
+
+SRAM_WINDOW_TABLE
+
+The partial-sum SRAMs' read flops hang behind the accumulator's read gate,
+which sets the lowest lead that any tap can give, and the review feared it
+would lie above the window's top (row T2). Their windows reach 3.5 ns and
+more, and the built leads lie at the bottom of them, so the gate stays as it
+is. The placed slack, which has ideal clocks, counts every SRAM clock pin at
+a planned lead of 0.8 ns.
+
+Every slice port is registered on both sides, and the slice's constraints
+leave 4.0 ns outside, so a boundary path has 2.90 ns inside the slice and
+the rest, 4.0 ns less the slice's clock-to-output, at the top. At 7.14 ns
+the slice's worst functional input still had 1.45 ns to spare inside, and
+no boundary path missed at the top or flat, so the split stays. The scan
+ports keep 4.4 ns outside (the top's 3.2 ns and 1.2 ns across the spine).
+
+Exceptions written as one core period are restated at 7.14 ns: ``rst_n``
+assertion within one ``clk`` period at the top and half of it in a slice,
+and the crossings between ``clk`` and ``pclk`` within one ``clk`` period,
+which still leaves a whole period before the data is read two destination
+cycles after the request (constraints page, section Exceptions).
 
 Sign-off and releases
 ---------------------

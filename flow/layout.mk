@@ -15,6 +15,10 @@ SLICE_VIEWS = $(BUILD)/cid_slice/views
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
+# The placed slack counts each SRAM clock pin at the planned lead over the
+# ideal clock (specification, section The 140 MHz grade).
+SRAM_CLOCK_LEAD = 0.8
+
 # Synthesis leaves each level's functional constraints beside its netlist
 SDC_cid_slice ?= $(BUILD)/cid_slice/synth/cid_slice.sdc
 SDC_cid_top ?= $(BUILD)/cid_top/synth/cid_top.sdc
@@ -103,9 +107,6 @@ $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 	$$($(1)_SAVE_DEF)
 
 # Placement: scan stitch, global placement, repair and detailed placement
-# The placed slack counts each SRAM clock pin at the planned lead over the
-# ideal clock (specification, section The 140 MHz grade).
-SRAM_CLOCK_LEAD = 0.8
 $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.stamp $(BUILD)/$(1)/floorplan.def
 	rm -f $$($(1)_RESULTS)/3_*
 	$$($(1)_FLOW) place
