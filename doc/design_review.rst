@@ -266,8 +266,8 @@ Rows G2 and G3 were graded serious, G5 serious if it failed, the rest minor.
      - minor
      - The comment is corrected. The behaviour is release 1.1's function and
        stays; the replay after the reset rewrites every setting
-     - ``apb_reset`` (the bench's APB reset run); listed as a weakness on the
-       verification page
+     - ``apb_reset`` (the bench's APB reset run); listed under Not covered
+       on the verification page
    * - G2
      - No run of the gated design existed, while the specification cited
        run r15 and a record of the gates' timing
@@ -386,7 +386,11 @@ S8 medium, S6 and S7 minor.
      - medium
      - The interface page states the case. The core cannot tell a cut read
        from a whole one, and ``COUNT_DROPPED`` still counts the drops
-     - Not in a bench run; listed as a weakness on the verification page
+     - ``drop_cut`` in ``make bench`` (release 2.0): two drops, then
+       ``presetn`` cuts the ``STATUS`` read 105 ns after the read's ``pclk``
+       edge; the next read gives 0x1005 and ``COUNT_DROPPED`` 2, and a later
+       drop reads 0x100D and then 0x1005. It is not in the sign-off's bench,
+       which has its twelve runs
    * - S4
      - The reach held only for cells with synthesis names, which also let
        repair's rebuilt logic gates and cells under other instance names off,

@@ -320,6 +320,12 @@ alone, and ``presetn`` does not clear it. The flag is cleared when the core
 takes the read, so a ``STATUS`` read that ``presetn`` cuts after the request
 has crossed to the core can clear it without returning it, and the drops
 before that read are then not shown (``COUNT_DROPPED`` still counts them).
+The request reaches the core at the second ``pclk`` edge after the setup
+phase, and the core takes it within three ``clk`` cycles, so ``presetn`` at
+any time from then until the transfer completes cuts a read that has already
+cleared the flag. For example, with the queue full and two drops unread,
+such a cut leaves the next ``STATUS`` read at 0x1005 while ``COUNT_DROPPED``
+reads 2.
 
 Where requests meet
 -------------------
