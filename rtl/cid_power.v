@@ -45,15 +45,25 @@ module cid_power (
         .gated_clk(square_clk)
     );
 
+    // The select of the operand reaches 32 multiplexer bits ahead of the chunk products,
+    // so each byte has its own copy of second_half. One flop took 0.9 ns of buffering
+    // to reach them at 140 MHz.
+    reg  [3:0]  second_half_byte;
+
     always @(posedge square_clk or negedge rst_n) begin
         if (!rst_n) begin
             second_half <= 1'b0;
+            second_half_byte <= 4'd0;
         end else begin
             second_half <= total_valid;
+            second_half_byte <= {4{total_valid}};
         end
     end
 
-    wire [31:0]        operand = second_half ? total_q : total_i;
+    wire [31:0]        operand = {second_half_byte[3] ? total_q[31:24] : total_i[31:24],
+                                  second_half_byte[2] ? total_q[23:16] : total_i[23:16],
+                                  second_half_byte[1] ? total_q[15:8] : total_i[15:8],
+                                  second_half_byte[0] ? total_q[7:0] : total_i[7:0]};
     wire signed [10:0] high = {operand[31], operand[31:22]};
     wire signed [11:0] middle = {1'b0, operand[21:11]};
     wire signed [11:0] low = {1'b0, operand[10:0]};
