@@ -417,7 +417,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin_box [$d getBBox]
-  set name [string map {. _ / _ [ _ ] _ $ _} [$inst getName]]
+  set name [string map {\\ {} . _ / _ [ _ ] _ $ _} [$inst getName]]
   set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
     -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
     -buffer_name hold_$name -net_name hold_$name]

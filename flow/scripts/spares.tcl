@@ -33,7 +33,8 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
 }
 set reach_dbu [expr {$reach * $dbu}]
 
-# What a group may not overlap: macros with a margin, hard blockages, fixed cells
+# What a group may not overlap: macros with a margin, hard blockages, fixed
+# cells and exclusive regions
 set halo [expr {round(10.0 * $dbu)}]
 set spare_taken {}
 foreach inst [$block getInsts] {
@@ -45,10 +46,19 @@ foreach inst [$block getInsts] {
     lappend spare_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set spare_blocked {}
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
   if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
     lappend spare_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lappend spare_blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach region [$block getRegions] {
+  if {[$region getRegionType] eq "EXCLUSIVE"} {
+    foreach box [$region getBoundaries] {
+      lappend spare_taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
 }
 
@@ -146,7 +156,12 @@ proc spare_free_place {x y} {
 }
 
 # Placed standard cells, and the centre of each seed module's cells
-# The port buffers stand fixed at their pins and are left out.
+# The port buffers stand fixed at their pins and are left out. So is a cell
+# that this first global placement left over a blockage, hard or soft, or in
+# an exclusive region of which it is no member, since the placement that
+# follows moves it (in a 140 MHz build an APB gate lay in the hard-blocked
+# margin beside a north slice, where no group could go). The floorplan check
+# holds the reach on the finished layout.
 set cells {}
 set module_points [dict create]
 foreach inst [$block getInsts] {
@@ -155,7 +170,21 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend cells [list $x $y]
+  set cell_box [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
+  set moving [spare_overlaps $cell_box $spare_blocked]
+  foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE" && [$inst getRegion] ne $region} {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set moving 1
+        }
+      }
+    }
+  }
+  if {$moving} {
+    continue
+  }
+  lappend cells [list $x $y [$inst getName]]
   set module [lindex [split [$inst getName] .] 0]
   if {[dict exists $seeds $module]} {
     dict lappend module_points $module [list $x $y]
@@ -198,10 +227,10 @@ proc spare_nearest_group {x y spare_places} {
   return $nearest
 }
 
-proc spare_add_group {x y module} {
+proc spare_add_group {x y module {cell {}}} {
   set place [spare_free_place [expr {$x - $::spare_width / 2}] [expr {$y - $::spare_row_height}]]
   if {$place eq {}} {
-    utl::error FLW 131 "no free place for a spare group near ([expr {$x / $::spare_dbu}], [expr {$y / $::spare_dbu}])"
+    utl::error FLW 131 "no free place for a spare group near ([expr {$x / $::spare_dbu}], [expr {$y / $::spare_dbu}]) $cell"
   }
   lassign $place x1 y1
   lappend ::spare_taken [list [expr {$x1 - 20 * $::spare_site}] [expr {$y1 - $::spare_row_height}] \
@@ -218,7 +247,7 @@ while {[llength $spare_places] < $group_limit} {
   set furthest 0
   set furthest_cell {}
   foreach cell $cells {
-    set distance [spare_nearest_group {*}$cell $spare_places]
+    set distance [spare_nearest_group {*}[lrange $cell 0 1] $spare_places]
     if {$distance > $furthest} {
       set furthest $distance
       set furthest_cell $cell
@@ -227,12 +256,12 @@ while {[llength $spare_places] < $group_limit} {
   if {$furthest <= $reach_dbu} {
     break
   }
-  spare_add_group {*}$furthest_cell {}
+  spare_add_group {*}[lrange $furthest_cell 0 1] {} [lindex $furthest_cell 2]
 }
 
 set furthest 0
 foreach cell $cells {
-  set furthest [expr {max($furthest, [spare_nearest_group {*}$cell $spare_places])}]
+  set furthest [expr {max($furthest, [spare_nearest_group {*}[lrange $cell 0 1] $spare_places])}]
 }
 if {$furthest > $reach_dbu} {
   utl::error FLW 132 "a cell lies [format %.0f [expr {$furthest / $dbu}]] um from the nearest spare group, over $reach um"
