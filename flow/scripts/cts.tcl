@@ -390,9 +390,12 @@ foreach net $scan_enable_nets {
 # Sample-bus pin hold
 # A sample-bus pin register sits near the mean clock arrival, which the bus's
 # minimum input delay counts from, so it needs a little delay for hold at the
-# fast corner. Left to repair, it got a four-stage delay cell of 0.67 ns at
-# the slow corner, out of the 1.7 ns that the bus leaves inside the block; a
-# one-stage cell gives about 0.1 ns at the fast corner for 0.3 ns at the slow.
+# fast corner (about +0.02 ns without one, against the 0.1 ns hold margin).
+# Left to repair, it got a four-stage delay cell of 0.65 ns at the slow
+# corner, out of the 1.7 ns that the bus leaves inside the block, and behind
+# a one-stage cell (0.08 ns at the fast corner) repair still stacked one. So
+# each such pin gets a two-stage cell (0.12 to 0.16 ns fast, about 0.3 ns
+# slow), and the nets on either side of it are held from repair.
 set bus_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match smp_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
@@ -406,6 +409,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set pin_delays 0
+set held_nets {}
 foreach inst [$block getInsts] {
   set d [$inst findITerm D]
   if {$d eq "NULL" || [$d getNet] eq "NULL" || [lsearch -exact $bus_nets [[$d getNet] getName]] < 0} {
@@ -418,12 +422,17 @@ foreach inst [$block getInsts] {
   }
   set pin_box [$d getBBox]
   set name [string map {\\ {} . _ / _ [ _ ] _ $ _} [$inst getName]]
-  set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+  lappend held_nets [$d getNet]
+  set_dont_touch [insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [list $pin] \
     -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]] \
     -buffer_name hold_$name -net_name hold_$name]
+  lappend held_nets [$d getNet]
   incr pin_delays
 }
-utl::info FLW 70 "$pin_delays sample-bus pin registers given a one-stage delay cell for hold"
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+utl::info FLW 70 "$pin_delays sample-bus pin registers given a two-stage delay cell for hold"
 
 # Repair at both corners
 repair_timing -setup -setup_margin 0.0
