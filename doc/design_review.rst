@@ -474,8 +474,8 @@ Exceptions).
        with the SRAM's setup, and the clock stage stops where a tap would
        break it. Release 1.3's layouts at 7.14 ns showed no such miss (the
        tightest input, a partial-sum ``A_DIN``, had +1.30 ns behind leads
-       of up to 1.9 ns), and the built leads lie at the bottom of windows
-       that reach 3.5 ns and more, so the read gate is not split
+       of up to 1.9 ns), and the built leads lie 1.3 ns or more below their
+       windows' tops, so the read gate is not split
      - Run r20 (every SRAM input's slack at 7.14 ns); runs r21 and T1_RUN
        (window tops and input slack)
    * - T3
@@ -489,11 +489,70 @@ Exceptions).
        stay high for one more cycle, take the next burst's first beat and
        then have to fall inside that burst whenever the next slice is not
        free, which the locked bench fails. ``smp_ready`` is instead release
-       1.3's ready moved behind the pin registers, two gates from registered
+       1.3's ready moved behind the pin registers, a few gates from registered
        products, so the skid buffer keeps three entries. The pin registers
        and the flops behind ``smp_ready`` sit in a band at the west pins, and
-       a pin register that needs hold delay gets a one-stage cell
+       a pin register that needs hold delay gets one two-stage cell
      - ``malformed``, ``gaps`` and ``overlap`` with the bench's rule on when
        ``smp_ready`` may fall (all 14 runs, ``burst_cycles`` 1,578.1 as in
        release 1.3); run r20 (-0.434 ns) and runs r21 and T1_RUN (sample-bus
        and ``smp_ready`` port slack)
+
+The design for the grade (ingress, report count, squarer select, SRAM clock
+branch, sample-bus band and hold cells, the placed slack's lead, the restated
+exceptions) got the same review, by a reviewer with no part in it who was
+given the requirements, the plan, the changed sources and scripts, and the
+reports of release 1.3's layouts at 7.14 ns (run r20) and of the first two
+140 MHz builds. The reviewer proved the new ``smp_ready`` and the new report
+count equal to release 1.3's in every cycle (a formal comparison of the old
+and new modules from reset, with the bus, ``open``, ``head_pop`` and
+``rst_n`` free, which fails on a deliberately broken copy), walked the netlist
+from every sample-bus pin to its first flop, and timed two builds at both
+corners. V1 was graded serious, V2 to V4 minor. Areas checked without a
+fault: the crossings' and ``rst_n``'s restated bounds, the placed slack's
+planned lead (the clock stage holds the read margin itself), the SRAM taps'
+read and input slack after routing, read and input hold at the fast corner,
+and a reset glitch on the combinational ``smp_ready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Each sample-bus pin register got a one-stage hold cell (0.08 ns at
+       the fast corner), which left about +0.09 ns of hold against the
+       flow's 0.1 ns margin, so repair stacked a four-stage cell of 0.65 ns
+       behind it, and the bus missed setup by 0.021 to 0.073 ns in two
+       builds (``smp_q[5]``, ``smp_q[6]``)
+     - serious
+     - One two-stage cell (0.12 to 0.16 ns at the fast corner) on each pin
+       register that needs hold, and the nets on either side held from
+       repair; the plan budgets it
+     - Run T1_RUN (every sample-bus pin's setup and hold at sign-off)
+   * - V2
+     - ``smp_ready`` was said to be two gates behind flops with one load
+       each; the built path is five levels, and ``ready_valid`` has three
+       loads. Its timing holds (+0.565 ns setup, +0.154 ns hold)
+     - minor
+     - The plan, the review's row T3 and the module's header say what is
+       built
+     - Run T1_RUN (``smp_ready`` port slack)
+   * - V3
+     - The partial-sum SRAMs' windows were said to reach 3.5 ns and more;
+       psum0 and psum1 reach 2.4 to 2.7 ns
+     - minor
+     - The plan gives each SRAM's derived window from the build (the
+       conclusion stands: leads of 0.77 to 1.07 ns lie 1.3 ns or more below
+       the tops)
+     - Run T1_RUN (the clock stage's windows)
+   * - V4
+     - The interface page still gave the core clock as 125 MHz (8 ns), as did
+       the integration notes, the verification page and the top's page
+     - minor
+     - Restated for 7.14 ns, with the 125 MHz grade named
+     - --

@@ -57,7 +57,7 @@ uses no layer above Metal5 for signals.
 Clocks and resets
 -----------------
 
-``clk`` (125 MHz) and ``pclk`` (40 MHz) are unrelated, and every path between
+``clk`` (140 MHz, 7.14 ns, in release 2.0; 125 MHz in releases 1.0 to 1.3) and ``pclk`` (40 MHz) are unrelated, and every path between
 them goes through the block's own request and acknowledge synchronizers.
 Both resets are asserted asynchronously and released through the block's
 synchronizers, so the chip need not align them with a clock. Each must stay

@@ -18,7 +18,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 125 MHz (8 ns) in mode ``func``, 25 MHz in ``shift``
+     - Core clock, 140 MHz (7.14 ns) in mode ``func`` (125 MHz, 8 ns, in
+       releases 1.0 to 1.3), 25 MHz in ``shift``
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a

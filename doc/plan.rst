@@ -502,9 +502,14 @@ flop's setup up to 0.34 ns, and the capture clock is taken early (0.95)
 against a budget counted from the late mean, which costs about 0.4 ns on a
 2.7 ns tree. The pin registers therefore sit in a 60 um band at the west
 pins with nothing between pin and flop but the port buffer and, where hold
-at the fast corner needs it, one one-stage delay cell (about 0.3 ns at the
-slow corner). ``smp_ready`` has the same 1.70 ns from its flops, which sit
-in the same band, through two gates and the output buffer.
+at the fast corner needs it, one two-stage delay cell (0.12 to 0.16 ns at the
+fast corner, about 0.3 ns at the slow one). Since the flop hangs at the mean
+arrival, the bus's minimum input delay of 0 leaves it only about 0.02 ns of
+hold at the fast corner without the cell, against the flow's 0.1 ns margin,
+and the nets around the cell are held from repair so that no second cell is
+stacked behind it. That leaves about 1.70 - 0.45 - 0.13 - 0.30 - 0.33 =
+0.5 ns. ``smp_ready`` has the same 1.70 ns from its flops, which sit
+in the same band, through a few gates and the output buffer.
 
 The ready output keeps release 1.3's timing. The architecture proposed a
 ready flop fed from registered flags, which would rise and fall one cycle
@@ -542,9 +547,8 @@ SRAM_WINDOW_TABLE
 
 The partial-sum SRAMs' read flops hang behind the accumulator's read gate,
 which sets the lowest lead that any tap can give, and the review feared it
-would lie above the window's top (row T2). Their windows reach 3.5 ns and
-more, and the built leads lie at the bottom of them, so the gate stays as it
-is. The placed slack, which has ideal clocks, counts every SRAM clock pin at
+would lie above the window's top (row T2). The built leads lie at the bottom
+of their windows, 1.3 ns or more below the top, so the gate stays as it is. The placed slack, which has ideal clocks, counts every SRAM clock pin at
 a planned lead of 0.8 ns.
 
 Every slice port is registered on both sides, and the slice's constraints

@@ -284,7 +284,7 @@ The minimum lengths in the interface are set by the crossings:
   (100 ns) the core always sees the dropped request, never a stale one, and
   the replay always starts.
 * An APB reset drops the request at once. The core sees it fall within two
-  ``clk`` cycles and drops its acknowledge one cycle later, 24 ns at 125 MHz.
+  ``clk`` cycles and drops its acknowledge one cycle later, 21.4 ns at 140 MHz.
   The APB side's own acknowledge synchronizer leaves reset two ``pclk`` edges
   after ``presetn`` rises, so four ``pclk`` cycles of ``presetn`` leave more
   than 100 ns for the acknowledge to fall first.

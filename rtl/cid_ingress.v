@@ -2,8 +2,8 @@
 // At 140 MHz the bus leaves about 1.7 ns inside the block, so every sample-bus pin goes
 // straight to a flop that loads in every cycle, with no gate in between. The transfer is
 // formed one cycle later from the registered valid and a registered copy of smp_ready.
-// smp_ready itself is two or three gates behind flops only, and rises and falls in exactly
-// the cycles of release 1.3, whose ready flop read the port's flags.
+// smp_ready itself is a few gates behind flops only, and rises and falls in exactly the
+// cycles of release 1.3, whose ready flop read the port's flags.
 module cid_ingress (
     input  wire        clk,
     input  wire        rst_n,
@@ -139,7 +139,7 @@ module cid_ingress (
     // A beat may still arrive this cycle while ready is high, so it counts as stored.
     // While a first beat waits for its slice, ready follows open. Only the burst state
     // needs this cycle's beat, so the terms without it are registered as products, and the
-    // flags reach smp_ready from copies of the pin registers with one load each.
+    // flags reach smp_ready from copies of the pin registers that serve the ready path alone.
     wire [2:0] committed = {1'b0, count_next} + {2'b00, smp_ready};
     wire       room = committed <= 3'd2;
     wire       burst_room = room & (queued_firsts_next == 2'd0);
