@@ -435,7 +435,9 @@ foreach net $held_nets {
 utl::info FLW 70 "$pin_delays sample-bus pin registers given a two-stage delay cell for hold"
 
 # Repair at both corners
-repair_timing -setup -setup_margin 0.0
+# Setup is repaired to 0.1 ns, since the sign-off's slow corner read the top's
+# squarer 0.10 ns below the flow's extraction of the same routed top (run r21).
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # The net from the scan_en pin to its own buffer stays held (port_buffers.tcl)

@@ -33,6 +33,11 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
 }
 set reach_dbu [expr {$reach * $dbu}]
 
+# Groups are added until every cell lies 25 um inside the reach, since the
+# placement, the tree and repair still move cells after this (a 140 MHz
+# slice placed at 165 um of 180 finished with a tie cell at 185 um).
+set reach_aim_dbu [expr {($reach - 25.0) * $dbu}]
+
 # What a group may not overlap: macros with a margin, hard blockages, fixed
 # cells and exclusive regions
 set halo [expr {round(10.0 * $dbu)}]
@@ -253,7 +258,7 @@ while {[llength $spare_places] < $group_limit} {
       set furthest_cell $cell
     }
   }
-  if {$furthest <= $reach_dbu} {
+  if {$furthest <= $reach_aim_dbu} {
     break
   }
   spare_add_group {*}[lrange $furthest_cell 0 1] {} [lindex $furthest_cell 2]
