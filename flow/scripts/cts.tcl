@@ -435,9 +435,12 @@ foreach net $held_nets {
 utl::info FLW 70 "$pin_delays sample-bus pin registers given a two-stage delay cell for hold"
 
 # Repair at both corners
-# Setup is repaired to 0.1 ns, since the sign-off's slow corner read the top's
-# squarer 0.10 ns below the flow's extraction of the same routed top (run r21).
-repair_timing -setup -setup_margin 0.1
+# The top's setup is repaired to 0.1 ns, since the sign-off's slow corner read
+# its squarer 0.10 ns below the flow's extraction of the same routed top (run
+# r21). The slice keeps 0.15 ns at sign-off without it, and its utilization
+# has little room left under 64%.
+set setup_margin [expr {$::env(DESIGN_NAME) eq "cid_top" ? 0.1 : 0.0}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # The net from the scan_en pin to its own buffer stays held (port_buffers.tcl)

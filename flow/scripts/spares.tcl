@@ -28,7 +28,7 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
 } else {
   set seeds {u_config 3 u_pass_control 2 u_receive 2}
   set pclk_modules {}
-  set group_limit 32
+  set group_limit 38
   set reach 180.0
 }
 set reach_dbu [expr {$reach * $dbu}]
@@ -175,6 +175,25 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
+
+  # A tie cell ends beside the pin that it holds (a slice's SRAM test pins
+  # run to the SRAM's far end), not where global placement left it, so its
+  # reach is taken from that pin.
+  if {[string match sg13g2_tie* [$master getName]]} {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set load_box [$load getBBox]
+          set x [$load_box xMin]
+          set y [$load_box yMin]
+          break
+        }
+      }
+    }
+  }
   set cell_box [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
   set moving [spare_overlaps $cell_box $spare_blocked]
   foreach region [$block getRegions] {
