@@ -18,6 +18,26 @@ read_db $::env(ODB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+
+# Functional ports
+# Their hold in shift equals their hold in functional use, which the
+# functional ECO has already repaired, so this stage leaves their paths alone.
+# In a 4-thread build it padded the paths of rpt_ready for hold in shift and
+# left the report register 0.58 ns short of setup in functional use.
+set functional_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {![regexp {^(clk|pclk|scan_in.*|scan_en|test_mode)$} [get_full_name $port]]} {
+    lappend functional_inputs $port
+  }
+}
+set functional_outputs {}
+foreach port [get_ports -filter "direction == output"] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend functional_outputs $port
+  }
+}
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
 set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]

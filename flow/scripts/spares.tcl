@@ -178,7 +178,8 @@ foreach inst [$block getInsts] {
 
   # A tie cell ends beside the pin that it holds (a slice's SRAM test pins
   # run to the SRAM's far end), not where global placement left it, so its
-  # reach is taken from that pin.
+  # reach is taken from that pin, which may lie in the SRAM's keep-out.
+  set moving 0
   if {[string match sg13g2_tie* [$master getName]]} {
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -193,14 +194,15 @@ foreach inst [$block getInsts] {
         }
       }
     }
-  }
-  set cell_box [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
-  set moving [spare_overlaps $cell_box $spare_blocked]
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] eq "EXCLUSIVE" && [$inst getRegion] ne $region} {
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          set moving 1
+  } else {
+    set cell_box [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
+    set moving [spare_overlaps $cell_box $spare_blocked]
+    foreach region [$block getRegions] {
+      if {[$region getRegionType] eq "EXCLUSIVE" && [$inst getRegion] ne $region} {
+        foreach box [$region getBoundaries] {
+          if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set moving 1
+          }
         }
       }
     }
