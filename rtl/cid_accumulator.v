@@ -128,9 +128,8 @@ module cid_accumulator (
 
     // read flops at the SRAM pins
     reg  [255:0] read_flops;
-    reg  [3:0]   read_select;
 
-    // The read flops are used only under read_select, which follows this enable by a cycle.
+    // The read flops are used only under their select, which follows this enable by a cycle.
     wire        read_enable = stage_valid[4] & ~stage_first[4];
     wire        read_clk;
 
@@ -145,18 +144,36 @@ module cid_accumulator (
         read_flops <= psum_read_data;
     end
 
+    // select of the read flops
+    // Each SRAM's read flops sit at its own pin edge, up to 1.5 mm from the others and
+    // from the adder. One select flop for each SRAM reached its 64 gates through 1.7 ns
+    // of buffers at 140 MHz, so each 16-bit quarter of each SRAM has a copy of its own.
+    wire [3:0]  read_select_next = (stage_valid[4] & ~stage_first[4]) ? (4'd1 << stage_carrier[4][2:1]) : 4'd0;
+    reg  [15:0] read_select_quarter;
+
     always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_select <= 4'd0;
+            read_select_quarter <= 16'd0;
         end else begin
-            read_select <= (stage_valid[4] & ~stage_first[4]) ? (4'd1 << stage_carrier[4][2:1]) : 4'd0;
+            read_select_quarter <= {4{read_select_next}};
         end
     end
 
-    wire [63:0] previous = (read_flops[63:0] & {64{read_select[0]}}) |
-                           (read_flops[127:64] & {64{read_select[1]}}) |
-                           (read_flops[191:128] & {64{read_select[2]}}) |
-                           (read_flops[255:192] & {64{read_select[3]}});
+    // Bit 4q + s of the copies selects quarter q of SRAM s.
+    wire [255:0] read_masked;
+
+    genvar sram;
+    genvar quarter;
+    generate
+        for (sram = 0; sram < 4; sram = sram + 1) begin : g_sram
+            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_quarter
+                assign read_masked[64 * sram + 16 * quarter +: 16] =
+                    read_flops[64 * sram + 16 * quarter +: 16] & {16{read_select_quarter[4 * quarter + sram]}};
+            end
+        end
+    endgenerate
+
+    wire [63:0] previous = read_masked[63:0] | read_masked[127:64] | read_masked[191:128] | read_masked[255:192];
 
     // add
     wire        keep = ~stage_bad[5];
