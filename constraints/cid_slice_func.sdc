@@ -41,8 +41,11 @@ set_output_delay {*}$clk_edge -min 0.0 [get_ports {stat_busy stat_drop stat_unlo
 
 # Scan chains
 # The top carries the chains from its east edge to the slice pins, which adds 1.2 ns to the
-# top's own 3.2 ns scan budget.
-set_input_delay {*}$clk_edge -max 4.4 [get_ports scan_in*]
+# top's own 3.2 ns scan budget. The slice's registers also see the clock about 0.9 ns ahead
+# of the top's mean arrival, from which the top's budget counts, so a scan input has 0.9 ns
+# less inside the slice (flat timing of a 140 MHz build missed by 0.083 ns there). Outputs
+# gain that time and keep 4.4 ns.
+set_input_delay {*}$clk_edge -max 5.3 [get_ports scan_in*]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 4.4 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports scan_out*]

@@ -643,9 +643,10 @@ verdict [expr {[llength $in_keepout] == 0}] "[llength $in_keepout] spare cells w
 verdict $ungated_clock "spare flops clocked from a clock port through buffers only"
 
 # The reach holds for every cell but the buffers and inverters that the layout
-# adds (repeaters, port buffers, clock buffers), which are reported only: at
-# the top some stand in the pin pockets above the north slices, far from any
-# logic.
+# adds (repeaters, port buffers, clock buffers), and those of synthesis that
+# stand in the top's pin pockets above the north slices (a port's own inverter
+# that repair moved next to its port buffer), which are reported only, since
+# they stand far from any logic.
 proc spare_distance {inst} {
   lassign [box_um [$inst getBBox]] bx1 by1 bx2 by2
   set x [expr {($bx1 + $bx2) / 2}]
@@ -666,7 +667,18 @@ foreach inst $cells {
     continue
   }
   set distance [spare_distance $inst]
-  if {[regexp {^(u_|_)|\$} $name] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+  set repeater [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+  set in_pocket 0
+  if {$repeater && [info exists pockets]} {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    foreach entry $pockets {
+      lassign $entry px1 py1 px2 py2
+      if {$x1 >= $px1 - 0.01 && $y1 >= $py1 - 0.01 && $x2 <= $px2 + 0.01 && $y2 <= $py2 + 0.01} {
+        set in_pocket 1
+      }
+    }
+  }
+  if {([regexp {^(u_|_)|\$} $name] || !$repeater) && !$in_pocket} {
     if {$distance > $furthest} {
       set furthest $distance
       set furthest_cell $name
@@ -679,8 +691,8 @@ foreach inst $cells {
   }
 }
 verdict [expr {[llength $centres] > 0 && $furthest > 0 && $furthest <= $spare_reach}] \
-  "every cell but added buffers within [format %.0f $furthest] um of a spare group ($spare_reach), furthest $furthest_cell"
-puts "INFO buffers and inverters that the layout adds: $added_beyond beyond $spare_reach um of a spare group, furthest at [format %.0f $added_furthest] um"
+  "every cell but added buffers and the pockets' repeaters within [format %.0f $furthest] um of a spare group ($spare_reach), furthest $furthest_cell"
+puts "INFO buffers and inverters that the layout adds or the pockets hold: $added_beyond beyond $spare_reach um of a spare group, furthest at [format %.0f $added_furthest] um"
 
 # Spares still free for a change: inputs on ties, outputs reaching nothing
 set free [dict create]

@@ -307,6 +307,42 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 0 edges (the change's route)
      - 0
      - 516,959
+   * - r20
+     - slice
+     - release 1.3's finished slice timed at 7.14 ns
+     - -0.113
+     - 103 endpoints
+     - +0.079
+     - --
+     - --
+     - 573,844
+   * - r20
+     - ECO'd top
+     - release 1.3's finished top timed at 7.14 ns; flat -0.561
+     - -0.434
+     - 36 endpoints
+     - +0.084
+     - --
+     - --
+     - 516,959
+   * - r21
+     - slice
+     - GDS at 7.14 ns, four builds (a1 to a4), timing only
+     - +0.155 to +0.225
+     - 0
+     - +0.091 to +0.111
+     - --
+     - 0
+     - --
+   * - r21
+     - top
+     - GDS at 7.14 ns, four builds (a1 to a4), timing only
+     - +0.017 to +0.071
+     - 0
+     - +0.062 to +0.092
+     - not recorded
+     - 0
+     - --
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -320,7 +356,8 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r12_release.rst``, ``r13_two_accumulators.rst`` (with its patch in
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
-``r19_release_1_3.rst`` (with r18). ``signoff.csv`` holds the figures that
+``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
+``r21_first_140mhz_builds.rst``. ``signoff.csv`` holds the figures that
 the sign-off command recorded, last in r19 (commit ``f82a5e6``), the rows of
 ``cid_top-eco`` included. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of

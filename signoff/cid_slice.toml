@@ -36,7 +36,7 @@ load_ff = 20.0
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 4.4]
+input_ns = [0.0, 5.3]
 output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20.0

@@ -137,62 +137,6 @@ if {$::env(DESIGN_NAME) eq "cid_top"} {
   }
   utl::info FLW 44 "[llength $pin_flops] sample-bus pin registers held at the west pins"
 
-  # Readers of the pocket buffers in the spine
-  # The pin pockets above the north slices are for the port buffers and the
-  # repeaters that repair adds on their long nets down to the spine. A
-  # 140 MHz build placed an APB inverter of synthesis beside its port buffer
-  # in the west pocket, 977 um from the nearest spare group. Every reader of a
-  # pocket's port buffer is held in the spine.
-  set spine_low 0
-  set spine_high [[$block getDieArea] yMax]
-  set middle [expr {[[$block getDieArea] yMax] / 2}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box yMax] <= $middle} {
-      set spine_low [expr {max($spine_low, [$box yMax])}]
-    } elseif {[$box yMin] >= $middle && [string match u_slice* [$inst getName]]} {
-      set spine_high [expr {min($spine_high, [$box yMin])}]
-    }
-  }
-  set core [$block getCoreArea]
-  set spine [odb::dbRegion_create $block pocket_readers]
-  odb::dbBox_create $spine [$core xMin] $spine_low [$core xMax] $spine_high
-  $spine setRegionType INCLUSIVE
-  set readers 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      continue
-    }
-    set box [$blockage getBBox]
-    foreach inst [$block getInsts] {
-      lassign [$inst getLocation] x y
-      if {![string match port_buffer_* [$inst getName]]
-          || $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
-        continue
-      }
-      set output "NULL"
-      foreach candidate [$inst getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set output $candidate
-        }
-      }
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        set reader [$load getInst]
-        if {[$load isInputSignal] && ![$reader isFixed] && [$reader getRegion] eq "NULL"} {
-          $spine addInst $reader
-          incr readers
-        }
-      }
-    }
-  }
-  utl::info FLW 45 "$readers readers of the pin pockets' buffers held in the spine"
-
   # Pair multiplexer beside the read flops
   # Each psum pair shares a column, so bit i of both SRAMs leaves at the same
   # x. A gate fed only by read flops of one pair joins the first flop's region,

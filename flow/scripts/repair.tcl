@@ -33,6 +33,46 @@ proc scan_enable_tree {} {
   return [list $tree $worst $enables]
 }
 
+# Pin pockets for port buffers and repeaters only
+# The pockets above the north slices hold the north pins' port buffers and
+# the repeaters that repair adds on their long nets down to the spine. Global
+# placement drew an APB inverter of synthesis beside its port buffer in the
+# west pocket, 977 um from the nearest spare group, where an ECO would find
+# no spare. Any such cell is moved to the top of the spine below it, and
+# detailed placement legalizes it there.
+if {$::env(DESIGN_NAME) eq "cid_top"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {[[$block getDieArea] yMax] / 2}]
+  set spine_top [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMin] >= $middle} {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+  }
+  set north_slices $spine_top
+  set spine_top [expr {$spine_top - round(20.0 * $dbu)}]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] || [$box yMin] < $north_slices} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $inst setLocation $x $spine_top
+        incr moved
+      }
+    }
+  }
+  utl::info FLW 46 "$moved cells moved out of the pin pockets into the spine"
+}
+
 # Long wires get repeaters whatever their estimated slew. A top output that
 # ran 950 um up the channel between the north slices hopped between Metal4
 # and Metal5 134 times, and with 20 ohm a via its slew read 1.38 ns at sign-off
