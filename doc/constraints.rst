@@ -234,8 +234,12 @@ The scan ports and the reset are different, because the top carries them
 from its own edge to the slices' pins at the die centre, about 1,475 um from
 the east edge. Three ``sg13g2_buf_4`` stages of about 490 um each take about
 0.8 ns, or 0.9 ns aged. We allow 1.2 ns for the top's wire and add it to the
-top's own scan budget. The reset's bound of 7.14 ns at the top is shared
-in half.
+top's own scan budget. A scan input loses 0.9 ns more, because the top's
+budget counts from the top's mean clock arrival and the slice's registers see
+the clock about 0.9 ns before it (flat timing of a 140 MHz build, run r21,
+missed by 0.083 ns from ``scan_in[4]`` into the first flop of a slice's
+chain). A scan output gains the same and keeps 4.4 ns. The reset's bound of
+7.14 ns at the top is shared in half.
 
 Slice inputs are driven by ``sg13g2_buf_4``, as the top's repair buffers
 are, and outputs have a load of 20 fF. That is about 100 um of signal wire
@@ -255,7 +259,10 @@ slice output pin.
    * - ``bin_ready``, ``run_req``, ``lsum_*``, ``stat_*`` (out)
      - 4.0 ns
      - 20.0 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - 5.3 ns (3.2 + 1.2 + 0.9)
+     - 17.2 ns (16.0 + 1.2)
+   * - ``scan_out``
      - 4.4 ns (3.2 + 1.2)
      - 17.2 ns (16.0 + 1.2)
    * - ``scan_en``

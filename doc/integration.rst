@@ -448,8 +448,8 @@ went in this way. The steps are:
 #. Write the change as a patch (``patch -p1``) to the model, the cases, the
    testbench and last the RTL, with a new bench run that fails on the base's
    RTL, as for the cone-copy stage.
-#. Write the change in spare cells (``eco/status_drop_spares.tcl`` is the
-   example). Each cell gives a name, its spare kind, and for each input pin
+#. Write the change in spare cells (release 1.3's
+   ``eco/status_drop_spares.tcl``, at commit ``f82a5e6``, is the example). Each cell gives a name, its spare kind, and for each input pin
    its source: the output of a register of the base (``q``, or ``nq`` for a
    register that resets to 1, which the kit's flops hold inverted), a net on
    a pin of the base, the value of an input port, or another cell of the
@@ -457,13 +457,16 @@ went in this way. The steps are:
    base, usually a register's ``D``, onto cells of the change. The logic is
    written from the RTL change at the register inputs, and the equivalence
    check proves the ECO'd netlist against the patched RTL.
-#. Give the sign-off configuration (``signoff/cid_top_eco.toml``) its
+#. Give the change a sign-off configuration (``signoff/cid_top_eco.toml``,
+   as at commit ``f82a5e6``) with its
    ``[frozen]`` table against the base's finished top, keeping ports, pins,
    pin order, outline, placement, clock tree and base layers, and goals of
    no cell added, removed, moved or resized and at most twice the nets that
    the mapping touches.
 #. Run ``make eco eco-checks ECO_PATCH=... ECO_SPARES=... ECO_NEW_RUN=...``
-   (the Makefile names release 1.3's change by default). The stage
+   (``ECO_PATCH`` is empty by default, since release 2.0 carries release
+   1.3's change in its sources; given one, ``make signoff`` runs the ECO'd
+   top beside the base). The stage
    (``flow/scripts/eco_spares.tcl``) places each cell of the change by its
    sources, readers and neighbours, takes the free spare of that kind nearest
    to it, follows a port's value along the repeaters that repair put on its

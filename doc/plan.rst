@@ -556,7 +556,10 @@ leave 4.0 ns outside, so a boundary path has 2.90 ns inside the slice and
 the rest, 4.0 ns less the slice's clock-to-output, at the top. At 7.14 ns
 the slice's worst functional input still had 1.45 ns to spare inside, and
 no boundary path missed at the top or flat, so the split stays. The scan
-ports keep 4.4 ns outside (the top's 3.2 ns and 1.2 ns across the spine).
+outputs keep 4.4 ns outside (the top's 3.2 ns and 1.2 ns across the spine),
+and the scan inputs get 5.3 ns, since the slice's registers see the clock
+about 0.9 ns ahead of the top's mean arrival, from which the top's budget
+counts (constraints page, section Slice port budgets).
 
 Exceptions written as one core period are restated at 7.14 ns: ``rst_n``
 assertion within one ``clk`` period at the top and half of it in a slice,
