@@ -42,7 +42,8 @@ proc output_of {inst} {
   return "NULL"
 }
 
-# Tree nets above a clock pin, nearest first, as pairs of net and driving pin.
+# Tree nets above a clock pin, nearest first, as pairs of net and driving pin
+# (the port itself for the clock port's net).
 # The SRAMs run on the free clock, so where the walk meets a clock gate, the
 # gated nets found so far are dropped and the walk goes on above the gate.
 proc clock_ancestors {iterm} {
@@ -56,6 +57,11 @@ proc clock_ancestors {iterm} {
       }
     }
     if {$driver eq "NULL"} {
+      # The clock port's own net ends the walk. It is the earliest tap, for an
+      # SRAM whose read flops hang only a few levels below the root.
+      if {[llength [$net getBTerms]] > 0} {
+        lappend chain [list $net [lindex [$net getBTerms] 0]]
+      }
       break
     }
     set inst [$driver getInst]
@@ -159,6 +165,7 @@ if {[llength [all_clocks]] > 1} {
 # smallest lead whose read and input slack both keep their margins is taken;
 # where no tap does, the stage stops (review rows T1 and T2).
 set sram_buffer sg13g2_buf_8
+set sram_far_buffer sg13g2_buf_16
 set sram_tap_fanout 8
 set sram_tap_slew 0.25
 set sram_read_margin 0.10
@@ -231,61 +238,98 @@ dict for {name net_name} $::sram_clock_nets {
   set window_low ""
   set window_high ""
   set tried {}
-  set slew_misses [sta::max_slew_violation_count]
-  foreach tap $taps {
-    set tap_name [[lindex $tap 0] getName]
-    set sinks 0
-    foreach iterm [[lindex $tap 0] getITerms] {
-      if {[$iterm isInputSignal] && $iterm ne $buffer_input} {
-        incr sinks
+  # Read flops one buffer later where no tap is early enough
+  # A slice's tree may hang the read flops only two levels below the root, and
+  # then even the root gives too little lead. A buffer between the read flops
+  # and their leaf nets moves them later, at the cost of the paths that they
+  # start, which have time to spare.
+  for {set attempt 0} {$attempt < 2 && $chosen eq ""} {incr attempt} {
+    if {$attempt == 1} {
+      set flop_nets [dict create]
+      foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        dict lappend flop_nets [[$clock_pin getNet] getName] [sta::db_to_sta_pin $clock_pin]
       }
-    }
-    if {$sinks + 1 > $sram_tap_fanout} {
-      lappend tried "$tap_name full"
-      continue
-    }
-    # The buffer sits by the SRAM's pin, or else on the way to the tap net's
-    # driver, where the tap net gains less wire and the buffer drives the rest. The top's trunk nets have little slew to spare: in a first
-    # gated build two SRAM buffers on one took it to 0.45 ns routed against the
-    # clock limit of 0.4, where the placement estimate read 0.31.
-    $buffer_input connect [lindex $tap 0]
-    set driver_box [[lindex $tap 1] getBBox]
-    set placed ""
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    foreach share {0.0 0.33 0.67 1.0} {
-      set location [list [expr {round($pin_x + $share * ($driver_x - $pin_x))}] \
-        [expr {round($buffer_y + $share * ($driver_y - $buffer_y))}]]
-      $buffer_inst setLocation {*}$location
+      set delays 0
+      dict for {net_name pins} $flop_nets {
+        lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name read_delay_[string map {. _ / _} $name]_$delays \
+          -net_name read_delay_[string map {. _ / _} $name]_$delays
+        incr delays
+      }
       estimate_parasitics -placement
-      if {[sta::max_slew_violation_count] <= $slew_misses
-          && [get_property [sta::db_to_sta_pin $buffer_input] slew_max] <= $sram_tap_slew} {
-        set placed $location
-        break
+      set taps [clock_ancestors [$nearest findITerm CLK]]
+      lappend tried "read flops one buffer later on $delays clock nets"
+    }
+    set slew_misses [sta::max_slew_violation_count]
+    foreach tap $taps {
+      set tap_name [[lindex $tap 0] getName]
+      set sinks 0
+      foreach iterm [[lindex $tap 0] getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $buffer_input} {
+          incr sinks
+        }
       }
-    }
-    if {$placed eq ""} {
-      lappend tried "$tap_name slew"
-      continue
-    }
-    set total 0.0
-    foreach flop $flops {
-      set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}]
-    }
-    set lead [expr {$total / [llength $flops] - [clock_arrival $pin]}]
-    set read_slack [worst_setup_slack $read_pins]
-    set input_slack [worst_setup_slack $input_pins]
-    lappend tried [format "%s lead %.3f read %.3f input %.3f, buffer at %.1f %.1f um" $tap_name $lead $read_slack $input_slack \
-      [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}]]
+      if {$sinks + 1 > $sram_tap_fanout} {
+        lappend tried "$tap_name full"
+        continue
+      }
+      # The buffer sits by the SRAM's pin, or else on the way to the tap net's
+      # driver, where the tap net gains less wire and the buffer drives the rest,
+      # as a buf_16 where a buf_8 would break the slew limit. The top's trunk nets have little slew to spare: in a first
+      # gated build two SRAM buffers on one took it to 0.45 ns routed against the
+      # clock limit of 0.4, where the placement estimate read 0.31.
+      $buffer_input connect [lindex $tap 0]
+      set driver_box [[lindex $tap 1] getBBox]
+      set placed ""
+      set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+      set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+      foreach share {0.0 0.33 0.67 1.0} {
+        set location [list [expr {round($pin_x + $share * ($driver_x - $pin_x))}] \
+          [expr {round($buffer_y + $share * ($driver_y - $buffer_y))}]]
+        $buffer_inst setLocation {*}$location
+        foreach cell [list $sram_buffer $sram_far_buffer] {
+          $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+          estimate_parasitics -placement
+          if {[sta::max_slew_violation_count] <= $slew_misses
+              && [get_property [sta::db_to_sta_pin $buffer_input] slew_max] <= $sram_tap_slew} {
+            set placed [concat $location $cell]
+            break
+          }
+        }
+        if {$placed ne ""} {
+          break
+        }
+      }
+      $buffer_inst swapMaster [[ord::get_db] findMaster $sram_buffer]
+      if {$placed eq ""} {
+        lappend tried "$tap_name slew"
+        continue
+      }
+      $buffer_inst setLocation {*}[lrange $placed 0 1]
+      $buffer_inst swapMaster [[ord::get_db] findMaster [lindex $placed 2]]
+      estimate_parasitics -placement
+      set total 0.0
+      foreach flop $flops {
+        set total [expr {$total + [clock_arrival [$flop findITerm CLK]]}]
+      }
+      set lead [expr {$total / [llength $flops] - [clock_arrival $pin]}]
+      set read_slack [worst_setup_slack $read_pins]
+      set input_slack [worst_setup_slack $input_pins]
+      lappend tried [format "%s lead %.3f read %.3f input %.3f, %s at %.1f %.1f um" $tap_name $lead $read_slack $input_slack \
+        [lindex $placed 2] [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}]]
 
-    # Window from the first tap that is timed
-    if {$window_low eq ""} {
-      set window_low [expr {$lead + ($sram_read_margin - $read_slack) / $sram_read_credit}]
-      set window_high [expr {$lead + $input_slack - $sram_input_margin}]
-    }
-    if {$read_slack >= $sram_read_margin && $input_slack >= $sram_input_margin
-        && ($chosen eq "" || $lead < [lindex $chosen 1])} {
-      set chosen [list $tap $lead $read_slack $input_slack $placed]
+      # Window from the first tap that is timed
+      if {$window_low eq ""} {
+        set window_low [expr {$lead + ($sram_read_margin - $read_slack) / $sram_read_credit}]
+        set window_high [expr {$lead + $input_slack - $sram_input_margin}]
+      }
+      if {$read_slack >= $sram_read_margin && $input_slack >= $sram_input_margin
+          && ($chosen eq "" || $lead < [lindex $chosen 1])} {
+        set chosen [list $tap $lead $read_slack $input_slack $placed]
+      }
     }
   }
   foreach line $tried {
@@ -299,7 +343,8 @@ dict for {name net_name} $::sram_clock_nets {
   }
   lassign $chosen tap lead read_slack input_slack placed
   $buffer_input connect [lindex $tap 0]
-  $buffer_inst setLocation {*}$placed
+  $buffer_inst setLocation {*}[lrange $placed 0 1]
+  $buffer_inst swapMaster [[ord::get_db] findMaster [lindex $placed 2]]
   utl::info FLW 63 [format "%s clock from %s, %.3f ns ahead of %d read flops, window %.3f to %.3f ns, read slack %.3f, input slack %.3f" \
     $name [[lindex $tap 0] getName] $lead [llength $flops] $window_low $window_high $read_slack $input_slack]
 }
