@@ -262,6 +262,14 @@ Pins
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - Metal3, 1.68 um apart, at the die's centre line
 
+From release 2.0 the sample bus has 1.70 ns inside the block (constraints
+page, section Top port budgets), so every flop that a sample-bus input buffer
+drives, and every flop behind ``smp_ready``, is held in a band 60 um deep
+along the west edge, from 40 um below the bus's pins to 40 um above them
+(``place.tcl``). The pin then sees its own input buffer, a short wire and
+the flop, and where hold at the fast corner needs it one two-stage delay
+cell, whose nets repair may not touch (``cts.tcl``).
+
 The 35 pins of the report stream and ``irq`` take 18 track positions in the
 mouth of the channel. The 89 APB pins take 45 positions, 22 um, at the middle
 of the west margin, above the APB registers and the settings sender in the
@@ -460,7 +468,13 @@ The count comes from the share that the specification asks for. A group has
 15 cells besides its ties, so 1 to 2% of the slice's 30,800 finished cells is
 21 to 41 groups, and of the top's 29,100 it is 20 to 38. The groups are
 placed until every cell lies within the level's reach of a group's centre,
-and in run r19 that gave 26 groups in the slice (1.27%) and 30 at the top (1.54%). The
+and in run r19 that gave 26 groups in the slice (1.27%) and 30 at the top (1.54%).
+From release 2.0 the groups are placed until every cell lies 25 um inside
+the reach, since placement, the tree and repair still move cells afterwards
+(a 140 MHz slice placed at 165 um of 180 finished with a tie cell at
+185 um). A tie cell counts from the pin that it holds, where it ends, and a
+cell that the first placement leaves over a blockage is no target, since the
+next placement moves it. The slice may hold 38 groups. The
 reach is 180 um in the slice. A spare that far from the logic it joins adds
 about 360 um of Metal2 and Metal3 to the net, some 70 fF, which a ``_1`` cell
 drives in about 0.15 ns at the slow corner against the 8 ns period. The top's
@@ -505,8 +519,14 @@ The top's pin pockets above the north slices hold only port buffers and the
 repeaters that repair adds on the long APB and report nets, up to 1,021 um
 from the nearest group in run r19. No change is expected there, so the
 reach is held for every cell but the buffers and inverters that the layout
-adds, and those are reported. The top's furthest such cell lay exactly at the
-reach, 250 um, in run r19, so a layout change there can fail the check.
+adds or that stand in a pocket, and those are reported. A 140 MHz build
+placed an APB inverter of synthesis, the reader of a ``pstrb`` port buffer,
+in the west pocket and upsized it there in the repair after the tree; any
+cell that global placement leaves in a pocket is moved to the top of the
+spine before detailed placement (``repair.tcl``), but an inverter that later
+repair moves next to its port buffer stays, and it counts as that port's
+repeater. The top's furthest logic cell lay exactly at the reach, 250 um, in
+run r19, so a layout change there can fail the check.
 
 Checks
 ------
@@ -617,10 +637,18 @@ The SRAM clock pins are taken off the clock net before the tree is built
 (``cts_prepare.tcl``) and get a branch of their own afterwards
 (``cts.tcl``). Each SRAM clock pin gets an ``sg13g2_buf_8`` just outside its
 pin-edge keep-out. That buffer is fed from one of the tree nets above the read
-flop nearest the pin, and we try each of them in turn and keep the one that
-brings the SRAM clock closest to 0.5 ns ahead of the mean of its read flops,
-among the nets that the new buffer leaves within the kit's fanout limit of 8
-(in an attempt of run r10 two SRAM buffers took one tree net to 9).
+flop nearest the pin, or from the clock port's own net, among the nets that
+the new buffer leaves within the kit's fanout limit of 8 (in an attempt of
+run r10 two SRAM buffers took one tree net to 9) and within a slew of
+0.25 ns at the buffer. Where the buffer by the pin would break that, it may
+sit a third, two thirds or the whole way to the tap net's driver, as a
+``sg13g2_buf_16`` where a ``buf_8`` is too weak for the wire. From release
+2.0 each tap is timed, and the smallest lead that keeps 0.10 ns of read
+slack and 0.30 ns of slack at the SRAM's inputs is taken (specification,
+section The 140 MHz grade, for the windows). Where none does, the read flops
+move one ``sg13g2_buf_4`` later on their clock nets and the taps are tried
+again, and if still none does, the stage stops. Release 1.3 aimed at 0.5 ns,
+which left the slice's reads 0.05 to 0.11 ns short at 7.14 ns (run r20).
 Only buffers are used, so every tap has the clock's own polarity. The lead
 also widens the hold margin into the SRAM inputs.
 
@@ -644,7 +672,9 @@ Repair after the tree
 After the tree ``cts.tcl`` sets ``::clock_tree_built``, reads the level's
 functional SDC again (``CLOCKED_SDC``), so that the port budgets count from
 the built tree, and repairs setup and then hold at the slow and fast corners
-with a hold margin of 0.1 ns. Before the repair it also does the following:
+with a hold margin of 0.1 ns. From release 2.0 the top's setup is repaired
+to 0.1 ns, since the sign-off's slow corner read its squarer 0.10 ns below
+the flow's extraction (run r21). Before the repair it also does the following:
 
 * The nets of the ``scan_en`` tree are held during setup repair, as in
   placement, because the repair sees the tree as idle.

@@ -540,15 +540,75 @@ upper bound: ``A_MEN`` and ``A_WEN`` need up to 0.53 ns of setup, and each
 input path keeps only the period less the lead. The clock stage times the
 read and input paths at each tap, from the read flops' leaf upward, and takes
 the smallest lead that keeps 0.10 ns of read slack and 0.30 ns of input
-slack, or stops. The windows that it derived in run r22, and the leads that
-it built, are these (placement estimates, slow corner).
+slack, or stops. The windows that it derived in the release build of run
+r22, and the leads that it built, are these (placement estimates, slow
+corner).
 
-SRAM_WINDOW_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Window (ns)
+     - Built lead (ns)
+     - Read slack (ns)
+     - Input slack (ns)
+   * - ``smp_bank0``
+     - 0.69 to 5.16
+     - 0.730, read flops one buffer later
+     - +0.115
+     - +4.88
+   * - ``smp_bank1``
+     - 0.70 to 5.24
+     - 0.921, from the clock port's net
+     - +0.143
+     - +4.87
+   * - ``rep_bank0``
+     - 0.69 to 5.25
+     - 0.736, read flops one buffer later
+     - +0.123
+     - +4.99
+   * - ``rep_bank1``
+     - 0.70 to 5.13
+     - 0.792
+     - +0.171
+     - +4.69
+   * - ``psum0``
+     - 0.77 to 2.56
+     - 0.773
+     - +0.103
+     - +2.09
+   * - ``psum1``
+     - 0.87 to 2.73
+     - 0.936
+     - +0.161
+     - +2.10
+   * - ``psum2``
+     - 0.77 to 3.55
+     - 1.441
+     - +0.680
+     - +2.41
+   * - ``psum3``
+     - 0.78 to 3.55
+     - 1.435
+     - +0.667
+     - +2.41
+   * - ``rpt_queue``
+     - up to 5.53
+     - 0.662
+     - +1.382
+     - +5.17
+
+Where no tap above a slice's read flops keeps the read margin, the stage
+also tries the clock port's own net, and then moves the read flops one
+buffer later on their clock nets and tries again; two of the slice's SRAMs
+took that step, since the slice's tree hangs their read flops only two
+levels below its root. The lead windows' tops lie at least 1.1 ns above the
+built leads everywhere.
 
 The partial-sum SRAMs' read flops hang behind the accumulator's read gate,
 which sets the lowest lead that any tap can give, and the review feared it
-would lie above the window's top (row T2). The built leads lie at the bottom
-of their windows, 1.3 ns or more below the top, so the gate stays as it is. The placed slack, which has ideal clocks, counts every SRAM clock pin at
+would lie above the window's top (row T2). The built leads lie 1.1 ns or
+more below their windows' tops, so the gate stays as it is. The placed slack, which has ideal clocks, counts every SRAM clock pin at
 a planned lead of 0.8 ns.
 
 Every slice port is registered on both sides, and the slice's constraints
