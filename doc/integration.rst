@@ -382,7 +382,10 @@ phase, and repairs hold there the same way. The functional constraints
 cannot see the paths between the two clocks, and behind the clock gates the
 trees no longer match leaf by leaf: in run r16 the top's shift hold was
 -0.191 ns before this stage and +0.096 ns after it, and the slice needed
-nothing.
+nothing. From release 2.0 the stage leaves the paths of the functional ports
+alone, since their hold in shift equals their hold in functional use, which
+the first stage has repaired: in a 4-thread build it had padded the paths of
+``rpt_ready`` for hold and left the report register 0.58 ns short of setup.
 
 Functional ECO
 --------------
