@@ -90,10 +90,16 @@ Port timing
 The port budgets are the specification's, counted from the mean clock
 arrival at the block's port registers. The timing constraints page, section
 Top port budgets, lists them by interface and mode, with the driver and the
-load that every port is timed with. The sample bus has only about 2.5 ns
-inside the block, so the channelizer's registers should sit near the west
-edge. ``smp_ready`` takes the port's valid, first and last flags into its
-flop through two gates.
+load that every port is timed with. They keep their values in ns at the
+140 MHz grade, so at 7.14 ns the channelizer must deliver the sample bus, and
+take ``smp_ready``, within 5.2 ns of the block's mean clock arrival (1.70 ns
+are left inside, against 2.56 ns at 8 ns), and the report sink has 3.6 ns
+for ``rpt_valid``, ``rpt_data`` and ``rpt_ready`` and 3.2 ns for ``irq``;
+the minimum delay at every port is 0. The channelizer's registers should sit
+near the west edge. Inside the block every sample-bus pin goes through its
+input buffer straight to a flop (with one hold delay cell on most), and
+``smp_ready`` comes from flops through a few gates (specification, section
+The 140 MHz grade). The handshake is cycle for cycle that of release 1.3.
 
 Burst content
 -------------
@@ -165,7 +171,12 @@ Memories
 --------
 
 All 21 SRAMs are the kit's single-port macros with their BIST ports tied off
-and ``A_DLY`` tied to 1. The block contains no memory BIST, so memory test
+and ``A_DLY`` tied to 1. Each SRAM's clock pin is driven from a branch of
+its own that leads its read flops by 0.66 to 1.44 ns at the slow corner,
+inside a window that the clock stage derives from the read and the SRAM's
+input setup (specification, section The 140 MHz grade, which gives each
+SRAM's window and lead). A chip-level timing run of the views sees these
+leads in the clock-tree paths of the views. The block contains no memory BIST, so memory test
 relies on the chip's own scheme reaching the macros through functional
 access, or on a later revision that brings the BIST ports out.
 
