@@ -79,8 +79,8 @@ reason = "settings item and data, held still while the request is up and taken b
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.read_index"]
-to = ["u_core_regs.read_data"]
-reason = "the register index of a core-side read, held still while the read request is up"
+to = ["u_core_regs.read_data", "u_core_regs.dropped_since_read"]
+reason = "the register index of a core-side read, held still while the read request is up; it also selects the STATUS read that clears the drop flag"
 
 [[crossing]]
 scheme = "qualified"
