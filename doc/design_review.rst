@@ -463,7 +463,7 @@ Exceptions).
        window that it derived. A tap may also be reached with the buffer on
        the way to the tap net's driver, where a far tap keeps its slew
      - Run r20 (release 1.3's slice reads -0.054 to -0.113 ns at 7.14 ns);
-       runs r21 and r22 (each SRAM's window, built lead and read slack)
+       runs r21 and r23 (each SRAM's window, built lead and read slack)
    * - T2
      - The SRAM's input setup (``A_MEN`` and ``A_WEN``, up to 0.53 ns) was
        left out of the upper bound, and the partial-sum SRAMs' leads of
@@ -476,7 +476,7 @@ Exceptions).
        tightest input, a partial-sum ``A_DIN``, had +1.30 ns behind leads
        of up to 1.9 ns), and the built leads lie 1.1 ns or more below their
        windows' tops, so the read gate is not split
-     - Run r20 (every SRAM input's slack at 7.14 ns); runs r21 and r22
+     - Run r20 (every SRAM input's slack at 7.14 ns); runs r21 and r23
        (window tops and input slack)
    * - T3
      - The ingress already captured the bus at the west pins, but
@@ -495,7 +495,7 @@ Exceptions).
        a pin register that needs hold delay gets one two-stage cell
      - ``malformed``, ``gaps`` and ``overlap`` with the bench's rule on when
        ``smp_ready`` may fall (all 14 runs, ``burst_cycles`` 1,578.1 as in
-       release 1.3); run r20 (-0.434 ns) and runs r21 and r22 (sample-bus
+       release 1.3); run r20 (-0.434 ns) and runs r21 and r23 (sample-bus
        and ``smp_ready`` port slack)
 
 The design for the grade (ingress, report count, squarer select, SRAM clock
@@ -533,7 +533,7 @@ and a reset glitch on the combinational ``smp_ready``.
      - One two-stage cell (0.12 to 0.16 ns at the fast corner) on each pin
        register that needs hold, and the nets on either side held from
        repair; the plan budgets it
-     - Run r22 (every sample-bus pin's setup and hold at sign-off)
+     - Run r23 (every sample-bus pin's setup and hold at sign-off)
    * - V2
      - ``smp_ready`` was said to be two gates behind flops with one load
        each; the built path is five levels, and ``ready_valid`` has three
@@ -541,7 +541,7 @@ and a reset glitch on the combinational ``smp_ready``.
      - minor
      - The plan, the review's row T3 and the module's header say what is
        built
-     - Run r22 (``smp_ready`` port slack)
+     - Run r23 (``smp_ready`` port slack)
    * - V3
      - The partial-sum SRAMs' windows were said to reach 3.5 ns and more;
        psum0 and psum1 reach 2.4 to 2.7 ns
@@ -549,7 +549,7 @@ and a reset glitch on the combinational ``smp_ready``.
      - The plan gives each SRAM's derived window from the build (the
        conclusion stands: in the release build the leads lie 1.1 ns or more below
        the tops)
-     - Run r22 (the clock stage's windows)
+     - Run r23 (the clock stage's windows)
    * - V4
      - The interface page still gave the core clock as 125 MHz (8 ns), as did
        the integration notes, the verification page and the top's page

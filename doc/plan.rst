@@ -541,7 +541,7 @@ input path keeps only the period less the lead. The clock stage times the
 read and input paths at each tap, from the read flops' leaf upward, and takes
 the smallest lead that keeps 0.10 ns of read slack and 0.30 ns of input
 slack, or stops. The windows that it derived in the release build of run
-r22, and the leads that it built, are these (placement estimates, slow
+r23, and the leads that it built, are these (placement estimates, slow
 corner).
 
 .. list-table::

@@ -2,7 +2,7 @@ r21: first builds at 7.14 ns
 ============================
 
 The fixes chosen from run r20 went into four builds of both levels with
-``make final`` (8 threads; the last build, run r22's rehearsal, at the 4 of
+``make final`` (8 threads; the last build, the release run's rehearsal, at the 4 of
 CI and the release run), each timed by ``signoff run --only
 slack,clocks,electrical`` with its own ``--out`` and by ``make flat-timing``
 on those reports. The builds are named by their sign-off folder, a1 to a4.
@@ -130,4 +130,4 @@ What failed on the way
   arrival.
 
 Not run on these builds: the sign-off's other checks and the own checks
-other than the floorplan check; the release run r22 runs them all.
+other than the floorplan check; the release run r23 runs them all (a first release run, r22, stopped on a crossing entry).

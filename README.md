@@ -8,12 +8,32 @@ a programmable Gold code over 256 code phases. The top integrates the
 correlations coherently per carrier, tracks each carrier's noise floor and
 reports the strongest code phase. The block is built hierarchically, with four
 hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
-in IHP SG13G2 at 125 MHz at the slow corner with a 5% end-of-life derate on
-top of 5% OCV.
+in IHP SG13G2 at 140 MHz (release 2.0) at the slow corner with a 5%
+end-of-life derate on top of 5% OCV.
 
-![Routed top level of the release 1.3 base, run r19](doc/figures/cid_top_final.png)
+![Routed top level of release 2.0, run r22](doc/figures/cid_top_final.png)
 
 ## Releases
+
+Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
+release 1.3's function and the long-life grade unchanged. It is commit
+`@REL_COMMIT@`, built from a clean checkout in run r23. The sign-off command
+gives **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) in one
+`make signoff --record`, and @REL_RELEASE@ in the release runs (`signoff run
+--release`), and every own check passes but one: the clock-trunk report
+finds 3 trunk wires off the rule (section Targets and results). By the
+specification's definition release 2.0 is therefore **not signed off**; the
+miss stands in `signoff/pending` with its figures. Release 1.3's change is
+in the sources, and the testbench and cases are locked at release 1.3's.
+Both levels are built again, spare cells included. The sample bus goes from
+its pins straight into flops, `smp_ready` comes from registered terms with
+release 1.3's timing in every cycle, each SRAM's clock leads its read flops
+inside a window that the clock stage derives, and the accumulator's read
+select, the squarer's operand select and the report count were restructured
+where they missed (specification, section The 140 MHz grade).
+
+Releases 1.0 to 1.3 are the 125 MHz grade (8 ns), each signed off and built
+from its own commit.
 
 Release 1.3 is commit `f82a5e6`, built from a clean checkout in run r19, and
 it is signed off: **SIGNOFF PASS** at `cid_slice` (30 checks), `cid_top`
@@ -57,73 +77,75 @@ the detailed route ends with no violation.
 
 ## Targets and results
 
-Figures are from run r19 of commit `f82a5e6`, release 1.3 (the base, and the
-ECO'd top where a row says so), unless a row names another run.
+Figures are from run r23 of commit `@REL_COMMIT@`, release 2.0 at 7.14 ns,
+with release 1.3's of run r19 (8 ns) beside them, unless a row names
+another run.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Workload power, typical corner (release 1.2's goal) | a slice at most 31.6 mW, the block at most 149.9 mW | 20.96 mW a slice and 93.30 mW in all (release 1.2: 20.24 and 89.65); ECO'd top 93.30 mW |
-| Core clock, slow corner, aged | 8.0 ns, 0.24 ns uncertainty | setup WNS +0.747 ns (slice), +0.426 ns (top and ECO'd top), TNS 0 |
-| Hold, every mode and corner | 0 or more | +0.079 ns (slice), +0.084 ns (top and ECO'd top) |
-| Flat timing across the levels | no negative slack | setup +0.299 ns, hold +0.074 ns on the base and on the ECO'd top (`make flat-timing`) |
-| Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels |
-| Function of release 1.1 | every port, every cycle | traces equal in all 13 bench runs with the gates open (`make gate-check`) |
-| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) |
-| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) |
-| Slice size | about 27,000 cells, 4 SRAMs | 27,588 cells synthesized |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,573 cells synthesized |
-| Spare cells (release 1.3) | 1 to 2% of each level's cells, every cell within a stated reach | 390 in 26 groups in a slice (1.27%, within 168 um of 180), 450 in 30 groups at the top (1.54%, within 250 um of 250; buffers that the layout adds in the pin pockets aside) |
-| Slice utilization | 62 +/- 2% | 62.9% of the finished slice, spares included (release 1.2: 62.1%) |
-| Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 |
-| Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um |
-| Channels between slices | at most 40 um | 39.84 um |
-| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns in the base (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.211 ns (slice) and 0.269 ns (top and ECO'd top), slow corner (`make clock-slew`) |
-| Clock trunks | Metal4 and Metal5, double width and spacing | no wire off the rule: 2,630 trunk wires (slice), 2,764 (top) (`make clock-trunks`) |
-| Static IR drop, from the feed points | 1.5% a level | 0.032% (slice), 0.126% (top) |
-| Current density in the supply grid | technology LEF's average limits | worst 26.1% (slice) and 40.9% (top) of the limit (`make current-density`) |
-| Scan | 4 chains a slice, 4 at the top | all 20 chains shift on the base and on the ECO'd top, whose used spare flop stays on its chain (`make scan-sim`) |
-| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top and ECO'd top) |
-| Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at all three levels |
-| DRC, LVS, antennas | clean | clean at all three levels |
-| Metal-only ECO of the top (release 1.3) | no cell added, removed, moved or resized; only metal and via masks change; nets rerouted at most 148 (twice the 74 that the mapping touches) | 0, 0, 0, 0; only Metal2 to Metal5 and Via1 to Via4 differ (`make mask-check`); 77 nets rerouted; ECO'd netlist equivalent to the patched RTL |
-| Top global route | no overflow (closure aim, not a target of the specification) | 203 gcell edges, 251 tracks over the adjusted capacity in the base, 0 violations after detailed routing; the ECO's own global route 0 (open routability item) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `cid_slice`, `cid_top` and `cid_top-eco`; every own check passes (r19) |
+| Target | Specification | Release 2.0 (r23) | Release 1.3 (r19) |
+|---|---|---|---|
+| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.131 ns (top), TNS 0 | +0.747 ns, +0.426 ns |
+| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.083 ns (top) | +0.079 ns, +0.084 ns |
+| Flat timing across the levels | no negative slack | setup +0.132 ns, hold +0.083 ns (`make flat-timing`) | +0.299 ns, +0.074 ns |
+| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW | 23.43 mW a slice, 104.31 mW in all | 20.96 mW, 93.30 mW |
+| Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
+| Function of release 1.3 | every port, every cycle | traces equal in all 15 bench runs with the gates open (`make gate-check`); 15 of 15 bench runs pass, 12 in the sign-off's bench | 14 runs |
+| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 0.978 |
+| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same |
+| Slice size | about 27,000 cells, 4 SRAMs | 27,887 cells synthesized | 27,588 |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,573 |
+| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 236 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 26 groups (1.27%), 30 groups (1.54%) |
+| Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 62.9% |
+| Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 | the same |
+| Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | the same |
+| Channels between slices | at most 40 um | 39.84 um | the same |
+| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.270 ns (top), slow corner (`make clock-slew`) | 0.211 ns, 0.269 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | **missed**: 1 of 2,793 trunk wires off the rule in a slice (a 1.92 um Metal3 jog to a pin, 2.12 um drawn, over the check's 2.0 um for a stub) and 2 of 2,714 at the top (pclk's port net on Metal5 along the die's edge) (`make clock-trunks`, `signoff/pending`) | none off the rule |
+| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.138% (top) | 0.032%, 0.126% |
+| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 45.9% (top) of the limit (`make current-density`) | 26.1%, 40.9% |
+| Scan | 4 chains a slice, 4 at the top | all 20 chains shift (`make scan-sim`) | the same |
+| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | the same |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | the same |
+| DRC, LVS, antennas | clean | clean at both levels | the same |
+| Top global route | no overflow (closure aim, not a target of the specification) | 53 gcell edges over the adjusted capacity, at most 3 tracks on one, 0 violations after detailed routing | 203 edges, 251 tracks |
+| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`; every own check passes but the clock-trunk report | SIGNOFF PASS, every own check |
 
 ## Status
 
 Closed: the specification and its design reviews, the bit-exact model, the
-RTL, the self-checking testbench with fourteen runs, constraints by mode and
+RTL, the self-checking testbench with fifteen runs, constraints by mode and
 level with the long-life grade, and both levels through synthesis, scan,
 placement, clock tree, routing, the ECO stages and GDS from one clean build.
-The clock trunks keep to the rule (r04), the builds repeat exactly (r05), the
-mutant check passes at both levels (r06), the demodulator locks over the
-whole carrier-phase circle (r07), the static drop is taken from the real feed
-points and the antennas across the macro edges are clean (r08), the hand-off
-views build from the Makefile (r09, r10), release 1.0 is signed off (r12),
-release 1.1 changes the `STATUS` queue depth by a functional ECO (r14),
-release 1.2 gates the clocks of both levels (r15, r16), the trunk rule is
-written into the router's own wire and the clock pins keep 20 ps of margin
-(r17), and release 1.3 adds spare cells at both levels and changes the top in
-metal only (r18, r19).
+Releases 1.0 to 1.3 are signed off at 125 MHz (runs r12, r14, r16, r19). For
+release 2.0, run r20 timed release 1.3's layouts at 7.14 ns and classed what
+missed (the sample bus by 0.434 ns, the slice's SRAM reads by 0.113 ns, and
+smaller classes), run r21 built both levels at 7.14 ns until every class
+met, and run r23 is the release run (r22 stopped on a crossing entry that
+had stood only in the ECO'd top's configuration).
 
-Open: the top's global route, a routability item (floorplan page, section
-Open items). In r19 the base's first global route ends 203 gcell edges (251
-tracks) over the adjusted capacity, all within the physical tracks, and the
-detailed route ends with no violation. Release 1.0 ended 18 edges over and
-release 1.2 69; the gated subtrees' trunks (r15), the tree's slew aim (r17)
-and the spare groups in the spine (r19) each added to it. Wider accumulator
-gaps and the APB pins moved off the channel (r03), other placement and queue
-positions (r11) and one accumulator a psum pair as an RTL trial (r13) did no
-better, and the die is at its area goal, so the spine cannot grow.
+Open:
+
+* The clock-trunk report of run r23 finds a 1.92 um Metal3 jog on a lane
+  gate's trunk in the slice, 2.12 um drawn against the 2.0 um that the
+  report allows a stub, and two Metal5 pieces of `pclk`'s port net at the
+  router's default width along the die's north edge, where the trunk step
+  left them narrow beside fixed metal. Routing every narrow trunk net again
+  left 21 narrow, and routing the port nets alone moved the taper to `clk`'s
+  port net at the west pin (run r23 record). Release 2.0 is not signed off
+  while this stands.
+* The top's placed slack (ideal clocks) reads -0.159 ns from `rpt_ready`
+  into the report count; the repair after the tree closes it, and it stands
+  in `signoff/pending` for CI.
+* The top's global route, a routability item (floorplan page, section Open
+  items): 53 gcell edges over the adjusted capacity in r23 (r19: 203), all
+  within the physical tracks, and the detailed route ends with no violation.
 
 Not checked: the physical netlist at chip level, memory test through the
 SRAMs' BIST ports, current density in signal wires (integration notes,
 section Not covered), and power at the full stated throughput, which the
 integration notes estimate (section Power). The kit's stricter antenna deck
 ran once by hand on release 1.0's top GDS and found nothing; it is not part
-of `make signoff`. Limits of the gate check, the mask comparison and the
-bench are on the verification page, and a `STATUS` read that `presetn` cuts
-after the core took it clears the drop flag unseen (interface page).
+of `make signoff`. Limits of the gate check and the bench are on the
+verification page.
 
 ## Building and testing
 
@@ -143,33 +165,28 @@ levels, builds both levels to their finished layouts, holds the placed
 layouts to the floorplan and scan targets and the committed feed points to
 the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
-chain, checks placed and finished slack and the router's violations against
-`signoff/pending`, and builds release 1.3's metal-only ECO of the top with
-its bench, the new run's failure on the base and its proof. It ends with a
-line of passed and failed steps.
+chain, and checks placed and finished slack and the router's violations
+against `signoff/pending`. It ends with a line of passed and failed steps.
 
-`make signoff` builds both levels to GDS with the ECO stages and the ECO'd
-top, runs the sign-off command at the slice and then at the top and the
-ECO'd top side by side, and then every check of the project's own: the gate
-check and its damaged copy, scan shift, clock-pin slew (0.38 ns), clock
-trunks, flat timing, the four-state reset run, the floorplan, scan and
-spare-cell check on the finished layouts, the feed points, the hand-off views
-against their layouts and on a damaged view, the current density in the
-supply grids (and the same check on four times the currents, which must
-fail), the equivalence of every finished netlist to its RTL, and the
-demodulator's lock rate; then the ECO'd top's own checks, with its bench,
-its proof and the mask comparison with the base (and on a copy with one cell
-moved, which must fail). `SIGNOFF_FLAGS` passes `--record` or `--release` to
-the command (not both in one run). Other targets: `make bench` (every
-testbench run), `make unit` (the unit benches), `make xcheck` (the
-four-state run), `make acquisition` (the lock rate), `make synth`,
-`make place`, `make final` (both levels to GDS), `make eco` (the ECO'd top),
-`make views` (the hand-off views of release 1.3 and their manifest),
-`make feed-points`, `make clock-trunks`, `make spare-tracks` and
-`make current-density` (after a sign-off run), and
+`make signoff` builds both levels to GDS with the ECO stages, runs the
+sign-off command at the slice and then at the top, and then every check of
+the project's own: the gate check and its damaged copy, scan shift,
+clock-pin slew (0.38 ns), clock trunks, flat timing, the four-state reset
+run, the floorplan, scan and spare-cell check on the finished layouts, the
+feed points, the hand-off views against their layouts and on a damaged
+view, the current density in the supply grids (and the same check on four
+times the currents, which must fail), the equivalence of every finished
+netlist to its RTL, and the demodulator's lock rate. `SIGNOFF_FLAGS` passes
+`--record` or `--release` to the command (not both in one run). Other
+targets: `make bench` (every testbench run, `drop_cut` among them),
+`make unit` (the unit benches), `make xcheck` (the four-state run),
+`make acquisition` (the lock rate), `make synth`, `make place`,
+`make final` (both levels to GDS), `make views` (the hand-off views of
+release 2.0 and their manifest), `make feed-points`, `make clock-trunks`,
+`make spare-tracks` and `make current-density` (after a sign-off run), and
 `python3 flow/power_breakdown.py` (power by group, unit and clock gate from
-a sign-off run). `ECO_PATCH=` builds the base alone; the integration notes
-describe how a change goes in as a metal-only or a cone-copy ECO (sections
+a sign-off run). A change to a release goes in as a patch given by
+`ECO_PATCH`, as a metal-only or a cone-copy ECO (integration notes, sections
 Metal-only ECO and Functional ECO). Results go to `build/`.
 
 ## Contents
