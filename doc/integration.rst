@@ -71,15 +71,13 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In run r16 the sign-off gives the mean clock arrival at the
-registers, from the port: ``clk`` 2.958 ns at the slow corner, 1.818 ns at the
-typical and 1.212 ns at the fast corner (1.452, 0.891 and 0.594 ns inside a
-slice, from its own port), and ``pclk`` 2.519, 1.555 and 1.069 ns. Release
-1.2's clock gates add a level and their own subtrees, so these are 0.2 to
-1.0 ns later than release 1.1's. The
-spread around those means is in the timing views' clock-tree paths. The port budgets count
-from the mean arrival at the port registers, so the chip need not balance its
-tree to the block's ports beyond that.
+at the port). In run r23 (release 2.0) the sign-off gives the mean clock
+arrival at the registers, from the port: ``clk`` 2.558 ns at the slow corner,
+1.596 ns at the typical and 1.076 ns at the fast corner (1.375, 0.845 and
+0.561 ns inside a slice, from its own port), and ``pclk`` 2.308, 1.424 and
+0.976 ns. The spread around those means is in the timing views' clock-tree
+paths. The port budgets count from the mean arrival at the port registers,
+so the chip need not balance its tree to the block's ports beyond that.
 
 In scan shift both clock ports carry the tester's 25 MHz clock in phase, and
 ``test_mode`` must be 1, which holds every internal reset released.
@@ -129,29 +127,29 @@ above at fewer points, must keep its own share within what is left of the 3%.
 
 Since release 1.2 nearly every register group sits behind a clock gate
 (specification, section Clock gating), so the block's power follows its
-load. On the workload run at the typical corner the release 1.3 base draws
-93.30 mW in all, 20.96 mW in each slice (release 1.2: 89.65 and 20.24 mW,
-release 1.1: 176.3 and 37.17 mW), with the drop at 0.126% at the top and
-0.032% in a slice (run r19). The ECO'd top draws the same. The rise over
-release 1.2 is the clock tree's slew aim (run r17) and the spare flops on the
-free clock. The
-workload feeds bursts at about 71% of the stated throughput. At full
-throughput the lanes' gates are open in at least 95% of cycles (68% on the
-workload) and the demodulator's in about 8% (6%), and the sample and replica SRAMs are read
-in 1.4 times as many cycles. Scaling the busy units' power of run r16 by
-those shares gives about 26 mW a slice and 115 mW in all at full throughput,
-an estimate that no run has measured. A chip's grid and IR budget should use
-the full-rate figure. Every clock edge of an idle period is saved, so the current steps by
-several milliamperes when bursts start after a gap; the block's own decap
-fill is what the layout gives, and a chip grid should not assume more.
+load. On the workload run at the typical corner, at the 140 MHz grade,
+release 2.0 draws 104.31 mW in all, 23.43 mW in each slice (run r23), with
+the drop at 0.138% at the top and 0.042% in a slice. At 125 MHz release 1.3
+drew 93.30 and 20.96 mW (run r19), release 1.2 89.65 and 20.24 mW and
+release 1.1 176.3 and 37.17 mW. The rise at 140 MHz is the clock's ratio
+of 1.12 in every group, the SRAMs included. The workload feeds bursts at
+about 71% of the stated throughput. At full throughput the lanes' gates are
+open in at least 95% of cycles (68% on the workload) and the demodulator's
+in about 8% (6%), and the sample and replica SRAMs are read in 1.4 times as
+many cycles. Scaling the busy units' power of run r16 by those shares and by
+the clock's ratio gives about 29 mW a slice and 129 mW in all at full
+throughput and 140 MHz, an estimate that no run has measured. A chip's grid
+and IR budget should use that full-rate figure. Every clock edge of an idle
+period is saved, so the current steps by several milliamperes when bursts
+start after a gap; the block's own decap fill is what the layout gives, and
+a chip grid should not assume more.
 
 ``make current-density`` holds every piece of both grids to the technology
 LEF's average current density limit, at the currents of that drop analysis:
 a wire by the narrowest supply wire that the level draws on its layer, a via
 by the smallest via array on its pair of layers, so that each piece is judged
-at its worst. In run r19 the worst pieces are at 40.9% of the limit at the
-top and 26.1% in a slice (release 1.1: 62.7% and 35.7%, at the via stacks
-from the Metal1 rails). The
+at its worst. In run r23 the worst pieces are at 45.9% of the limit at the
+top and 35.3% in a slice (run r19 at 125 MHz: 40.9% and 26.1%). The
 figures rest on the workload's power at the typical corner; a chip that runs
 the block harder, or judges current at a hotter corner, should scale them.
 
@@ -172,19 +170,21 @@ Memories
 
 All 21 SRAMs are the kit's single-port macros with their BIST ports tied off
 and ``A_DLY`` tied to 1. Each SRAM's clock pin is driven from a branch of
-its own that leads its read flops by 0.66 to 1.44 ns at the slow corner,
+its own that leads its read flops by 0.69 to 1.55 ns at the slow corner,
 inside a window that the clock stage derives from the read and the SRAM's
 input setup (specification, section The 140 MHz grade, which gives each
 SRAM's window and lead). A chip-level timing run of the views sees these
-leads in the clock-tree paths of the views. The block contains no memory BIST, so memory test
+leads in the clock-tree paths of the views.
+
+The block contains no memory BIST, so memory test
 relies on the chip's own scheme reaching the macros through functional
 access, or on a later revision that brings the BIST ports out.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.3 (the base's slice and the
-top after its metal-only ECO, or the base's top when ``ECO_PATCH=`` is given)
+``make views`` writes the views of release 2.0 (both levels' finished
+layouts, or the top after its ECO when ``ECO_PATCH`` gives a change)
 from the finished layouts of one build, into ``build/views/cid_slice/`` and
 ``build/views/cid_top/``. The
 slice's views are the ones that the top was built with, so the two levels
@@ -216,11 +216,12 @@ rebuilds everything from a checkout (pass ``BUILD=`` for another folder).
      - the constraints by mode and the grade script, as in ``constraints/``
 
 ``build/views/manifest.txt`` has one line for each file: its path, level,
-view, corner or mode, SHA-256, the release that it belongs to (1.3 for both
+view, corner or mode, SHA-256, the release that it belongs to (2.0 for both
 levels) and the commit that it was built from (``git rev-parse HEAD``, with
 ``-dirty`` when ``git status`` shows changes other than the sign-off record
-``runs/signoff.csv``). Release 1.0 is commit ``d022c50`` and release 1.1 is
-commit ``a99b3bc``; a checkout of either builds its own views.
+``runs/signoff.csv``). Releases 1.0 to 1.3 (commits ``d022c50``,
+``a99b3bc``, ``aea69fd`` and ``f82a5e6``, the 125 MHz grade) each build their
+own views from a checkout of their commit.
 
 The port budgets in the SDC files use ``at_mean_arrival`` from the sign-off's
 ``sdc.tcl``, which the chip's timing set-up must source as well.
