@@ -343,6 +343,33 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - not recorded
      - 0
      - --
+   * - r22
+     - top
+     - release run of ``bfa21ba``: SIGNOFF FAIL, crossings (an entry missing)
+     - +0.131
+     - 0
+     - +0.083
+     - 53 edges
+     - 0
+     - 514,740
+   * - r23
+     - slice
+     - release 2.0 (commit ``d2b01ca``): SIGNOFF PASS; clock trunks 1 wire off
+     - +0.028
+     - 0
+     - +0.099
+     - --
+     - 0
+     - 578,324
+   * - r23
+     - top
+     - release 2.0: SIGNOFF PASS; clock trunks 2 wires off
+     - +0.131
+     - 0
+     - +0.083
+     - 53 edges, at most 3 tracks on one
+     - 0
+     - 514,740
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -357,8 +384,7 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
 ``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
-``r21_first_140mhz_builds.rst``. ``signoff.csv`` holds the figures that
-the sign-off command recorded, last in r19 (commit ``f82a5e6``), the rows of
-``cid_top-eco`` included. Run
+``r21_first_140mhz_builds.rst`` and ``r23_release_2_0.rst`` (with r22). ``signoff.csv`` holds the figures that
+the sign-off command recorded, last in r23 (commit ``d2b01ca``). Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.
