@@ -17,7 +17,7 @@ end-of-life derate on top of 5% OCV.
 
 Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
-`@REL_COMMIT@`, built from a clean checkout in run r23. The sign-off command
+`d2b01ca`, built from a clean checkout in run r23. The sign-off command
 gives **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) in one
 `make signoff --record`, and @REL_RELEASE@ in the release runs (`signoff run
 --release`), and every own check passes but one: the clock-trunk report
@@ -77,7 +77,7 @@ the detailed route ends with no violation.
 
 ## Targets and results
 
-Figures are from run r23 of commit `@REL_COMMIT@`, release 2.0 at 7.14 ns,
+Figures are from run r23 of commit `d2b01ca`, release 2.0 at 7.14 ns,
 with release 1.3's of run r19 (8 ns) beside them, unless a row names
 another run.
 
