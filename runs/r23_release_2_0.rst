@@ -8,7 +8,33 @@ SIGNOFF PASS at ``cid_slice`` (30 checks) and ``cid_top`` (31), and every own
 check passes but the clock-trunk report, which finds three trunk wires off
 the rule, so release 2.0 is not signed off by the specification's
 definition. Its layouts are byte for byte those of run r22, which stopped at
-the top's crossings check (below), and of build a8 of run r21.
+the top's crossings check (below), and of build a8 of run r21. The run took
+65 minutes and ends with these lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS cid_slice: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS cid_top: 31 passed; not applicable: frozen, rebuilt, record
+   gate-check: 15 runs, traces equal
+   SCAN PASS 20 chains
+   CLOCK TRUNKS FAIL cid_slice: 1 wires off the rule, 0 trunk nets unrouted
+   CLOCK TRUNKS FAIL cid_top: 2 wires off the rule, 0 trunk nets unrouted
+   FLAT TIMING PASS func slow_1p08V_125C: setup 0.132 ns, hold 0.132 ns
+   views-check: 6 passed, 0 failed
+   CURRENT DENSITY PASS cid_top: 377204 pieces, worst 45.9% of its limit
+   acquisition: 99.94% locked within 1.0 samples (at least 99.8%), 99.25% from 1.0 to 2.0 (at least 99%): pass
+   signoff: FAILED, see above
+
+Every other own check passed: the damaged gate and the four-times currents
+failed as they must, the four-state run, the floorplan checks of both
+finished levels, the feed points and the equivalence of both finished
+netlists with the RTL. The release runs (``signoff run --release`` at each
+level in its own folder, after the record) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS cid_slice: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS cid_top: 32 passed; not applicable: frozen, rebuilt
 
 .. image:: figures/r23_cid_top_final.png
 

@@ -11,7 +11,7 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 140 MHz (release 2.0) at the slow corner with a 5%
 end-of-life derate on top of 5% OCV.
 
-![Routed top level of release 2.0, run r22](doc/figures/cid_top_final.png)
+![Routed top level of release 2.0, run r23](doc/figures/cid_top_final.png)
 
 ## Releases
 
@@ -19,7 +19,7 @@ Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
 `d2b01ca`, built from a clean checkout in run r23. The sign-off command
 gives **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) in one
-`make signoff --record`, and @REL_RELEASE@ in the release runs (`signoff run
+`make signoff --record`, and 31 and 32 checks in the release runs (`signoff run
 --release`), and every own check passes but one: the clock-trunk report
 finds 3 trunk wires off the rule (section Targets and results). By the
 specification's definition release 2.0 is therefore **not signed off**; the
