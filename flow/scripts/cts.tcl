@@ -94,6 +94,47 @@ proc read_flops {sram} {
   return $flops
 }
 
+# Clock roots at their pins
+# At the top the tree builder put each root buffer 50 to 60 um from its clock
+# pin: clk's into the spine east of the west pin, and pclk's east of the APB
+# pins, so that pclk's port net crossed the 7.5 um strip between the core and
+# the die's edge where some 90 APB wires leave their pins. There the router
+# left 35 um of it at the default width beside fixed metal (run r23). The
+# root buffer therefore sits in the row next to its pin, with its input under
+# the pin, so that the port net is the pin's own short drop and the root's
+# wide output net carries the clock into the core. The slice's port net also
+# feeds SRAM clock taps and stays as built.
+if {$::env(DESIGN_NAME) eq "cid_top"} {
+  set core [$block getCoreArea]
+  foreach clock [all_clocks] {
+    set bterm [$block findBTerm [get_full_name [get_property $clock sources]]]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+      utl::error FLW 90 "[$bterm getName] drives [llength $loads] pins and not one root buffer"
+    }
+    set root [[lindex $loads 0] getInst]
+    set master [$root getMaster]
+    set input_box [[lindex [[$master findMTerm A] getMPins] 0] getBBox]
+    set input_x [expr {([$input_box xMin] + [$input_box xMax]) / 2}]
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set x [expr {min(max($pin_x - $input_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$root getLocation] old_x old_y
+    $root setLocation $x $y
+    utl::info FLW 91 [format "%s: root buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f), next to its pin" \
+      [$bterm getName] [$root getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  estimate_parasitics -placement
+}
+
 # Clocks in phase
 # In scan shift the tester drives clk and pclk from one source, in phase, and
 # paths between them are timed. The top's clk tree waits for the slices'
