@@ -344,6 +344,123 @@ proc marked_nets {trunk_nets report} {
   return $nets
 }
 
+# Pin-access jogs
+# Where the rule's wide Metal4 cannot stand over a pin, the router takes the
+# way into the pin sideways on Metal3 or Metal2 to the next free column: a
+# 1.92 um Metal3 jog on a lane's gated trunk in the slice (run r23), which the
+# clock-trunk report counts as a trunk wire off its layers, since it is longer
+# than a stub (2.0 um drawn) there. Such a net is routed again together with the
+# other wires on Metal2 to Metal4 around the jog, so that the column over the
+# pin can be cleared. Up to three rounds; what is left stands in the report.
+set ::jog_stub_length [expr {2.0 * $::widen_dbu}]
+set ::jog_stub_reach [expr {2.0 * $::widen_dbu}]
+proc pin_jogs {trunk_nets} {
+  set jogs {}
+  set shape [odb::dbShape]
+  foreach net $trunk_nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set wires {}
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        lappend wires [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    foreach wire $wires {
+      lassign $wire layer x1 y1 x2 y2
+      if {$layer in {Metal4 Metal5}} {
+        continue
+      }
+      set covered 0
+      foreach other $wires {
+        lassign $other other_layer ox1 oy1 ox2 oy2
+        if {$other ne $wire && $other_layer eq $layer && $x1 >= $ox1 && $y1 >= $oy1 && $x2 <= $ox2 && $y2 <= $oy2} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set near 0
+      foreach pin $pins {
+        lassign $pin px1 py1 px2 py2
+        set dx [expr {max($px1 - $x2, $x1 - $px2, 0)}]
+        set dy [expr {max($py1 - $y2, $y1 - $py2, 0)}]
+        if {hypot($dx, $dy) <= $::jog_stub_reach} {
+          set near 1
+          break
+        }
+      }
+      if {max($x2 - $x1, $y2 - $y1) > $::jog_stub_length || !$near} {
+        lappend jogs [list $net $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  return $jogs
+}
+
+set jog_margin [expr {1 * $::widen_dbu}]
+foreach net $trunk_nets {
+  set is_trunk($net) 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set jogs [pin_jogs $trunk_nets]
+  if {[llength $jogs] == 0} {
+    break
+  }
+  set rerouted {}
+  foreach jog $jogs {
+    lassign $jog net layer x1 y1 x2 y2
+    lappend rerouted $net
+    set wx1 [expr {$x1 - $jog_margin}]
+    set wy1 [expr {$y1 - $jog_margin}]
+    set wx2 [expr {$x2 + $jog_margin}]
+    set wy2 [expr {$y2 + $jog_margin}]
+    foreach other [$block getNets] {
+      if {[info exists is_trunk($other)] || [$other getSigType] ni {SIGNAL CLOCK} || [$other getWire] eq "NULL"} {
+        continue
+      }
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin [$other getWire]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          continue
+        }
+        if {[[$shape getTechLayer] getName] in {Metal2 Metal3 Metal4} && [$shape xMin] < $wx2 && [$shape xMax] > $wx1
+            && [$shape yMin] < $wy2 && [$shape yMax] > $wy1} {
+          lappend rerouted $other
+          break
+        }
+      }
+    }
+    utl::info FLW 92 [format "round %d: %s has a %.2f um %s wire at (%.2f, %.2f) off the trunk layers" $round [$net getName] \
+      [expr {max($x2 - $x1, $y2 - $y1) / double($::widen_dbu)}] $layer \
+      [expr {($x1 + $x2) / 2.0 / $::widen_dbu}] [expr {($y1 + $y2) / 2.0 / $::widen_dbu}]]
+  }
+  set rerouted [lsort -unique $rerouted]
+  utl::info FLW 93 "round $round: [llength $jogs] pin-access jogs, [llength $rerouted] nets routed again"
+  foreach net $rerouted {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[info exists ::all_args]} {
+    detailed_route {*}$::all_args
+  } else {
+    detailed_route
+  }
+}
+utl::info FLW 94 "[llength [pin_jogs $trunk_nets]] pin-access jogs left on the trunk nets"
+
 # Rounds: rule on the tapers, then the wires in the way routed again. A
 # round's route may move a trunk and taper it anew, which the next round
 # mends. Up to four rounds.
