@@ -95,15 +95,13 @@ proc read_flops {sram} {
 }
 
 # Clock roots at their pins
-# At the top the tree builder put each root buffer 50 to 60 um from its clock
-# pin: clk's into the spine east of the west pin, and pclk's east of the APB
-# pins, so that pclk's port net crossed the 7.5 um strip between the core and
-# the die's edge where some 90 APB wires leave their pins. There the router
-# left 35 um of it at the default width beside fixed metal (run r23). The
-# root buffer therefore sits in the row next to its pin, with its input under
-# the pin, so that the port net is the pin's own short drop and the root's
-# wide output net carries the clock into the core. The slice's port net also
-# feeds SRAM clock taps and stays as built.
+# The tree builder put pclk's root 40 um east of its pin, beyond the APB pins,
+# so the port net crossed the strip between the core and the die's edge where
+# the APB wires leave, and the router left 35 um of it narrow there (run r23).
+# Each top root is moved to its pin, input under the pin, before the buffers
+# that follow it. The legalizer then puts it at the nearest free site, which
+# in crowded rows can be 20 to 35 um away. The slice's port net also feeds
+# SRAM clock taps and stays as built.
 if {$::env(DESIGN_NAME) eq "cid_top"} {
   set core [$block getCoreArea]
   foreach clock [all_clocks] {
