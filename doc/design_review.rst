@@ -463,7 +463,7 @@ Exceptions).
        window that it derived. A tap may also be reached with the buffer on
        the way to the tap net's driver, where a far tap keeps its slew
      - Run r20 (release 1.3's slice reads -0.054 to -0.113 ns at 7.14 ns);
-       runs r21 and r23 (each SRAM's window, built lead and read slack)
+       runs r21, r23 and r24 (each SRAM's window, built lead and read slack)
    * - T2
      - The SRAM's input setup (``A_MEN`` and ``A_WEN``, up to 0.53 ns) was
        left out of the upper bound, and the partial-sum SRAMs' leads of
@@ -476,8 +476,8 @@ Exceptions).
        tightest input, a partial-sum ``A_DIN``, had +1.30 ns behind leads
        of up to 1.9 ns), and the built leads lie 1.1 ns or more below their
        windows' tops, so the read gate is not split
-     - Run r20 (every SRAM input's slack at 7.14 ns); runs r21 and r23
-       (window tops and input slack)
+     - Run r20 (every SRAM input's slack at 7.14 ns); runs r21, r23 and
+       r24 (window tops and input slack)
    * - T3
      - The ingress already captured the bus at the west pins, but
        ``smp_valid & smp_ready`` enabled 29 of its flops and ``smp_ready``

@@ -652,6 +652,20 @@ which left the slice's reads 0.05 to 0.11 ns short at 7.14 ns (run r20).
 Only buffers are used, so every tap has the clock's own polarity. The lead
 also widens the hold margin into the SRAM inputs.
 
+At the top each clock root buffer is moved to its pin, with its input under
+the pin, before the buffers that follow it are added, and the legalizer then
+puts it at the nearest free site. The tree builder had put ``pclk``'s root
+40 um east of its pin, beyond the APB pins, so the port net crossed the strip
+between the core and the die's north edge where the APB wires leave, and in
+run r23 the router left 35 um of it at the default width there, beside fixed
+metal. In run r24 the rows by the pins are full (port buffers under the APB
+pins, the sample bus's pin flops and their hold cells by the west pins), so
+``pclk``'s root stands at the core's north-west corner, about 20 um west of and
+18 um below its pin and clear of the APB wires, and ``clk``'s 35 um south of
+its pin, where the tree builder had put it. Both port nets are on the trunk
+rule from pin to root. The slice's ``clk`` port net also feeds SRAM clock
+taps, so its root stays where the tree builder put it.
+
 Every clock net that drives only tree buffers is a trunk. The trunks get the
 grade's ``CID_CLOCK_TRUNK`` rule and are routed on Metal4 and Metal5 (the
 clock layer range of global route), while nets at registers, clock gates and
@@ -697,7 +711,12 @@ width over a pin and has no setting that stops it, so after detailed routing
 tapered path of a trunk on Metal4 or Metal5 (no patch beside the path).
 Signal and leaf clock wires that the router's check then marks, or that stand
 within the rule's spacing, are taken up and routed again, in up to four
-rounds (run r17). The slice's abstract and the SRAMs' LEFs carry
+rounds (run r17). Before those rounds, a trunk net whose way into a pin runs
+sideways below Metal4 for more than a stub (2 um drawn, as the trunk report
+counts it) is routed again together with every wire on Metal2 to Metal4
+within 1 um of that piece, in up to three rounds. In run r23 a lane gate's
+trunk in the slice had reached its Metal4 column over a 1.92 um Metal3 jog,
+because the leaf wires beside the pin left no room for the wide wire over it. The slice's abstract and the SRAMs' LEFs carry
 their pins' antenna areas, so the router's antenna repair sees every net
 across a macro edge and puts a diode only where one is needed; after global
 route it repairs to 15% under the limits, because the sign-off once read a top

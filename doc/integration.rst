@@ -71,11 +71,11 @@ section Clocks and resets).
 
 The chip's clock tree must allow for the block's own insertion delay, which
 the top's timing views give as clock-tree paths (tables over the transition
-at the port). In run r23 (release 2.0) the sign-off gives the mean clock
-arrival at the registers, from the port: ``clk`` 2.558 ns at the slow corner,
-1.596 ns at the typical and 1.076 ns at the fast corner (1.375, 0.845 and
-0.561 ns inside a slice, from its own port), and ``pclk`` 2.308, 1.424 and
-0.976 ns. The spread around those means is in the timing views' clock-tree
+at the port). In run r24 (release 2.0) the sign-off gives the mean clock
+arrival at the registers, from the port: ``clk`` 2.566 ns at the slow corner,
+1.579 ns at the typical and 1.055 ns at the fast corner (1.375, 0.845 and
+0.561 ns inside a slice, from its own port), and ``pclk`` 2.333, 1.439 and
+0.984 ns. The spread around those means is in the timing views' clock-tree
 paths. The port budgets count from the mean arrival at the port registers,
 so the chip need not balance its tree to the block's ports beyond that.
 
@@ -128,8 +128,8 @@ above at fewer points, must keep its own share within what is left of the 3%.
 Since release 1.2 nearly every register group sits behind a clock gate
 (specification, section Clock gating), so the block's power follows its
 load. On the workload run at the typical corner, at the 140 MHz grade,
-release 2.0 draws 104.31 mW in all, 23.43 mW in each slice (run r23), with
-the drop at 0.138% at the top and 0.042% in a slice. At 125 MHz release 1.3
+release 2.0 draws 104.18 mW in all, 23.43 mW in each slice (run r24), with
+the drop at 0.146% at the top and 0.042% in a slice. At 125 MHz release 1.3
 drew 93.30 and 20.96 mW (run r19), release 1.2 89.65 and 20.24 mW and
 release 1.1 176.3 and 37.17 mW. The rise at 140 MHz is the clock's ratio
 of 1.12 in every group, the SRAMs included. The workload feeds bursts at
@@ -148,8 +148,11 @@ a chip grid should not assume more.
 LEF's average current density limit, at the currents of that drop analysis:
 a wire by the narrowest supply wire that the level draws on its layer, a via
 by the smallest via array on its pair of layers, so that each piece is judged
-at its worst. In run r23 the worst pieces are at 45.9% of the limit at the
-top and 35.3% in a slice (run r19 at 125 MHz: 40.9% and 26.1%). The
+at its worst. In run r24 the worst pieces are at 71.6% of the limit at the
+top and 35.3% in a slice (run r23: 45.9% and 35.3%; run r19 at 125 MHz:
+40.9% and 26.1%). The top's worst is the via stack under the first VDD strap
+at the spine's west end, which feeds ``clk``'s root buffer and two large leaf
+buffers. The
 figures rest on the workload's power at the typical corner; a chip that runs
 the block harder, or judges current at a hotter corner, should scale them.
 
@@ -170,7 +173,7 @@ Memories
 
 All 21 SRAMs are the kit's single-port macros with their BIST ports tied off
 and ``A_DLY`` tied to 1. Each SRAM's clock pin is driven from a branch of
-its own that leads its read flops by 0.69 to 1.55 ns at the slow corner,
+its own that leads its read flops by 0.71 to 1.22 ns at the slow corner (run r24),
 inside a window that the clock stage derives from the read and the SRAM's
 input setup (specification, section The 140 MHz grade, which gives each
 SRAM's window and lead). A chip-level timing run of the views sees these
@@ -369,7 +372,10 @@ the router's check clean afterwards (run r17).
 layout. The report lists every segment of every trunk with its net, layer,
 width, length and place, and judges each trunk wire by the rule that the
 verification page gives (section Own checks, Clock trunks). In
-run r19 the slice had 2,630 trunk wires and the top 2,764, and no exception.
+run r24 (release 2.0) the slice had 2,795 trunk wires and the top 2,598, and
+no exception (run r19: 2,630 and 2,764). The top's clock root buffers stand
+within 35 um of their pins, and each clock port net is on the rule from the
+pin.
 A clock gate counts as a load of the free tree, like a register, so a net
 into gates is a leaf net; the tree below each gate has trunks of its own,
 which get the rule.

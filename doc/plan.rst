@@ -598,6 +598,12 @@ corner).
      - +1.382
      - +5.17
 
+In the release run r24 the top was built again on new slice views, and the
+clock stage chose the top's leads again on its new tree: 0.794 ns for
+``psum0``, 0.973 for ``psum1``, 0.804 for ``psum2``, 1.150 for ``psum3`` and
+0.677 for ``rpt_queue``, each inside its window with at least 0.136 ns of
+read slack (run r24 record). The slice's leads are those above.
+
 Where no tap above a slice's read flops keeps the read margin, the stage
 also tries the clock port's own net, and then moves the read flops one
 buffer later on their clock nets and tries again; two of the slice's SRAMs
