@@ -181,7 +181,7 @@ Figures
      - --
      - --
      - 203 edges, 251 tracks
-     - 53 edges, at most 3 tracks on one
+     - 50 edges, 53 tracks, at most 3 on one
    * - Router's own check on the final database
      - 0
      - 0
@@ -193,7 +193,7 @@ but the macros', which also scale with the clock; the SRAMs' 7.41 mW is
 0.80 mW more than at 125 MHz. The slice's 34 spare groups against 26 come
 from placing the groups 25 um inside the reach, and the top's 24 against 30
 from leaving out cells that the first placement leaves over a blockage. The
-top's global route fell from 203 edges over to 53, with fewer spare groups
+top's global route fell from 203 edges over to 50 (53 tracks), with fewer spare groups
 in the spine and the pockets' readers moved into it.
 
 What failed on the way

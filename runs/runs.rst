@@ -349,7 +349,7 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - +0.131
      - 0
      - +0.083
-     - 53 edges
+     - 50 edges by 53 tracks
      - 0
      - 514,740
    * - r23
@@ -367,9 +367,27 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - +0.131
      - 0
      - +0.083
-     - 53 edges, at most 3 tracks on one
+     - 50 edges by 53 tracks, at most 3 on one
      - 0
      - 514,740
+   * - r24
+     - slice
+     - release 2.0 (commit ``d5d77ed``): SIGNOFF PASS, every own check
+     - +0.028
+     - 0
+     - +0.099
+     - --
+     - 0
+     - 578,324
+   * - r24
+     - top
+     - release 2.0: SIGNOFF PASS, every own check
+     - +0.096
+     - 0
+     - +0.097
+     - 55 edges by 61 tracks, at most 4 on one
+     - 0
+     - 515,302
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -384,7 +402,8 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
 ``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
-``r21_first_140mhz_builds.rst`` and ``r23_release_2_0.rst`` (with r22). ``signoff.csv`` holds the figures that
-the sign-off command recorded, last in r23 (commit ``d2b01ca``). Run
+``r21_first_140mhz_builds.rst``, ``r23_release_2_0.rst`` (with r22) and
+``r24_release_2_0_trunks.rst``. ``signoff.csv`` holds the figures that
+the sign-off command recorded, last in r24 (commit ``d5d77ed``). Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -9,24 +9,24 @@ cid_slice,exceptions,7
 cid_slice,hold_slack_ns,0.099185
 cid_slice,max_delays_ns,3.57
 cid_slice,period_ns,7.14
-cid_slice,power_mw,23.4332
-cid_slice,setup_slack_ns,0.028444
+cid_slice,power_mw,23.4335
+cid_slice,setup_slack_ns,0.02844
 cid_slice,synth_cells,27887
 cid_slice,timed_endpoints,26215
-cid_slice,wire_length_um,1.32437e+06
+cid_slice,wire_length_um,1.32438e+06
 cid_top,bench_burst_cycles,1578.1
 cid_top,bench_burst_passes,12
 cid_top,burst_interval_ratio,0.978485
-cid_top,cell_area_um2,514740
+cid_top,cell_area_um2,515302
 cid_top,core_area_um2,7.09529e+06
 cid_top,die_area_um2,7.16383e+06
 cid_top,excepted_endpoints,586
 cid_top,exceptions,15
-cid_top,hold_slack_ns,0.082588
+cid_top,hold_slack_ns,0.097108
 cid_top,max_delays_ns,32.14
 cid_top,period_ns,7.14
-cid_top,power_mw,104.308
-cid_top,setup_slack_ns,0.130973
+cid_top,power_mw,104.18
+cid_top,setup_slack_ns,0.096066
 cid_top,synth_cells,23678
 cid_top,timed_endpoints,24639
-cid_top,wire_length_um,2.00071e+06
+cid_top,wire_length_um,2.01064e+06

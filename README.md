@@ -11,20 +11,22 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 140 MHz (release 2.0) at the slow corner with a 5%
 end-of-life derate on top of 5% OCV.
 
-![Routed top level of release 2.0, run r23](doc/figures/cid_top_final.png)
+![Routed top level of release 2.0, run r24](doc/figures/cid_top_final.png)
 
 ## Releases
 
 Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
-`d2b01ca`, built from a clean checkout in run r23. The sign-off command
-gives **SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) in one
-`make signoff --record`, and 31 and 32 checks in the release runs (`signoff run
---release`), and every own check passes but one: the clock-trunk report
-finds 3 trunk wires off the rule (section Targets and results). By the
-specification's definition release 2.0 is therefore **not signed off**; the
-miss stands in `signoff/pending` with its figures. Release 1.3's change is
-in the sources, and the testbench and cases are locked at release 1.3's.
+`d5d77ed`, built from a clean checkout in run r24, and it is signed off:
+**SIGNOFF PASS** at `cid_slice` (30 checks) and `cid_top` (31) with every
+own check passed, in one `make signoff --record`, and 31 and 32 checks
+in the release runs (`signoff run --release`). The first release run, r23
+of commit `d2b01ca`, had passed the sign-off command but left 3 clock-trunk
+wires off the rule, which the layout now avoids (runs r23 and r24). Later
+commits change documents and one comment of the clock stage only, and a
+build at the later commit gave the same DEF and GDS geometry. Release 1.3's
+change is in the sources, and the testbench and cases are locked at
+release 1.3's.
 Both levels are built again, spare cells included. The sample bus goes from
 its pins straight into flops, `smp_ready` comes from registered terms with
 release 1.3's timing in every cycle, each SRAM's clock leads its read flops
@@ -77,37 +79,37 @@ the detailed route ends with no violation.
 
 ## Targets and results
 
-Figures are from run r23 of commit `d2b01ca`, release 2.0 at 7.14 ns,
+Figures are from run r24 of commit `d5d77ed`, release 2.0 at 7.14 ns,
 with release 1.3's of run r19 (8 ns) beside them, unless a row names
 another run.
 
-| Target | Specification | Release 2.0 (r23) | Release 1.3 (r19) |
+| Target | Specification | Release 2.0 (r24) | Release 1.3 (r19) |
 |---|---|---|---|
-| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.131 ns (top), TNS 0 | +0.747 ns, +0.426 ns |
-| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.083 ns (top) | +0.079 ns, +0.084 ns |
-| Flat timing across the levels | no negative slack | setup +0.132 ns, hold +0.083 ns (`make flat-timing`) | +0.299 ns, +0.074 ns |
-| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW | 23.43 mW a slice, 104.31 mW in all | 20.96 mW, 93.30 mW |
+| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.096 ns (top), TNS 0 | +0.747 ns, +0.426 ns |
+| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.097 ns (top) | +0.079 ns, +0.084 ns |
+| Flat timing across the levels | no negative slack | setup +0.095 ns, hold +0.097 ns (`make flat-timing`) | +0.299 ns, +0.074 ns |
+| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW | 23.43 mW a slice, 104.18 mW in all | 20.96 mW, 93.30 mW |
 | Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
 | Function of release 1.3 | every port, every cycle | traces equal in all 15 bench runs with the gates open (`make gate-check`); 15 of 15 bench runs pass, 12 in the sign-off's bench | 14 runs |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 0.978 |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same |
 | Slice size | about 27,000 cells, 4 SRAMs | 27,887 cells synthesized | 27,588 |
 | Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,573 |
-| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 236 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 26 groups (1.27%), 30 groups (1.54%) |
+| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 228 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 26 groups (1.27%), 30 groups (1.54%) |
 | Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 62.9% |
 | Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 | the same |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | the same |
 | Channels between slices | at most 40 um | 39.84 um | the same |
-| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.270 ns (top), slow corner (`make clock-slew`) | 0.211 ns, 0.269 ns |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | **missed**: 1 of 2,793 trunk wires off the rule in a slice (a 1.92 um Metal3 jog to a pin, 2.12 um drawn, over the check's 2.0 um for a stub) and 2 of 2,714 at the top (pclk's port net on Metal5 along the die's edge) (`make clock-trunks`, `signoff/pending`) | none off the rule |
-| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.138% (top) | 0.032%, 0.126% |
-| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 45.9% (top) of the limit (`make current-density`) | 26.1%, 40.9% |
+| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.264 ns (top), slow corner (`make clock-slew`) | 0.211 ns, 0.269 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,598 at the top (`make clock-trunks`; r23 left 1 and 2 off) | none off the rule |
+| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.146% (top) | 0.032%, 0.126% |
+| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 71.6% (top) of the limit (`make current-density`) | 26.1%, 40.9% |
 | Scan | 4 chains a slice, 4 at the top | all 20 chains shift (`make scan-sim`) | the same |
 | Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | the same |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | the same |
 | DRC, LVS, antennas | clean | clean at both levels | the same |
-| Top global route | no overflow (closure aim, not a target of the specification) | 53 gcell edges over the adjusted capacity, at most 3 tracks on one, 0 violations after detailed routing | 203 edges, 251 tracks |
-| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`; every own check passes but the clock-trunk report | SIGNOFF PASS, every own check |
+| Top global route | no overflow (closure aim, not a target of the specification) | 55 gcell edges over the adjusted capacity by 61 tracks, at most 4 on one, 0 violations after detailed routing (r23: 50 edges by 53 tracks) | 203 edges, 251 tracks |
+| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`, every own check | SIGNOFF PASS, every own check |
 
 ## Status
 
@@ -119,25 +121,25 @@ Releases 1.0 to 1.3 are signed off at 125 MHz (runs r12, r14, r16, r19). For
 release 2.0, run r20 timed release 1.3's layouts at 7.14 ns and classed what
 missed (the sample bus by 0.434 ns, the slice's SRAM reads by 0.113 ns, and
 smaller classes), run r21 built both levels at 7.14 ns until every class
-met, and run r23 is the release run (r22 stopped on a crossing entry that
-had stood only in the ECO'd top's configuration).
+met, run r23 was the first release run (r22 stopped on a crossing entry that
+had stood only in the ECO'd top's configuration), and run r24 is the
+release run that signs release 2.0 off.
 
 Open:
 
-* The clock-trunk report of run r23 finds a 1.92 um Metal3 jog on a lane
-  gate's trunk in the slice, 2.12 um drawn against the 2.0 um that the
-  report allows a stub, and two Metal5 pieces of `pclk`'s port net at the
-  router's default width along the die's north edge, where the trunk step
-  left them narrow beside fixed metal. Routing every narrow trunk net again
-  left 21 narrow, and routing the port nets alone moved the taper to `clk`'s
-  port net at the west pin (run r23 record). Release 2.0 is not signed off
-  while this stands.
-* The top's placed slack (ideal clocks) reads -0.159 ns from `rpt_ready`
-  into the report count; the repair after the tree closes it, and it stands
-  in `signoff/pending` for CI.
+* The top's placed slack (ideal clocks) reads -0.152 ns on the core reset's
+  recovery check at `u_noise_peak.dump_count` (r23: -0.159 ns from
+  `rpt_ready` into the report count); the repair after the tree closes it,
+  and it stands in `signoff/pending` for CI.
 * The top's global route, a routability item (floorplan page, section Open
-  items): 53 gcell edges over the adjusted capacity in r23 (r19: 203), all
-  within the physical tracks, and the detailed route ends with no violation.
+  items): 55 gcell edges over the adjusted capacity in r24 (r23: 50, r19:
+  203), all within the physical tracks, and the detailed route ends with no
+  violation.
+* Thin margins that pass: the slice's setup of +0.028 ns (a scan input into
+  a spare flop), and the top's supply via stack under the first VDD strap at
+  the spine's west end at 71.6% of its current limit on the workload (r23:
+  45.9% elsewhere), which feeds the rails under `clk`'s root and two large
+  leaf buffers (run r24 record).
 
 Not checked: the physical netlist at chip level, memory test through the
 SRAMs' BIST ports, current density in signal wires (integration notes,
