@@ -1188,8 +1188,38 @@ def loops():
     return case, "loops: word at 40 under falling carriers, a strong host, word one symbol off, slower gains, timing phase at +7"
 
 
+def rounds():
+    """D3: throughput over whole rounds of four bursts, once the slices take their turns in step."""
+    case = Case("rounds")
+    words = block.default_slice_words()
+    signals = Signals(2600, words)
+    lengths = {0: 1, 1: 4, 2: 2, 3: 1}
+    phases = {0: 40, 1: 181, 2: None, 3: 9}
+    boot(case, lengths)
+    case.ready(READY_ALWAYS)
+
+    # Two rounds fill both banks of every slice, and the next two settle the
+    # grants into dispatch order. The window opens in mid-burst, so the first
+    # start it counts is the next burst's and it spans exactly four rounds.
+    settle_bursts = 16
+    window_bursts = 16
+    total = settle_bursts + window_bursts + 4
+    start = case.transferred
+    for index in range(total):
+        carrier = index % 4
+        terminals = () if phases[carrier] is None else (phases[carrier],)
+        case.burst(carrier, signals.host(terminals))
+    half = stimulus.BURST_LENGTH // 2
+    case.wait_samples(start + settle_bursts * stimulus.BURST_LENGTH + half)
+    case.figure(0)
+    case.wait_samples(start + (settle_bursts + window_bursts + 1) * stimulus.BURST_LENGTH + half)
+    case.figure(1)
+    case.end()
+    return case, "rounds: 36 bursts back to back on four carriers, throughput over four whole rounds after four to settle"
+
+
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth, drop_flag, drop_cut]
+            queue_depth, drop_flag, drop_cut, rounds]
 
 
 def build(name=None, lanes=32):

@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops \
-    queue_depth drop_flag drop_cut
+    queue_depth drop_flag drop_cut rounds
 BENCH_DIR = $(BUILD)/bench
 LANES_BUILD = $(or $(LANES_OVERRIDE),design)
 
