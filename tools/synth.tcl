@@ -1,8 +1,8 @@
 # Synthesis of one level: flat netlist, reports and cell counts by module
 
-set settings [dict create -threads 4 -rtl rtl -macro {} -blackbox {}]
+set settings [dict create -threads 4 -rtl rtl -macro {} -blackbox {} -define {}]
 foreach {key value} $argv {
-    if {$key in {-macro -blackbox}} {
+    if {$key in {-macro -blackbox -define}} {
         dict lappend settings $key $value
     } else {
         dict set settings $key $value
@@ -53,6 +53,9 @@ set_layout_estimate -figures {aim 0.97}
 set options [list -top $top -include $rtl -library_dir $rtl]
 foreach box [dict get $settings -blackbox] {
     lappend options -blackbox $box
+}
+foreach define [dict get $settings -define] {
+    lappend options -define $define
 }
 read_rtl {*}$options [file join $rtl $top.v]
 

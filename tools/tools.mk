@@ -16,14 +16,14 @@ TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 # Synthesis
 # Words after the script: -top, -out, -sdc, and for a level with a hardened block -blackbox and
-# that block's Liberty view as one more -macro.
+# that block's Liberty view as one more -macro. The part's lane count is a define of the RTL.
 SYNTHESIZE = gatesyn tools/synth.tcl -threads $(THREADS) -lib $(SLOW_LIB) -lef $(TECH_LEF) \
-    $(addprefix -macro ,$(SRAM_SLOW_LIBS))
+    $(addprefix -macro ,$(SRAM_SLOW_LIBS)) -define CID_LANES=$(CID_LANES)
 
 # Reference for the equivalence checker: add --top, -o and the top's file
 REFERENCE_RTL ?= rtl
 SYNTH_REFERENCE = gatesyn ref --threads $(THREADS) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
-    -I $(REFERENCE_RTL) -y $(REFERENCE_RTL)
+    -I $(REFERENCE_RTL) -y $(REFERENCE_RTL) -D CID_LANES=$(CID_LANES)
 
 # Place and route
 # The router takes OpenROAD's scripts and the stock flow's variables.
@@ -78,7 +78,7 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB) $(SR
 
 .PRECIOUS: $(BUILD)/%/equiv/in/ref.v $(BUILD)/%/equiv/job.yaml
 
-$(BUILD)/%/equiv/in/ref.v: rtl/%.v $(wildcard rtl/*.v rtl/*.vh)
+$(BUILD)/%/equiv/in/ref.v: rtl/%.v $(wildcard rtl/*.v rtl/*.vh) $(PART_FILE)
 	mkdir -p $(@D)
 	$(SYNTH_REFERENCE) --top $* $(EQUIV_REFERENCE_FLAGS_$*) --findings $@.found -o $@ $<
 
