@@ -1,8 +1,17 @@
 # Carrier-ID detector: model checks, simulation, synthesis, layout and sign-off
 
+# The part: l23, the 23-lane part of release 2.0, or l8, the 8-lane derivative. Both build
+# from one source tree, each in a build folder of its own, and a part's sign-off
+# configurations carry its suffix.
+PART ?= l23
+PART_FILE = flow/parts/$(PART).mk
+include $(PART_FILE)
+
 BUILD ?= build
 SIGNOFF ?= signoff
 LEVELS = cid_slice cid_top
+CONFIG_cid_slice = cid_slice$(PART_SUFFIX)
+CONFIG_cid_top = cid_top$(PART_SUFFIX)
 
 # Core clock of the benches and the unit benches, the 140 MHz grade of release 2.0
 CLK_PERIOD_NS = 7.14
@@ -22,7 +31,7 @@ ifneq ($(ECO_PATCH),)
 include flow/eco.mk
 endif
 
-.PHONY: all test ci function early equiv-ci signoff pending-check acquisition
+.PHONY: all test ci ci-part function early equiv-ci signoff signoff-part pending-check acquisition lanes-check lanes-check-damaged
 
 all: place
 
@@ -33,41 +42,58 @@ test: ci
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist. The gate check holds every
 # port to a build with the clock gates open, and the sweep runs must fail on
-# damaged lanes. The ECO of the top is built and its bench and proof run.
-CI_STEPS = model-check cases-check gate-check gate-check-damaged gate-check-lanes40 bench-damaged function place layout_check final feed-check early equiv-ci scan-sim pending-check \
+# damaged lanes. The ECO of the top is built and its bench and proof run. The
+# checks of the sources alone, and the damaged copies, run with the 23-lane part.
+CI_STEPS_l23 = model-check cases-check gate-check-damaged gate-check-lanes40 bench-damaged
+CI_STEPS = $(CI_STEPS_$(PART)) gate-check function place layout_check final feed-check early equiv-ci scan-sim pending-check \
     $(if $(ECO_PATCH),eco eco-test equiv-eco)
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+ci-part: $(CI_STEPS)
+	@echo "ci $(PART): $(words $(CI_STEPS)) passed, 0 failed"
+
+# Both parts side by side, each in its own build folder, then the check that
+# each top names the slice views of its own part. A part's log is printed whole
+# once it ends.
+CI_PARTS = l23 l8
+BUILD_l23 = $(BUILD)
+BUILD_l8 = $(BUILD)/l8
+ci:
+	@mkdir -p $(BUILD)
+	@pids=""; \
+	$(foreach part,$(CI_PARTS),$(MAKE) --no-print-directory ci-part PART=$(part) BUILD=$(BUILD_$(part)) \
+	    > $(BUILD)/ci_$(part).log 2>&1 & pids="$$pids $$!";) \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for part in $(CI_PARTS); do cat $(BUILD)/ci_$$part.log; done; \
+	$(MAKE) --no-print-directory lanes-check lanes-check-damaged || failed=$$((failed + 1)); \
+	echo "ci: $$(( $(words $(CI_PARTS)) + 1 - failed)) passed, $$failed failed"; test $$failed -eq 0
 
 function:
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants,faults \
-	        --out $(BUILD)/signoff/$$level.function -j $(THREADS) || exit 1; \
-	done
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(CONFIG_$(level)).toml --only lock,design,bench,coverage,mutants,faults \
+	    --out $(BUILD)/signoff/$(level).function -j $(THREADS) &&) true
 
 early: place
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/place.def \
-	        --out $(BUILD)/signoff/$$level.early -j $(THREADS) || exit 1; \
-	done
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(CONFIG_$(level)).toml --early $(BUILD)/$(level)/place.def \
+	    --out $(BUILD)/signoff/$(level).early -j $(THREADS) &&) true
 
 equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 
-# Whole sign-off: every level built to GDS with its ECO stage, and the ECO of
-# the top on the base; the command at each level (the slice first, since the
-# tops' levels checks read its verdict, then both tops side by side), then the
-# project's own checks on the base and on the ECO'd top. Each part runs even
-# when one before it fails. SIGNOFF_FLAGS takes --record, or --release
-# --record for a release.
+# Whole sign-off of one part: every level built to GDS with its ECO stage, and
+# the ECO of the top on the base; the command at each level (the slice first,
+# since the tops' levels checks read its verdict, then both tops side by side),
+# then the project's own checks on the base and on the ECO'd top. Each step
+# runs even when one before it fails. SIGNOFF_FLAGS takes --record, or
+# --release --record for a release. make signoff runs both parts in turn, one
+# sign-off at a time, and then the check that each top names its own part's
+# slice views.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = gate-check gate-check-damaged scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
     views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
-SIGNOFF_TOPS = cid_top $(if $(ECO_PATCH),cid_top_eco)
+SIGNOFF_TOPS = $(CONFIG_cid_top) $(if $(ECO_PATCH),cid_top_eco)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
-signoff: final $(if $(ECO_PATCH),eco)
+signoff-part: final $(if $(ECO_PATCH),eco)
 	@failed=0; \
-	$(call signoff_level,cid_slice); tail -3 $(BUILD)/cid_slice.signoff.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/cid_slice.signoff.log || failed=1; \
+	$(call signoff_level,$(CONFIG_cid_slice)); tail -3 $(BUILD)/$(CONFIG_cid_slice).signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/$(CONFIG_cid_slice).signoff.log || failed=1; \
 	$(foreach config,$(SIGNOFF_TOPS),$(call signoff_level,$(config)) &) wait; \
 	for config in $(SIGNOFF_TOPS); do \
 	    tail -3 $(BUILD)/$$config.signoff.log; \
@@ -75,9 +101,39 @@ signoff: final $(if $(ECO_PATCH),eco)
 	done; \
 	$(MAKE) -k $(OWN_CHECKS) || failed=1; \
 	$(if $(ECO_PATCH),$(MAKE) -k eco-checks || failed=1;) \
+	if [ $$failed -eq 0 ]; then echo "signoff $(PART): every level and own check passed"; \
+	else echo "signoff $(PART): FAILED, see above"; fi; \
+	test $$failed -eq 0
+
+signoff:
+	@failed=0; \
+	$(foreach part,$(CI_PARTS),$(MAKE) --no-print-directory signoff-part PART=$(part) BUILD=$(BUILD_$(part)) || failed=1;) \
+	$(MAKE) --no-print-directory lanes-check lanes-check-damaged || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; \
 	else echo "signoff: FAILED, see above"; fi; \
 	test $$failed -eq 0
+
+# Each top's configuration names the slice views of its own part's build, and
+# the damaged run, with the two parts' slice views swapped in copies of the
+# configurations, must fail on both.
+LANES_CHECK = $(BUILD)/lanes_check
+LANES_TOPS = signoff/cid_top.toml signoff/cid_top_l8.toml
+lanes-check:
+	$(PYTHON) flow/check_slice_views.py check $(LANES_TOPS)
+
+lanes-check-damaged:
+	mkdir -p $(LANES_CHECK)
+	sed 's|"build/cid_slice/|"build/l8/cid_slice/|' signoff/cid_top.toml > $(LANES_CHECK)/cid_top.toml
+	sed 's|"build/l8/cid_slice/|"build/cid_slice/|' signoff/cid_top_l8.toml > $(LANES_CHECK)/cid_top_l8.toml
+	! cmp -s signoff/cid_top.toml $(LANES_CHECK)/cid_top.toml
+	! cmp -s signoff/cid_top_l8.toml $(LANES_CHECK)/cid_top_l8.toml
+	for config in cid_top cid_top_l8; do \
+	    if $(PYTHON) flow/check_slice_views.py check $(LANES_CHECK)/$$config.toml > $(LANES_CHECK)/$$config.txt 2>&1; then \
+	        cat $(LANES_CHECK)/$$config.txt; echo "lanes-check-damaged: swapped views passed for $$config"; exit 1; \
+	    fi; \
+	    grep -m 1 'lanes, and .* records a slice of' $(LANES_CHECK)/$$config.txt || exit 1; \
+	done
+	@echo "lanes-check-damaged: both tops fail with the other part's slice views"
 
 # Lock rate of the model's demodulator over the stated acquisition ranges
 acquisition:
@@ -86,6 +142,6 @@ acquisition:
 # negative slack that signoff/pending does not list fails
 pending-check: place final
 	tclsh flow/check_pending.tcl signoff/pending \
-	    $(foreach level,$(LEVELS),$(level):place:$(BUILD)/$(level)/place_slack.txt \
-	    $(level):final:$(BUILD)/$(level)/final/clock.txt \
-	    $(level):drc:$(BUILD)/$(level)/eco_shift.log)
+	    $(foreach level,$(LEVELS),$(CONFIG_$(level)):place:$(BUILD)/$(level)/place_slack.txt \
+	    $(CONFIG_$(level)):final:$(BUILD)/$(level)/final/clock.txt \
+	    $(CONFIG_$(level)):drc:$(BUILD)/$(level)/eco_shift.log)

@@ -7,8 +7,8 @@ CHECKS = $(BUILD)/checks
 # where the sign-off command leaves each level's results, whatever BUILD is,
 # and the name of the run that each level's checks read
 SIGNOFF_RESULTS ?= build/signoff
-SIGNOFF_NAME_cid_slice ?= cid_slice
-SIGNOFF_NAME_cid_top ?= cid_top
+SIGNOFF_NAME_cid_slice ?= cid_slice$(PART_SUFFIX)
+SIGNOFF_NAME_cid_top ?= cid_top$(PART_SUFFIX)
 
 .PHONY: checks scan-sim clock-slew clock-trunks flat-timing
 checks: scan-sim clock-slew clock-trunks flat-timing

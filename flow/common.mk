@@ -1,4 +1,6 @@
-# Settings shared by the slice and the top
+# Settings shared by the slice and the top, and the part's lane count and outlines
+
+include $(FLOW_ROOT)/parts/$(PART).mk
 
 export PLATFORM = ihp-sg13g2
 export FLOW_SCRIPTS = $(FLOW_ROOT)/scripts

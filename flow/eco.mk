@@ -15,7 +15,7 @@ ECO_SPARES ?=
 ECO_RESULTS = $(abspath $(ECO))/orfs/results/ihp-sg13g2/cid_top/base
 ECO_OBJECTS = $(abspath $(ECO))/orfs/objects/ihp-sg13g2/cid_top/base
 ECO_FLOW = $(FLOW_MAKE) --no-print-directory \
-    DESIGN_CONFIG=$(ROOT)/flow/cid_top/config.mk FLOW_ROOT=$(ROOT)/flow \
+    DESIGN_CONFIG=$(ROOT)/flow/cid_top/config.mk FLOW_ROOT=$(ROOT)/flow PART=$(PART) \
     WORK_HOME=$(abspath $(ECO))/orfs SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
     SDC_FILE=$(abspath $(SDC_cid_top)) CLOCKED_SDC=$(abspath $(SDC_cid_top)) \
     -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc

@@ -44,7 +44,7 @@ LEFS_cid_top = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_st
                $(SLICE_VIEWS)/cid_slice.lef
 
 # Stage inputs, hashed so that a stage reruns when their content changes
-FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(addprefix $(LAYOUT_SCRIPTS)/, \
+FLOORPLAN_SCRIPTS = $(ROOT)/flow/common.mk $(ROOT)/flow/parts/$(PART).mk $(addprefix $(LAYOUT_SCRIPTS)/, \
                     tracks.tcl fastroute.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl spares.tcl place.tcl repair.tcl)
 CTS_SCRIPTS = $(addprefix $(LAYOUT_SCRIPTS)/,cts_prepare.tcl cts.tcl via_resistance.tcl) $(ROOT)/constraints/grade.tcl
@@ -78,7 +78,7 @@ define level_rules
 $(1)_RESULTS = $(LAYOUT_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 $(1)_OBJECTS = $(LAYOUT_BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base
 $(1)_FLOW = $(FLOW_MAKE) --no-print-directory \
-    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_ROOT=$(ROOT)/flow \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_ROOT=$(ROOT)/flow PART=$(PART) \
     WORK_HOME=$(LAYOUT_BUILD)/$(1)/orfs SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
     SDC_FILE=$(abspath $(SDC_$(1))) CLOCKED_SDC=$(abspath $(SDC_$(1))) \
     -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
@@ -177,7 +177,7 @@ $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/place.def $(ROOT)/flow/check_fl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_rules,$(level))))
 
-$(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef
+$(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/manifest.txt
 
 # Slice views for the top, written from the routed slice, with its GDS for the
 # top's merge. Each corner has a session of its own, so that each view keeps
@@ -197,6 +197,12 @@ $(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abs
 	cp $(SLICE_FINAL)/cid_slice.gds $(@D)/cid_slice.gds
 $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
 $(SLICE_VIEWS)/cid_slice.gds: $(SLICE_VIEWS)/cid_slice.lef
+
+# The lane count of the slice's netlist and the checksum of each view, so that
+# a top's configuration can be held to the slice of its own part
+SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/cid_slice,.lef _slow.lib _typ.lib _fast.lib .gds) $(SLICE_FINAL)/cid_slice.gds
+$(SLICE_VIEWS)/manifest.txt: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_FINAL)/cid_slice.v $(ROOT)/flow/check_slice_views.py
+	$(PYTHON) $(ROOT)/flow/check_slice_views.py write --netlist $(SLICE_FINAL)/cid_slice.v --manifest $@ $(SLICE_VIEW_FILES)
 
 # Global route of the placed top, for the channel between the north slices
 $(BUILD)/cid_top/route_estimate.txt: $(BUILD)/cid_top/place.def $(LAYOUT_SCRIPTS)/route_estimate.tcl \
@@ -227,7 +233,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_netlist,$(level))))
 .PHONY: feed-points feed-check
 FEED_DEF ?= $(BUILD)/cid_top/final/cid_top.def
 FEED_ODB ?= $(BUILD)/cid_top/final/cid_top.odb
-feed_points = ODB=$(FEED_ODB) OUT_TOP=$(1)/cid_top.feed.toml OUT_SLICE=$(1)/cid_slice.feed.toml \
+feed_points = ODB=$(FEED_ODB) OUT_TOP=$(1)/cid_top$(PART_SUFFIX).feed.toml OUT_SLICE=$(1)/cid_slice$(PART_SUFFIX).feed.toml \
 	$(ROUTER) $(LAYOUT_SCRIPTS)/feed_points.tcl > $(BUILD)/cid_top/feed_points.log 2>&1 \
 	|| { tail -20 $(BUILD)/cid_top/feed_points.log; exit 1; }
 
@@ -238,6 +244,6 @@ FEED_OUT ?= $(BUILD)/feed
 feed-check: $(FEED_DEF) $(LAYOUT_SCRIPTS)/feed_points.tcl
 	mkdir -p $(FEED_OUT)
 	$(call feed_points,$(FEED_OUT))
-	diff -u signoff/cid_top.feed.toml $(FEED_OUT)/cid_top.feed.toml
-	diff -u signoff/cid_slice.feed.toml $(FEED_OUT)/cid_slice.feed.toml
+	diff -u signoff/cid_top$(PART_SUFFIX).feed.toml $(FEED_OUT)/cid_top$(PART_SUFFIX).feed.toml
+	diff -u signoff/cid_slice$(PART_SUFFIX).feed.toml $(FEED_OUT)/cid_slice$(PART_SUFFIX).feed.toml
 	@echo "feed-check: the committed feed points are those of the routed top"

@@ -17,7 +17,7 @@ synth: synth-slice synth-top
 synth-slice: $(SLICE_SYNTH)/cid_slice.v
 synth-top: $(TOP_SYNTH)/cid_top.v
 
-$(SLICE_SYNTH)/cid_slice.v: $(RTL_SOURCES) constraints/cid_slice_func.sdc $(GRADE) tools/synth.tcl
+$(SLICE_SYNTH)/cid_slice.v: $(RTL_SOURCES) constraints/cid_slice_func.sdc $(GRADE) tools/synth.tcl $(PART_FILE)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTHESIZE) -top cid_slice -sdc constraints/cid_slice_func.sdc -out $(@D) > $(@D)/synth.log 2>&1
@@ -25,7 +25,7 @@ $(SLICE_SYNTH)/cid_slice.v: $(RTL_SOURCES) constraints/cid_slice_func.sdc $(GRAD
 	cp constraints/cid_slice_shift.sdc $(@D)/cid_slice_shift.sdc
 	cp $(GRADE) $(@D)/
 
-$(TOP_SYNTH)/cid_top.v: $(RTL_SOURCES) constraints/cid_top_func.sdc $(GRADE) tools/synth.tcl $(SLICE_VIEW)
+$(TOP_SYNTH)/cid_top.v: $(RTL_SOURCES) constraints/cid_top_func.sdc $(GRADE) tools/synth.tcl $(PART_FILE) $(SLICE_VIEW)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(SYNTHESIZE) -top cid_top -sdc constraints/cid_top_func.sdc -out $(@D) -blackbox cid_slice \

@@ -5,12 +5,12 @@ VIEW_CHECKS = $(BUILD)/views_check
 VIEW_CORNERS = slow typ fast
 VIEW_LEVELS = cid_slice cid_top
 
-# The hand-off is release 2.0, the 140 MHz grade: both levels' finished
-# layouts, or the top after its ECO where a change is given
+# The hand-off is the part's release of the 140 MHz grade: both levels'
+# finished layouts, or the top after its ECO where a change is given
 VIEW_FINAL_cid_slice = $(BUILD)/cid_slice/final
 VIEW_FINAL_cid_top = $(if $(ECO_PATCH),$(BUILD)/eco/final,$(BUILD)/cid_top/final)
-VIEW_RELEASE_cid_slice = 2.0
-VIEW_RELEASE_cid_top = 2.0
+VIEW_RELEASE_cid_slice = $(VIEW_RELEASE)
+VIEW_RELEASE_cid_top = $(VIEW_RELEASE)
 RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Libraries of each corner

@@ -4,13 +4,15 @@ PYTHON ?= python3
 PYTHONPATH := $(CURDIR)/model
 export PYTHONPATH
 
-DESIGN_JSON ?= design.json
+DESIGN_JSON_l23 = design.json
+DESIGN_JSON_l8 = designs/cid_top_l8.json
+DESIGN_JSON ?= $(DESIGN_JSON_$(PART))
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops \
     queue_depth drop_flag drop_cut rounds
 BENCH_DIR = $(BUILD)/bench
-LANES_BUILD = $(or $(LANES_OVERRIDE),design)
+BENCH_LANES = $(or $(LANES_OVERRIDE),$(CID_LANES))
 
 .PHONY: model-check cases-check bench bench-lanes40 xcheck unit
 
@@ -26,16 +28,16 @@ cases-check:
 	    || { git ls-files --others --exclude-standard -- tests/cases; echo "cases-check: case files not in git"; exit 1; }
 
 # testbench, every run
-$(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb: $(BENCH_RTL) $(BENCH_TB) rtl/cid_config.vh
+$(BENCH_DIR)/L$(BENCH_LANES)/Vcid_tb: $(BENCH_RTL) $(BENCH_TB) rtl/cid_config.vh
 	mkdir -p $(@D)
-	$(VERILATE) --top-module cid_tb -Irtl $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE)) \
+	$(VERILATE) --top-module cid_tb -Irtl -DCID_LANES=$(BENCH_LANES) \
 	    $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) -Mdir $(@D) > $(@D)/build.log 2>&1
 
-bench: $(BENCH_DIR)/L$(LANES_BUILD)/Vcid_tb
+bench: $(BENCH_DIR)/L$(BENCH_LANES)/Vcid_tb
 	@failed=0; passed=0; \
 	for run in $(BENCH_RUNS); do \
 	    args=$$(echo "+test=$$run" | tr ',' ' '); \
-	    log=$(BENCH_DIR)/L$(LANES_BUILD)/$$(echo $$run | tr ',+=' '___').log; \
+	    log=$(BENCH_DIR)/L$(BENCH_LANES)/$$(echo $$run | tr ',+=' '___').log; \
 	    $< $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	    if grep -qE '^BENCH PASS' $$log && ! grep -qE '^BENCH FAIL|Assertion failed|%Error' $$log; then \
 	        passed=$$((passed + 1)); echo "bench $$run: pass $$(grep FIGURE $$log | tr '\n' ' ')"; \
@@ -86,6 +88,7 @@ bench-lanes40:
 # unit benches of the demodulator, the slice at every lane count, and the top's own units
 UNIT_DIR = $(BUILD)/unit
 UNIT_SLICE_LANES = 32 40 8
+UNIT_TOP_LANES = 32 8
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -107,9 +110,11 @@ unit:
 	        echo "unit slice L=$$lanes: pass"; \
 	    else failed=$$((failed + 1)); echo "unit slice L=$$lanes: FAIL ($(UNIT_DIR)/slice$$lanes*.log)"; fi; \
 	done; \
-	if BUILD=$(abspath $(UNIT_DIR))/top sh tests/unit/top/run.sh > $(UNIT_DIR)/top.log 2>&1; then \
-	    echo "unit top: pass"; \
-	else failed=$$((failed + 1)); echo "unit top: FAIL ($(UNIT_DIR)/top*.log)"; fi; \
+	for lanes in $(UNIT_TOP_LANES); do \
+	    if LANES=$$lanes BUILD=$(abspath $(UNIT_DIR))/top$$lanes sh tests/unit/top/run.sh > $(UNIT_DIR)/top$$lanes.log 2>&1; then \
+	        echo "unit top L=$$lanes: pass"; \
+	    else failed=$$((failed + 1)); echo "unit top L=$$lanes: FAIL ($(UNIT_DIR)/top$$lanes*.log)"; fi; \
+	done; \
 	echo "unit: $$failed failed"; test $$failed -eq 0
 
 # four-state run: no control output unknown after reset
@@ -117,7 +122,7 @@ XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_ARGS ?=
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	printf '%s\n' -I$(dir $(firstword $(BENCH_RTL))) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(XCHECK_DIR)/files.f
+	printf '%s\n' -I$(dir $(firstword $(BENCH_RTL))) +define+CID_LANES=$(BENCH_LANES) $(SIM_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(XCHECK_DIR)/files.f
 	$(SIMULATE) -f $(XCHECK_DIR)/files.f --top cid_tb +test=overlap +period_ns=$(CLK_PERIOD_NS) $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/run.log
 	! grep -q '^BENCH FAIL' $(XCHECK_DIR)/run.log
@@ -134,7 +139,7 @@ GATE_MODULES = cid_top cid_slice
 # that gate keeps the kit's model in the reference and is not checked here.
 GATE_KEEP ?= u_lane.u_hold_gate
 GATE_JOBS = $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
-GATE_DEFINES = $(if $(LANES_OVERRIDE),-DCID_LANES=$(LANES_OVERRIDE))
+GATE_DEFINES = -DCID_LANES=$(BENCH_LANES)
 GATE_RTL := $(BENCH_RTL)
 GATE_OPEN_RTL = $(patsubst rtl/cid_clock_gate.v,tests/gate_check/open_clock_gate.v,$(GATE_RTL))
 GATE_DAMAGED_SRC = $(GATE_DIR)/damaged/src

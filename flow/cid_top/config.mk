@@ -11,10 +11,10 @@ export BLOCK_GDS = $(SLICE_VIEWS)/cid_slice.gds
 
 include $(FLOW_ROOT)/common.mk
 
-# Die 1.3:1, from two slice widths and the channel across, two slice heights and the spine up
-export DIE_AREA = 0 0 3051.84 2347.38
-export CORE_AREA = 4.80 5.04 3047.04 2342.34
-export PLACE_DENSITY = 0.60
+# Outline of the part
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export PLACE_DENSITY = $(TOP_PLACE_DENSITY)
 
 # Placement
 # The gap regions and blockages of place.tcl are set up before the scan
