@@ -1,28 +1,10 @@
-include = ["signoff/cid_slice.limits.toml", "signoff/cid_slice.feed.toml"]
+include = ["signoff/cid_slice.limits.toml", "signoff/cid_slice.feed.toml", "signoff/cid_slice.common.toml"]
 design = "designs/cid_slice.json"
 
 [files]
 synth = "build/cid_slice/synth/cid_slice.v"
 def = "build/cid_slice/final/cid_slice.def"
 gds = "build/cid_slice/final/cid_slice.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cid_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cid_slice_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# the top's SRAMs, for the bench that holds the slice inside the top
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Port budgets of the slice, from the top's placement (the constraints page)
 [[timing.port]]
@@ -61,26 +43,10 @@ load_ff = 20.0
 name = ["clk", "rst_n", "scan_en", "test_mode"]
 driver = "sg13g2_buf_4"
 
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties scan_out low"
-
-# Planted faults in the slice, beside the mutant check
+# A planted fault that only the 23-lane part can show: invalid lanes leave the slice
 [[fault]]
 patch = "tests/faults/invalid_lanes_leave.patch"
 fails = "bench"
-
-[[fault]]
-patch = "tests/faults/short_burst_good.patch"
-fails = "bench"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
-reason = "the core reset, asserted asynchronously and released through the slice's own synchronizer"
 
 # Workload power at the typical corner: one slice, 15% below release 1.1's 37.17 mW
 [[goal]]
