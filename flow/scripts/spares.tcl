@@ -67,6 +67,22 @@ foreach region [$block getRegions] {
   }
 }
 
+# The slice's 77 inputs stand in one group of pins about 73 um long, so the
+# sites within 25 um of them are kept for the pins' own buffers, which
+# placement fixes there after the groups (in the 8-lane slice a group beside
+# the burst receive sat at the bin_ pins and pushed nine of their buffers 27
+# to 29 um away). The top's inputs are spread along three edges.
+set pin_reach [expr {round(25.0 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  if {$::env(DESIGN_NAME) ne "cid_slice" || [$bterm getIoType] ne "INPUT"
+      || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  lappend spare_taken [list [expr {[$pin_box xMin] - $pin_reach}] [expr {[$pin_box yMin] - $pin_reach}] \
+                      [expr {[$pin_box xMax] + $pin_reach}] [expr {[$pin_box yMax] + $pin_reach}]]
+}
+
 proc spare_overlaps {box boxes} {
   lassign $box x1 y1 x2 y2
   foreach other $boxes {
@@ -178,8 +194,11 @@ foreach inst [$block getInsts] {
 
   # A tie cell ends beside the pin that it holds (a slice's SRAM test pins
   # run to the SRAM's far end), not where global placement left it, so its
-  # reach is taken from that pin, which may lie in the SRAM's keep-out.
-  set moving 0
+  # reach is taken from that pin, which may lie in the SRAM's keep-out. A
+  # flop that it holds moves like any other cell, so the test below takes
+  # the flop in its place (in the 8-lane top a flop that this placement left
+  # over a slice's blockage held its tie cell 346 um from every group).
+  set holder $inst
   if {[string match sg13g2_tie* [$master getName]]} {
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -190,15 +209,19 @@ foreach inst [$block getInsts] {
           set load_box [$load getBBox]
           set x [$load_box xMin]
           set y [$load_box yMin]
+          set holder [$load getInst]
           break
         }
       }
     }
-  } else {
+  }
+  set moving 0
+  set holder_master [$holder getMaster]
+  if {![$holder_master isBlock] && [$holder_master getType] eq "CORE" && ![$holder isFixed]} {
     set cell_box [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
     set moving [spare_overlaps $cell_box $spare_blocked]
     foreach region [$block getRegions] {
-      if {[$region getRegionType] eq "EXCLUSIVE" && [$inst getRegion] ne $region} {
+      if {[$region getRegionType] eq "EXCLUSIVE" && [$holder getRegion] ne $region} {
         foreach box [$region getBoundaries] {
           if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
             set moving 1
