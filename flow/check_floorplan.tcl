@@ -9,7 +9,7 @@ read_def $::env(DEF)
 # because some platform values are not quoted for Tcl.
 set settings [open $::env(VARS)]
 while {[gets $settings line] >= 0} {
-  if {[regexp {^set env\((MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FILL_CELLS|CTS_CLUSTER_SIZE|HOLD_SLACK_MARGIN|FASTROUTE_TCL)\) "(.*)"$} $line -> name value]} {
+  if {[regexp {^set env\((MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FILL_CELLS|CTS_CLUSTER_SIZE|HOLD_SLACK_MARGIN|FASTROUTE_TCL|TOP_END_BAND)\) "(.*)"$} $line -> name value]} {
     set ::env($name) $value
   }
 }
@@ -186,14 +186,21 @@ foreach entry $sram_boxes {
 if {$design eq "cid_slice"} {
   facing_pair smp_bank0 rep_bank0
   facing_pair smp_bank1 rep_bank1
+  # The block sits in the corner away from the pins, and the strip south and
+  # east of it, where the demodulator and the lanes go, keeps at least 200 um.
+  set block_x1 $die_w
+  set block_y2 0.0
   set block_x2 0.0
   set block_y1 $die_h
   foreach entry $sram_boxes {
+    set block_x1 [expr {min($block_x1, [lindex $entry 2 0])}]
+    set block_y2 [expr {max($block_y2, [lindex $entry 2 3])}]
     set block_x2 [expr {max($block_x2, [lindex $entry 2 2])}]
     set block_y1 [expr {min($block_y1, [lindex $entry 2 1])}]
   }
-  verdict [expr {$block_x2 < $die_w / 2 + 200 && $block_y1 > $die_h / 3}] \
-    "SRAM block in the north-west corner, east edge at [format %.1f $block_x2] um, south edge at [format %.1f $block_y1] um"
+  set in_corner [expr {$block_x1 - $core_x1 < 1.0 && $core_y2 - $block_y2 < 4.0}]
+  verdict [expr {$in_corner && $block_x2 < $die_w - 200 && $block_y1 > $die_h / 3}] \
+    "SRAM block in the north-west corner, [format %.1f $block_x1] to [format %.1f $block_x2] um across and [format %.1f $block_y1] to [format %.1f $block_y2] um up"
 } else {
   facing_pair psum0 psum1
   facing_pair psum2 psum3
@@ -230,12 +237,31 @@ if {$design eq "cid_slice"} {
   lassign [dict get $slice_box u_slice1] east_x1
   set pocket_y1 [expr {$west_y2 + 5.0}]
   set pockets [list [list 0.0 $pocket_y1 $west_x1 $die_h] [list $west_x2 $pocket_y1 $east_x1 $die_h]]
+
+  # The spine's ends, widened by the part's band into the margins beside the slices
+  set end_band [expr {[info exists ::env(TOP_END_BAND)] ? $::env(TOP_END_BAND) : 0.0}]
+  lassign [dict get $slice_box u_slice1] - - east_x2
+  set ends [list [list 0.0 [expr {$south_y2 - $end_band}] [expr {$west_x1 - 5.0}] [expr {$north_y1 + $end_band}]] \
+             [list [expr {$east_x2 + 5.0}] [expr {$south_y2 - $end_band}] $die_w [expr {$north_y1 + $end_band}]]]
+  if {$end_band > 0} {
+    puts "INFO the spine's ends reach $end_band um up and down beside the slices"
+  }
   set outside 0
   set in_pockets 0
   foreach inst $cells {
     set box [box_um [$inst getBBox]]
     lassign $box x1 y1 x2 y2
     if {$y1 >= $south_y2 - 0.01 && $y2 <= $north_y1 + 0.01} {
+      continue
+    }
+    set in_end 0
+    foreach entry $ends {
+      lassign $entry ex1 ey1 ex2 ey2
+      if {$end_band > 0 && $x1 >= $ex1 - 0.01 && $y1 >= $ey1 - 0.01 && $x2 <= $ex2 + 0.01 && $y2 <= $ey2 + 0.01} {
+        set in_end 1
+      }
+    }
+    if {$in_end} {
       continue
     }
     set pocket 0
@@ -254,7 +280,7 @@ if {$design eq "cid_slice"} {
       }
     }
   }
-  verdict [expr {$outside == 0}] "$outside top-level cells outside the spine and the pin pockets ($in_pockets in the pockets)"
+  verdict [expr {$outside == 0}] "$outside top-level cells outside the spine, its ends and the pin pockets ($in_pockets in the pockets)"
 }
 
 set intruders 0

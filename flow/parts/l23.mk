@@ -13,6 +13,8 @@ SLICE_PLACE_DENSITY = 0.70
 TOP_DIE_AREA = 0 0 3051.84 2347.38
 TOP_CORE_AREA = 4.80 5.04 3047.04 2342.34
 TOP_PLACE_DENSITY = 0.60
+# The spine holds the top's logic, and the margins beside the slices stay empty
+export TOP_END_BAND = 0
 
 # Release of the hand-off views
 VIEW_RELEASE = 2.0

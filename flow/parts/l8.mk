@@ -13,6 +13,9 @@ SLICE_PLACE_DENSITY = 0.70
 TOP_DIE_AREA = 0 0 2868.48 2206.26
 TOP_CORE_AREA = 4.80 5.04 2863.68 2201.22
 TOP_PLACE_DENSITY = 0.60
+# Each end of the spine reaches 140 um up and down into the margins beside the slices,
+# for the room that its shorter spine lacks (floorplan page, section The 8-lane derivative)
+export TOP_END_BAND = 140
 
 # Release of the hand-off views
 VIEW_RELEASE = 2.0-l8

@@ -131,10 +131,26 @@ if {$::env(DESIGN_NAME) eq "cid_slice"} {
   # global placer out of them; the legalizer places into them.
   set spine_ly [expr {$y_south + $slice_h}]
   set spine_uy $y_north
-  keepout $::core_lx $::core_ly $::core_ux [expr {$spine_ly + $slice_keepout}]
   set pocket_ly [expr {$y_north + $slice_h + $slice_keepout}]
   set mouth_lx [expr {$x_west + $slice_w}]
-  keepout $::core_lx [expr {$spine_uy - $slice_keepout}] $::core_ux $pocket_ly
+
+  # Where the spine is shorter than its logic needs, each of its ends may
+  # reach into the margins beside the slices, TOP_END_BAND um up and down:
+  # the ingress and dispatcher at the west pins and the power unit at the
+  # east end spread there instead of into the centre block (floorplan page,
+  # section The 8-lane derivative).
+  set end_band [expr {[info exists ::env(TOP_END_BAND)] ? $::env(TOP_END_BAND) : 0.0}]
+  if {$end_band > 0} {
+    set slices_lx [expr {$x_west - $slice_keepout}]
+    set slices_ux [expr {$x_east + $slice_w + $slice_keepout}]
+    keepout $::core_lx $::core_ly $::core_ux [expr {$spine_ly - $end_band}]
+    keepout $slices_lx [expr {$spine_ly - $end_band}] $slices_ux [expr {$spine_ly + $slice_keepout}]
+    keepout $slices_lx [expr {$spine_uy - $slice_keepout}] $slices_ux [expr {$spine_uy + $end_band}]
+    keepout $::core_lx [expr {$spine_uy + $end_band}] $::core_ux $pocket_ly
+  } else {
+    keepout $::core_lx $::core_ly $::core_ux [expr {$spine_ly + $slice_keepout}]
+    keepout $::core_lx [expr {$spine_uy - $slice_keepout}] $::core_ux $pocket_ly
+  }
   keepout $x_west $pocket_ly $mouth_lx $::core_uy
   keepout $x_east $pocket_ly $::core_ux $::core_uy
   keepout $::core_lx $pocket_ly $x_west $::core_uy soft
