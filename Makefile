@@ -123,8 +123,8 @@ lanes-check:
 
 lanes-check-damaged:
 	mkdir -p $(LANES_CHECK)
-	sed 's|"build/cid_slice/|"build/l8/cid_slice/|' signoff/cid_top.toml > $(LANES_CHECK)/cid_top.toml
-	sed 's|"build/l8/cid_slice/|"build/cid_slice/|' signoff/cid_top_l8.toml > $(LANES_CHECK)/cid_top_l8.toml
+	sed 's|"build/cid_slice/|"build/l8/cid_slice/|g' signoff/cid_top.toml > $(LANES_CHECK)/cid_top.toml
+	sed 's|"build/l8/cid_slice/|"build/cid_slice/|g' signoff/cid_top_l8.toml > $(LANES_CHECK)/cid_top_l8.toml
 	! cmp -s signoff/cid_top.toml $(LANES_CHECK)/cid_top.toml
 	! cmp -s signoff/cid_top_l8.toml $(LANES_CHECK)/cid_top_l8.toml
 	for config in cid_top cid_top_l8; do \
