@@ -84,10 +84,11 @@ equiv-ci: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/result.txt)
 # runs even when one before it fails. SIGNOFF_FLAGS takes --record, or
 # --release --record for a release. make signoff runs both parts in turn, one
 # sign-off at a time, and then the check that each top names its own part's
-# slice views.
+# slice views. The checks of the sources alone run with the 23-lane part.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = gate-check gate-check-damaged scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
-    views-check views-check-damaged current-density current-density-damaged equiv-final acquisition
+OWN_CHECKS_l23 = gate-check-damaged acquisition
+OWN_CHECKS = $(OWN_CHECKS_$(PART)) gate-check scan-sim clock-slew clock-trunks flat-timing xcheck final-layout-check feed-check \
+    views-check views-check-damaged current-density current-density-damaged equiv-final
 SIGNOFF_TOPS = $(CONFIG_cid_top) $(if $(ECO_PATCH),cid_top_eco)
 signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/$(1).signoff.log 2>&1
 signoff-part: final $(if $(ECO_PATCH),eco)

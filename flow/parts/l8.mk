@@ -18,4 +18,4 @@ TOP_PLACE_DENSITY = 0.60
 export TOP_END_BAND = 140
 
 # Release of the hand-off views
-VIEW_RELEASE = 2.0-l8
+VIEW_RELEASE = 2.0_l8

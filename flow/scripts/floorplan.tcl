@@ -12,7 +12,8 @@ set die [$block getDieArea]
 set die_w [expr {[$die dx] / double($dbu)}]
 set die_h [expr {[$die dy] / double($dbu)}]
 
-set row_height 3.78
+set ::row_height 3.78
+set row_height $::row_height
 set site_width 0.48
 set ::sram_pin_keepout 2.0
 set ::sram_side_keepout 10.0
@@ -61,12 +62,39 @@ proc place_sram {inst x y orient} {
   set ux [expr {[$box xMax] / double($dbu)}]
   set uy [expr {[$box yMax] / double($dbu)}]
   if {$orient eq "R0"} {
-    keepout [expr {$lx - $::sram_side_keepout}] [expr {$ly - $::sram_pin_keepout}] \
+    keepout [expr {$lx - $::sram_side_keepout}] [expr {$ly - [pin_edge_keepout $ly down]}] \
       [expr {$ux + $::sram_side_keepout}] [expr {$uy + $::sram_side_keepout}]
   } else {
     keepout [expr {$lx - $::sram_side_keepout}] [expr {$ly - $::sram_side_keepout}] \
-      [expr {$ux + $::sram_side_keepout}] [expr {$uy + $::sram_pin_keepout}]
+      [expr {$ux + $::sram_side_keepout}] [expr {$uy + [pin_edge_keepout $uy up]}]
   }
+}
+
+# A row whose n-well faces the SRAM's pin edge from less than a row away
+# leaves too little p-well between the two wells (rule NW.b1, 1.8 um): in the
+# 8-lane top an MX row 2.18 um above the report queue's pins held two tie
+# cells and failed it. Such a row joins the keep-out.
+proc pin_edge_keepout {edge direction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clear $::sram_pin_keepout
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_ly [expr {[$box yMin] / double($dbu)}]
+    set row_uy [expr {[$box yMax] / double($dbu)}]
+    if {$direction eq "up"} {
+      set gap [expr {$row_ly - $edge}]
+      set facing [expr {[$row getOrient] eq "MX"}]
+      set far [expr {$row_uy - $edge}]
+    } else {
+      set gap [expr {$edge - $row_uy}]
+      set facing [expr {[$row getOrient] eq "R0"}]
+      set far [expr {$edge - $row_ly}]
+    }
+    if {$facing && $gap >= $::sram_pin_keepout - 1e-6 && $gap < $::row_height} {
+      set clear [expr {max($clear, $far)}]
+    }
+  }
+  return $clear
 }
 
 if {$::env(DESIGN_NAME) eq "cid_slice"} {

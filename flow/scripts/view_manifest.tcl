@@ -77,7 +77,7 @@ foreach line [split [read $channel] \n] {
     puts "$name: checksum differs from the manifest"
     incr failures
   } elseif {[describe $level [file tail $name]] ne [list $view $corner] || ![regexp {^[0-9a-f]{40}(-dirty)?$} $built]
-             || ![regexp {^[0-9]+\.[0-9]+$} $release]} {
+             || ![regexp {^[0-9]+\.[0-9]+(_l[0-9]+)?$} $release]} {
     puts "$name: view, corner, release or commit does not fit the file"
     incr failures
   }
