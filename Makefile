@@ -52,7 +52,7 @@ ci-part: $(CI_STEPS)
 
 # Both parts side by side, each in its own build folder, then the check that
 # each top names the slice views of its own part. A part's log is printed whole
-# once it ends.
+# once it ends, and a part that fails counts as one failed step.
 CI_PARTS = l23 l8
 BUILD_l23 = $(BUILD)
 BUILD_l8 = $(BUILD)/l8
@@ -61,11 +61,16 @@ ci:
 	@pids=""; \
 	$(foreach part,$(CI_PARTS),$(MAKE) --no-print-directory ci-part PART=$(part) BUILD=$(BUILD_$(part)) \
 	    > $(BUILD)/ci_$(part).log 2>&1 & pids="$$pids $$!";) \
-	failed=0; \
+	failed=0; passed=0; \
 	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
-	for part in $(CI_PARTS); do cat $(BUILD)/ci_$$part.log; done; \
-	$(MAKE) --no-print-directory lanes-check lanes-check-damaged || failed=$$((failed + 1)); \
-	echo "ci: $$(( $(words $(CI_PARTS)) + 1 - failed)) passed, $$failed failed"; test $$failed -eq 0
+	for part in $(CI_PARTS); do \
+	    cat $(BUILD)/ci_$$part.log; \
+	    steps=$$(sed -n "s/^ci $$part: \([0-9]*\) passed, 0 failed$$/\1/p" $(BUILD)/ci_$$part.log); \
+	    passed=$$((passed + $${steps:-0})); \
+	done; \
+	if $(MAKE) --no-print-directory lanes-check lanes-check-damaged; then passed=$$((passed + 2)); \
+	else failed=$$((failed + 1)); fi; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 function:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(CONFIG_$(level)).toml --only lock,design,bench,coverage,mutants,faults \
