@@ -272,6 +272,18 @@ slice output pin.
      - bounded to 3.57 ns
      - bounded to 3.57 ns
 
+The 8-lane derivative keeps these budgets and the same constraint files. Its
+top places the collector and dispatcher registers at the same inner corners,
+since the centre block keeps its width, and its slice pins are those of the
+23-lane slice. Its die is 183 um narrower, so the scan and reset wires from
+the east edge to the slices' pins are about 1,380 um long, shorter than the
+1,475 um that the 1.2 ns allowance was set for. The flat timing of run r25
+passes in both modes at both corners, but the scan input into the first flop
+of a slice's chain 3 keeps only +0.004 ns in ``func``: the top's repair
+buffers that wire in about 1.7 ns, not the 1.2 ns allowed, and the slice's own
+share makes up the difference. The derivative's closure must win that margin
+back in the top's scan wiring or in the slice's scan-input budget.
+
 In ``shift`` the functional ports get half of the 40 ns period on the same
 reasoning. The slice's sign-off configuration must list these budgets, with
 the driver and the load, as its port limits, since the slice's locked limits

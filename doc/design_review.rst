@@ -556,3 +556,83 @@ and a reset glitch on the combinational ``smp_ready``.
      - minor
      - Restated for 7.14 ns, with the 125 MHz grade named
      - --
+
+The 8-lane derivative
+---------------------
+
+The plan's section on the 8-lane derivative was reviewed before any design
+work by a reviewer with no part in it, who was given the requirements, the
+plan with that section and release 2.0's documents and sources, and who
+hunted faults in ordinary operation, at the limits and against the budgets.
+The reviewer confirmed the throughput arithmetic, the slice outline of about
+1.03 mm2, and that the pass counters, the last-pass flags and the header's
+pass index hold 32 passes. D1 and D2 were graded serious, D3 to D6 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The top's outline followed the spine's need at release 2.0's density
+       as a length, which gives a 3,051.84 by 2,347.6 um die, release 2.0's
+       own, and puts the added length at the spine's ends, far from the
+       centre block where its global route ends over capacity
+     - serious
+     - The die follows the slices at 1.3:1 with release 2.0's spine, and the
+       spine grows in height, never in length, if that placement routes
+       worse. Run r25 placed both: at 2,825.76 x 2,173.50 um the top routes
+       far worse, and at 2,868.48 x 2,206.26 um with a 546 um spine the
+       spine's ends, each 91 um shorter than release 2.0's, still pushed the
+       dispatcher and the power unit into the centre block. Each end
+       therefore reaches 140 um up and down into the margins beside the
+       slices (floorplan page, section The 8-lane derivative)
+     - Run r25 (free placement area and first global route at each of the
+       three floorplans, against run r24's 55 gcell edges)
+   * - D2
+     - The two slices share module name, ports and RTL files, and the
+       sign-off's levels check finds a block's run by GDS checksum and top
+       name only, so a top timed on the other part's slice Liberty passes
+     - serious
+     - Each slice build records the lane count of its final netlist and a
+       checksum of every view, and ``make lanes-check`` fails unless each
+       top's configuration names the slice views of a build with its own
+       ``CID_LANES``; it runs in CI and in ``make signoff``
+     - ``make lanes-check``, and ``make lanes-check-damaged``, which swaps
+       the two parts' views in copies of the configurations and must fail
+       on both (run r25)
+   * - D3
+     - The locked ``workload`` run measures 31 intervals from offset slices,
+       which at L = 8 averages 4,044 cycles, below the 4,096 that 32 passes
+       in four slices allow; a slice as slow as 4,387 cycles would still pass
+     - minor
+     - A new case, ``rounds``, measures four whole rounds of four bursts
+       after four rounds to settle, and the locked run stays beside it
+     - ``rounds`` at L = 8: 4,101.0 cycles, against 4,096 and the goal of
+       4,300.8 (``make bench``, run r25)
+   * - D4
+     - The planted fault that lets invalid lanes leave the slice is
+       identical to the design at L = 8, where the last pass has eight
+       valid lanes, so the faults check would fail on it
+     - minor
+     - Left out of the derivative's configurations, with that reason
+     - The faults check of both derivative levels' sign-off runs (run r25)
+   * - D5
+     - The bench at L = 8 runs about 2.5 times as long as at 23 lanes, and
+       the mutant check repeats it at two more levels
+     - minor
+     - CI runs the two parts side by side, each in its own build folder
+     - CI on a clean checkout with an empty HOME: 1,442 s for both parts
+       and the view checks, with a sign-off run beside it (run r25)
+   * - D6
+     - The plan said the collector drains a pass in 18 cycles at L = 8 and
+       that the shorter spine has 17% less room
+     - minor
+     - About 28 cycles a pass as the RTL pulls them (112 of every 512 for
+       four slices), and 12.7% less room as the plan estimated; run r25
+       measured 18% less free placement area at the first outline
+     - Run r25 (free placement area at each floorplan)

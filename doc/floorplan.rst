@@ -95,7 +95,9 @@ columns are 40.32 um apart.
 
 The floorplan script finds each SRAM by its master name and instance name, so
 nothing depends on the order of the netlist. Each SRAM has a placement
-keep-out of 2 um on its pin edge and 10 um on the other three, and the channel
+keep-out of 2 um on its pin edge (one row more where that row's n-well would
+face the pins from less than a row away, for the kit's rule NW.b1) and 10 um
+on the other three, and the channel
 between the columns is blocked over both rows, because it carries only supply
 straps and through wires. The macro placer adds no halo of its own, since a
 40 um halo would have filled the read gap. The 40 um spacing between SRAMs is
@@ -874,6 +876,138 @@ mouth of the west gap and between the west pair and the report queue, where
 every wire between the halves of the centre block passes. Sign-off was not
 run on the layouts of r03. The whole sign-off recorded in run r02, decks,
 power and IR drop included, was run on r02's layouts.
+
+The 8-lane derivative
+---------------------
+
+The derivative is laid out by the same scripts as the 23-lane part, from its
+own settings file (``flow/parts/l8.mk``), which gives the lane count, the two
+outlines and one setting of the top's floorplan. Everything else, from the
+SRAM block and the pins to the spare groups and the clock branch, is derived
+from the outline by query, as above. The figures come from run r25.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is sized as the 23-lane slice was, from its trial placement at 62%
+(standard-cell area over the core less the SRAMs, spares included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um2)
+     - Note
+   * - synthesized cells
+     - 345,182
+     - 21,853 cells, 3,540 of them registers
+   * - trial placement
+     - 419,792
+     - scan flops, reset ties, port buffers, repair and 29 spare groups
+   * - core less SRAMs at 62%
+     - 677,084
+     -
+   * - four 512x32 SRAMs
+     - 318,880
+     - the same block of 873.6 x 472.7 um as at 23 lanes
+   * - core
+     - 995,964
+     -
+
+A 1.6:1 slice with the 23-lane slice's core margins needs 1277.6 x 798.5 um
+for that core. We round both sides up to the track grids, to 1280.16 um
+(2,667 Metal2 tracks) by 800.10 um (1,905 Metal1 tracks), 1.02 mm2, which
+leaves the trial placement at 61.7% and the finished slice at 63.3%. The
+SRAM block now takes 69% of the slice's width, against 62% at 23 lanes, so
+the lanes and the demodulator share a 400 um strip east of the block and the
+strip below it.
+
+Top outline
+~~~~~~~~~~~
+
+The design review's row D1 set the rule: the die follows the slices at 1.3:1
+with release 2.0's spine, and the spine grows in height, not in length, if
+that placement routes worse than release 2.0's. The first outline holds the
+two pairs, the 39.84 um channels, the 39.90 um north strip, the 20.16 um
+south margin and release 2.0's 513.24 um spine: 2173.50 um up
+(20.16 + 2 x 800.10 + 513.24 + 39.90) and 2825.76 um across, 6.14 mm2. Its
+spine is 226 um shorter than release 2.0's, and because the centre block
+keeps its 700 um between the psum pairs, the whole loss falls at the spine's
+two ends.
+
+.. list-table:: Floorplans of the derivative top, run r25
+   :header-rows: 1
+
+   * - Floorplan
+     - Free placement area
+     - Cells over free area
+     - First global route
+   * - release 2.0 (run r24)
+     - 611,769 um2
+     - 75.5%
+     - 55 gcell edges over by 61 tracks
+   * - 2825.76 x 2173.50 um, 513.24 um spine
+     - 499,102 um2
+     - 92.9%
+     - 2,846 edges over by 3,812 tracks
+   * - 2868.48 x 2206.26 um, 546.00 um spine
+     - 559,929 um2
+     - 82.8%
+     - 377 edges over by 541 tracks
+   * - the same, ends 140 um into the margins
+     - 632,120 um2
+     - 73.1%
+     - 6 edges over by 7 tracks
+   * - the same, with the pin-edge row rule (the build signed off)
+     - 631,718 um2
+     - 73.4%
+     - 24 edges over by 24 tracks
+
+The first outline routes far worse, so the spine grows to 546.00 um, the
+height that the plan estimated would restore release 2.0's room, in a die of
+2868.48 x 2206.26 um (6.33 mm2, ratio 1.3001). That placement still routes
+worse. The spine's ends beside the psum pairs are 295 um long, against 386 um
+in release 2.0, and the dispatcher (9,900 um2 of it) and the power unit
+(16,900 um2) spread from them into the centre block, where the overflow
+collects on Metal2 at the edges of the psum pairs.
+
+Each end of the spine therefore reaches ``TOP_END_BAND`` = 140 um up and down
+into the margins beside the slices, which the 1.3:1 ratio leaves at 134 um
+wide. The ingress and the dispatcher at the west pins and the power unit at
+the east end use it. The figure makes up each end's shortfall: release 2.0's
+west end held 386 x 503 um, about 194,000 um2, and the derivative's holds
+295 x 536 um, about 158,000 um2, so each end lacks about 36,000 um2, which two
+bands of 129 um (the margin less the slices' keep-out) by 140 um supply. The
+rest of each margin, 660 um beside every slice, stays out of the placement
+region and is the outline's slack. The 23-lane part sets no band, so its
+floorplan is unchanged.
+
+The last row of the table is the build that run r25 signed off. Its first
+sign-off had failed the kit's rule NW.b1 once, at the report queue's pin
+edge, where an MX row 2.18 um above the pins held two tie cells whose n-well
+faced the SRAM's. The floorplan script now adds such a row to the SRAM's
+pin-edge keep-out (section Macros). That moved the ties one row up and the
+placement with them, and the global route now ends 24 edges over, all within
+the physical tracks and still well under release 2.0's 55.
+
+Spare cells
+~~~~~~~~~~~
+
+The reach and the group limits stay those of the 23-lane part (180 um in a
+slice, 250 um at the top). The slice holds 28 groups, 1.73% of its cells,
+within 154 um of every cell. Two rules of the spare script were corrected on
+the way, and neither moves the 23-lane slice:
+
+* A tie cell's reach is taken from the flop that it holds, and that flop, if
+  the first global placement leaves it over a blockage, will move. At the
+  derivative's top such a flop over a slice held its tie cell 346 um from
+  every group, and placement stopped. The rule now sets such tie cells aside
+  too, which also moves the 23-lane top's groups.
+* In the slice, the sites within 25 um of an input pin are kept for the pins'
+  own buffers, since all 77 inputs stand in one group of pins about 73 um
+  long. A group beside the burst receive had taken them in the derivative
+  and pushed nine buffers 27 to 29 um from their pins, past the floorplan
+  check's 25 um.
 
 Open items
 ----------

@@ -19,6 +19,20 @@ Outline and pins
    * - ``cid_slice``, four inside the top
      - 1419.36 x 887.04 um (1.6:1)
      - 1.259 mm2
+   * - ``cid_top`` of the 8-lane derivative
+     - 2868.48 x 2206.26 um (1.3:1)
+     - 6.329 mm2
+   * - ``cid_slice`` of the 8-lane derivative
+     - 1280.16 x 800.10 um (1.6:1)
+     - 1.024 mm2
+
+One chip takes one part. The derivative has the same ports, pins, edges,
+layers, supply straps, clocks, modes and port budgets as the 23-lane part,
+and a die 183 um narrower and 141 um lower. Its views are built in
+``build/l8/`` (``make views PART=l8``), and their manifest gives the release
+as ``2.0_l8``. The two parts' slices share the module name ``cid_slice``, so
+the slice views of one part must never be mixed with the other's top
+(``make lanes-check``).
 
 .. list-table:: Pins of ``cid_top``
    :header-rows: 1

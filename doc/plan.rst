@@ -633,6 +633,112 @@ and the crossings between ``clk`` and ``pclk`` within one ``clk`` period,
 which still leaves a whole period before the data is read two destination
 cycles after the request (constraints page, section Exceptions).
 
+The 8-lane derivative
+---------------------
+
+The derivative is a cheaper part of release 2.0 for receivers with a lower
+burst rate: the same function, clocks, modes, ports, grade and 7.14 ns clock,
+built with ``CID_LANES`` = 8, the bottom of the accepted range. A burst then
+takes 32 passes, so the block takes one burst every 4,096 cycles and the
+throughput goal, stated per pass, allows 134.4 x 32 = 4,300.8. The 23-lane
+part stays the main line, and both parts build from one source tree. The part
+is chosen by ``PART`` (``l23`` or ``l8``), whose settings file gives the lane
+count, the outlines and the build folder (``build/`` and ``build/l8/``). The
+modules keep their names, and the derivative's sign-off levels are
+``cid_slice_l8`` and ``cid_top_l8``.
+
+The RTL was written for the whole range of L, and nothing in it changed for
+the derivative. The last pass at L = 8 has eight valid lanes, the pass
+counters and the header's pass index hold 32 passes, and the collector pulls
+a pass of eight sums in about 28 cycles, 112 of every 512 for four slices.
+
+Size at 8 lanes
+~~~~~~~~~~~~~~~
+
+The first synthesis of each level at L = 8 (run r25) gave these counts, with
+release 2.0's beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 8 lanes
+     - 23 lanes
+   * - demodulator (matched filter, remodulator, table)
+     - 15,587
+     - 15,581
+   * - lanes with their clock gates, residual registers and drain select
+     - 3,688
+     - 9,560
+   * - settings
+     - 870
+     - 865
+   * - code generator
+     - 291
+     - 405
+   * - burst receive
+     - 318
+     - 324
+   * - pass control
+     - 158
+     - 164
+   * - slice level, reset synchronizer, SRAM wrappers and other gates
+     - 941
+     - 992
+   * - slice
+     - 21,853
+     - 27,891
+   * - top's own logic
+     - 23,656
+     - 23,687
+
+Each lane with its share of the drain costs about 391 cells, against the
+plan's 370, so the slice lands at 21,853 cells, 147 below its estimate of
+22,000. The code generator shrinks with the L-chip window. The top does not
+depend on L but through the collector's pass counts, and its count moves by
+31 cells. The whole block is 111,068 cells, against 135,251 for release
+2.0.
+
+Outlines of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is 1280.16 x 800.10 um (1.6:1, 1.02 mm2), sized from its trial
+placement at 62% as the 23-lane slice was, with the same SRAM block. The top
+is 2868.48 x 2206.26 um (1.3:1, 6.33 mm2): the two mirrored pairs 39.84 um
+apart, and a spine of 546.00 um, 32.76 um taller than release 2.0's. At
+release 2.0's spine height the first outline of 2825.76 x 2173.50 um routed
+far worse than release 2.0, and the taller spine alone still did, because the
+spine's ends beside the psum pairs are 91 um shorter than release 2.0's. Each
+end of the spine therefore reaches 140 um up and down into the margins beside
+the slices. The derivation and the runs that decided it are on the floorplan
+page (section The 8-lane derivative). The outlines join the locked limits as
+die-area goals when the derivative is closed.
+
+Throughput at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The locked ``workload`` run measures 31 intervals from a start in which the
+slices are offset, and at L = 8 it reads 4,044.1 cycles a burst, below the
+4,096 that four slices of 32 passes can reach. The derivative's figure is
+taken from the bench case ``rounds`` instead, which sends 36 bursts back to
+back on four carriers and measures four whole rounds of four bursts once
+four rounds have settled the grants into dispatch order. It reads 4,101.0
+cycles a burst at L = 8, 5 cycles a burst above the floor for the pass
+turnaround and 0.954 of the goal. At 23 lanes the same case reads 1,544.8
+(floor 1,536). The locked run stays in both parts' benches.
+
+Checks that change with the part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planted fault that lets invalid lanes leave the slice changes nothing at
+L = 8, where no lane of the last pass is invalid, so the derivative's
+configurations leave it out. The sign-off cannot tell the two parts' slice
+views apart, since they share module name and ports and its levels check
+compares no defines. Every slice build therefore records the lane count of
+its final netlist and a checksum of each view, and ``make lanes-check`` holds
+each top's configuration to the views of a slice built with the top's own
+``CID_LANES``.
+
 Sign-off and releases
 ---------------------
 

@@ -388,6 +388,51 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 55 edges by 61 tracks, at most 4 on one
      - 0
      - 515,302
+   * - r25
+     - top, 8 lanes
+     - trial: 2825.76 x 2173.50 um, global route
+     - --
+     - --
+     - --
+     - 2,846 edges by 3,812 tracks
+     - not routed
+     - --
+   * - r25
+     - top, 8 lanes
+     - trial: 2868.48 x 2206.26 um, flow through GDS (flow's figures)
+     - +0.179
+     - 0
+     - +0.232
+     - 377 edges by 541 tracks
+     - 0
+     - --
+   * - r25
+     - slice, 8 lanes
+     - first full pass (layouts of ``5fb7256``): SIGNOFF PASS
+     - +0.142
+     - 0
+     - +0.107
+     - --
+     - 0
+     - 431,205
+   * - r25
+     - top, 8 lanes
+     - spine ends in the margins: SIGNOFF FAIL, DRC NW.b1 once
+     - +0.130
+     - 0
+     - +0.104
+     - 6 edges by 7 tracks
+     - 0
+     - 516,532
+   * - r25
+     - top, 8 lanes
+     - pin-edge row rule: SIGNOFF PASS; clock trunks 1 wire off
+     - +0.063
+     - 0
+     - +0.098
+     - 24 edges by 24 tracks
+     - 0
+     - 519,399
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -402,8 +447,10 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``patches/``), ``r14_release_1_1.rst``, ``r15_clock_gating.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
 ``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
-``r21_first_140mhz_builds.rst``, ``r23_release_2_0.rst`` (with r22) and
-``r24_release_2_0_trunks.rst``. ``signoff.csv`` holds the figures that
-the sign-off command recorded, last in r24 (commit ``d5d77ed``). Run
+``r21_first_140mhz_builds.rst``, ``r23_release_2_0.rst`` (with r22),
+``r24_release_2_0_trunks.rst`` and ``r25_derivative_first_pass.rst``.
+``signoff.csv`` holds the figures that the sign-off command recorded, last
+in r24 (commit ``d5d77ed``) for the 23-lane levels and in r25 for the
+derivative's. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -14,6 +14,21 @@ cid_slice,setup_slack_ns,0.02844
 cid_slice,synth_cells,27887
 cid_slice,timed_endpoints,26215
 cid_slice,wire_length_um,1.32438e+06
+cid_slice_l8,bench_burst_cycles,4044.1
+cid_slice_l8,bench_burst_passes,32
+cid_slice_l8,cell_area_um2,431205
+cid_slice_l8,core_area_um2,998965
+cid_slice_l8,die_area_um2,1.02426e+06
+cid_slice_l8,excepted_endpoints,8
+cid_slice_l8,exceptions,7
+cid_slice_l8,hold_slack_ns,0.107237
+cid_slice_l8,max_delays_ns,3.57
+cid_slice_l8,period_ns,7.14
+cid_slice_l8,power_mw,17.0013
+cid_slice_l8,setup_slack_ns,0.141716
+cid_slice_l8,synth_cells,21849
+cid_slice_l8,timed_endpoints,19031
+cid_slice_l8,wire_length_um,1.00429e+06
 cid_top,bench_burst_cycles,1578.1
 cid_top,bench_burst_passes,12
 cid_top,burst_interval_ratio,0.978485
@@ -30,3 +45,19 @@ cid_top,setup_slack_ns,0.096066
 cid_top,synth_cells,23678
 cid_top,timed_endpoints,24639
 cid_top,wire_length_um,2.01064e+06
+cid_top_l8,bench_burst_cycles,4044.1
+cid_top_l8,bench_burst_passes,32
+cid_top_l8,burst_interval_ratio,0.940313
+cid_top_l8,cell_area_um2,519399
+cid_top_l8,core_area_um2,6.26781e+06
+cid_top_l8,die_area_um2,6.32861e+06
+cid_top_l8,excepted_endpoints,586
+cid_top_l8,exceptions,15
+cid_top_l8,hold_slack_ns,0.098003
+cid_top_l8,max_delays_ns,32.14
+cid_top_l8,period_ns,7.14
+cid_top_l8,power_mw,75.1844
+cid_top_l8,setup_slack_ns,0.062756
+cid_top_l8,synth_cells,23678
+cid_top_l8,timed_endpoints,24657
+cid_top_l8,wire_length_um,2.06983e+06

@@ -9,7 +9,10 @@ correlations coherently per carrier, tracks each carrier's noise floor and
 reports the strongest code phase. The block is built hierarchically, with four
 hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 140 MHz (release 2.0) at the slow corner with a 5%
-end-of-life derate on top of 5% OCV.
+end-of-life derate on top of 5% OCV. An 8-lane derivative for receivers with
+a lower burst rate, with the same function, ports and grade, builds from the
+same sources and scripts; its first full pass is run r25, and it is not yet
+signed off (section The 8-lane derivative).
 
 ![Routed top level of release 2.0, run r24](doc/figures/cid_top_final.png)
 
@@ -77,44 +80,62 @@ route still ends over its adjusted capacity (section Status). Zero overflow
 is an aim of the layout's closure, not a target of the specification, and
 the detailed route ends with no violation.
 
+## The 8-lane derivative
+
+The derivative is the 23-lane part built with `CID_LANES` = 8 (`PART=l8`),
+at the levels `cid_slice_l8` and `cid_top_l8`: 32 passes a burst, one burst
+every 4,096 cycles at best, and a throughput goal of 4,300.8 cycles. Its
+slice is 1280.16 x 800.10 um and its top 2868.48 x 2206.26 um, derived in run
+r25 (floorplan page, section The 8-lane derivative), and they join the
+locked limits as die-area goals when it is closed. Run r25 (layouts of commit
+`5fb7256`) took both levels to GDS and through the sign-off command:
+**SIGNOFF PASS** at `cid_slice_l8` (30 checks) and `cid_top_l8` (31), the
+top after one fix of the floorplan for a DRC error that its first sign-off
+found. Every own check passes but the clock-trunk report, which finds one
+trunk wire of the top off the rule, and flat timing passes with +0.004 ns
+(section Status).
+Release 2.0 stays the released part until the derivative signs off in one
+`make signoff` with the 23-lane part.
+
 ## Targets and results
 
-Figures are from run r24 of commit `d5d77ed`, release 2.0 at 7.14 ns,
-with release 1.3's of run r19 (8 ns) beside them, unless a row names
-another run.
+Figures are from run r24 of commit `d5d77ed`, release 2.0 at 7.14 ns, and
+for the 8-lane derivative from run r25 (layouts of commit `5fb7256`), unless
+a row names another run. The derivative's figures are those of a first pass,
+not of a release run.
 
-| Target | Specification | Release 2.0 (r24) | Release 1.3 (r19) |
+| Target | Specification | Release 2.0 (r24) | 8-lane derivative (r25) |
 |---|---|---|---|
-| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.096 ns (top), TNS 0 | +0.747 ns, +0.426 ns |
-| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.097 ns (top) | +0.079 ns, +0.084 ns |
-| Flat timing across the levels | no negative slack | setup +0.095 ns, hold +0.097 ns (`make flat-timing`) | +0.299 ns, +0.074 ns |
-| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW | 23.43 mW a slice, 104.18 mW in all | 20.96 mW, 93.30 mW |
+| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.096 ns (top), TNS 0 | +0.142 ns (slice), +0.063 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.097 ns (top) | +0.107 ns, +0.098 ns |
+| Flat timing across the levels | no negative slack | setup +0.095 ns, hold +0.097 ns (`make flat-timing`) | setup +0.004 ns, hold +0.092 ns |
+| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.18 mW in all | 17.00 mW a slice, 75.18 mW in all |
 | Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
-| Function of release 1.3 | every port, every cycle | traces equal in all 15 bench runs with the gates open (`make gate-check`); 15 of 15 bench runs pass, 12 in the sign-off's bench | 14 runs |
-| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 0.978 |
-| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same |
-| Slice size | about 27,000 cells, 4 SRAMs | 27,887 cells synthesized | 27,588 |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,573 |
-| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 228 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 26 groups (1.27%), 30 groups (1.54%) |
-| Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 62.9% |
-| Die area (goal at RTL freeze) | slice at most 1,260,000 um2, top at most 7,164,000 um2 | 1,259,029 um2 and 7,163,828 um2 | the same |
-| Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | the same |
+| Function of release 1.3 | every port, every cycle | traces equal in all 15 bench runs with the gates open (`make gate-check`); 15 of 15 bench runs pass, 12 in the sign-off's bench | traces equal in all 16 runs at 8 lanes; 16 of 16 pass |
+| Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 4,101.0 / (134.4 x 32) = 0.954 over four whole rounds (bench `rounds`; floor 4,096); 0.940 from `workload` |
+| Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same model and demodulator |
+| Slice size | about 27,000 cells, 4 SRAMs (derivative about 22,000, at most 44,000) | 27,887 cells synthesized | 21,849 |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,678 |
+| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 228 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 154 um of 180), 405 in 27 groups at the top (1.36%, within 225 um of 250) |
+| Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 63.3% |
+| Die area | slice at most 1,260,000 um2, top at most 7,164,000 um2 (goals at RTL freeze; the derivative's join when it is closed) | 1,259,029 um2 and 7,163,828 um2 | 1,024,256 um2 and 6,328,613 um2 |
+| Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | 1280.16 x 800.10 um and 2868.48 x 2206.26 um |
 | Channels between slices | at most 40 um | 39.84 um | the same |
-| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.264 ns (top), slow corner (`make clock-slew`) | 0.211 ns, 0.269 ns |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,598 at the top (`make clock-trunks`; r23 left 1 and 2 off) | none off the rule |
-| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.146% (top) | 0.032%, 0.126% |
-| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 71.6% (top) of the limit (`make current-density`) | 26.1%, 40.9% |
+| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.264 ns (top), slow corner (`make clock-slew`) | no pin over; clock pins at most 0.226 ns and 0.312 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,598 at the top (`make clock-trunks`; r23 left 1 and 2 off) | none off the rule among 2,051 in a slice; 1 of 2,644 at the top, 2.09 um at 0.20 um on Metal4 (pending) |
+| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.146% (top) | 0.046%, 0.117% |
+| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 71.6% (top) of the limit (`make current-density`) | 34.7%, 46.2% |
 | Scan | 4 chains a slice, 4 at the top | all 20 chains shift (`make scan-sim`) | the same |
-| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | the same |
-| Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | the same |
-| DRC, LVS, antennas | clean | clean at both levels | the same |
-| Top global route | no overflow (closure aim, not a target of the specification) | 55 gcell edges over the adjusted capacity by 61 tracks, at most 4 on one, 0 violations after detailed routing (r23: 50 edges by 53 tracks) | 203 edges, 251 tracks |
-| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`, every own check | SIGNOFF PASS, every own check |
+| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | 99.3% and 98.7%, 99.5% and 98.2% |
+| Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | 90% and 95% (slice), 87% and 95% (top; the one new survivor cannot change an output at 8 lanes) |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels (the top after the fix of run r25) |
+| Top global route | no overflow (closure aim, not a target of the specification) | 55 gcell edges over the adjusted capacity by 61 tracks, at most 4 on one, 0 violations after detailed routing (r23: 50 edges by 53 tracks) | 24 edges over by 24 tracks, 0 violations after detailed routing |
+| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`, every own check | SIGNOFF PASS at `cid_slice_l8` and `cid_top_l8`; every own check but the clock-trunk report at the top |
 
 ## Status
 
 Closed: the specification and its design reviews, the bit-exact model, the
-RTL, the self-checking testbench with fifteen runs, constraints by mode and
+RTL, the self-checking testbench with sixteen runs, constraints by mode and
 level with the long-life grade, and both levels through synthesis, scan,
 placement, clock tree, routing, the ECO stages and GDS from one clean build.
 Releases 1.0 to 1.3 are signed off at 125 MHz (runs r12, r14, r16, r19). For
@@ -125,21 +146,40 @@ met, run r23 was the first release run (r22 stopped on a crossing entry that
 had stood only in the ECO'd top's configuration), and run r24 is the
 release run that signs release 2.0 off.
 
+For the 8-lane derivative, run r25 closed its first full pass: the design
+files and sign-off configurations of `cid_slice_l8` and `cid_top_l8`, all
+sixteen bench runs, the unit benches, the gate check and the four-state run
+at 8 lanes, the `rounds` case for its throughput (design review, row D3),
+both outlines (row D1), both levels to GDS with SIGNOFF PASS, flat timing,
+the check that each top names its own part's slice views (row D2), and CI
+over both parts (24 minutes on a clean checkout, run r25).
+
 Open:
 
-* The top's placed slack (ideal clocks) reads -0.152 ns on the core reset's
-  recovery check at `u_noise_peak.dump_count` (r23: -0.159 ns from
-  `rpt_ready` into the report count); the repair after the tree closes it,
-  and it stands in `signoff/pending` for CI.
+* The derivative is not signed off: one trunk wire of its top is off the
+  rule (2.09 um at 0.20 um on Metal4, left narrow beside fixed metal;
+  `signoff/pending`), its outlines are not yet locked as die-area goals, and
+  no single `make signoff` has run both parts from one clean checkout.
+* Thin margins of the derivative that pass: flat timing from `scan_in[15]`
+  into the first flop of a slice's chain 3 at +0.004 ns in `func`, where the
+  top's wire takes about 1.7 ns of the 1.2 ns that the slice's scan-input
+  budget allows it; and the top's placed slack with ideal clocks of
+  -0.061 ns in the squarer, which the repair after the tree closes
+  (`signoff/pending`).
+* The spare script's rule for tie cells, corrected for the derivative,
+  moves the 23-lane top's spare groups too. That top now differs from
+  release 2.0's run r24 in placement and routing (+0.129 ns setup and
+  +0.112 ns hold at the sign-off's slack check) and is signed off again by
+  the next release run.
 * The top's global route, a routability item (floorplan page, section Open
   items): 55 gcell edges over the adjusted capacity in r24 (r23: 50, r19:
-  203), all within the physical tracks, and the detailed route ends with no
-  violation.
-* Thin margins that pass: the slice's setup of +0.028 ns (a scan input into
-  a spare flop), and the top's supply via stack under the first VDD strap at
-  the spine's west end at 71.6% of its current limit on the workload (r23:
-  45.9% elsewhere), which feeds the rails under `clk`'s root and two large
-  leaf buffers (run r24 record).
+  203), and 24 at the derivative's top, all within the physical tracks, and
+  the detailed route ends with no violation.
+* Thin margins of release 2.0 that pass: the slice's setup of +0.028 ns (a
+  scan input into a spare flop), and the top's supply via stack under the
+  first VDD strap at the spine's west end at 71.6% of its current limit on
+  the workload (r23: 45.9% elsewhere), which feeds the rails under `clk`'s
+  root and two large leaf buffers (run r24 record).
 
 Not checked: the physical netlist at chip level, memory test through the
 SRAMs' BIST ports, current density in signal wires (integration notes,
@@ -158,33 +198,44 @@ sign-off command `signoff`. The test command, which CI runs, is:
 
     make test
 
-It runs the model checks, checks that the generated cases are current, holds
-every port to a build with the clock gates open (`make gate-check`, and the
-same check on a damaged gate, which must fail), runs the sweep runs on a copy
-with damaged lanes, which must fail (`make bench-damaged`), runs
+It runs both parts side by side, each in its own build folder, and in each
+part it holds every port to a build with the clock gates open
+(`make gate-check`), runs
 `signoff run --only lock,design,bench,coverage,mutants,faults` at both
 levels, builds both levels to their finished layouts, holds the placed
 layouts to the floorplan and scan targets and the committed feed points to
 the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
 chain, and checks placed and finished slack and the router's violations
-against `signoff/pending`. It ends with a line of passed and failed steps.
+against `signoff/pending`. With the 23-lane part it also runs the model
+checks, checks that the generated cases are current, runs the gate check on
+a damaged gate and at 40 lanes, and runs the sweep runs on a copy with
+damaged lanes, which must fail (`make bench-damaged`). Then it checks that
+each top's configuration names the slice views of its own part
+(`make lanes-check`, and the same on swapped views, which must fail). It
+ends with a line of passed and failed steps.
 
-`make signoff` builds both levels to GDS with the ECO stages, runs the
-sign-off command at the slice and then at the top, and then every check of
-the project's own: the gate check and its damaged copy, scan shift,
+`PART` chooses the part of any target: `l23` (the default, the 23-lane part
+of release 2.0, in `build/`) or `l8` (the 8-lane derivative, in
+`build/l8/`), whose settings stand in `flow/parts/`.
+
+`make signoff` takes each part in turn. It builds both levels to GDS with
+the ECO stages, runs the sign-off command at the slice and then at the top,
+and then every check of the project's own: the gate check and its damaged copy, scan shift,
 clock-pin slew (0.38 ns), clock trunks, flat timing, the four-state reset
 run, the floorplan, scan and spare-cell check on the finished layouts, the
 feed points, the hand-off views against their layouts and on a damaged
 view, the current density in the supply grids (and the same check on four
 times the currents, which must fail), the equivalence of every finished
-netlist to its RTL, and the demodulator's lock rate. `SIGNOFF_FLAGS` passes
+netlist to its RTL, and the demodulator's lock rate (the last and the
+damaged gate with the 23-lane part only); then the check of the two parts'
+slice views and its damaged copy. `SIGNOFF_FLAGS` passes
 `--record` or `--release` to the command (not both in one run). Other
-targets: `make bench` (every testbench run, `drop_cut` among them),
+targets: `make bench` (every testbench run, `drop_cut` and `rounds` among them),
 `make unit` (the unit benches), `make xcheck` (the four-state run),
 `make acquisition` (the lock rate), `make synth`, `make place`,
 `make final` (both levels to GDS), `make views` (the hand-off views of
-release 2.0 and their manifest), `make feed-points`, `make clock-trunks`,
+the part and their manifest), `make feed-points`, `make clock-trunks`,
 `make spare-tracks` and `make current-density` (after a sign-off run), and
 `python3 flow/power_breakdown.py` (power by group, unit and clock gate from
 a sign-off run). A change to a release goes in as a patch given by
@@ -195,11 +246,11 @@ Metal-only ECO and Functional ECO). Results go to `build/`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | RTL, one module per file; `cid_config.vh` sets LANES |
+| `rtl/` | RTL, one module per file; `cid_config.vh` sets LANES unless the part gives `CID_LANES` |
 | `tb/`, `tests/` | testbench, generated cases and their generator, unit benches, model checks, the lock-rate script, planted faults |
 | `model/cid/` | bit-exact reference model of the whole block and the stimulus generator |
 | `constraints/` | SDC by level and mode, and the grade script |
-| `flow/` | layout settings and hooks of both levels, the hand-off views, and the project's own checks |
+| `flow/` | layout settings and hooks of both levels, the settings of each part, the hand-off views, and the project's own checks |
 | `tools/` | everything that names the four tools, with their versions and the router hooks |
 | `signoff/` | sign-off configurations, locked limits, feed points and the pending list |
 | `doc/` | specification, interface, integration notes, review table, constraints, floorplan, verification |
