@@ -655,8 +655,8 @@ a pass of eight sums in about 28 cycles, 112 of every 512 for four slices.
 Size at 8 lanes
 ~~~~~~~~~~~~~~~
 
-The first synthesis of each level at L = 8 (run r25) gave these counts, with
-release 2.0's beside them.
+The synthesis of each level at L = 8 in the build that run r25 signed off
+gave these counts, with release 2.0's beside them.
 
 .. list-table::
    :header-rows: 1
@@ -689,15 +689,17 @@ release 2.0's beside them.
      - 21,853
      - 27,891
    * - top's own logic
-     - 23,656
+     - 23,687
      - 23,687
 
 Each lane with its share of the drain costs about 391 cells, against the
 plan's 370, so the slice lands at 21,853 cells, 147 below its estimate of
 22,000. The code generator shrinks with the L-chip window. The top does not
-depend on L but through the collector's pass counts, and its count moves by
-31 cells. The whole block is 111,068 cells, against 135,251 for release
-2.0.
+depend on L but through the collector's pass counts. Its total comes out
+the same, with its units a few cells apart: the collector 1,981 (2,008 at 23
+lanes), the derotator 3,120 (3,148), the report queue 1,021 (984), and every
+other unit within 25 cells of its 23-lane count. The whole block is 111,099
+cells, against 135,251 for release 2.0.
 
 Outlines of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
