@@ -17,6 +17,12 @@ lib = { slow = "build/l8/cid_slice/views/cid_slice_slow.lib", fast = "build/l8/c
 # The planted fault that lets invalid lanes leave the slice is left out, because at 8 lanes
 # the last pass has eight valid lanes and the fault changes nothing (review row D4).
 
+# A slice that starts its passes late must fail the throughput of the rounds run, which
+# the locked workload run alone does not judge at 8 lanes (review row D3)
+[[fault]]
+patch = "tests/faults/slow_pass_request.patch"
+fails = "bench"
+
 # Workload power at the typical corner: the whole block with its four slices, at most release 2.0's 104.18 mW
 [[goal]]
 figure = "power_mw"

@@ -1201,6 +1201,7 @@ def rounds():
     # Two rounds fill both banks of every slice, and the next two settle the
     # grants into dispatch order. The window opens in mid-burst, so the first
     # start it counts is the next burst's and it spans exactly four rounds.
+    # The run fails where the mean interval exceeds 134.4 cycles a pass.
     settle_bursts = 16
     window_bursts = 16
     total = settle_bursts + window_bursts + 4
@@ -1213,9 +1214,9 @@ def rounds():
     case.wait_samples(start + settle_bursts * stimulus.BURST_LENGTH + half)
     case.figure(0)
     case.wait_samples(start + (settle_bursts + window_bursts + 1) * stimulus.BURST_LENGTH + half)
-    case.figure(1)
+    case.figure(2)
     case.end()
-    return case, "rounds: 36 bursts back to back on four carriers, throughput over four whole rounds after four to settle"
+    return case, "rounds: 36 bursts back to back on four carriers, throughput over four whole rounds after four to settle, held to the goal"
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
