@@ -120,8 +120,9 @@ signoff:
 	test $$failed -eq 0
 
 # Each top's configuration names the slice views of its own part's build, and
-# the damaged run, with the two parts' slice views swapped in copies of the
-# configurations, must fail on both.
+# the damaged run must fail with the two parts' slice views swapped in copies
+# of the configurations, and with the 23-lane LEF and slow view copied over
+# the derivative's in a copy of its slice folder.
 LANES_CHECK = $(BUILD)/lanes_check
 LANES_TOPS = signoff/cid_top.toml signoff/cid_top_l8.toml
 lanes-check:
@@ -139,7 +140,19 @@ lanes-check-damaged:
 	    fi; \
 	    grep -m 1 'lanes, and .* records a slice of' $(LANES_CHECK)/$$config.txt || exit 1; \
 	done
-	@echo "lanes-check-damaged: both tops fail with the other part's slice views"
+	rm -rf $(LANES_CHECK)/mixed
+	mkdir -p $(LANES_CHECK)/mixed/views $(LANES_CHECK)/mixed/final
+	cp $(BUILD_l8)/cid_slice/views/manifest.txt $(BUILD_l8)/cid_slice/views/cid_slice_*.lib \
+	    $(BUILD_l8)/cid_slice/views/cid_slice.gds $(LANES_CHECK)/mixed/views/
+	cp $(BUILD_l8)/cid_slice/final/cid_slice.def $(BUILD_l8)/cid_slice/final/cid_slice.gds $(LANES_CHECK)/mixed/final/
+	cp $(BUILD_l23)/cid_slice/views/cid_slice.lef $(BUILD_l23)/cid_slice/views/cid_slice_slow.lib $(LANES_CHECK)/mixed/views/
+	sed 's|"build/l8/cid_slice/|"$(LANES_CHECK)/mixed/|g' signoff/cid_top_l8.toml > $(LANES_CHECK)/cid_top_l8_mixed.toml
+	if $(PYTHON) flow/check_slice_views.py check $(LANES_CHECK)/cid_top_l8_mixed.toml > $(LANES_CHECK)/mixed.txt 2>&1; then \
+	    cat $(LANES_CHECK)/mixed.txt; echo "lanes-check-damaged: the 23-lane LEF and slow view passed in the derivative's folder"; exit 1; \
+	fi
+	grep 'and the 8-lane slice is' $(LANES_CHECK)/mixed.txt
+	grep 'cid_slice_slow.lib differs from the view recorded' $(LANES_CHECK)/mixed.txt
+	@echo "lanes-check-damaged: both tops fail with the other part's slice views, and the derivative with two of them copied into its folder"
 
 # Lock rate of the model's demodulator over the stated acquisition ranges
 acquisition:

@@ -181,9 +181,11 @@ $(BUILD)/cid_top/floorplan.stamp: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_VIEWS)/ma
 
 # Slice views for the top, written from the routed slice, with its GDS for the
 # top's merge. Each corner has a session of its own, so that each view keeps
-# its own delays.
+# its own delays. The same step records the lane count of the routed slice and
+# the checksum of each view, so that a top can be held to the slice of its own
+# part, and a view copied in later no longer matches.
 SLICE_FINAL = $(BUILD)/cid_slice/final
-$(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice) \
+$(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abstract.tcl $(SDC_cid_slice) $(ROOT)/flow/check_slice_views.py \
                               $(addprefix $(LAYOUT_SCRIPTS)/,view_timing.tcl view_constraints.tcl view_antenna.tcl via_resistance.tcl)
 	mkdir -p $(@D)
 	CORNER=slow ODB=$(SLICE_FINAL)/cid_slice.odb SDC=$(SDC_cid_slice) OUT=$(@D) \
@@ -195,14 +197,10 @@ $(SLICE_VIEWS)/cid_slice.lef: $(SLICE_FINAL)/cid_slice.def $(LAYOUT_SCRIPTS)/abs
 	ODB=$(SLICE_FINAL)/cid_slice.odb LEF=$(@D)/cid_slice_abstract.lef LEFS="$(LEFS_cid_slice)" OUT=$@ \
 	  $(ROUTER) $(LAYOUT_SCRIPTS)/view_antenna.tcl > $(@D)/antenna.log 2>&1
 	cp $(SLICE_FINAL)/cid_slice.gds $(@D)/cid_slice.gds
+	$(PYTHON) $(ROOT)/flow/check_slice_views.py write --source $(SLICE_FINAL)/cid_slice.def --manifest $(@D)/manifest.txt \
+	  $(addprefix $(@D)/cid_slice,.lef _slow.lib _typ.lib _fast.lib .gds) $(SLICE_FINAL)/cid_slice.gds
 $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
-$(SLICE_VIEWS)/cid_slice.gds: $(SLICE_VIEWS)/cid_slice.lef
-
-# The lane count of the slice's netlist and the checksum of each view, so that
-# a top's configuration can be held to the slice of its own part
-SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/cid_slice,.lef _slow.lib _typ.lib _fast.lib .gds) $(SLICE_FINAL)/cid_slice.gds
-$(SLICE_VIEWS)/manifest.txt: $(SLICE_VIEWS)/cid_slice.lef $(SLICE_FINAL)/cid_slice.v $(ROOT)/flow/check_slice_views.py
-	$(PYTHON) $(ROOT)/flow/check_slice_views.py write --netlist $(SLICE_FINAL)/cid_slice.v --manifest $@ $(SLICE_VIEW_FILES)
+$(SLICE_VIEWS)/cid_slice.gds $(SLICE_VIEWS)/manifest.txt: $(SLICE_VIEWS)/cid_slice.lef
 
 # Global route of the placed top, for the channel between the north slices
 $(BUILD)/cid_top/route_estimate.txt: $(BUILD)/cid_top/place.def $(LAYOUT_SCRIPTS)/route_estimate.tcl \
