@@ -277,12 +277,19 @@ top places the collector and dispatcher registers at the same inner corners,
 since the centre block keeps its width, and its slice pins are those of the
 23-lane slice. Its die is 183 um narrower, so the scan and reset wires from
 the east edge to the slices' pins are about 1,380 um long, shorter than the
-1,475 um that the 1.2 ns allowance was set for. The flat timing of run r25
-passes in both modes at both corners, but the scan input into the first flop
-of a slice's chain 3 keeps only +0.004 ns in ``func``: the top's repair
-buffers that wire in about 1.7 ns, not the 1.2 ns allowed, and the slice's own
-share makes up the difference. The derivative's closure must win that margin
-back in the top's scan wiring or in the slice's scan-input budget.
+1,475 um that the 1.2 ns allowance was set for.
+
+That argument does not hold for the scan inputs as built. In the flat timing
+of run r25 the top's wire from ``scan_in[15]`` to ``u_slice2`` takes 1.69 ns,
+not 1.2 ns, and the slice's registers see the clock 0.64 ns before the top's
+reference, not 0.9 ns. The outside therefore needs about 5.53 ns
+(3.2 + 1.69 + 0.64) where the slice's constraints give it 5.3 ns, and the
+slice's own sign-off (+0.142 ns) does not cover the boundary. Flat timing
+does, and passes at +0.004 ns in ``func``. The budgets of the derivative must
+be derived again from its top, and the top's scan wiring made faster or the
+slice's share closed at the new budget, before the derivative is signed off.
+The functional ports pass flat timing with their budgets, and the flat run is
+the check that holds them.
 
 In ``shift`` the functional ports get half of the 40 ns period on the same
 reasoning. The slice's sign-off configuration must list these budgets, with

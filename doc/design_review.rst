@@ -636,3 +636,67 @@ pass index hold 32 passes. D1 and D2 were graded serious, D3 to D6 minor.
        four slices), and 12.7% less room as the plan estimated; run r25
        measured 18% less free placement area at the first outline
      - Run r25 (free placement area at each floorplan)
+
+The derivative's first pass (run r25) got the same review, by a reviewer with
+no part in it who was given the requirements, the plan, the changed
+documents, sources and scripts, and the run's build. The reviewer recomputed
+the outlines, the spine's room and the end bands, stepped the surviving
+mutant's count, reran the ``rounds`` case and tried the slice-view check with
+the other part's files. D7 and D8 were graded serious, D9 to D11 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D7
+     - The ``rounds`` figure was only printed. The sign-off's throughput goal
+       reads the locked ``workload`` run (0.940), so a derivative whose
+       rounds read 4,387 cycles still passed bench and goal
+     - serious
+     - ``rounds`` holds its mean interval to 134.4 cycles a pass and fails
+       above it
+     - A planted fault in the derivative top's configuration (a slice that
+       raises its pass request in 8 of every 4,000 cycles): ``rounds`` reads
+       5,000.0 cycles and fails while ``workload`` passes
+   * - D8
+     - With the 23-lane LEF and Liberty copied beside the derivative's
+       netlist, the manifest was written again by make over them and
+       ``lanes-check`` passed
+     - serious
+     - The manifest is written by the step that writes the views, from the
+       routed slice's DEF, and the check holds the LEF's size to the outline
+       of the part with the top's lane count. A manifest written again by
+       hand over a swapped Liberty still passes, and the LEF's size then
+       still fails
+     - ``make lanes-check-damaged``: a copy of the derivative's slice folder
+       with the 23-lane LEF and slow view fails on the size and both
+       checksums
+   * - D9
+     - The slice's port budgets were carried over, and the scan-input
+       budget does not hold at the derivative: the top's wire takes 1.69 ns
+       (1.2 allowed) and the slice's clock leads the top's reference by
+       0.64 ns (0.9 assumed)
+     - minor
+     - Stated on the constraints page and kept open: the budgets are derived
+       again before the derivative is signed off. Flat timing holds the
+       boundary meanwhile (+0.004 ns)
+     - ``make flat-timing PART=l8`` (run r25)
+   * - D10
+     - Figures off the build: the top's cells (23,656 for 23,687), the
+       block (111,068 for 111,099), the end bands (129 by 140 um for 124 by
+       145 um) and the slice's utilization (63.3% for 63.4%)
+     - minor
+     - Corrected from the netlists, the DEF and the floorplan check
+     - --
+   * - D11
+     - The README still said that later commits left release 2.0's geometry
+       unchanged, although the spare rule moved the 23-lane top's groups
+     - minor
+     - The README says which commits did and that the main line's 23-lane
+       top is signed off again by the next release run
+     - The next release run

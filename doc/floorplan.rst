@@ -917,7 +917,7 @@ The slice is sized as the 23-lane slice was, from its trial placement at 62%
 A 1.6:1 slice with the 23-lane slice's core margins needs 1277.6 x 798.5 um
 for that core. We round both sides up to the track grids, to 1280.16 um
 (2,667 Metal2 tracks) by 800.10 um (1,905 Metal1 tracks), 1.02 mm2, which
-leaves the trial placement at 61.7% and the finished slice at 63.3%. The
+leaves the trial placement at 61.7% and the finished slice at 63.4%. The
 SRAM block now takes 69% of the slice's width, against 62% at 23 lanes, so
 the lanes and the demodulator share a 400 um strip east of the block and the
 strip below it.
@@ -976,8 +976,10 @@ into the margins beside the slices, which the 1.3:1 ratio leaves at 134 um
 wide. The ingress and the dispatcher at the west pins and the power unit at
 the east end use it. The figure makes up each end's shortfall: release 2.0's
 west end held 386 x 503 um, about 194,000 um2, and the derivative's holds
-295 x 536 um, about 158,000 um2, so each end lacks about 36,000 um2, which two
-bands of 129 um (the margin less the slices' keep-out) by 140 um supply. The
+295 x 536 um, about 158,000 um2, so each end lacks about 36,000 um2. With a
+band of 140 um each end gains two pieces of about 124 um (from the core's
+edge to the slices' keep-out) by 145 um (the band and the 5.04 um keep-out
+strip along the slice edge that it frees), about 36,000 um2. The
 rest of each margin, 660 um beside every slice, stays out of the placement
 region and is the outline's slack. The 23-lane part sets no band, so its
 floorplan is unchanged.

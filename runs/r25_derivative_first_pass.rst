@@ -29,7 +29,7 @@ Outlines
 The slice was placed once at a trial outline of 1280.16 x 800.10 um and
 came to 419,792 um2 of cells, spares included, which at 62% of the core less
 the SRAMs asks for 995,964 um2 of core. The trial outline, rounded up to the
-track grids, holds 998,965 um2, so it stands: 61.7% placed and 63.3%
+track grids, holds 998,965 um2, so it stands: 61.7% placed and 63.4%
 finished.
 
 The top was placed at three floorplans (floorplan page, section The 8-lane
@@ -94,7 +94,7 @@ Results
      - 519,399 um2
      - 515,302 um2
    * - Utilization (slice: cells over core less SRAMs)
-     - 63.3%
+     - 63.4%
      - 63.4%
      - --
      - --
@@ -182,10 +182,11 @@ Flat timing of the derivative (``make flat-timing PART=l8``, on the sign-off's
 extracted netlists and parasitics) passes in both modes at both corners, but
 with little to spare on the same scan path, which it follows into the slice:
 ``scan_in[15]`` to ``u_slice2/spare_03_sdfrbp_1`` at +0.004 ns in ``func`` at
-the slow corner. The top's wire to the slice takes about 1.7 ns of the 1.2 ns
-that the slice's scan-input budget allows it, and the slice's own share still
-closes, so the budget holds in the flat run but not with the margin it was
-set for (constraints page, section Slice port budgets).
+the slow corner. The top's wire to the slice takes 1.69 ns where the slice's
+scan-input budget allows 1.2 ns, and the slice sees the clock 0.64 ns ahead
+of the top's reference where 0.9 ns was assumed, so the 5.3 ns budget that
+the slice was signed off with does not hold as built. Only the flat path
+covers that boundary (constraints page, section Slice port budgets).
 
 .. code-block:: text
 
@@ -310,7 +311,7 @@ Not run or not passed
   inverted on the whole next-count path, the other reading of the mutant,
   fails every bench run at L = 8 with wrong reports.
 * The slice's port budgets were not derived anew from timed paths: the
-  derivative keeps release 2.0's, on the argument of the constraints page
-  (section Slice port budgets), and flat timing checks them.
+  derivative keeps release 2.0's, and the scan-input budget does not hold as
+  built (above).
 * ``acquisition`` and the damaged gate check depend on no part and ran with
   the 23-lane part only.

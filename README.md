@@ -25,9 +25,13 @@ release 1.3's function and the long-life grade unchanged. It is commit
 own check passed, in one `make signoff --record`, and 31 and 32 checks
 in the release runs (`signoff run --release`). The first release run, r23
 of commit `d2b01ca`, had passed the sign-off command but left 3 clock-trunk
-wires off the rule, which the layout now avoids (runs r23 and r24). Later
-commits change documents and one comment of the clock stage only, and a
-build at the later commit gave the same DEF and GDS geometry. Release 1.3's
+wires off the rule, which the layout now avoids (runs r23 and r24). The
+commits up to `4d535fe` changed documents and one comment of the clock stage
+only, and a build there gave the same DEF and GDS geometry. The derivative's
+work since (run r25) moved the 23-lane top's spare groups, so the main line's
+23-lane top is no longer release 2.0's layout: it has had only the sign-off's
+slack check (+0.129 ns setup, +0.112 ns hold), and the next release run signs
+it off again. Release 1.3's
 change is in the sources, and the testbench and cases are locked at
 release 1.3's.
 Both levels are built again, spare cells included. The sample bus goes from
@@ -117,7 +121,7 @@ not of a release run.
 | Slice size | about 27,000 cells, 4 SRAMs (derivative about 22,000, at most 44,000) | 27,887 cells synthesized | 21,849 |
 | Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,678 |
 | Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 228 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 154 um of 180), 405 in 27 groups at the top (1.36%, within 225 um of 250) |
-| Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 63.3% |
+| Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 63.4% |
 | Die area | slice at most 1,260,000 um2, top at most 7,164,000 um2 (goals at RTL freeze; the derivative's join when it is closed) | 1,259,029 um2 and 7,163,828 um2 | 1,024,256 um2 and 6,328,613 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | 1280.16 x 800.10 um and 2868.48 x 2206.26 um |
 | Channels between slices | at most 40 um | 39.84 um | the same |
@@ -160,12 +164,16 @@ Open:
   rule (2.09 um at 0.20 um on Metal4, left narrow beside fixed metal;
   `signoff/pending`), its outlines are not yet locked as die-area goals, and
   no single `make signoff` has run both parts from one clean checkout.
-* Thin margins of the derivative that pass: flat timing from `scan_in[15]`
-  into the first flop of a slice's chain 3 at +0.004 ns in `func`, where the
-  top's wire takes about 1.7 ns of the 1.2 ns that the slice's scan-input
-  budget allows it; and the top's placed slack with ideal clocks of
-  -0.061 ns in the squarer, which the repair after the tree closes
-  (`signoff/pending`).
+* The slice's port budgets of the derivative are release 2.0's, not derived
+  anew, and its scan-input budget does not hold as built: the top's wire to
+  a slice takes 1.69 ns (1.2 ns allowed) and the slice sees the clock
+  0.64 ns before the top's reference (0.9 ns assumed), so the outside needs
+  about 5.53 ns against the 5.3 ns that the slice's sign-off assumes. Only
+  flat timing covers that boundary, at +0.004 ns in `func` from `scan_in[15]`
+  into the first flop of a slice's chain 3 (constraints page, section Slice
+  port budgets).
+* The derivative top's placed slack with ideal clocks is -0.061 ns in the
+  squarer, which the repair after the tree closes (`signoff/pending`).
 * The spare script's rule for tie cells, corrected for the derivative,
   moves the 23-lane top's spare groups too. That top now differs from
   release 2.0's run r24 in placement and routing (+0.129 ns setup and
