@@ -726,8 +726,9 @@ taken from the bench case ``rounds`` instead, which sends 36 bursts back to
 back on four carriers and measures four whole rounds of four bursts once
 four rounds have settled the grants into dispatch order. It reads 4,101.0
 cycles a burst at L = 8, 5 cycles a burst above the floor for the pass
-turnaround and 0.954 of the goal. At 23 lanes the same case reads 1,544.8
-(floor 1,536). The locked run stays in both parts' benches.
+turnaround and 0.954 of the goal, and it fails a run that exceeds the goal.
+At 23 lanes the same case reads 1,544.8 (floor 1,536). The locked run stays
+in both parts' benches, and the sign-off's goal still reads its figure.
 
 Checks that change with the part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -736,10 +737,11 @@ The planted fault that lets invalid lanes leave the slice changes nothing at
 L = 8, where no lane of the last pass is invalid, so the derivative's
 configurations leave it out. The sign-off cannot tell the two parts' slice
 views apart, since they share module name and ports and its levels check
-compares no defines. Every slice build therefore records the lane count of
-its final netlist and a checksum of each view, and ``make lanes-check`` holds
-each top's configuration to the views of a slice built with the top's own
-``CID_LANES``.
+compares no defines. The step that writes a slice's views therefore records
+the lane count of the routed slice and a checksum of each view, and
+``make lanes-check`` holds each top's configuration to the views of a slice
+built with the top's own ``CID_LANES``, and its LEF to that part's slice
+outline.
 
 Sign-off and releases
 ---------------------
