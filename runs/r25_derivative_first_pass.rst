@@ -284,13 +284,23 @@ lead stays more than 3.9 ns under its window's top.
 CI
 --
 
-``.ci/run`` ran on a clean clone of commit ``89efb94`` with an empty HOME
-(the machine's environment otherwise) in 1,442 s, both parts side by side at
-4 threads each, while the top's first sign-off ran beside it at 6 threads:
-the 23-lane part's 15 steps and the derivative's 10 passed, then
-``lanes-check`` and its damaged copy. The derivative's bench, 12 runs at
+``.ci/run`` ran on clean clones with an empty HOME (the machine's environment
+otherwise), both parts side by side at 4 threads each, each time with a
+sign-off run beside it: 1,442 s at commit ``89efb94``, 1,499 s at
+``fc86573`` and 1,554 s at ``ca04cfa``, the last two ending
+``ci: 27 passed, 0 failed`` (the 23-lane part's 15 steps, the derivative's 10,
+``lanes-check`` and its damaged copy). The derivative's bench, 12 runs at
 L = 8, took 41 to 43 s in the sign-off's bench check, over the 40 s that the
 command advises; the slice's runs are the 23-lane slice's.
+
+After the review (design review, rows D7 to D11) the ``rounds`` run fails
+above the goal, and ``signoff run --only lock,design,bench,faults`` at
+``cid_top_l8`` passed with the new planted fault among its six. A
+``make -n signoff``, meant as a dry run, ran the sign-off command at the
+23-lane slice, since a recipe line that calls make runs even under ``-n``. On
+the main line's slice, unchanged since run r24, it gave
+``SIGNOFF PASS cid_slice: 31 passed`` with r24's figures, and its top run was
+stopped.
 
 Not run or not passed
 ---------------------
