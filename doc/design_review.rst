@@ -699,4 +699,6 @@ the other part's files. D7 and D8 were graded serious, D9 to D11 minor.
      - minor
      - The README says which commits did and that the main line's 23-lane
        top is signed off again by the next release run
-     - The next release run
+     - Run r25: the sign-off command at the main line's 23-lane top
+       (SIGNOFF PASS, 32 checks) and its own clock, flat-timing and
+       current-density checks; the next release run

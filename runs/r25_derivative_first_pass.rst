@@ -300,7 +300,19 @@ above the goal, and ``signoff run --only lock,design,bench,faults`` at
 23-lane slice, since a recipe line that calls make runs even under ``-n``. On
 the main line's slice, unchanged since run r24, it gave
 ``SIGNOFF PASS cid_slice: 31 passed`` with r24's figures, and its top run was
-stopped.
+stopped. The main line's 23-lane top, whose spare groups the tie-cell rule
+moved, was then signed off in a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS cid_top: 32 passed; not applicable: frozen, rebuilt
+   CLOCK TRUNKS PASS cid_top: every trunk wire on Metal4 or Metal5 at double width
+   FLAT TIMING PASS func slow_1p08V_125C: setup 0.112 ns, hold 0.283 ns
+   FLAT TIMING PASS func fast_1p32V_m40C: setup 1.141 ns, hold 0.099 ns
+   CLOCK SLEW PASS cid_top func slow_1p08V_125C: 6013 clock pins, 0 over 0.38 ns, ... worst 0.319 ns
+   CURRENT DENSITY PASS cid_top: 379458 pieces, worst 44.2% of its limit
+
+Its record check passed against r24's figures.
 
 Not run or not passed
 ---------------------

@@ -29,9 +29,11 @@ wires off the rule, which the layout now avoids (runs r23 and r24). The
 commits up to `4d535fe` changed documents and one comment of the clock stage
 only, and a build there gave the same DEF and GDS geometry. The derivative's
 work since (run r25) moved the 23-lane top's spare groups, so the main line's
-23-lane top is no longer release 2.0's layout: it has had only the sign-off's
-slack check (+0.129 ns setup, +0.112 ns hold), and the next release run signs
-it off again. Release 1.3's
+23-lane top is no longer release 2.0's layout. Run r25 ran the sign-off
+command at both 23-lane levels of the main line (SIGNOFF PASS, 31 and 32
+checks, setup +0.028 and +0.129 ns) and the clock-trunk, flat-timing,
+clock-slew and current-density checks, which pass, but no single
+`make signoff`; the next release run signs it off again. Release 1.3's
 change is in the sources, and the testbench and cases are locked at
 release 1.3's.
 Both levels are built again, spare cells included. The sample bus goes from
@@ -176,9 +178,10 @@ Open:
   squarer, which the repair after the tree closes (`signoff/pending`).
 * The spare script's rule for tie cells, corrected for the derivative,
   moves the 23-lane top's spare groups too. That top now differs from
-  release 2.0's run r24 in placement and routing (+0.129 ns setup and
-  +0.112 ns hold at the sign-off's slack check) and is signed off again by
-  the next release run.
+  release 2.0's run r24 in placement and routing. It passes the sign-off
+  command (32 checks, +0.129 ns setup, +0.112 ns hold) and the clock-trunk,
+  flat-timing (+0.112 ns), clock-slew and current-density checks (run r25),
+  and the next release run signs it off in one `make signoff`.
 * The top's global route, a routability item (floorplan page, section Open
   items): 55 gcell edges over the adjusted capacity in r24 (r23: 50, r19:
   203), and 24 at the derivative's top, all within the physical tracks, and
