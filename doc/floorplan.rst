@@ -997,7 +997,8 @@ Spare cells
 
 The reach and the group limits stay those of the 23-lane part (180 um in a
 slice, 250 um at the top). The slice holds 28 groups, 1.73% of its cells,
-within 154 um of every cell. Two rules of the spare script were corrected on
+within 154 um of every cell, and the top 27 groups, 1.36% of its cells,
+within 225 um. Two rules of the spare script were corrected on
 the way, and neither moves the 23-lane slice:
 
 * A tie cell's reach is taken from the flop that it holds, and that flop, if
