@@ -17,15 +17,40 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The sign-off times the slow corner with 12% more wire capacitance than
-# this extraction, and on a long scan_en net of the top it read 0.813 ns
-# where this session read 0.727 (run r18). Slews are therefore held to
-# 0.70 ns here, 12.5% under the grade's 0.8.
-set_max_transition 0.70 [current_design]
+# Slews are judged on the sign-off's slow capacitance below and held to
+# 0.78 ns, 0.02 ns under the grade's 0.8 for what that factor leaves out. On
+# nominal wires a long scan_en net of the top read 0.727 ns where the
+# sign-off read 0.813 (run r18).
+set_max_transition 0.78 [current_design]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
 set extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules]
-extract_for_timing {*}$extract_args
+
+# The slow corner is timed, as at sign-off, on 1.12 times the extracted
+# capacitance (integration notes, section Parasitics). On the nominal wires
+# the 23-lane top of run r26 showed +0.124 ns where the sign-off read -0.126,
+# on a path of small drivers with long wires. The repair takes the same
+# factor near its target.
+set slow_cap_factor 1.12
+proc extract_signoff_rc {} {
+  extract_for_timing {*}$::extract_args
+  set spef [file rootname $::env(ODB_OUT)].slow.spef
+  write_spef $spef.nominal
+  set channel [open $spef.nominal]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $::slow_cap_factor PF\n" text]} {
+    error "no C_UNIT line in $spef.nominal"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
+  unset text
+  file delete $spef.nominal
+  read_spef -corner slow $spef
+  file delete $spef
+}
+extract_signoff_rc
 
 proc misses {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
@@ -69,11 +94,11 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0 || $fanout > 0 || $test_lo
     }
   }
   remove_fillers
-  repair_routed $extract_args
+  repair_routed $extract_args 0.0 $slow_cap_factor
   filler_placement [lsort -unique $fill_masters]
   global_connect
   check_placement
-  extract_for_timing {*}$extract_args
+  extract_signoff_rc
   set_case_analysis 0 $test_ports
   report_misses "after the ECO" [misses]
   lassign [test_tree_misses] test_slew test_load
