@@ -209,7 +209,10 @@ out. APB4, 32-bit words; ``paddr[1:0]`` is ignored, ``pprot`` is ignored, and
 An address outside the table reads 0 and ends with ``pslverr``. A write to a
 read-only register has no effect and ends with ``pslverr``.
 
-Settings (``pclk`` registers) complete with no wait state. Reads of core-side
+Settings (``pclk`` registers) complete with no wait state. A transfer whose
+setup phase meets the end of ``presetn``, while the APB logic is still in
+reset, is decoded in its access phase instead and ends one cycle later with
+the register's value. Reads of core-side
 registers (``STATUS``, counters) take a request across to ``clk`` and back,
 and ``pready`` stays low for about 4 ``pclk`` and 4 ``clk`` cycles. While the
 core is in reset, such a read ends at once with ``pslverr`` and reads 0. A

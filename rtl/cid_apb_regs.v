@@ -98,6 +98,10 @@ module cid_apb_regs #(
     endfunction
 
     // transfer phases
+    // A transfer is decoded in the first cycle of psel without a decode behind it, which
+    // is its setup phase, or its access phase when the reset swallowed the setup. In the
+    // latter case pready stays low for that cycle and the transfer ends one cycle later.
+    reg         decoded;
     reg         waiting;
     reg  [31:0] read_value;
     reg         error;
@@ -107,8 +111,9 @@ module cid_apb_regs #(
     localparam READ_REQUEST = 2'd1;
     localparam READ_DROP = 2'd2;
 
-    wire setup = psel & ~penable;
-    wire write_access = psel & penable & pwrite & ~error;
+    wire setup = psel & ~decoded;
+    wire transfer_end = psel & penable & decoded & ~waiting;
+    wire write_access = psel & penable & pwrite & decoded & ~error;
     wire [31:0] write_merged_control = merged({31'd0, control}, pwdata, strobe_mask);
     wire [31:0] write_merged_threshold = merged({18'd0, threshold}, pwdata, strobe_mask);
     wire [31:0] write_merged_slice = merged(slice_word[word[2:0]], pwdata, strobe_mask);
@@ -223,6 +228,7 @@ module cid_apb_regs #(
     // setup decode, and the core read handshake
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
+            decoded <= 1'b0;
             waiting <= 1'b0;
             error <= 1'b0;
             read_value <= 32'd0;
@@ -230,6 +236,12 @@ module cid_apb_regs #(
             read_index <= 3'd0;
             read_state <= READ_IDLE;
         end else begin
+            if (setup) begin
+                decoded <= 1'b1;
+            end else if (transfer_end) begin
+                decoded <= 1'b0;
+            end
+
             if (setup) begin
                 if (pwrite) begin
                     error <= ~known | read_only;
@@ -283,7 +295,7 @@ module cid_apb_regs #(
         end
     end
 
-    assign pready = rst_n & ~waiting;
+    assign pready = rst_n & decoded & ~waiting;
     assign prdata = read_value;
     assign pslverr = error;
 
