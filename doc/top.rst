@@ -265,7 +265,12 @@ Core-side reads use a second request and acknowledge. The APB side raises the
 request in the setup phase's next cycle, the core captures the register into
 a holding flop at the rising request and acknowledges, and the transfer ends
 when the acknowledge has crossed back. If the core goes into reset meanwhile,
-the transfer ends with ``pslverr`` and reads 0.
+the transfer ends with ``pslverr`` and reads 0. The register index is held
+still while the request is up, and ``presetn`` sets it to 7, which names no
+register, so a request that ``presetn`` cuts in the core's synchronizer is
+never taken as a ``STATUS`` read. Each bit of a counter's index that is high
+stays high on the way to 7, so the core can't see the index of ``STATUS``
+at any moment of the change either.
 
 Resets
 ------

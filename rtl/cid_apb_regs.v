@@ -111,6 +111,10 @@ module cid_apb_regs #(
     localparam READ_REQUEST = 2'd1;
     localparam READ_DROP = 2'd2;
 
+    // A presetn that cuts a read leaves an index that names no register, so a request
+    // still in the core's synchronizer can't be taken as a STATUS read.
+    localparam [2:0] INDEX_NONE = 3'd7;
+
     wire setup = psel & ~decoded;
     wire transfer_end = psel & penable & decoded & ~waiting;
     wire write_access = psel & penable & pwrite & decoded & ~error;
@@ -233,7 +237,7 @@ module cid_apb_regs #(
             error <= 1'b0;
             read_value <= 32'd0;
             read_request <= 1'b0;
-            read_index <= 3'd0;
+            read_index <= INDEX_NONE;
             read_state <= READ_IDLE;
         end else begin
             if (setup) begin

@@ -59,7 +59,7 @@ reason = "settings item and data, held still while the request is up and taken b
 scheme = "qualified"
 from = ["u_apb_regs.read_index"]
 to = ["u_core_regs.read_data", "u_core_regs.dropped_since_read"]
-reason = "the register index of a core-side read, held still while the read request is up; it also selects the STATUS read that clears the drop flag"
+reason = "the register index of a core-side read, held still while the read request is up; it also selects the STATUS read that clears the drop flag. presetn sets it to 7, which names no register, and every bit high in a counter index stays high on the way, so a request that presetn cuts in the core synchronizer is never taken as a STATUS read"
 
 [[crossing]]
 scheme = "qualified"
