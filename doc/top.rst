@@ -70,10 +70,13 @@ The dispatcher holds each beat for one cycle before it goes to the slice
 registers. That is what lets a cut turn the held beat into the final one.
 A cut burst that reached exactly 512 beats would look well formed to the
 slice, so the dispatcher marks it bad itself: the record carries a cut mark,
-the accumulator adds zero for every sum of that burst, and ``COUNT_BAD``
-counts it. A cut burst of any other length is marked bad by the slice, and
-counted from its ``stat_drop``. Beats outside a burst and bursts of a
-disabled carrier are popped and dropped without taking a slot.
+and the accumulator adds zero for every sum of that burst. The slice can
+still mark it bad for a missing unique word and count it through
+``stat_drop``, so the collector counts the cut mark in ``COUNT_BAD`` only when
+the burst's opening header comes in without the slice's bad flag. A cut burst
+of any other length is marked bad by the slice, and counted from its
+``stat_drop``. Beats outside a burst and bursts of a disabled carrier are
+popped and dropped without taking a slot.
 
 Bookkeeping happens when a burst starts. With count n and length l for the
 carrier, the burst is the first of its integration when n is 0 and the dump
@@ -319,10 +322,11 @@ These points were not fixed by the interface or the plan.
   presetn restarts every integration.
 * ``STATUS[11:4]`` saturates at 255.
 * A read of ``CODE_APPLY`` returns 0 with no error.
-* ``COUNT_BAD`` counts each slice ``stat_drop`` pulse (the slice raises it for
-  malformed bursts and for a missing unique word) and each cut burst of exactly
-  512 beats. So a burst whose unique word was not found counts in both
-  ``COUNT_BAD`` and ``COUNT_UNLOCK``.
+* ``COUNT_BAD`` counts each bad burst once: each slice ``stat_drop`` pulse
+  (the slice raises it for malformed bursts and for a missing unique word),
+  and each cut burst of exactly 512 beats that its slice did not mark bad. A
+  burst whose unique word was not found counts in both ``COUNT_BAD`` and
+  ``COUNT_UNLOCK``.
 * The dump count in the report is the count of dumps of the carrier before
   this one since the last reset or restart, so the first dump after a restart
   is dump 0 (and is never reported, because its floor is not formed).

@@ -40,7 +40,10 @@ module cid_collector (
     // burst context per slice, read at commit
     output reg  [11:0]  context_carrier,
     output reg  [3:0]   context_fresh,
-    output reg  [3:0]   context_dump_bad
+    output reg  [3:0]   context_dump_bad,
+
+    // a cut burst of full length that its slice found good, for COUNT_BAD
+    output reg          cut_bad
 );
 
     localparam LANES = `CID_LANES;
@@ -225,6 +228,15 @@ module cid_collector (
     wire         carrier_bad_so_far = carrier_bad[header_carrier];
 
     assign record_pop = header_taken & opening_pass;
+
+    // A cut burst of full length that the slice marked bad is counted from its stat_drop.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cut_bad <= 1'b0;
+        end else begin
+            cut_bad <= record_pop & record_cut & ~header_bad;
+        end
+    end
 
     // pass clock
     // The gate is open in reset because a two-state simulation that starts in reset

@@ -5,7 +5,7 @@ module cid_core_regs (
     input  wire        scan_en,
 
     input  wire        burst_dispatched,
-    input  wire        burst_cut_bad,
+    input  wire        cut_bad,
     input  wire [3:0]  stat_drop,
     input  wire [3:0]  stat_unlock,
     input  wire        report_accepted,
@@ -35,7 +35,7 @@ module cid_core_regs (
     end
 
     wire [2:0] bad_events = {2'd0, drop_q[0]} + {2'd0, drop_q[1]} + {2'd0, drop_q[2]} +
-                            {2'd0, drop_q[3]} + {2'd0, burst_cut_bad};
+                            {2'd0, drop_q[3]} + {2'd0, cut_bad};
     wire [2:0] unlock_events = {2'd0, unlock_q[0]} + {2'd0, unlock_q[1]} +
                                {2'd0, unlock_q[2]} + {2'd0, unlock_q[3]};
 
@@ -48,7 +48,7 @@ module cid_core_regs (
 
     // The gate is open in reset because a two-state simulation that starts in reset
     // resets the counters only through clock edges.
-    wire        counters_enable = ~rst_n | burst_dispatched | burst_cut_bad | (drop_q != 4'd0) |
+    wire        counters_enable = ~rst_n | burst_dispatched | cut_bad | (drop_q != 4'd0) |
                                   (unlock_q != 4'd0) | report_accepted | report_dropped;
     wire        counters_clk;
 

@@ -37,7 +37,6 @@ module cid_dispatcher (
 
     // events for the counters
     output reg         burst_dispatched,
-    output reg         burst_cut_bad,
 
     // slices
     output reg  [3:0]  bin_valid,
@@ -397,10 +396,8 @@ module cid_dispatcher (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             burst_dispatched <= 1'b0;
-            burst_cut_bad <= 1'b0;
         end else begin
             burst_dispatched <= start;
-            burst_cut_bad <= record_push & cut & full_length;
         end
     end
 

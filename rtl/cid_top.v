@@ -197,7 +197,7 @@ module cid_top (
     wire [2:0]   record_data;
     wire         record_pop;
     wire         burst_dispatched;
-    wire         burst_cut_bad;
+    wire         cut_bad;
 
     wire [3:0]   bin_valid;
     wire [3:0]   bin_ready;
@@ -247,7 +247,6 @@ module cid_top (
         .record_data(record_data),
         .record_pop(record_pop),
         .burst_dispatched(burst_dispatched),
-        .burst_cut_bad(burst_cut_bad),
         .bin_valid(bin_valid),
         .bin_ready(bin_ready),
         .bin_first(bin_first),
@@ -429,7 +428,8 @@ module cid_top (
         .estimate_sin(estimate_sin),
         .context_carrier(context_carrier),
         .context_fresh(context_fresh),
-        .context_dump_bad(context_dump_bad)
+        .context_dump_bad(context_dump_bad),
+        .cut_bad(cut_bad)
     );
 
     wire         rotated_valid;
@@ -617,7 +617,7 @@ module cid_top (
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .burst_dispatched(burst_dispatched),
-        .burst_cut_bad(burst_cut_bad),
+        .cut_bad(cut_bad),
         .stat_drop(stat_drop),
         .stat_unlock(stat_unlock),
         .report_accepted(report_accepted),
