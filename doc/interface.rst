@@ -344,7 +344,9 @@ Where requests meet
   ``CODE_APPLY``, restarts integration: the carrier's next dispatched burst is the first of a new
   integration, its noise floor is discarded, and its reports wait until the
   floor has formed again. A code apply restarts every carrier. Bursts already
-  dispatched finish under the old integration.
+  dispatched finish under the old integration. A write that reaches the core
+  in the cycle in which a burst of its carrier starts comes first, so that
+  burst opens the new integration.
 * Partial sums: updates of one code phase reach the accumulator in dispatch
   order, so each dump holds exactly the bursts of its integration.
 * Report queue: a report committed in the same cycle as a report is taken

@@ -82,8 +82,12 @@ Bookkeeping happens when a burst starts. With count n and length l for the
 carrier, the burst is the first of its integration when n is 0 and the dump
 when n equals l minus 1, and the count then wraps to 0. A restart sets the
 count to 0 and sets the carrier's ``fresh`` mark, which rides on that
-carrier's next dump. When the dump is dispatched the mark clears. The burst
-record (first, fresh, cut) is pushed when the burst's final beat leaves.
+carrier's next dump. When the dump is dispatched the mark clears. A
+``CARRIER`` restart in the cycle in which a burst of that carrier starts
+comes first, so the burst starts with count 0 and the mark set, under the
+new enable and length. A code apply never meets a start, since its words
+wait for a held first beat. The burst record (first, fresh, cut) is pushed
+when the burst's final beat leaves.
 
 Settings words reach the slices over one ``cfg_`` register set that all four
 slices share. A write goes out only while the dispatcher is between bursts

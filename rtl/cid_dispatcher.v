@@ -100,9 +100,13 @@ module cid_dispatcher (
     wire cfg_window = (state == IDLE) & (any_first_age == 3'd4);
 
     // integration bookkeeping
+    // A restart of the head's carrier in the cycle of its start comes first, so the
+    // burst opens the new integration.
     reg  [7:0]  burst_count [0:7];
     reg  [7:0]  fresh;
-    wire [7:0]  head_count = burst_count[head_tag];
+    wire        head_restart = carrier_restart[head_tag];
+    wire [7:0]  head_count = head_restart ? 8'd0 : burst_count[head_tag];
+    wire        head_fresh = head_restart | fresh[head_tag];
     wire [7:0]  head_length = carrier_length[8 * head_tag +: 8];
     wire        head_is_first = head_count == 8'd0;
     wire        head_is_dump = head_count == head_length;
@@ -198,7 +202,7 @@ module cid_dispatcher (
                 burst_tag <= head_tag;
                 burst_dump <= head_is_dump;
                 burst_first <= head_is_first;
-                burst_fresh <= fresh[head_tag];
+                burst_fresh <= head_fresh;
                 beat_count <= 10'd0;
             end else if (release_beat) begin
                 hold_first <= 1'b0;
@@ -228,14 +232,12 @@ module cid_dispatcher (
             fresh <= 8'hFF;
         end else begin
             for (c = 0; c < 8; c = c + 1) begin
-                if (carrier_restart[c] | apply_restart) begin
+                if (start && head_tag == c[2:0]) begin
+                    burst_count[c] <= head_is_dump ? 8'd0 : head_count + 8'd1;
+                    fresh[c] <= head_fresh & ~head_is_dump;
+                end else if (carrier_restart[c] | apply_restart) begin
                     burst_count[c] <= 8'd0;
                     fresh[c] <= 1'b1;
-                end else if (start && head_tag == c[2:0]) begin
-                    burst_count[c] <= head_is_dump ? 8'd0 : head_count + 8'd1;
-                    if (head_is_dump) begin
-                        fresh[c] <= 1'b0;
-                    end
                 end
             end
         end
@@ -437,6 +439,7 @@ module cid_dispatcher (
         if (rst_n) begin
             assert (!(record_push && record_full));
             assert (!(cfg_write && state != IDLE));
+            assert (!(start && apply_restart));
         end
     end
 
