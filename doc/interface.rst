@@ -347,6 +347,9 @@ Where requests meet
   dispatched finish under the old integration. A write that reaches the core
   in the cycle in which a burst of its carrier starts comes first, so that
   burst opens the new integration.
+* Slice settings and dispatch: a settings word or a code apply that reaches
+  the core after the first sample of a burst has been taken waits until that
+  burst has started, so ``smp_ready`` stays high through the burst.
 * Partial sums: updates of one code phase reach the accumulator in dispatch
   order, so each dump holds exactly the bursts of its integration.
 * Report queue: a report committed in the same cycle as a report is taken

@@ -46,10 +46,11 @@ ports. Behind the edge register sits a three-entry buffer. Ready for the next
 cycle needs room, meaning that the buffer, counting the beat in the edge
 register and the one that may still arrive this cycle, holds at most two. With
 room, ready is high inside a burst, and otherwise it follows ``open``. The
-next slot is open when the slice that gets the next burst has its registered
-``bin_ready`` high, no first beat went to it in the last four cycles, no
-settings write is pending or less than four cycles old, the settings replay
-has been acknowledged, and the record queue has room.
+dispatcher has a slot for the next burst when the slice that gets it has its
+registered ``bin_ready`` high, no first beat went to it in the last four
+cycles, no settings write is less than four cycles old, the settings replay
+has been acknowledged, and the record queue has room. The slot is open, and
+announced by ready, when in addition no settings word is pending.
 
 Because ready is registered, a first flag right behind a last flag is already
 on the bus before the ingress has seen the last one. We avoid that in the
@@ -63,8 +64,15 @@ slice is busy) before it goes on.
 
 A first flag that still gets through, after a short burst or inside a burst
 (a cut), waits at the head of the buffer, and while any first beat waits there
-ready follows ``open`` as between bursts. At most the beats already on their
-way come in behind it, which is the skid of the interface.
+ready follows the slot. At most the beats already on their way come in behind
+it, which is the skid of the interface.
+
+A first beat taken under an announced slot keeps that slot. While ready may
+take a first beat, or a first beat is in the edge register or the buffer, a
+settings word waits, and the burst starts as soon as its first beat reaches
+the head. Once the burst has started, ready stays high through it, and the
+word goes out after it. Only during a replay, with no slot to keep, does the
+word go first.
 
 The dispatcher holds each beat for one cycle before it goes to the slice
 registers. That is what lets a cut turn the held beat into the final one.

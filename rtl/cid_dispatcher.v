@@ -9,6 +9,8 @@ module cid_dispatcher (
 
     // ingress
     output wire        open,
+    output wire        slot,
+    input  wire        first_held,
     input  wire        head_valid,
     input  wire        head_first,
     input  wire        head_last,
@@ -93,8 +95,12 @@ module cid_dispatcher (
     reg  [3:0]  record_count;
     wire        record_full = record_count[3];
 
+    // A slot, once announced by open, stays until its first beat starts, because a
+    // settings word can't overtake a first beat that the ingress holds. Only a replay,
+    // with settings_ready low, lets the word go first.
     wire slice_free = bin_ready_q[next_slice] & (first_age[next_slice] == 3'd4);
-    assign open = slice_free & settings_ready & ~record_full & ~cfg_request & (cfg_age == 3'd4);
+    assign slot = slice_free & settings_ready & ~record_full & (cfg_age == 3'd4);
+    assign open = slot & ~cfg_request;
 
     wire head_enabled = carrier_enable[head_tag];
     wire cfg_window = (state == IDLE) & (any_first_age == 3'd4);
@@ -113,7 +119,7 @@ module cid_dispatcher (
 
     // settings writes
     reg  [1:0]  cfg_step;
-    wire        cfg_write = cfg_request & cfg_window & ~cfg_done;
+    wire        cfg_write = cfg_request & cfg_window & ~cfg_done & (~first_held | ~settings_ready);
     wire        apply_restart = cfg_write & cfg_apply & (cfg_step == 2'd1);
 
     // hold register
@@ -137,7 +143,7 @@ module cid_dispatcher (
     // ends a discarded burst. The head is dealt with there in the same cycle, so that a
     // burst right behind another starts without a gap.
     wire        boundary = (state == IDLE) | record_push | ((state == DISCARD) & head_valid & head_first);
-    wire        start = boundary & head_valid & head_first & head_enabled & open;
+    wire        start = boundary & head_valid & head_first & head_enabled & slot;
     wire        discard_start = boundary & head_valid & head_first & ~head_enabled;
 
     // sequencing

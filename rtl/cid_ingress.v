@@ -18,6 +18,8 @@ module cid_ingress (
     input  wire [11:0] smp_q,
 
     input  wire        open,
+    input  wire        slot,
+    output wire        first_held,
 
     output wire        head_valid,
     output wire        head_first,
@@ -137,7 +139,8 @@ module cid_ingress (
 
     // ready terms of the next cycle
     // A beat may still arrive this cycle while ready is high, so it counts as stored.
-    // While a first beat waits for its slice, ready follows open. Only the burst state
+    // While a first beat waits for its slice, ready follows the slot, which a settings
+    // word no longer closes once the first beat is here. Only the burst state
     // needs this cycle's beat, so the terms without it are registered as products, and the
     // flags reach smp_ready from copies of the pin registers that serve the ready path alone.
     wire [2:0] committed = {1'b0, count_next} + {2'b00, smp_ready};
@@ -153,7 +156,7 @@ module cid_ingress (
             ready_burst <= 1'b0;
             ready_hold <= 1'b0;
         end else begin
-            ready_open <= room & open;
+            ready_open <= room & ((queued_firsts_next != 2'd0) ? slot : open);
             ready_burst <= burst_room;
             ready_hold <= burst_room & in_burst;
         end
@@ -180,6 +183,9 @@ module cid_ingress (
     wire ready_burst_goes_on = ~ready_last & ((ready_burst & ready_first) | ready_hold);
 
     assign smp_ready = ready_open | (ready_transfer ? ready_burst_goes_on : ready_hold);
+
+    // a first beat that may be taken now, or taken and not yet started
+    assign first_held = ready_open | (edge_transfer & edge_first) | (queued_firsts != 2'd0);
 
     always @(posedge clk) begin
         if (rst_n) begin

@@ -164,6 +164,8 @@ module cid_top (
 
     // ingress and dispatcher
     wire         open;
+    wire         slot;
+    wire         first_held;
     wire         head_valid;
     wire         head_first;
     wire         head_last;
@@ -184,6 +186,8 @@ module cid_top (
         .smp_i(smp_i),
         .smp_q(smp_q),
         .open(open),
+        .slot(slot),
+        .first_held(first_held),
         .head_valid(head_valid),
         .head_first(head_first),
         .head_last(head_last),
@@ -225,6 +229,8 @@ module cid_top (
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .open(open),
+        .slot(slot),
+        .first_held(first_held),
         .head_valid(head_valid),
         .head_first(head_first),
         .head_last(head_last),
