@@ -77,10 +77,13 @@ s[0] = 8 + the initial timing phase, and s[k+1] = s[k] + 4 + a timing step
    (or -1), T is cleared, and the next three symbols are not used. A step
    decided at symbol k moves the strobe of symbol k+3, so
    ``s[k+3] = s[k+2] + 4 +/- 1``. The timing phase stays within -8 to +7.
+   A step that would leave -8 to +7 is not taken: T goes on summing and no
+   symbol is skipped. T is tested against +threshold first, so a threshold
+   of 0 steps +1 at T = 0.
 
-Once a strobe lies past the burst (s[k] of 512 or more), its filter window
-holds zero samples, so the phase error and the timing error are taken as 0 and
-A is held. The decisions still feed the replica.
+Once a strobe lies past the burst (s[k] of 512 or more), the phase error and
+the timing error are taken as 0, A is held and no timing step is taken. The
+decision, sliced from y[s[k]] as for any strobe, still feeds the replica.
 
 Symbol k is the last one when ``s[k+1] - 16`` is 512 or more. The pulses of
 the symbols after the 128th still reach the last samples, so a burst has 129

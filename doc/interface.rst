@@ -44,6 +44,10 @@ phases of the configuration handshake and the three-cycle slice boundary.
 Either reset may be asserted alone, at any time, including in the middle of a
 burst or of a transfer between the clocks.
 
+``pclk`` may stop between APB transfers. Settings written just before it stops
+may reach the core only once it runs again, and each reset and the replay
+after it need ``pclk`` running.
+
 What each reset does:
 
 * ``rst_n`` alone clears the core: the ingress, dispatcher, slices, collector,
@@ -119,7 +123,10 @@ channelizer must therefore deliver the bursts of every carrier with:
 
 Within these ranges, and with the loop gains of settings word 4 in their
 stated range, at least 99.8% of bursts lock. Bursts 1 to 2 samples off the
-common phase lock less often, about 99% near 2 samples. A burst that does not
+common phase lock less often, about 99% near 2 samples. The lane sums are not
+derotated inside a burst, so an offset of f cycles a sample scales the ID's
+correlation by about ``|sin(512 pi f) / (512 sin(pi f))|``, 0.62 at 1e-3 and
+0.02 at 2e-3. A burst that does not
 lock is marked bad, counts in ``COUNT_BAD`` and ``COUNT_UNLOCK``, and adds
 nothing to its carrier's sums. The rates, the range of the loop gains and the
 runs that measure them are in the demodulator specification, section
@@ -206,8 +213,11 @@ APB (north edge, ``pclk``)
 ``pstrb[3:0]``, ``pprot[2:0]`` in; ``prdata[31:0]``, ``pready``, ``pslverr``
 out. APB4, 32-bit words; ``paddr[1:0]`` is ignored, ``pprot`` is ignored, and
 ``pstrb`` selects the bytes written (bytes with a low strobe keep their value).
-An address outside the table reads 0 and ends with ``pslverr``. A write to a
-read-only register has no effect and ends with ``pslverr``.
+An access to an address outside the table ends with ``pslverr``. A read of
+it returns 0, and a write has no effect. A write to a read-only register has
+no effect and ends with ``pslverr``. Bits outside the fields of ``CONTROL``,
+``THRESHOLD`` and ``CARRIER`` read 0. ``SLICE_CFG`` and ``CODE_APPLIED`` keep
+all 32 bits as written.
 
 Settings (``pclk`` registers) complete with no wait state. A transfer whose
 setup phase meets the end of ``presetn``, while the APB logic is still in
@@ -372,7 +382,8 @@ A carrier's floor F is formed by its first dump that contains no bad burst
 (F = N) and is then updated by every later such dump as
 ``F = F + ((N - F) >>> 2)``. A dump with a bad burst leaves F and the formed
 state alone. A dump is reported when F was formed before it and
-``L(P[peak]) - F >= THRESHOLD``; the report's ratio is that difference.
+``L(P[peak]) - F >= THRESHOLD``, with F as it stood before this dump. The
+report's ratio is that difference.
 
 Slice partition
 ---------------
@@ -480,8 +491,8 @@ the slice asserts it.
      - Bits
      - Field
    * - header
-     - 43:40
-     - pass index q
+     - 43:40, 33
+     - pass index q (43:40, and bit 4 in 33)
    * - header
      - 39
      - last pass of the burst
@@ -495,7 +506,7 @@ the slice asserts it.
      - 34
      - bad: malformed or unique word not found
    * - header
-     - 33:24
+     - 32:24
      - 0
    * - header
      - 23:12, 11:0

@@ -62,10 +62,10 @@ asks. The cost falls on unusual bursts only. A gap right after beat 511, or a
 burst that goes on past 512, sees ready low for one cycle (more if the next
 slice is busy) before it goes on.
 
-A first flag that still gets through, after a short burst or inside a burst
-(a cut), waits at the head of the buffer, and while any first beat waits there
-ready follows the slot. At most the beats already on their way come in behind
-it, which is the skid of the interface.
+A first flag that still gets through, after a short burst of fewer than four
+samples or inside a burst (a cut), waits at the head of the buffer, and while
+any first beat waits there ready follows the slot. At most the beats already
+on their way come in behind it, which is the skid of the interface.
 
 A first beat taken under an announced slot keeps that slot. While ready may
 take a first beat, or a first beat is in the edge register or the buffer, a
@@ -217,8 +217,8 @@ takes the single SRAM port before a read. A read-ahead is issued while the
 four-entry buffer plus the reads in flight stay below four, and an empty buffer
 lets the read flop feed the output register directly. That keeps a stream of
 one report per cycle while ``rpt_ready`` is high. ``irq`` is the queue not
-being empty, gated by ``CONTROL.irq_enable``, registered. ``STATUS[11:4]``
-shows the count saturated at 255, and ``STATUS[2]`` tells 256 from 255.
+being empty, gated by ``CONTROL.irq_enable``, registered. ``STATUS[12:4]``
+shows the count, 0 to 256.
 
 Settings crossing
 -----------------
@@ -332,7 +332,6 @@ These points were not fixed by the interface or the plan.
 * A write to ``CARRIER[c]`` restarts carrier c even when the value does not
   change, and every item of a replay restarts its carrier. That is how a
   presetn restarts every integration.
-* ``STATUS[11:4]`` saturates at 255.
 * A read of ``CODE_APPLY`` returns 0 with no error.
 * ``COUNT_BAD`` counts each bad burst once: each slice ``stat_drop`` pulse
   (the slice raises it for malformed bursts and for a missing unique word),
@@ -347,8 +346,8 @@ These points were not fixed by the interface or the plan.
 * With ``smp_ready`` registered, "falls only between bursts" is met for bursts
   of 512 samples by foreseeing the last beat, as described above. A gap right
   after beat 511, or a long burst, can see ``smp_ready`` low for a cycle or
-  more inside the burst, and a first flag right behind a short burst is held in
-  the skid like a cut.
+  more inside the burst, and a first flag right behind a short burst of fewer
+  than four samples is held in the skid like a cut.
 
 Unit bench
 ----------
