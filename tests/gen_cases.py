@@ -841,6 +841,38 @@ def drop_cut():
     return case, "S3: two drops at a full queue, then presetn cuts the STATUS read that the core has taken, and the flag is gone"
 
 
+def cut_noise():
+    """Bursts of 512 samples cut by the next first flag, with and without a unique word."""
+    case = Case("cut_noise")
+    words = block.default_slice_words()
+    signals = Signals(14000, words)
+    boot(case, {0: 1, 1: 1})
+    case.burst(0, signals.host())
+    case.burst(1, signals.host())
+    case.drain()
+    case.counters()
+
+    # noise cut at 512 samples, once in each slice
+    for step in range(4):
+        case.burst(0, signals.empty(), malformed="cut")
+        case.burst(0, signals.host((20 + step,)))
+        case.burst(1, signals.host((140 + step,)))
+        case.drain()
+        case.read(COUNT_BAD)
+        case.read(COUNT_UNLOCK)
+
+    # a host cut at 512 samples, then a whole burst of noise
+    case.burst(1, signals.host(), malformed="cut")
+    case.burst(1, signals.host((150,)))
+    case.drain()
+    case.read(COUNT_BAD)
+    case.read(COUNT_UNLOCK)
+    case.burst(0, signals.empty())
+    case.burst(0, signals.host((30,)))
+    case.end()
+    return case, "noise cut at 512 samples in each slice, a host cut at 512 and a whole noise burst, COUNT_BAD after each"
+
+
 def settings():
     """R10 and the second review's case 1: settings in traffic, code changes and restarts."""
     case = Case("settings")
@@ -1220,7 +1252,7 @@ def rounds():
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth, drop_flag, drop_cut, rounds]
+            queue_depth, drop_flag, drop_cut, rounds, cut_noise]
 
 
 def build(name=None, lanes=32):
