@@ -475,6 +475,11 @@ DROP_GAP_CLK = 1100
 # cut falls in the middle, 104 ns plus the bench's 1.3 ns skew after the edge.
 CUT_DELAY_NS = 104
 
+# A counter read's request rises 50 ns after the same edge, and the core takes it within
+# three clk cycles. The cut is swept in 1 ns steps across both, so that some steps fall
+# between the request synchronizer's first stage and the take at any phase of clk.
+COUNTER_CUT_NS = range(40, 73)
+
 # STATUS reads 0 in bits [31:13], so no read of it returns this
 NEVER_READ = 0xFFFF_FFFF
 
@@ -873,6 +878,46 @@ def cut_noise():
     return case, "noise cut at 512 samples in each slice, a host cut at 512 and a whole noise burst, COUNT_BAD after each"
 
 
+def drop_cut_counter():
+    """presetn over a read of COUNT_BAD at a full queue, swept in 1 ns steps, with STATUS read after each."""
+    case = Case("drop_cut_counter")
+    words = block.default_slice_words()
+    signals = Signals(15000, words)
+    carriers = {carrier: 1 for carrier in range(8)}
+    boot(case, carriers)
+
+    # fill to 256, then one drop
+    case.ready(READY_HELD_LOW)
+    floors = [signals.host() for _ in range(8)]
+    for carrier in range(8):
+        case.burst(carrier, floors[carrier], key=("floor", carrier))
+    pool = [signals.host((31 * index % 256,)) for index in range(16)]
+    for count in range(top.QUEUE_DEPTH + 1):
+        case.burst(count % 8, pool[count % 16], key=("pool", count % 16))
+    case.drain()
+
+    for step, delay in enumerate(COUNTER_CUT_NS):
+        if not block.run(case.events, case.lanes)["dropped"]:
+            raise RuntimeError("drop_cut_counter: no drop unread before the cut at %d ns" % delay)
+        case.wait_pclk(1)
+        case.reset_later(APB, delay)
+        case.read(COUNT_BAD, background=True)
+        case.wait_clk(REPLAY_CLK)
+        case.read(STATUS)
+
+        # presetn disabled and restarted every carrier, so carrier 0 forms a floor again before the next drop
+        case.write(CARRIER, carrier_word(1))
+        case.settle()
+        case.burst(0, floors[0], key=("floor", 0))
+        case.burst(0, pool[step % 16], key=("pool", step % 16))
+        case.drain()
+
+    case.read(STATUS)
+    case.ready(READY_ALWAYS)
+    case.end()
+    return case, "presetn 40 to 72 ns into a COUNT_BAD read at a full queue with a drop unread, STATUS read after each"
+
+
 def settings():
     """R10 and the second review's case 1: settings in traffic, code changes and restarts."""
     case = Case("settings")
@@ -1252,7 +1297,7 @@ def rounds():
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth, drop_flag, drop_cut, rounds, cut_noise]
+            queue_depth, drop_flag, drop_cut, rounds, cut_noise, drop_cut_counter]
 
 
 def build(name=None, lanes=32):

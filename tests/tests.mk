@@ -10,7 +10,7 @@ DESIGN_JSON ?= $(DESIGN_JSON_$(PART))
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops \
-    queue_depth drop_flag drop_cut rounds cut_noise
+    queue_depth drop_flag drop_cut rounds cut_noise drop_cut_counter
 BENCH_DIR = $(BUILD)/bench
 BENCH_LANES = $(or $(LANES_OVERRIDE),$(CID_LANES))
 
