@@ -734,7 +734,8 @@ output that hopped 134 times between Metal4 and Metal5 read 1.38 ns of slew
 there. The rows are filled with fill cells only, without decap cells.
 
 Between routing and finishing, the ECO stage (``eco.tcl``) times the routed
-database on extracted wires at the slow and fast corners, repairs where
+database on extracted wires at the slow and fast corners, the slow one on the
+sign-off's capacitance, repairs where
 anything fails and routes the changes, and otherwise passes the database on
 unchanged. It counts slew and load violations once more with the case
 analysis on ``scan_en`` and ``test_mode`` lifted, and repairs with it lifted

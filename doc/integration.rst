@@ -399,9 +399,13 @@ ECO stage
 
 Between routing and finishing, make runs ``flow/scripts/eco.tcl`` on each
 routed database. It times the layout on extracted wires at the slow and fast
-corners and, where setup, hold, slew, load or fanout fails, repairs on the
-routed database: it sizes cells and adds buffers, routes only the nets that
-changed and lays the fillers again. Slew and load are counted, and repaired,
+corners, the slow corner on 1.12 times the extracted capacitance as at
+sign-off (section Parasitics), and holds slews to 0.78 ns. Where setup, hold,
+slew, load or fanout fails, it repairs on the routed database, allowing for
+the same factor near its target: it sizes cells and adds buffers, routes only
+the nets that changed and lays the fillers again. On nominal capacitance the
+23-lane top of run r26 read +0.124 ns where the sign-off read -0.126 ns, on a
+path of small drivers into long wires. Slew and load are counted, and repaired,
 a second time with ``scan_en`` and ``test_mode`` free, since the functional
 constraints hold them at 0 and leave their trees without transitions. It
 changes no logic function, and the
