@@ -10,14 +10,18 @@ module cid_top_unit_tb;
 
     // a burst takes 128 * PASSES cycles of the four slices together
     localparam longint WATCHDOG_NS = 1_000_000 + 2 * 320 * 128 * 8 * PASSES;
+    localparam longint SWEEP_WATCHDOG_NS = 1_000_000 + 4000 * 128 * 8 * PASSES;
 
     logic clk = 1'b0;
     logic pclk = 1'b0;
     logic rst_n = 1'b0;
     logic presetn = 1'b0;
 
-    always #4.0 clk = ~clk;
-    always #12.5 pclk = ~pclk;
+    localparam longint CLK_PS = 8000;
+    localparam longint PCLK_PS = 25000;
+
+    always #(CLK_PS / 2000.0) clk = ~clk;
+    always #(PCLK_PS / 2000.0) pclk = ~pclk;
 
     logic        smp_valid = 1'b0;
     logic        smp_ready;
@@ -100,8 +104,13 @@ module cid_top_unit_tb;
     endtask
 
     // reports
+    logic own_reports = 1'b0;
+    logic [31:0] step_reports [$];
+
     always @(posedge clk) begin
-        if (rst_n && rpt_valid && rpt_ready) begin
+        if (rst_n && rpt_valid && rpt_ready && own_reports) begin
+            step_reports.push_back(rpt_data);
+        end else if (rst_n && rpt_valid && rpt_ready) begin
             if (received >= expected[0]) begin
                 $error("unexpected report %08x", rpt_data);
                 errors++;
@@ -116,8 +125,14 @@ module cid_top_unit_tb;
     end
 
     // watchdog
+    // The race sweeps wait for idle slices between their steps, so they get a longer limit.
     initial begin
-        #(WATCHDOG_NS);
+        string name;
+        if ($value$plusargs("test=%s", name) && (name == "carrier_race" || name == "settings_race")) begin
+            #(SWEEP_WATCHDOG_NS);
+        end else begin
+            #(WATCHDOG_NS);
+        end
         $display("BENCH FAIL watchdog, %0d reports", received);
         $finish;
     end
@@ -210,10 +225,454 @@ module cid_top_unit_tb;
 
     string test;
 
+    // Race tests
+
+    localparam logic [31:0] ID_VALUE = 32'h43494402;
+    localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0500;
+    localparam logic [31:0] WORD3_RESET = 32'h000E_0038;
+
+    string step_label = "";
+
+    task automatic fail(input string message);
+        $display("ERROR %s %s: %s", test, step_label, message);
+        errors++;
+    endtask
+
+    function automatic longint now_ps();
+        return longint'($realtime * 1000.0);
+    endfunction
+
+    // Every burst of the race tests is well formed and starts with the port open, so
+    // smp_ready must stay high from its first beat to its last.
+    logic strict_ready = 1'b0;
+    logic port_in_burst = 1'b0;
+    int port_beats = 0;
+    int low_cycles = 0;
+    int low_from = 0;
+
+    longint write_complete_ps = 0;
+    longint first_taken_ps = 0;
+
+    always @(posedge clk) begin
+        if (smp_valid && smp_ready && smp_first && first_taken_ps < write_complete_ps) begin
+            first_taken_ps = now_ps();
+        end
+        if (smp_valid && smp_ready) begin
+            port_in_burst <= !smp_last;
+            port_beats <= smp_first ? 1 : port_beats + 1;
+            if (smp_first) low_cycles <= 0;
+            if (smp_last && strict_ready && low_cycles > 0) begin
+                fail($sformatf("smp_ready low for %0d cycles inside a burst, after beat %0d of 512",
+                               low_cycles, low_from));
+            end
+        end else if (strict_ready && port_in_burst && smp_valid && !smp_ready) begin
+            if (low_cycles == 0) low_from <= port_beats;
+            low_cycles <= low_cycles + 1;
+        end
+    end
+
+    // races seen inside the top
+    logic step_hit = 1'b0;
+    logic first_held = 1'b0;
+    logic first_held_before = 1'b0;
+    logic apb_up_before = 1'b0;
+
+    always @(posedge clk) begin
+        // a carrier-2 burst starts in the cycle of carrier 2's restart
+        if (dut.u_dispatcher.carrier_restart[2] && dut.u_dispatcher.carrier_enable[2] && dut.u_dispatcher.head_pop &&
+            dut.u_dispatcher.head_valid && dut.u_dispatcher.head_first && dut.u_dispatcher.head_tag == 3'd2) begin
+            step_hit = 1'b1;
+        end
+
+        // a settings word written in the cycle that takes a first beat at the port, or while
+        // that beat waits in the ingress
+        first_held_before <= first_held || (smp_valid && smp_ready && smp_first);
+        if (smp_valid && smp_ready && smp_first) begin
+            first_held <= 1'b1;
+        end else if (dut.u_dispatcher.head_pop && dut.u_dispatcher.head_valid && dut.u_dispatcher.head_first) begin
+            first_held <= 1'b0;
+        end
+        if (dut.u_dispatcher.cfg_valid && first_held_before) begin
+            step_hit = 1'b1;
+        end
+    end
+
+    // an access phase in the APB logic's first cycle out of reset, its setup unseen
+    always @(posedge pclk) begin
+        apb_up_before <= dut.u_apb_regs.rst_n;
+        if (dut.u_apb_regs.rst_n && !apb_up_before && psel && penable) begin
+            step_hit = 1'b1;
+        end
+    end
+
+    // port open for a new burst
+    task automatic wait_open();
+        int quiet = 0;
+        while (quiet < 16) begin
+            @(negedge clk);
+            quiet = (smp_ready && !smp_valid) ? quiet + 1 : 0;
+        end
+    endtask
+
+    // every slice idle, then time for the last commit to reach the report stream
+    task automatic wait_quiet();
+        int quiet = 0;
+        while (quiet < 64) begin
+            @(negedge clk);
+            quiet = (dut.stat_busy == 4'd0 && smp_ready && !smp_valid) ? quiet + 1 : 0;
+        end
+        repeat (3000) @(negedge clk);
+    endtask
+
+    // A write that completes offset_ps before a clk edge. It returns 1 ns before the falling
+    // clk edge ahead of that one, so that the caller's next falling edge puts the first beat
+    // on the bus. The offset must be a whole number of ns plus 0.5, since pclk edges fall on
+    // half ns and clk edges on whole ns.
+    task automatic apb_write_before_beat(input logic [11:0] address, input logic [31:0] data,
+                                         input longint offset_ps);
+        longint complete_ps;
+        int tries = 0;
+        @(negedge pclk);
+        while ((now_ps() + 3 * PCLK_PS / 2 + offset_ps - CLK_PS / 2) % CLK_PS != 0 && tries < 8) begin
+            @(negedge pclk);
+            tries++;
+        end
+        if (tries == 8 || offset_ps < PCLK_PS / 2 + CLK_PS / 2 + 1000) begin
+            fail($sformatf("no pclk edge places a write %0d ps before a clk edge", offset_ps));
+        end
+        paddr = address;
+        pwdata = data;
+        pwrite = 1'b1;
+        psel = 1'b1;
+        penable = 1'b0;
+        @(negedge pclk);
+        penable = 1'b1;
+        while (!pready) @(negedge pclk);
+        complete_ps = now_ps() + PCLK_PS / 2;
+        write_complete_ps = complete_ps;
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        #((complete_ps + offset_ps - CLK_PS / 2 - 1000 - now_ps()) / 1000.0);
+    endtask
+
+    // a well-formed burst from the next falling edge on
+    task automatic drive_burst(input logic [2:0] tag);
+        for (int n = 0; n < 512; n++) begin
+            @(negedge clk);
+            smp_valid = 1'b1;
+            smp_first = n == 0;
+            smp_last = n == 511;
+            smp_tag = tag;
+            smp_i = n[11:0];
+            smp_q = ~n[11:0];
+            while (!smp_ready) @(negedge clk);
+        end
+    endtask
+
+    task automatic end_bursts();
+        @(negedge clk);
+        smp_valid = 1'b0;
+        smp_first = 1'b0;
+        smp_last = 1'b0;
+    endtask
+
+    task automatic counter(input int index, output logic [31:0] value);
+        logic error;
+        apb_read(12'h0C0 + 4 * index, value, error);
+        if (error) fail($sformatf("counter %0d read ends with pslverr", index));
+    endtask
+
+    function automatic string dump_list();
+        string text;
+        if (step_reports.size() == 0) return "none";
+        text = $sformatf("%0d", step_reports[0][7:0]);
+        for (int k = 1; k < step_reports.size(); k++) begin
+            text = {text, $sformatf(" %0d", step_reports[k][7:0])};
+        end
+        return text;
+    endfunction
+
+    function automatic string race_note();
+        string text;
+        text = $sformatf(", first beat taken %0.1f ns after the write", (first_taken_ps - write_complete_ps) / 1000.0);
+        if (step_hit) text = {text, ", burst started in the restart cycle"};
+        return text;
+    endfunction
+
+    // apb_reset_edge: presetn alone, or with rst_n, for the minimum of four pclk cycles,
+    // released 2 to 20 ns after a pclk edge. The setup phase is driven 1 ns after pclk
+    // edge 0 to 3 after the release (edge 0 is the release itself), and penable one edge
+    // later. Reads of ID, THRESHOLD and STATUS and a write of THRESHOLD then complete with
+    // the register's value, or for STATUS with the core in reset, with pslverr and 0.
+    task automatic apb_reset_edge();
+        string names [4] = '{"ID", "THRESHOLD", "STATUS", "THRESHOLD write"};
+        string resets [2] = '{"presetn", "both resets"};
+        logic [11:0] addresses [4] = '{12'h000, 12'h010, 12'h008, 12'h010};
+        int step = 0;
+        int hits = 0;
+        for (int both = 0; both < 2; both++) begin
+            for (int kind = 0; kind < 4; kind++) begin
+                for (int edge_index = 0; edge_index < 4; edge_index++) begin
+                    for (int release_ns = 2; release_ns <= 20; release_ns += 6) begin
+                        logic [31:0] value;
+                        logic [31:0] readback;
+                        logic [31:0] written;
+                        logic error;
+                        logic readback_error;
+                        int waits;
+                        bit good;
+                        written = 32'h0000_0100 + step;
+                        step_label = $sformatf("step %0d (%s, %s, setup after edge %0d, release %0d ns after an edge)",
+                                               step, resets[both], names[kind], edge_index, release_ns);
+                        step_hit = 1'b0;
+
+                        // reset at the minimum length
+                        @(posedge pclk);
+                        #1;
+                        presetn = 1'b0;
+                        if (both) rst_n = 1'b0;
+                        repeat (4) @(posedge pclk);
+                        #(release_ns);
+                        presetn = 1'b1;
+                        rst_n = 1'b1;
+
+                        // setup, then access until pready
+                        repeat (edge_index) @(posedge pclk);
+                        #1;
+                        paddr = addresses[kind];
+                        pwrite = kind == 3;
+                        pwdata = written;
+                        psel = 1'b1;
+                        penable = 1'b0;
+                        @(posedge pclk);
+                        #1;
+                        penable = 1'b1;
+                        waits = 0;
+                        @(negedge pclk);
+                        while (!pready && waits < 200) begin
+                            @(negedge pclk);
+                            waits++;
+                        end
+                        value = prdata;
+                        error = pslverr;
+                        @(posedge pclk);
+                        #1;
+                        psel = 1'b0;
+                        penable = 1'b0;
+                        pwrite = 1'b0;
+
+                        if (!pready) begin
+                            fail("pready stays low for 200 pclk cycles");
+                        end else begin
+                            case (kind)
+                                0: good = !error && value == ID_VALUE;
+                                1: good = !error && value == THRESHOLD_RESET;
+                                2: good = (!error && value[31:1] == 31'd1) || (both && error && value == 32'd0);
+                                default: good = !error;
+                            endcase
+                            if (!good) begin
+                                fail($sformatf("reads %08x, pslverr %0d, after %0d wait states", value, error, waits));
+                            end
+                            if (kind == 3) begin
+                                apb_read(12'h010, readback, readback_error);
+                                if (readback_error || readback !== written) begin
+                                    fail($sformatf("THRESHOLD reads back %08x (pslverr %0d), written %08x",
+                                                   readback, readback_error, written));
+                                end
+                            end
+                        end
+                        if (step_hit) hits++;
+                        step++;
+                        repeat (8) @(posedge pclk);
+                    end
+                end
+            end
+        end
+        step_label = "";
+        $display("RACE apb_reset_edge: %0d of %0d transfers in access phase at the APB logic's first cycle out of reset",
+                 hits, step);
+        wait_replay();
+    endtask
+
+    // carrier_race, enable: CARRIER[2] from 0 to 0x0001, the write completing offset ns
+    // before the first of three carrier-2 bursts. Write after the first burst: COUNT_BURSTS
+    // +2 and one report, dump 1. Write before it: +3 and reports of dumps 1 and 2.
+    localparam int ENABLE_STEPS = 96;
+    localparam longint ENABLE_FIRST_PS = 24500;
+    localparam longint ENABLE_STEP_PS = 1000;
+
+    // carrier_race, length: CARRIER[2] from length 3 to length 2 after one burst of an
+    // integration (count 1), the write completing offset ns before the next of five
+    // bursts. Either order gives one report of the five, dump 1.
+    localparam int LENGTH_STEPS = 48;
+    localparam longint LENGTH_FIRST_PS = 24500;
+    localparam longint LENGTH_STEP_PS = 2000;
+
+    task automatic carrier_race();
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        int hits = 0;
+        own_reports = 1'b1;
+        strict_ready = 1'b1;
+        apb_write(12'h010, 32'd0);
+
+        for (int step = 0; step < ENABLE_STEPS; step++) begin
+            longint offset_ps = ENABLE_FIRST_PS + step * ENABLE_STEP_PS;
+            int added;
+            bit good;
+            step_label = $sformatf("enable step %0d (write %0.1f ns before the first beat)", step, offset_ps / 1000.0);
+            apb_write(12'h088, 32'd0);
+            wait_quiet();
+            counter(0, count_before);
+            step_reports.delete();
+            step_hit = 1'b0;
+            apb_write_before_beat(12'h088, 32'h0000_0001, offset_ps);
+            for (int b = 0; b < 3; b++) drive_burst(3'd2);
+            end_bursts();
+            wait_quiet();
+            counter(0, count_after);
+            added = int'(count_after - count_before);
+            good = (added == 2 && step_reports.size() == 1 && step_reports[0][7:0] == 8'd1) ||
+                   (added == 3 && step_reports.size() == 2 && step_reports[0][7:0] == 8'd1 && step_reports[1][7:0] == 8'd2);
+            foreach (step_reports[k]) good &= step_reports[k][31:29] == 3'd2;
+            $display("carrier_race %s: COUNT_BURSTS +%0d, dumps reported: %s%s",
+                     step_label, added, dump_list(), race_note());
+            if (!good) begin
+                fail($sformatf("COUNT_BURSTS +%0d, dumps reported: %s; expected +2 with dump 1, or +3 with dumps 1 and 2",
+                               added, dump_list()));
+            end
+            if (step_hit) hits++;
+        end
+        $display("RACE carrier_race enable: %0d of %0d steps started a carrier-2 burst in the restart cycle",
+                 hits, ENABLE_STEPS);
+
+        hits = 0;
+        for (int step = 0; step < LENGTH_STEPS; step++) begin
+            longint offset_ps = LENGTH_FIRST_PS + step * LENGTH_STEP_PS;
+            int added;
+            bit good;
+            step_label = $sformatf("length step %0d (write %0.1f ns before the first beat)", step, offset_ps / 1000.0);
+
+            // a formed floor, then one burst of the next integration
+            apb_write(12'h088, 32'h0000_0201);
+            wait_quiet();
+            for (int b = 0; b < 3; b++) drive_burst(3'd2);
+            end_bursts();
+            wait_open();
+            drive_burst(3'd2);
+            end_bursts();
+            wait_quiet();
+            counter(0, count_before);
+            step_reports.delete();
+            step_hit = 1'b0;
+
+            apb_write_before_beat(12'h088, 32'h0000_0101, offset_ps);
+            for (int b = 0; b < 5; b++) drive_burst(3'd2);
+            end_bursts();
+            wait_quiet();
+            counter(0, count_after);
+            added = int'(count_after - count_before);
+            good = added == 5 && step_reports.size() == 1 && step_reports[0][7:0] == 8'd1 &&
+                   step_reports[0][31:29] == 3'd2;
+            $display("carrier_race %s: COUNT_BURSTS +%0d, dumps reported: %s%s",
+                     step_label, added, dump_list(), race_note());
+            if (!good) begin
+                fail($sformatf("COUNT_BURSTS +%0d, dumps reported: %s; expected +5 with dump 1", added, dump_list()));
+            end
+            if (step_hit) hits++;
+        end
+        step_label = "";
+        $display("RACE carrier_race length: %0d of %0d steps started a carrier-2 burst in the restart cycle",
+                 hits, LENGTH_STEPS);
+    endtask
+
+    // settings_race, slice words: the workload case with SLICE_CFG[3] written before every
+    // burst, the write completing offset ns before the first beat. Reports and counters are
+    // the case's.
+    localparam longint WORD_FIRST_PS = 24500;
+    localparam longint WORD_STEP_PS = 2000;
+
+    task automatic race_slice_words();
+        int hits = 0;
+        strict_ready = 1'b1;
+        for (int b = 1; b <= burst_count; b++) begin
+            longint offset_ps = WORD_FIRST_PS + (b - 1) * WORD_STEP_PS;
+            step_label = $sformatf("word step %0d (write %0.1f ns before the first beat)", b - 1, offset_ps / 1000.0);
+            step_hit = 1'b0;
+            wait_open();
+            apb_write_before_beat(12'h04C, WORD3_RESET | (b << 24), offset_ps);
+            drive_burst(bursts[b][18:16]);
+            end_bursts();
+            wait_open();
+            if (step_hit) begin
+                hits++;
+                $display("settings_race %s: word written after the port took the first beat", step_label);
+            end
+        end
+        step_label = "";
+        $display("RACE settings_race words: %0d of %0d steps wrote the word after the port took the first beat",
+                 hits, burst_count);
+    endtask
+
+    // settings_race, code apply: CODE_APPLY written before each of a run of carrier-1
+    // bursts at length 256, so that no order gives a dump.
+    localparam int APPLY_STEPS = 48;
+    localparam longint APPLY_FIRST_PS = 290500;
+    localparam longint APPLY_STEP_PS = 5000;
+
+    task automatic race_code_apply();
+        logic [31:0] bursts_before;
+        logic [31:0] bursts_after;
+        logic [31:0] bad_before;
+        logic [31:0] bad_after;
+        int writes_before;
+        int hits = 0;
+        apb_write(12'h084, 32'h0000_FF01);
+        wait_quiet();
+
+        // The case has 48 sets of lane sums, and the stand-ins take them in turn.
+        cid_unit_pkg::next_burst = 0;
+        counter(0, bursts_before);
+        counter(1, bad_before);
+        writes_before = dut.u_slice0.writes;
+        for (int step = 0; step < APPLY_STEPS; step++) begin
+            longint offset_ps = APPLY_FIRST_PS + step * APPLY_STEP_PS;
+            step_label = $sformatf("apply step %0d (write %0.1f ns before the first beat)", step, offset_ps / 1000.0);
+            step_hit = 1'b0;
+            wait_open();
+            apb_write_before_beat(12'h060, 32'd0, offset_ps);
+            drive_burst(3'd1);
+            end_bursts();
+            wait_open();
+            if (step_hit) begin
+                hits++;
+                $display("settings_race %s: apply written after the port took the first beat", step_label);
+            end
+        end
+        wait_quiet();
+        step_label = "code apply";
+        counter(0, bursts_after);
+        counter(1, bad_after);
+        if (bursts_after - bursts_before != APPLY_STEPS || bad_after != bad_before) begin
+            fail($sformatf("COUNT_BURSTS +%0d and COUNT_BAD +%0d, expected +%0d and +0",
+                           bursts_after - bursts_before, bad_after - bad_before, APPLY_STEPS));
+        end
+        if (dut.u_slice0.writes - writes_before != 2 * APPLY_STEPS) begin
+            fail($sformatf("%0d code words reached slice 0, expected %0d",
+                           dut.u_slice0.writes - writes_before, 2 * APPLY_STEPS));
+        end
+        step_label = "";
+        $display("RACE settings_race apply: %0d of %0d steps wrote the apply after the port took the first beat",
+                 hits, APPLY_STEPS);
+    endtask
+
     initial begin
         string folder;
         if (!$value$plusargs("test=%s", test)) test = "basic";
         folder = (test == "workload" || test == "drops") ? {"tests/cases/top_unit/", test} : "tests/cases/top_unit/basic";
+        if (test == "settings_race") folder = "tests/cases/top_unit/workload";
+        if (test == "carrier_race") folder = "tests/cases/top_unit/drops";
         $readmemh({folder, "/settings.hex"}, settings);
         $readmemh({folder, "/bursts.hex"}, bursts);
         $readmemh({folder, "/expected.hex"}, expected);
@@ -231,6 +690,21 @@ module cid_top_unit_tb;
         // settings written while the APB side leaves reset, then the replay
         program_settings();
         wait_replay();
+
+        // race tests with checks of their own
+        if (test == "apb_reset_edge" || test == "carrier_race") begin
+            if (test == "apb_reset_edge") begin
+                apb_reset_edge();
+            end else begin
+                carrier_race();
+            end
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL %0d errors", errors);
+            end
+            $finish;
+        end
 
         if (test == "core_reset") begin
             // rst_n alone, in the middle of a burst, for 13 clk cycles (four pclk cycles)
@@ -328,6 +802,8 @@ module cid_top_unit_tb;
             end
             @(negedge clk);
             rpt_ready = 1'b1;
+        end else if (test == "settings_race") begin
+            race_slice_words();
         end else begin
             send_bursts(burst_count);
         end
@@ -336,6 +812,7 @@ module cid_top_unit_tb;
         while (received < expected[0]) @(posedge clk);
         repeat (3000) @(posedge clk);
         if (test != "apb_reset") check_counters();
+        if (test == "settings_race") race_code_apply();
         if (test == "workload") begin
             $display("FIGURE burst_cycles %0d", (workload_end - workload_start) / (burst_count - 8));
         end

@@ -21,7 +21,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DCID_L
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" > "$build.log" 2>&1
 
 status=0
-for test in basic workload core_reset apb_reset reset_sweep settings drops; do
+for test in basic workload core_reset apb_reset reset_sweep settings drops apb_reset_edge carrier_race settings_race; do
     if "$build/Vcid_top_unit_tb" +test=$test > "$build.$test.log" 2>&1 && tail -n 5 "$build.$test.log" | grep -q "BENCH PASS"; then
         echo "$test: pass"
     else
