@@ -419,6 +419,7 @@ module cid_top_unit_tb;
                         logic [31:0] readback;
                         logic [31:0] written;
                         logic error;
+                        logic ready;
                         logic readback_error;
                         int waits;
                         bit good;
@@ -454,6 +455,7 @@ module cid_top_unit_tb;
                             @(negedge pclk);
                             waits++;
                         end
+                        ready = pready;
                         value = prdata;
                         error = pslverr;
                         @(posedge pclk);
@@ -462,7 +464,7 @@ module cid_top_unit_tb;
                         penable = 1'b0;
                         pwrite = 1'b0;
 
-                        if (!pready) begin
+                        if (!ready) begin
                             fail("pready stays low for 200 pclk cycles");
                         end else begin
                             case (kind)
