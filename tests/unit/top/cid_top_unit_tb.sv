@@ -324,20 +324,21 @@ module cid_top_unit_tb;
         repeat (3000) @(negedge clk);
     endtask
 
-    // A write that completes offset_ps before a clk edge. It returns 1 ns before the falling
-    // clk edge ahead of that one, so that the caller's next falling edge puts the first beat
-    // on the bus. The offset must be a whole number of ns plus 0.5, since pclk edges fall on
+    // A write that completes offset_ps before a rising clk edge. It returns before the falling
+    // edge ahead of that one, so that the caller's next falling edge puts the first beat on
+    // the bus. The offset must be a whole number of ns plus 0.5, since pclk edges fall on
     // half ns and clk edges on whole ns.
     task automatic apb_write_before_beat(input logic [11:0] address, input logic [31:0] data,
                                          input longint offset_ps);
         longint complete_ps;
+        longint beat_ps;
         int tries = 0;
         @(negedge pclk);
         while ((now_ps() + 3 * PCLK_PS / 2 + offset_ps - CLK_PS / 2) % CLK_PS != 0 && tries < 8) begin
             @(negedge pclk);
             tries++;
         end
-        if (tries == 8 || offset_ps < PCLK_PS / 2 + CLK_PS / 2 + 1000) begin
+        if (tries == 8 || offset_ps < PCLK_PS / 2 + CLK_PS / 2) begin
             fail($sformatf("no pclk edge places a write %0d ps before a clk edge", offset_ps));
         end
         paddr = address;
@@ -353,7 +354,8 @@ module cid_top_unit_tb;
         @(negedge pclk);
         psel = 1'b0;
         penable = 1'b0;
-        #((complete_ps + offset_ps - CLK_PS / 2 - 1000 - now_ps()) / 1000.0);
+        beat_ps = complete_ps + offset_ps - CLK_PS / 2;
+        while (now_ps() < beat_ps - CLK_PS) @(negedge clk);
     endtask
 
     // a well-formed burst from the next falling edge on
@@ -434,7 +436,7 @@ module cid_top_unit_tb;
                         presetn = 1'b0;
                         if (both) rst_n = 1'b0;
                         repeat (4) @(posedge pclk);
-                        #(release_ns);
+                        repeat (release_ns) #1;
                         presetn = 1'b1;
                         rst_n = 1'b1;
 
