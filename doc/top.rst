@@ -353,8 +353,9 @@ Unit bench
 ----------
 
 ``tests/unit/top/run.sh`` builds the top with four behavioural stand-ins for
-the slice (test code only) and runs seven tests against expected reports and
-counters from the reference model. ``make_case.py`` writes the cases into
+the slice (test code only) and runs ten tests. The seven in the first table
+below check against expected reports and counters from the reference model.
+``make_case.py`` writes the cases into
 ``tests/cases/top_unit``. It feeds the model's whole-block run with lane sums
 of its own in place of the slice model, so the top arithmetic and the
 bookkeeping are checked bit for bit.
@@ -422,6 +423,55 @@ the bench passed. The assertions have waited for the synchronized reset since
 commit ``153b466``, and no random-start run of this bench is recorded after
 that. The unit bench does not contain the real slice. The whole block is
 covered by the top-level testbench.
+
+The other three tests, ``apb_reset_edge``, ``carrier_race`` and
+``settings_race``, set two requests against each other to the exact cycle.
+The cycle in which they meet depends on the synchronizer phases, so each test
+sweeps the time between the two requests over several ``clk`` cycles. With the
+bench's 8 ns and 25 ns clocks the ``pclk`` edges fall at eight phases 1 ns
+apart against ``clk``, which gives steps finer than a cycle. Each test prints
+a ``RACE`` line with the number of steps in which the top met the race, and
+checks only what every order of the two requests gives at the ports. In these
+tests ``smp_ready`` must stay high from the first beat of every burst to its
+last.
+
+.. list-table:: Race tests of the unit bench
+   :header-rows: 1
+
+   * - Test
+     - Requests
+     - Outcome checked
+   * - ``apb_reset_edge``
+     - ``presetn`` alone or with ``rst_n`` for four ``pclk`` cycles, released
+       2 to 20 ns after a ``pclk`` edge, and a read of ``ID``, ``THRESHOLD``
+       or ``STATUS`` or a write of ``THRESHOLD`` whose setup phase is driven
+       after edge 0 to 3 after the release (128 transfers)
+     - The register's value without ``pslverr`` (``STATUS`` with the queue
+       empty, bit 0 free), or ``pslverr`` and 0 for ``STATUS`` with the core
+       in reset. The written value reads back
+   * - ``carrier_race``
+     - ``THRESHOLD`` 0. ``CARRIER[2]`` written from 0 to 0x0001, completing
+       24.5 to 119.5 ns before the first of three carrier-2 bursts (96 steps
+       of 1 ns). Then, after three bursts that form the floor and one more,
+       from length 3 to length 2, completing 24.5 to 118.5 ns before the next
+       of five bursts (48 steps of 2 ns)
+     - Enable: ``COUNT_BURSTS`` +2 and one report of dump 1 (write after the
+       first burst), or +3 and reports of dumps 1 and 2 (write before it).
+       Length: +5 and one report, dump 1
+   * - ``settings_race``
+     - ``SLICE_CFG[3]`` written with a new value before each of the 48
+       ``workload`` bursts, completing 24.5 to 118.5 ns before its first
+       beat. Then ``CODE_APPLY`` before each of 48 carrier-1 bursts at length
+       256, completing 290.5 to 525.5 ns before
+     - The case's reports and counters. For the applies, no report,
+       ``COUNT_BURSTS`` +48, ``COUNT_BAD`` +0 and two code words per apply
+       at slice 0
+
+Either order of the length change gives one report. When the write comes
+first, bursts 1 and 2 of the five form dump 0 of the new integration and
+bursts 3 and 4 form dump 1. When it comes after burst 1, that burst goes into
+the old integration, which is never dumped, and bursts 2 to 5 give dumps 0
+and 1.
 
 Size and timing
 ---------------
