@@ -43,8 +43,9 @@ test: ci
 # scan targets, and equivalence of the last netlist. The gate check holds every
 # port to a build with the clock gates open, and the sweep runs must fail on
 # damaged lanes. The ECO of the top is built and its bench and proof run. The
-# checks of the sources alone, and the damaged copies, run with the 23-lane part.
-CI_STEPS_l23 = model-check cases-check gate-check-damaged gate-check-lanes40 bench-damaged
+# checks of the sources alone, the unit benches and the damaged copies run with
+# the 23-lane part.
+CI_STEPS_l23 = model-check cases-check unit gate-check-damaged gate-check-lanes40 bench-damaged
 CI_STEPS = $(CI_STEPS_$(PART)) gate-check function place layout_check final feed-check early equiv-ci scan-sim pending-check \
     $(if $(ECO_PATCH),eco eco-test equiv-eco)
 ci-part: $(CI_STEPS)

@@ -219,7 +219,8 @@ the routed top, runs `signoff run --early` on each placed layout, proves the
 finished netlists equal to the RTL, simulates a scan shift through every
 chain, and checks placed and finished slack and the router's violations
 against `signoff/pending`. With the 23-lane part it also runs the model
-checks, checks that the generated cases are current, runs the gate check on
+checks, checks that the generated cases are current, runs the unit benches
+(`make unit`, the top's race tests among them), runs the gate check on
 a damaged gate and at 40 lanes, and runs the sweep runs on a copy with
 damaged lanes, which must fail (`make bench-damaged`). Then it checks that
 each top's configuration names the slice views of its own part
