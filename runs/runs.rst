@@ -433,6 +433,51 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 24 edges by 24 tracks
      - 0
      - 519,399
+   * - r26
+     - top
+     - mends of five port faults, first layout: slack check FAIL
+     - -0.126
+     - -0.126
+     - +0.105
+     - --
+     - 0
+     - --
+   * - r26
+     - slice
+     - one ``make signoff`` of ``cdbd488``: SIGNOFF PASS, layout unchanged
+     - +0.028
+     - 0
+     - +0.099
+     - --
+     - 0
+     - 578,324
+   * - r26
+     - top
+     - ECO on the sign-off's capacitance: SIGNOFF PASS; view check 2 arcs off
+     - +0.181
+     - 0
+     - +0.105
+     - 73 edges by 99 tracks
+     - 0
+     - 517,672
+   * - r26
+     - slice, 8 lanes
+     - SIGNOFF PASS, layout unchanged
+     - +0.142
+     - 0
+     - +0.107
+     - --
+     - 0
+     - 431,205
+   * - r26
+     - top, 8 lanes
+     - SIGNOFF PASS; view check 2 arcs off
+     - +0.201
+     - 0
+     - +0.086
+     - 28 edges by 30 tracks
+     - 0
+     - 516,705
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -448,9 +493,9 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
 ``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
 ``r21_first_140mhz_builds.rst``, ``r23_release_2_0.rst`` (with r22),
-``r24_release_2_0_trunks.rst`` and ``r25_derivative_first_pass.rst``.
-``signoff.csv`` holds the figures that the sign-off command recorded, last
-in r24 (commit ``d5d77ed``) for the 23-lane levels and in r25 for the
-derivative's. Run
+``r24_release_2_0_trunks.rst``, ``r25_derivative_first_pass.rst`` and
+``r26_top_port_faults.rst``. ``signoff.csv`` holds the figures that the
+sign-off command recorded, last in r26 (commit ``cdbd488``) for all four
+levels. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -11,12 +11,33 @@ hardened `cid_slice` partitions inside the top `cid_top` and 21 SRAMs in all,
 in IHP SG13G2 at 140 MHz (release 2.0) at the slow corner with a 5%
 end-of-life derate on top of 5% OCV. An 8-lane derivative for receivers with
 a lower burst rate, with the same function, ports and grade, builds from the
-same sources and scripts; its first full pass is run r25, and it is not yet
-signed off (section The 8-lane derivative).
+same sources and scripts, and is not yet closed (section The 8-lane
+derivative). Since release 2.0 the top's own logic carries the mends of five
+faults at its ports, and run r26 signs both parts off again at every level
+(section Releases).
 
 ![Routed top level of release 2.0, run r24](doc/figures/cid_top_final.png)
 
 ## Releases
+
+The main line after release 2.0 mends five faults of the top's own logic,
+each seen at the ports of `cid_top` at both lane counts: an APB transfer
+whose setup phase meets the end of `presetn` now gets a wait state and the
+register's value, `COUNT_BAD` counts a burst cut at exactly 512 beats once
+when its unique word is missing, a `CARRIER` write that meets a burst start
+of its carrier restarts that burst's integration, a slice settings word or
+code apply never overtakes a first beat already taken (so `smp_ready` stays
+high through the burst), and a counter read that `presetn` cuts leaves the
+drop flag alone (interface page, sections APB and Where requests meet;
+top-level page). Each has a test that fails without its mend: the bench
+cases `cut_noise` and `drop_cut_counter` and the unit bench's race tests
+`apb_reset_edge`, `carrier_race` and `settings_race`. Both tops are laid out
+again, the slices are unchanged, and one `make signoff` of commit `cdbd488`
+from a clean checkout (run r26) gives **SIGNOFF PASS** at `cid_slice` (29
+checks passed), `cid_top` (30), `cid_slice_l8` (29) and `cid_top_l8` (30).
+Every own check passes but the check of the hand-off views at both tops,
+which fails on the two hold arcs of `psel` (section Status). This is no
+release.
 
 Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
@@ -27,13 +48,8 @@ in the release runs (`signoff run --release`). The first release run, r23
 of commit `d2b01ca`, had passed the sign-off command but left 3 clock-trunk
 wires off the rule, which the layout now avoids (runs r23 and r24). The
 commits up to `4d535fe` changed documents and one comment of the clock stage
-only, and a build there gave the same DEF and GDS geometry. The derivative's
-work since (run r25) moved the 23-lane top's spare groups, so the main line's
-23-lane top is no longer release 2.0's layout. Run r25 ran the sign-off
-command at both 23-lane levels of the main line (SIGNOFF PASS, 31 and 32
-checks, setup +0.028 and +0.129 ns) and the clock-trunk, flat-timing,
-clock-slew and current-density checks, which pass, but no single
-`make signoff`; the next release run signs it off again. Release 1.3's
+only, and a build there gave the same DEF and GDS geometry. The main line's
+23-lane top is no longer release 2.0's layout. Release 1.3's
 change is in the sources, and the testbench and cases are locked at
 release 1.3's.
 Both levels are built again, spare cells included. The sample bus goes from
@@ -93,104 +109,91 @@ at the levels `cid_slice_l8` and `cid_top_l8`: 32 passes a burst, one burst
 every 4,096 cycles at best, and a throughput goal of 4,300.8 cycles. Its
 slice is 1280.16 x 800.10 um and its top 2868.48 x 2206.26 um, derived in run
 r25 (floorplan page, section The 8-lane derivative), and they join the
-locked limits as die-area goals when it is closed. Run r25 (layouts of commit
-`5fb7256`) took both levels to GDS and through the sign-off command:
-**SIGNOFF PASS** at `cid_slice_l8` (30 checks) and `cid_top_l8` (31), the
-top after one fix of the floorplan for a DRC error that its first sign-off
-found. Every own check passes but the clock-trunk report, which finds one
-trunk wire of the top off the rule, and flat timing passes with +0.004 ns
-(section Status).
-Release 2.0 stays the released part until the derivative signs off in one
-`make signoff` with the 23-lane part.
+locked limits as die-area goals when it is closed. Run r25 took both levels
+to GDS for the first time, and run r26 signed both off in one `make signoff`
+with the 23-lane part: **SIGNOFF PASS** at `cid_slice_l8` and `cid_top_l8`,
+and every own check passes but the check of the top's hand-off views (section
+Status). Its slice's port budgets are still release 2.0's, and its outlines
+are not yet locked goals. Release 2.0 stays the released part.
 
 ## Targets and results
 
-Figures are from run r24 of commit `d5d77ed`, release 2.0 at 7.14 ns, and
-for the 8-lane derivative from run r25 (layouts of commit `5fb7256`), unless
-a row names another run. The derivative's figures are those of a first pass,
-not of a release run.
+Figures are from run r26, one `make signoff` of commit `cdbd488` at 7.14 ns,
+unless a row names another run. Release 2.0's own figures (run r24) differ
+from these only at the top, and stand in its run record.
 
-| Target | Specification | Release 2.0 (r24) | 8-lane derivative (r25) |
+| Target | Specification | 23-lane part (r26) | 8-lane derivative (r26) |
 |---|---|---|---|
-| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.096 ns (top), TNS 0 | +0.142 ns (slice), +0.063 ns (top), TNS 0 |
-| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.097 ns (top) | +0.107 ns, +0.098 ns |
-| Flat timing across the levels | no negative slack | setup +0.095 ns, hold +0.097 ns (`make flat-timing`) | setup +0.004 ns, hold +0.092 ns |
-| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.18 mW in all | 17.00 mW a slice, 75.18 mW in all |
+| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.181 ns (top), TNS 0 | +0.142 ns (slice), +0.201 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.105 ns (top) | +0.107 ns, +0.086 ns |
+| Flat timing across the levels | no negative slack | setup +0.105 ns, hold +0.099 ns (`make flat-timing`) | setup +0.187 ns, hold +0.086 ns |
+| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.25 mW in all | 17.00 mW a slice, 75.21 mW in all |
 | Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
-| Function of release 1.3 | every port, every cycle | traces equal in all 15 bench runs with the gates open (`make gate-check`); 15 of 15 bench runs pass, 12 in the sign-off's bench | traces equal in all 16 runs at 8 lanes; 16 of 16 pass |
+| Function of release 1.3, with the mends of run r26 | every port, every cycle | traces equal in all 18 bench runs with the gates open (`make gate-check`); 18 of 18 bench runs pass, 12 in the sign-off's bench; the unit benches pass (`make unit`) | traces equal in all 18 runs at 8 lanes; 18 of 18 pass |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 4,101.0 / (134.4 x 32) = 0.954 over four whole rounds (bench `rounds`; floor 4,096); 0.940 from `workload` |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same model and demodulator |
 | Slice size | about 27,000 cells, 4 SRAMs (derivative about 22,000, at most 44,000) | 27,887 cells synthesized | 21,849 |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,678 cells synthesized | 23,678 |
-| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 228 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 154 um of 180), 405 in 27 groups at the top (1.36%, within 225 um of 250) |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,753 cells synthesized | 23,660 |
+| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 375 in 25 groups at the top (1.28%, within 222 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 153 um of 180), 390 in 26 groups at the top (1.33%, within 221 um of 250) |
 | Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 63.4% |
 | Die area | slice at most 1,260,000 um2, top at most 7,164,000 um2 (goals at RTL freeze; the derivative's join when it is closed) | 1,259,029 um2 and 7,163,828 um2 | 1,024,256 um2 and 6,328,613 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | 1280.16 x 800.10 um and 2868.48 x 2206.26 um |
 | Channels between slices | at most 40 um | 39.84 um | the same |
-| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.264 ns (top), slow corner (`make clock-slew`) | no pin over; clock pins at most 0.226 ns and 0.312 ns |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,598 at the top (`make clock-trunks`; r23 left 1 and 2 off) | none off the rule among 2,051 in a slice; 1 of 2,644 at the top, 2.09 um at 0.20 um on Metal4 (pending) |
-| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.146% (top) | 0.046%, 0.117% |
-| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 71.6% (top) of the limit (`make current-density`) | 34.7%, 46.2% |
+| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.293 ns (top), slow corner (`make clock-slew`) | no pin over; clock pins at most 0.226 ns and 0.338 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,591 at the top (`make clock-trunks`) | none off the rule among 2,051 in a slice and 2,613 at the top (r25 left 1 off) |
+| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.155% (top) | 0.046%, 0.117% |
+| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 57.0% (top) of the limit (`make current-density`) | 34.7%, 46.2% |
 | Scan | 4 chains a slice, 4 at the top | all 20 chains shift (`make scan-sim`) | the same |
-| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | 99.3% and 98.7%, 99.5% and 98.2% |
+| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.3% (top) | 99.3% and 98.7%, 99.5% and 98.3% |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | 90% and 95% (slice), 87% and 95% (top; the one new survivor cannot change an output at 8 lanes) |
-| DRC, LVS, antennas | clean | clean at both levels | clean at both levels (the top after the fix of run r25) |
-| Top global route | no overflow (closure aim, not a target of the specification) | 55 gcell edges over the adjusted capacity by 61 tracks, at most 4 on one, 0 violations after detailed routing (r23: 50 edges by 53 tracks) | 24 edges over by 24 tracks, 0 violations after detailed routing |
-| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`, every own check | SIGNOFF PASS at `cid_slice_l8` and `cid_top_l8`; every own check but the clock-trunk report at the top |
+| DRC, LVS, antennas | clean | clean at both levels | clean at both levels |
+| Top global route | no overflow (closure aim, not a target of the specification) | 73 gcell edges over the adjusted capacity by 99 tracks, 0 violations after detailed routing (r24: 55 edges by 61 tracks) | 28 edges over by 30 tracks, 0 violations after detailed routing (r25: 24 by 24) |
+| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`; every own check but the hand-off view check at the top (2 of 756 arcs, `psel` hold) | SIGNOFF PASS at `cid_slice_l8` and `cid_top_l8`; the same |
 
 ## Status
 
 Closed: the specification and its design reviews, the bit-exact model, the
-RTL, the self-checking testbench with sixteen runs, constraints by mode and
-level with the long-life grade, and both levels through synthesis, scan,
-placement, clock tree, routing, the ECO stages and GDS from one clean build.
-Releases 1.0 to 1.3 are signed off at 125 MHz (runs r12, r14, r16, r19). For
-release 2.0, run r20 timed release 1.3's layouts at 7.14 ns and classed what
-missed (the sample bus by 0.434 ns, the slice's SRAM reads by 0.113 ns, and
-smaller classes), run r21 built both levels at 7.14 ns until every class
-met, run r23 was the first release run (r22 stopped on a crossing entry that
-had stood only in the ECO'd top's configuration), and run r24 is the
-release run that signs release 2.0 off.
-
-For the 8-lane derivative, run r25 closed its first full pass: the design
-files and sign-off configurations of `cid_slice_l8` and `cid_top_l8`, all
-sixteen bench runs, the unit benches, the gate check and the four-state run
-at 8 lanes, the `rounds` case for its throughput (design review, row D3),
-both outlines (row D1), both levels to GDS with SIGNOFF PASS, flat timing,
-the check that each top names its own part's slice views (row D2), and CI
-over both parts (24 minutes on a clean checkout, run r25).
+RTL, the self-checking testbench with eighteen runs and the unit benches,
+constraints by mode and level with the long-life grade, and both levels of
+both parts through synthesis, scan, placement, clock tree, routing, the ECO
+stages and GDS from one clean build. Releases 1.0 to 1.3 are signed off at
+125 MHz (runs r12, r14, r16, r19). For release 2.0, run r20 timed release
+1.3's layouts at 7.14 ns and classed what missed, run r21 built both levels
+at 7.14 ns until every class met, run r23 was the first release run (r22
+stopped on a crossing entry that had stood only in the ECO'd top's
+configuration), and run r24 is the release run that signs release 2.0 off.
+Run r25 took the 8-lane derivative through its first full pass (design
+review, rows D1 to D11). Run r26 mends five faults of the top at its ports,
+each with a test that fails without its mend, and signs all four levels off
+in one `make signoff` from a clean checkout, with CI over both parts in 26
+minutes.
 
 Open:
 
-* The derivative is not signed off: one trunk wire of its top is off the
-  rule (2.09 um at 0.20 um on Metal4, left narrow beside fixed metal;
-  `signoff/pending`), its outlines are not yet locked as die-area goals, and
-  no single `make signoff` has run both parts from one clean checkout.
-* The slice's port budgets of the derivative are release 2.0's, not derived
-  anew, and its scan-input budget does not hold as built: the top's wire to
-  a slice takes 1.69 ns (1.2 ns allowed) and the slice sees the clock
-  0.64 ns before the top's reference (0.9 ns assumed), so the outside needs
-  about 5.53 ns against the 5.3 ns that the slice's sign-off assumes. Only
-  flat timing covers that boundary, at +0.004 ns in `func` from `scan_in[15]`
-  into the first flop of a slice's chain 3 (constraints page, section Slice
-  port budgets).
-* The derivative top's placed slack with ideal clocks is -0.061 ns in the
-  squarer, which the repair after the tree closes (`signoff/pending`).
-* The spare script's rule for tie cells, corrected for the derivative,
-  moves the 23-lane top's spare groups too. That top now differs from
-  release 2.0's run r24 in placement and routing. It passes the sign-off
-  command (32 checks, +0.129 ns setup, +0.112 ns hold) and the clock-trunk,
-  flat-timing (+0.112 ns), clock-slew and current-density checks (run r25),
-  and the next release run signs it off in one `make signoff`.
+* The check of the hand-off views fails at both tops on the two hold arcs of
+  `psel`: the view asks 31 to 34 ps more hold than the routed top needs at
+  the slow corner, and 12 to 20 ps at the others, which is on the safe side
+  for a level that reads it. The excess lies on the path into the APB
+  logic's new `decoded` flop, and its cause in the view writer was not found
+  (run r26 record, `signoff/pending`).
+* The derivative is not closed: its outlines are not yet locked as die-area
+  goals, and its slice's port budgets are release 2.0's. In run r25 its
+  scan-input budget did not hold as built (the top's wire to a slice took
+  1.69 ns where 1.2 ns is allowed, and the slice saw the clock 0.64 ns before
+  the top's reference where 0.9 ns is assumed). Only flat timing covers that
+  boundary, and it passes (+0.187 ns at its worst path in run r26;
+  constraints page, section Slice port budgets).
+* Both tops' placed slack with ideal clocks misses on `rpt_ready` into the
+  report count (-0.028 ns and -0.081 ns), which the repair after the tree
+  closes (`signoff/pending`).
 * The top's global route, a routability item (floorplan page, section Open
-  items): 55 gcell edges over the adjusted capacity in r24 (r23: 50, r19:
-  203), and 24 at the derivative's top, all within the physical tracks, and
-  the detailed route ends with no violation.
-* Thin margins of release 2.0 that pass: the slice's setup of +0.028 ns (a
-  scan input into a spare flop), and the top's supply via stack under the
-  first VDD strap at the spine's west end at 71.6% of its current limit on
-  the workload (r23: 45.9% elsewhere), which feeds the rails under `clk`'s
-  root and two large leaf buffers (run r24 record).
+  items): 73 gcell edges over the adjusted capacity at the 23-lane top and
+  28 at the derivative's in run r26 (r24: 55), all within the physical
+  tracks, and the detailed route ends with no violation.
+* Thin margin that passes: the 23-lane slice's setup of +0.028 ns (a scan
+  input into a spare flop).
+* The race tests run in the unit bench, with behavioural slices, and not in
+  the sign-off's bench.
 
 Not checked: the physical netlist at chip level, memory test through the
 SRAMs' BIST ports, current density in signal wires (integration notes,
@@ -243,7 +246,7 @@ netlist to its RTL, and the demodulator's lock rate (the last and the
 damaged gate with the 23-lane part only); then the check of the two parts'
 slice views and its damaged copy. `SIGNOFF_FLAGS` passes
 `--record` or `--release` to the command (not both in one run). Other
-targets: `make bench` (every testbench run, `drop_cut` and `rounds` among them),
+targets: `make bench` (every testbench run, `drop_cut`, `rounds`, `cut_noise` and `drop_cut_counter` among them),
 `make unit` (the unit benches), `make xcheck` (the four-state run),
 `make acquisition` (the lock rate), `make synth`, `make place`,
 `make final` (both levels to GDS), `make views` (the hand-off views of
@@ -252,7 +255,13 @@ the part and their manifest), `make feed-points`, `make clock-trunks`,
 `python3 flow/power_breakdown.py` (power by group, unit and clock gate from
 a sign-off run). A change to a release goes in as a patch given by
 `ECO_PATCH`, as a metal-only or a cone-copy ECO (integration notes, sections
-Metal-only ECO and Functional ECO). Results go to `build/`.
+Metal-only ECO and Functional ECO). The ECO scripts (`flow/eco.mk`,
+`flow/eco_cones.py`, `flow/eco_design.py`, `flow/scripts/eco_change.tcl` and
+`flow/scripts/eco_spares.tcl`) stay in the tree outside the build and CI, since
+the main line's layouts need none of them. They last ran at commit `f82a5e6`
+(release 1.3's metal-only ECO, run r19, with its patch and spare mapping in
+`eco/`), and the cone-copy ECO at commit `a99b3bc` (release 1.1, run r14).
+Results go to `build/`.
 
 ## Contents
 
