@@ -240,11 +240,7 @@ module cid_apb_regs #(
             read_index <= INDEX_NONE;
             read_state <= READ_IDLE;
         end else begin
-            if (setup) begin
-                decoded <= 1'b1;
-            end else if (transfer_end) begin
-                decoded <= 1'b0;
-            end
+            decoded <= psel & ~transfer_end;
 
             if (setup) begin
                 if (pwrite) begin
