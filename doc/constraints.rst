@@ -286,8 +286,8 @@ reference, not 0.9 ns. The outside therefore needs about 5.53 ns
 (3.2 + 1.69 + 0.64) where the slice's constraints give it 5.3 ns, and the
 slice's own sign-off (+0.142 ns) does not cover the boundary. Flat timing
 does, and passed at +0.004 ns in ``func`` in run r25. With the top laid out
-again in run r26 its worst flat path in ``func`` is ``rpt_ready``, at
-+0.187 ns. The budgets of the derivative must
+again, flat timing passes at +0.134 ns in ``func`` at its worst path (run
+r27). The budgets of the derivative must
 be derived again from its top, and the top's scan wiring made faster or the
 slice's share closed at the new budget, before the derivative is signed off.
 The functional ports pass flat timing with their budgets, and the flat run is

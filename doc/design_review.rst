@@ -684,8 +684,8 @@ the other part's files. D7 and D8 were graded serious, D9 to D11 minor.
      - minor
      - Stated on the constraints page and kept open: the budgets are derived
        again before the derivative is signed off. Flat timing holds the
-       boundary meanwhile (+0.004 ns in run r25, and +0.187 ns at its worst
-       path, ``rpt_ready``, in run r26)
+       boundary meanwhile (+0.004 ns in run r25, and +0.134 ns at its worst
+       path in run r27)
      - ``make flat-timing PART=l8`` (run r25)
    * - D10
      - Figures off the build: the top's cells (23,656 for 23,687), the

@@ -244,7 +244,8 @@ reads it. The routed worst hold path from ``psel`` now ends at the new
 writer's arc equals the routed timing of the next path to ``error``, and the
 offset is the same at every input slew of the table, so the excess lies in
 how the view writer times that one path. Its cause was not found, and the
-check stays failed. The derivative's top fails the same two arcs by the same amounts (31 ps at the slow corner, 19 at typical, 12 to 14 at fast). Every other own check passed at all four levels.
+check failed in this run. Run r27 gives the flag a form that also clears it
+when ``psel`` is low, and there the views of both tops pass. The derivative's top fails the same two arcs by the same amounts (31 ps at the slow corner, 19 at typical, 12 to 14 at fast). Every other own check passed at all four levels.
 
 CI
 --

@@ -478,6 +478,42 @@ Overflow is global-route capacity over the adjusted tracks at the top.
      - 28 edges by 30 tracks
      - 0
      - 516,705
+   * - r27
+     - slice
+     - one ``make signoff`` of ``97d35f0``: SIGNOFF PASS, every own check
+     - +0.028
+     - 0
+     - +0.099
+     - --
+     - 0
+     - 578,324
+   * - r27
+     - top
+     - decode flag follows ``psel``: SIGNOFF PASS, every own check
+     - +0.060
+     - 0
+     - +0.094
+     - 159 edges by 195 tracks
+     - 0
+     - 513,646
+   * - r27
+     - slice, 8 lanes
+     - SIGNOFF PASS, every own check
+     - +0.142
+     - 0
+     - +0.107
+     - --
+     - 0
+     - 431,205
+   * - r27
+     - top, 8 lanes
+     - SIGNOFF PASS, every own check
+     - +0.215
+     - 0
+     - +0.097
+     - 29 edges by 40 tracks
+     - 0
+     - 522,045
 
 From r02 on, slack and hold are the sign-off command's, worst over modes and
 corners, with extracted parasitics, unless marked as the flow's. Area is the
@@ -493,9 +529,9 @@ Records: ``r00_trial_32_lanes.rst``, ``r01_trial_placement.rst``,
 ``r16_release_1_2.rst``, ``r17_trunks_and_slew.rst`` and
 ``r19_release_1_3.rst`` (with r18), ``r20_release_1_3_at_140mhz.rst`` and
 ``r21_first_140mhz_builds.rst``, ``r23_release_2_0.rst`` (with r22),
-``r24_release_2_0_trunks.rst``, ``r25_derivative_first_pass.rst`` and
-``r26_top_port_faults.rst``. ``signoff.csv`` holds the figures that the
-sign-off command recorded, last in r26 (commit ``cdbd488``) for all four
-levels. Run
+``r24_release_2_0_trunks.rst``, ``r25_derivative_first_pass.rst``,
+``r26_top_port_faults.rst`` and ``r27_decode_flag.rst``. ``signoff.csv``
+holds the figures that the sign-off command recorded, last in r27 (commit
+``97d35f0``) for all four levels. Run
 r04 and r08 settled their classes on the layouts of r09 and have no rows of
 their own.

@@ -13,7 +13,7 @@ end-of-life derate on top of 5% OCV. An 8-lane derivative for receivers with
 a lower burst rate, with the same function, ports and grade, builds from the
 same sources and scripts, and is not yet closed (section The 8-lane
 derivative). Since release 2.0 the top's own logic carries the mends of five
-faults at its ports, and run r26 signs both parts off again at every level
+faults at its ports, and run r27 signs both parts off again at every level
 (section Releases).
 
 ![Routed top level of release 2.0, run r24](doc/figures/cid_top_final.png)
@@ -32,12 +32,12 @@ drop flag alone (interface page, sections APB and Where requests meet;
 top-level page). Each has a test that fails without its mend: the bench
 cases `cut_noise` and `drop_cut_counter` and the unit bench's race tests
 `apb_reset_edge`, `carrier_race` and `settings_race`. Both tops are laid out
-again, the slices are unchanged, and one `make signoff` of commit `cdbd488`
-from a clean checkout (run r26) gives **SIGNOFF PASS** at `cid_slice` (29
-checks passed), `cid_top` (30), `cid_slice_l8` (29) and `cid_top_l8` (30).
-Every own check passes but the check of the hand-off views at both tops,
-which fails on the two hold arcs of `psel` (section Status). This is no
-release.
+again, and the slices are unchanged. One `make signoff` of commit `97d35f0`
+from a clean checkout (run r27) gives **SIGNOFF PASS** at `cid_slice` (29
+checks passed), `cid_top` (30), `cid_slice_l8` (29) and `cid_top_l8` (30),
+and every own check passes. Run r26 had signed off the first form of the
+mends, whose hand-off views of both tops failed the project's view check on
+two hold arcs (run r26 and r27 records). This is no release.
 
 Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
@@ -110,45 +110,45 @@ every 4,096 cycles at best, and a throughput goal of 4,300.8 cycles. Its
 slice is 1280.16 x 800.10 um and its top 2868.48 x 2206.26 um, derived in run
 r25 (floorplan page, section The 8-lane derivative), and they join the
 locked limits as die-area goals when it is closed. Run r25 took both levels
-to GDS for the first time, and run r26 signed both off in one `make signoff`
+to GDS for the first time, and run r27 signed both off in one `make signoff`
 with the 23-lane part: **SIGNOFF PASS** at `cid_slice_l8` and `cid_top_l8`,
-and every own check passes but the check of the top's hand-off views (section
-Status). Its slice's port budgets are still release 2.0's, and its outlines
-are not yet locked goals. Release 2.0 stays the released part.
+and every own check passes. Its slice's port budgets are still release 2.0's,
+and its outlines are not yet locked goals. Release 2.0 stays the released
+part.
 
 ## Targets and results
 
-Figures are from run r26, one `make signoff` of commit `cdbd488` at 7.14 ns,
+Figures are from run r27, one `make signoff` of commit `97d35f0` at 7.14 ns,
 unless a row names another run. Release 2.0's own figures (run r24) differ
 from these only at the top, and stand in its run record.
 
-| Target | Specification | 23-lane part (r26) | 8-lane derivative (r26) |
+| Target | Specification | 23-lane part (r27) | 8-lane derivative (r27) |
 |---|---|---|---|
-| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.181 ns (top), TNS 0 | +0.142 ns (slice), +0.201 ns (top), TNS 0 |
-| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.105 ns (top) | +0.107 ns, +0.086 ns |
-| Flat timing across the levels | no negative slack | setup +0.105 ns, hold +0.099 ns (`make flat-timing`) | setup +0.187 ns, hold +0.086 ns |
-| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.25 mW in all | 17.00 mW a slice, 75.21 mW in all |
+| Core clock, slow corner, aged | 7.14 ns from release 2.0 (8.0 ns before), 0.24 ns uncertainty | setup WNS +0.028 ns (slice), +0.060 ns (top), TNS 0 | +0.142 ns (slice), +0.215 ns (top), TNS 0 |
+| Hold, every mode and corner | 0 or more | +0.099 ns (slice), +0.094 ns (top) | +0.107 ns, +0.097 ns |
+| Flat timing across the levels | no negative slack | setup +0.059 ns, hold +0.093 ns (`make flat-timing`) | setup +0.134 ns, hold +0.097 ns |
+| Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.26 mW in all | 17.00 mW a slice, 75.52 mW in all |
 | Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
-| Function of release 1.3, with the mends of run r26 | every port, every cycle | traces equal in all 18 bench runs with the gates open (`make gate-check`); 18 of 18 bench runs pass, 12 in the sign-off's bench; the unit benches pass (`make unit`) | traces equal in all 18 runs at 8 lanes; 18 of 18 pass |
+| Function of release 1.3, with the mends of runs r26 and r27 | every port, every cycle | traces equal in all 18 bench runs with the gates open (`make gate-check`); 18 of 18 bench runs pass, 12 in the sign-off's bench; the unit benches pass (`make unit`) | traces equal in all 18 runs at 8 lanes; 18 of 18 pass |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 4,101.0 / (134.4 x 32) = 0.954 over four whole rounds (bench `rounds`; floor 4,096); 0.940 from `workload` |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same model and demodulator |
 | Slice size | about 27,000 cells, 4 SRAMs (derivative about 22,000, at most 44,000) | 27,887 cells synthesized | 21,849 |
-| Top size | about 22,000 cells of its own, 5 SRAMs | 23,753 cells synthesized | 23,660 |
-| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 375 in 25 groups at the top (1.28%, within 222 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 153 um of 180), 390 in 26 groups at the top (1.33%, within 221 um of 250) |
+| Top size | about 22,000 cells of its own, 5 SRAMs | 23,756 cells synthesized | 23,643 |
+| Spare cells | 1 to 2% of each level's cells, every cell within a stated reach | 510 in 34 groups in a slice (1.63%, within 152 um of 180), 360 in 24 groups at the top (1.23%, within 225 um of 250; buffers and inverters that the layout adds or that stand in the pin pockets aside) | 420 in 28 groups in a slice (1.73%, within 153 um of 180), 420 in 28 groups (1.41%, within 213 um of 250) at the top |
 | Slice utilization | 62 +/- 2% | 63.4% of the finished slice, spares included | 63.4% |
 | Die area | slice at most 1,260,000 um2, top at most 7,164,000 um2 (goals at RTL freeze; the derivative's join when it is closed) | 1,259,029 um2 and 7,163,828 um2 | 1,024,256 um2 and 6,328,613 um2 |
 | Outlines | slice 1.6:1, top 1.3:1 | 1419.36 x 887.04 um and 3051.84 x 2347.38 um | 1280.16 x 800.10 um and 2868.48 x 2206.26 um |
 | Channels between slices | at most 40 um | 39.84 um | the same |
-| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.293 ns (top), slow corner (`make clock-slew`) | no pin over; clock pins at most 0.226 ns and 0.338 ns |
-| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,591 at the top (`make clock-trunks`) | none off the rule among 2,051 in a slice and 2,613 at the top (r25 left 1 off) |
-| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.155% (top) | 0.046%, 0.117% |
-| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 57.0% (top) of the limit (`make current-density`) | 34.7%, 46.2% |
+| Transition | 0.8 ns data, 0.4 ns clock; clock pins at most 0.38 ns (margin for metal-only changes) | no pin over at any corner; clock pins at most 0.201 ns (slice) and 0.348 ns (top), slow corner (`make clock-slew`) | no pin over; clock pins at most 0.226 ns and 0.260 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing, no exception | none off the rule among 2,795 trunk wires in a slice and 2,484 at the top (`make clock-trunks`) | none off the rule among 2,051 in a slice and 2,818 at the top (r25 left 1 off) |
+| Static IR drop, from the feed points | 1.5% a level | 0.042% (slice), 0.142% (top) | 0.046%, 0.117% |
+| Current density in the supply grid | technology LEF's average limits | worst 35.3% (slice) and 51.8% (top) of the limit (`make current-density`) | 34.7%, 46.2% |
 | Scan | 4 chains a slice, 4 at the top | all 20 chains shift (`make scan-sim`) | the same |
-| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.3% (top) | 99.3% and 98.7%, 99.5% and 98.3% |
+| Coverage | 90% of lines and branches | 99.3% and 98.7% (slice), 99.5% and 98.2% (top) | 99.3% and 98.7%, 99.5% and 98.2% |
 | Mutants | 85% of 30 drawn, 70% of 20 in control | 90% and 95% at both levels | 90% and 95% (slice), 87% and 95% (top; the one new survivor cannot change an output at 8 lanes) |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels |
-| Top global route | no overflow (closure aim, not a target of the specification) | 73 gcell edges over the adjusted capacity by 99 tracks, 0 violations after detailed routing (r24: 55 edges by 61 tracks) | 28 edges over by 30 tracks, 0 violations after detailed routing (r25: 24 by 24) |
-| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`; every own check but the hand-off view check at the top (2 of 756 arcs, `psel` hold) | SIGNOFF PASS at `cid_slice_l8` and `cid_top_l8`; the same |
+| Top global route | no overflow (closure aim, not a target of the specification) | 159 gcell edges over the adjusted capacity by 195 tracks, 0 violations after detailed routing (r24: 55 edges by 61 tracks) | 29 edges over by 40 tracks, 0 violations after detailed routing (r25: 24 by 24) |
+| Sign-off | SIGNOFF PASS at every level, and every own check passing | SIGNOFF PASS at `cid_slice` and `cid_top`, every own check | SIGNOFF PASS at `cid_slice_l8` and `cid_top_l8`, every own check |
 
 ## Status
 
@@ -163,35 +163,32 @@ at 7.14 ns until every class met, run r23 was the first release run (r22
 stopped on a crossing entry that had stood only in the ECO'd top's
 configuration), and run r24 is the release run that signs release 2.0 off.
 Run r25 took the 8-lane derivative through its first full pass (design
-review, rows D1 to D11). Run r26 mends five faults of the top at its ports,
-each with a test that fails without its mend, and signs all four levels off
-in one `make signoff` from a clean checkout, with CI over both parts in 26
+review, rows D1 to D11). Run r26 mended five faults of the top at its ports,
+each with a test that fails without its mend, and run r27, with the final
+form of the APB decode flag, signs all four levels off with every own check
+in one `make signoff` from a clean checkout, with CI over both parts in 25
 minutes.
 
 Open:
 
-* The check of the hand-off views fails at both tops on the two hold arcs of
-  `psel`: the view asks 31 to 34 ps more hold than the routed top needs at
-  the slow corner, and 12 to 20 ps at the others, which is on the safe side
-  for a level that reads it. The excess lies on the path into the APB
-  logic's new `decoded` flop, and its cause in the view writer was not found
-  (run r26 record, `signoff/pending`).
 * The derivative is not closed: its outlines are not yet locked as die-area
   goals, and its slice's port budgets are release 2.0's. In run r25 its
   scan-input budget did not hold as built (the top's wire to a slice took
   1.69 ns where 1.2 ns is allowed, and the slice saw the clock 0.64 ns before
   the top's reference where 0.9 ns is assumed). Only flat timing covers that
-  boundary, and it passes (+0.187 ns at its worst path in run r26;
+  boundary, and it passes (+0.134 ns at its worst path in run r27;
   constraints page, section Slice port budgets).
-* Both tops' placed slack with ideal clocks misses on `rpt_ready` into the
-  report count (-0.028 ns and -0.081 ns), which the repair after the tree
-  closes (`signoff/pending`).
+* Both tops' placed slack with ideal clocks misses, the 23-lane top's on the
+  core reset's recovery into the accumulator (-0.187 ns) and the
+  derivative's on `rpt_ready` into the report count (-0.035 ns), classes
+  that the repair after the tree closes (`signoff/pending`).
 * The top's global route, a routability item (floorplan page, section Open
-  items): 73 gcell edges over the adjusted capacity at the 23-lane top and
-  28 at the derivative's in run r26 (r24: 55), all within the physical
+  items): 159 gcell edges over the adjusted capacity at the 23-lane top and
+  29 at the derivative's in run r27 (r24: 55), all within the physical
   tracks, and the detailed route ends with no violation.
-* Thin margin that passes: the 23-lane slice's setup of +0.028 ns (a scan
-  input into a spare flop).
+* Thin margins that pass: the 23-lane slice's setup of +0.028 ns (a scan
+  input into a spare flop), and the 23-lane top's of +0.060 ns (the
+  accumulator's partial-sum read), +0.059 ns in flat timing.
 * The race tests run in the unit bench, with behavioural slices, and not in
   the sign-off's bench.
 
