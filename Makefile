@@ -41,11 +41,12 @@ test: ci
 # Every landing: the checks that need only the sources, then the flow as far as it
 # goes at every level, the early sign-off on each placed layout, the floorplan and
 # scan targets, and equivalence of the last netlist. The gate check holds every
-# port to a build with the clock gates open, and the sweep runs must fail on
-# damaged lanes. The ECO of the top is built and its bench and proof run. The
+# port to a build with the clock gates open, the sweep runs must fail on
+# damaged lanes, and the read_reset run on reads that rst_n meets and that end
+# without pslverr. The ECO of the top is built and its bench and proof run. The
 # checks of the sources alone, the unit benches and the damaged copies run with
 # the 23-lane part.
-CI_STEPS_l23 = model-check cases-check unit gate-check-damaged gate-check-lanes40 bench-damaged
+CI_STEPS_l23 = model-check cases-check unit gate-check-damaged gate-check-lanes40 bench-damaged bench-damaged-read
 CI_STEPS = $(CI_STEPS_$(PART)) gate-check function place layout_check final feed-check early equiv-ci scan-sim pending-check \
     $(if $(ECO_PATCH),eco eco-test equiv-eco)
 ci-part: $(CI_STEPS)

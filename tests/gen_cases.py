@@ -164,7 +164,8 @@ class Case:
         self.reads.append(index)
 
     def read_in_reset(self, address):
-        """A core-side read while rst_n is low ends with an error and reads 0."""
+        """A core-side read while rst_n is low, or one that rst_n meets before the core takes it,
+        ends with an error and reads 0."""
         self.op(OP_READ, address | EXPECT_ERROR, 0)
 
     def read_cut(self, address):
@@ -479,6 +480,14 @@ CUT_DELAY_NS = 104
 # three clk cycles. The cut is swept in 1 ns steps across both, so that some steps fall
 # between the request synchronizer's first stage and the take at any phase of clk.
 COUNTER_CUT_NS = range(40, 73)
+
+# A core-side read that starts at a rising pclk edge raises its request 50 ns in. rst_n falls
+# at 16 points before that, 1.3 to 46.3 ns after the edge with the bench's skew, after
+# core_up has been seen at the setup edge and before the core can take the request, and it
+# lasts past the read's end, so every such read ends with pslverr and reads 0. The steps are
+# not a multiple of either period.
+READ_RESET_NS = range(0, 46, 3)
+READ_RESET_PS = 8 * PCLK_NS * 1000
 
 # STATUS reads 0 in bits [31:13], so no read of it returns this
 NEVER_READ = 0xFFFF_FFFF
@@ -918,6 +927,37 @@ def drop_cut_counter():
     return case, "presetn 40 to 72 ns into a COUNT_BAD read at a full queue with a drop unread, STATUS read after each"
 
 
+def read_reset():
+    """rst_n over the wait of a STATUS or counter read, before the core takes it, at 16 points."""
+    case = Case("read_reset")
+    words = block.default_slice_words()
+    signals = Signals(16000, words)
+    boot(case, {3: 1})
+    probe = signals.host()
+    marked = [signals.host((phase,)) for phase in SWEEP_PHASES]
+    addresses = [STATUS] + COUNTERS
+
+    for step, delay in enumerate(READ_RESET_NS):
+        # a floor burst and one with a terminal, so that the counters and the queue have moved
+        case.burst(3, probe, key="probe")
+        case.burst(3, marked[step % len(marked)], key=("marked", step % len(marked)))
+        case.wait_reports()
+        address = addresses[step % len(addresses)]
+        case.read(address)
+
+        case.wait_pclk(1)
+        case.reset_later(CORE, delay, length_ps=READ_RESET_PS)
+        case.read_in_reset(address)
+        case.wait_clk(REPLAY_CLK)
+        case.read(address)
+
+    # the core works on after the last of them
+    case.burst(3, probe, key="probe")
+    case.burst(3, marked[0], key=("marked", 0))
+    case.end()
+    return case, "rst_n 1.3 to 46.3 ns after the edge that starts a STATUS or counter read, before the core takes it: pslverr and 0"
+
+
 def settings():
     """R10 and the second review's case 1: settings in traffic, code changes and restarts."""
     case = Case("settings")
@@ -1297,7 +1337,7 @@ def rounds():
 
 
 BUILDERS = [workload, overlap, phases, malformed, queue_full, settings, core_reset, apb_reset, sweep, gaps, loops,
-            queue_depth, drop_flag, drop_cut, rounds, cut_noise, drop_cut_counter]
+            queue_depth, drop_flag, drop_cut, rounds, cut_noise, drop_cut_counter, read_reset]
 
 
 def build(name=None, lanes=32):

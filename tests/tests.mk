@@ -10,7 +10,7 @@ DESIGN_JSON ?= $(DESIGN_JSON_$(PART))
 BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 BENCH_TB = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 BENCH_RUNS = workload overlap phases malformed queue_full settings core_reset apb_reset sweep sweep,+seed=7 gaps,+seed=3 loops \
-    queue_depth drop_flag drop_cut rounds cut_noise drop_cut_counter
+    queue_depth drop_flag drop_cut rounds cut_noise drop_cut_counter read_reset
 BENCH_DIR = $(BUILD)/bench
 BENCH_LANES = $(or $(LANES_OVERRIDE),$(CID_LANES))
 
@@ -80,6 +80,32 @@ bench-damaged: $(BENCH_DIR)/damaged/Vcid_tb
 	    else missed=$$((missed + 1)); echo "bench-damaged $$run: MISSED, no report failed ($(bench_damaged_log))"; fi; \
 	done; \
 	echo "bench-damaged: $$caught of $(words $(BENCH_DAMAGED_RUNS)) runs fail on the damaged lanes"; test $$missed -eq 0
+
+# The read_reset run on a copy in which a read that rst_n meets while it waits ends without
+# pslverr: passes only when the run fails on those reads' pslverr.
+BENCH_DAMAGED_READ_SRC = $(BENCH_DIR)/damaged_read/src
+BENCH_DAMAGED_READ_RTL = $(addprefix $(BENCH_DAMAGED_READ_SRC)/,$(BENCH_RTL))
+BENCH_DAMAGED_READ_LOG = $(BENCH_DIR)/damaged_read/read_reset.log
+
+.PHONY: bench-damaged-read
+
+$(BENCH_DAMAGED_READ_SRC)/rtl/cid_config.vh $(BENCH_DAMAGED_READ_RTL) &: rtl/*.v rtl/*.vh tests/damage/read_reset_no_error.patch
+	rm -rf $(BENCH_DAMAGED_READ_SRC)
+	mkdir -p $(BENCH_DAMAGED_READ_SRC)
+	cp -r rtl $(BENCH_DAMAGED_READ_SRC)/
+	patch -s -p1 -d $(BENCH_DAMAGED_READ_SRC) < tests/damage/read_reset_no_error.patch
+
+$(BENCH_DIR)/damaged_read/Vcid_tb: $(BENCH_DAMAGED_READ_RTL) $(BENCH_DAMAGED_READ_SRC)/rtl/cid_config.vh $(BENCH_TB)
+	$(VERILATE) --top-module cid_tb -I$(BENCH_DAMAGED_READ_SRC)/rtl -DCID_LANES=$(BENCH_LANES) $(SIM_MODELS) \
+	    $(BENCH_DAMAGED_READ_RTL) $(BENCH_TB) -Mdir $(@D) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+bench-damaged-read: $(BENCH_DIR)/damaged_read/Vcid_tb
+	@$< +test=read_reset +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DAMAGED_READ_LOG) 2>&1; \
+	caught=$$(grep -cE '^BENCH FAIL: read of 0x0[0-9a-f]{2} ended with pslverr 0, expected 1$$' $(BENCH_DAMAGED_READ_LOG)); \
+	if [ "$$caught" -gt 0 ] && ! grep -qE '^BENCH PASS' $(BENCH_DAMAGED_READ_LOG); then \
+	    echo "bench-damaged-read read_reset: fails, as it must, on $$caught reads"; \
+	    grep -m 3 -E '^BENCH FAIL' $(BENCH_DAMAGED_READ_LOG); \
+	else echo "bench-damaged-read read_reset: MISSED, no read failed on its pslverr ($(BENCH_DAMAGED_READ_LOG))"; exit 1; fi
 
 # The review's R3 run at the top of the lane range.
 bench-lanes40:
