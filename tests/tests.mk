@@ -45,24 +45,27 @@ bench: $(BENCH_DIR)/L$(BENCH_LANES)/Vcid_tb
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# Benches on damaged copies of rtl/, each with one patch from tests/damage: folder, patch
+define damaged_bench
+$(BENCH_DIR)/$(1)/src/rtl/cid_config.vh $(addprefix $(BENCH_DIR)/$(1)/src/,$(BENCH_RTL)) &: rtl/*.v rtl/*.vh $(2)
+	rm -rf $(BENCH_DIR)/$(1)/src
+	mkdir -p $(BENCH_DIR)/$(1)/src
+	cp -r rtl $(BENCH_DIR)/$(1)/src/
+	patch -s -p1 -d $(BENCH_DIR)/$(1)/src < $(2)
+
+$(BENCH_DIR)/$(1)/Vcid_tb: $(addprefix $(BENCH_DIR)/$(1)/src/,$(BENCH_RTL)) $(BENCH_DIR)/$(1)/src/rtl/cid_config.vh $(BENCH_TB)
+	$(VERILATE) --top-module cid_tb -I$(BENCH_DIR)/$(1)/src/rtl -DCID_LANES=$(BENCH_LANES) $(SIM_MODELS) \
+	    $(addprefix $(BENCH_DIR)/$(1)/src/,$(BENCH_RTL)) $(BENCH_TB) -Mdir $$(@D) > $$(@D)/build.log 2>&1 \
+	    || { tail -n 20 $$(@D)/build.log; exit 1; }
+endef
+
 # The sweep runs on a copy whose lane hold registers load in every cycle: passes only when
 # every one of them fails on the reports.
-BENCH_DAMAGED_SRC = $(BENCH_DIR)/damaged/src
-BENCH_DAMAGED_RTL = $(addprefix $(BENCH_DAMAGED_SRC)/,$(BENCH_RTL))
 BENCH_DAMAGED_RUNS = sweep sweep,+seed=7
 BENCH_DAMAGED_CASES ?= tests/cases/
+$(eval $(call damaged_bench,damaged,tests/damage/lane_hold_every_cycle.patch))
 
 .PHONY: bench-damaged
-
-$(BENCH_DAMAGED_SRC)/rtl/cid_config.vh $(BENCH_DAMAGED_RTL) &: rtl/*.v rtl/*.vh tests/damage/lane_hold_every_cycle.patch
-	rm -rf $(BENCH_DAMAGED_SRC)
-	mkdir -p $(BENCH_DAMAGED_SRC)
-	cp -r rtl $(BENCH_DAMAGED_SRC)/
-	patch -s -p1 -d $(BENCH_DAMAGED_SRC) < tests/damage/lane_hold_every_cycle.patch
-
-$(BENCH_DIR)/damaged/Vcid_tb: $(BENCH_DAMAGED_RTL) $(BENCH_DAMAGED_SRC)/rtl/cid_config.vh $(BENCH_TB)
-	$(VERILATE) --top-module cid_tb -I$(BENCH_DAMAGED_SRC)/rtl $(SIM_MODELS) $(BENCH_DAMAGED_RTL) $(BENCH_TB) \
-	    -Mdir $(@D) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 bench_damaged_log = $(BENCH_DIR)/damaged/$$(echo $$run | tr ',+=' '___').log
 
@@ -83,21 +86,10 @@ bench-damaged: $(BENCH_DIR)/damaged/Vcid_tb
 
 # The read_reset run on a copy in which a read that rst_n meets while it waits ends without
 # pslverr: passes only when the run fails on those reads' pslverr.
-BENCH_DAMAGED_READ_SRC = $(BENCH_DIR)/damaged_read/src
-BENCH_DAMAGED_READ_RTL = $(addprefix $(BENCH_DAMAGED_READ_SRC)/,$(BENCH_RTL))
 BENCH_DAMAGED_READ_LOG = $(BENCH_DIR)/damaged_read/read_reset.log
+$(eval $(call damaged_bench,damaged_read,tests/damage/read_reset_no_error.patch))
 
 .PHONY: bench-damaged-read
-
-$(BENCH_DAMAGED_READ_SRC)/rtl/cid_config.vh $(BENCH_DAMAGED_READ_RTL) &: rtl/*.v rtl/*.vh tests/damage/read_reset_no_error.patch
-	rm -rf $(BENCH_DAMAGED_READ_SRC)
-	mkdir -p $(BENCH_DAMAGED_READ_SRC)
-	cp -r rtl $(BENCH_DAMAGED_READ_SRC)/
-	patch -s -p1 -d $(BENCH_DAMAGED_READ_SRC) < tests/damage/read_reset_no_error.patch
-
-$(BENCH_DIR)/damaged_read/Vcid_tb: $(BENCH_DAMAGED_READ_RTL) $(BENCH_DAMAGED_READ_SRC)/rtl/cid_config.vh $(BENCH_TB)
-	$(VERILATE) --top-module cid_tb -I$(BENCH_DAMAGED_READ_SRC)/rtl -DCID_LANES=$(BENCH_LANES) $(SIM_MODELS) \
-	    $(BENCH_DAMAGED_READ_RTL) $(BENCH_TB) -Mdir $(@D) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 bench-damaged-read: $(BENCH_DIR)/damaged_read/Vcid_tb
 	@$< +test=read_reset +period_ns=$(CLK_PERIOD_NS) > $(BENCH_DAMAGED_READ_LOG) 2>&1; \
