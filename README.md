@@ -37,7 +37,10 @@ from a clean checkout (run r27) gives **SIGNOFF PASS** at `cid_slice` (29
 checks passed), `cid_top` (30), `cid_slice_l8` (29) and `cid_top_l8` (30),
 and every own check passes. Run r26 had signed off the first form of the
 mends, whose hand-off views of both tops failed the project's view check on
-two hold arcs (run r26 and r27 records). This is no release.
+two hold arcs (run r26 and r27 records). This is no release. Since run r27
+the bench also has the run `read_reset`, which holds a `STATUS` or counter
+read that `rst_n` meets while it waits to `pslverr` (interface page, section
+APB); the RTL and the layouts are those of run r27.
 
 Release 2.0 is the 140 MHz grade: `clk` at 7.14 ns in mode `func`, with
 release 1.3's function and the long-life grade unchanged. It is commit
@@ -129,7 +132,7 @@ from these only at the top, and stand in its run record.
 | Flat timing across the levels | no negative slack | setup +0.059 ns, hold +0.093 ns (`make flat-timing`) | setup +0.134 ns, hold +0.097 ns |
 | Workload power, typical corner | a slice at most 31.6 mW, the block at most 149.9 mW; the derivative at most release 2.0's | 23.43 mW a slice, 104.26 mW in all | 17.00 mW a slice, 75.52 mW in all |
 | Clock gates | enables timed at every corner | clock-gating checks pass in the sign-off's slack check at both levels | the same |
-| Function of release 1.3, with the mends of runs r26 and r27 | every port, every cycle | traces equal in all 18 bench runs with the gates open (`make gate-check`); 18 of 18 bench runs pass, 12 in the sign-off's bench; the unit benches pass (`make unit`) | traces equal in all 18 runs at 8 lanes; 18 of 18 pass |
+| Function of release 1.3, with the mends of runs r26 and r27 | every port, every cycle | traces equal in all 18 bench runs with the gates open (`make gate-check`), and in all 19 with `read_reset` in CI of `f15ab8b`; 19 of 19 bench runs pass, 12 in the sign-off's bench; the unit benches pass (`make unit`) | traces equal in all 18 runs at 8 lanes, all 19 in CI of `f15ab8b`; 19 of 19 pass |
 | Throughput | `burst_cycles / (134.4 * burst_passes)` at most 1 | 1,578.1 / (134.4 x 12) = 0.978 (bench `workload`) | 4,101.0 / (134.4 x 32) = 0.954 over four whole rounds (bench `rounds`; floor 4,096); 0.940 from `workload` |
 | Carrier acquisition | every phase, +/-1 sample, host 300 to 1,000, 25 to 42 dB, +/-2e-3 cycles a sample | 99.94% within 1 sample, 99.25% from 1 to 2 samples (`make acquisition`, 20,000 bursts) | the same model and demodulator |
 | Slice size | about 27,000 cells, 4 SRAMs (derivative about 22,000, at most 44,000) | 27,887 cells synthesized | 21,849 |
@@ -153,7 +156,7 @@ from these only at the top, and stand in its run record.
 ## Status
 
 Closed: the specification and its design reviews, the bit-exact model, the
-RTL, the self-checking testbench with eighteen runs and the unit benches,
+RTL, the self-checking testbench with nineteen runs and the unit benches,
 constraints by mode and level with the long-life grade, and both levels of
 both parts through synthesis, scan, placement, clock tree, routing, the ECO
 stages and GDS from one clean build. Releases 1.0 to 1.3 are signed off at
@@ -222,7 +225,9 @@ against `signoff/pending`. With the 23-lane part it also runs the model
 checks, checks that the generated cases are current, runs the unit benches
 (`make unit`, the top's race tests among them), runs the gate check on
 a damaged gate and at 40 lanes, and runs the sweep runs on a copy with
-damaged lanes, which must fail (`make bench-damaged`). Then it checks that
+damaged lanes, which must fail (`make bench-damaged`), and `read_reset` on
+a copy whose reads that `rst_n` meets end without `pslverr`, which must fail
+(`make bench-damaged-read`). Then it checks that
 each top's configuration names the slice views of its own part
 (`make lanes-check`, and the same on swapped views, which must fail). It
 ends with a line of passed and failed steps.
@@ -243,7 +248,7 @@ netlist to its RTL, and the demodulator's lock rate (the last and the
 damaged gate with the 23-lane part only); then the check of the two parts'
 slice views and its damaged copy. `SIGNOFF_FLAGS` passes
 `--record` or `--release` to the command (not both in one run). Other
-targets: `make bench` (every testbench run, `drop_cut`, `rounds`, `cut_noise` and `drop_cut_counter` among them),
+targets: `make bench` (every testbench run, `drop_cut`, `rounds`, `cut_noise`, `drop_cut_counter` and `read_reset` among them),
 `make unit` (the unit benches), `make xcheck` (the four-state run),
 `make acquisition` (the lock rate), `make synth`, `make place`,
 `make final` (both levels to GDS), `make views` (the hand-off views of
