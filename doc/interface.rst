@@ -228,8 +228,7 @@ and ``pready`` stays low for about 4 ``pclk`` and 4 ``clk`` cycles. While the
 core is in reset, such a read ends at once with ``pslverr`` and reads 0. A
 read that ``rst_n`` meets while it waits ends with ``pslverr`` and reads 0
 once the reset has crossed to ``pclk`` (two ``pclk`` edges), unless the
-core's answer has crossed back first; a reset shorter than that may go
-unseen, and the core then answers the request after its release. A
+core's answer has crossed back first. A
 write of a setting while the core is in reset updates only the ``pclk`` copy,
 which the replay then sends.
 
